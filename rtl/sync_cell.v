@@ -1,0 +1,19 @@
+module sync_cell #(
+    parameter WIDTH = 1
+) (
+    input clk,
+    input [WIDTH-1:0] data_in,
+    output [WIDTH-1:0] data_out
+);
+
+    reg [WIDTH-1:0] first_stage;
+    reg [WIDTH-1:0] second_stage;
+
+    always @(posedge clk) begin
+        first_stage <= data_in;
+        second_stage <= first_stage;
+    end
+
+    assign data_out = second_stage;
+
+endmodule
