@@ -1,0 +1,213 @@
+FEC decoder design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who worked concrete cases through it. Rows O (ordinary operation),
+L (limits, errors and mode changes) and B (budgets) come from that review.
+A second review of the fixed plan added rows S1 to S6, and where one of them
+changed an earlier fix the earlier row says so. Every fix is part of the FEC
+decoder specification or the FEC decoder interface.
+
+Serious faults
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - row
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - Eight-bit posteriors saturate. A column of 11 edges at rate 1/2
+       with a channel LLR of +100 and messages of +110 sticks at +127 after
+       one layer, and a later message of -30 flips the bit.
+     - LLRs are scaled by a register-set shift and saturated to +-31 at
+       ingress, messages are sign and magnitude, and every saturation is
+       symmetric. S2 tightened the LDPC limits.
+     - run record Model quantization in runs/, bench run test=ldpc_rail
+   * - O2
+     - Back-to-back BCC blocks overrun the survivor memory. A block of 150
+       steps still has 42 words of its first window to trace when the next
+       block starts, and the next block's step 42 overwrites the last
+       window, so 44 bits are traced through the wrong decisions.
+     - A new block's ACS starts only when the previous block's tracebacks
+       have finished, and traceback starts from the trace-forward tag of
+       state 0. S1 extended the rule to every window boundary.
+     - bench run test=bcc_b2b (stage counts of every even residue modulo
+       128)
+   * - L1
+     - A beat is accepted on the first edge of a core reset, because
+       ``llr_ready`` is a register with synchronous reset. ``out_valid``
+       alike.
+     - Replaced by S4. The plan's fix (ready and valid forced low by the
+       asynchronous reset) moved the fault into the neighbours' timing.
+     - bench run test=resets
+   * - L2
+     - Flops behind a closed clock gate never see the synchronous reset,
+       and the BCC traceback controls leave reset unknown.
+     - Each clock gate's enable is forced on during reset.
+     - run planned: four-state simulation from reset
+   * - L3
+     - A change from BCC to LDPC gates the BCC clock off under an
+       unfinished traceback, and the block loses its last bits and
+       ``out_last``.
+     - BCC clocks stay on while any BCC work is outstanding, and the mode
+       change waits for the BCC engine to go idle.
+     - bench run test=mixed
+   * - L4
+     - A reset of one domain breaks the crossings. A status read during a
+       core reset hangs, the core loses its configuration while the
+       register still reads back, and ``cfg_rst_n`` in mid-transfer can
+       deliver a torn word.
+     - Reset state crosses both ways, status reads during a core reset
+       return a defined value, configuration is sent again after a core
+       reset, held data has no reset, and configuration applies at
+       codeword starts.
+     - bench run test=resets
+   * - L5
+     - One reserved descriptor shifts the framing of every later codeword
+       until reset.
+     - ``llr_last`` was added. A reserved code or a wrong count drops the
+       codeword up to ``llr_last``, sends an error beat and counts it.
+     - bench run test=framing
+   * - B1
+     - The lane band between the macro rows holds about 12,400 um2 of
+       cells (about 60% before repair), and about 2,440 nets cross a cut
+       of about 2,400 tracks.
+     - Lane cells spread into the channels between row macros, M6 over the
+       macros carries lane-bus wires, and the shift network and ACS wiring
+       is globally routed before the outline freezes.
+     - run planned: first placement and global route, congestion and
+       lane-pool density
+   * - B2
+     - The one-cycle shift network does not fit. The worst rotation hops
+       160 lanes (400 to 485 um), needs 7 to 10 gate levels and one select
+       drives 648 muxes, for 0.85 to 1.05 ns.
+     - Three copies of the z = 27 lanes, replicated selects, long stages
+       on M6 and M7 with fast Vt, and a folded lane order. The lane pool
+       and shift network are placed and timed alone first.
+     - run planned: placed timing of the shift network at SS
+   * - B3
+     - The size estimate left out hold buffers for about 3,000 macro
+       inputs, and choosing the lane count by instance count alone picks
+       64 lanes, which doubles the z = 81 latency and interval past their
+       limits.
+     - The macros' clocks run about 40 ps early instead of delay chains,
+       81 lanes are kept, and the planned size is corrected from the first
+       synthesis.
+     - run planned: first synthesis count by unit, hold buffer count after
+       the first routed run
+   * - S1
+     - A long ``out_ready`` stall inside a BCC block lets the ACS overwrite
+       survivors that have not been traced back, because the only hold was
+       at block start.
+     - The ACS holds at every window boundary until the traceback of the
+       window to be overwritten can start and has room for its 128 bits.
+     - bench run planned: a 300-cycle ``out_ready`` stall in mid-block
+   * - S2
+     - The eight-bit posterior cannot hold 31 + 12 x 31, and its saturation
+       can reverse a correct bit. A degree-12 bit stored at 127 falls by 21
+       a layer when its checks return +10.
+     - LDPC channel values are saturated to +-15 and message magnitudes to
+       9, so the largest posterior is 123.
+     - run record Model quantization in runs/, bench run test=ldpc_rail
+   * - S3
+     - A BCC block with a framing error cannot be dropped whole, because
+       some of its beats have already left.
+     - Error beats leave in input order. For BCC the error beat ends the
+       partly sent block, and the receiver discards every beat since the
+       previous ``out_last``.
+     - bench run test=framing
+   * - S4
+     - The asynchronous ``rst_n`` forced ``llr_ready`` and ``out_valid``
+       low at any moment, inside the neighbours' setup windows.
+     - ``rst_n`` is synchronized first, and the port registers are reset
+       one clock before the logic behind them.
+     - bench run test=resets, clock-domain crossing check at sign-off
+   * - S5
+     - After ``cfg_rst_n`` alone the registers and the core can hold
+       different configurations.
+     - After a register reset the register block sends its reset values to
+       the core, which applies them at the next codeword's start.
+     - bench run test=resets with a nonzero ``llr_shift``
+
+Minor faults
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - row
+     - failing case
+     - fix
+     - covered by
+   * - O3
+     - A check memory with one sign word per edge needs 134 words at rate
+       1/2 and cannot give R_old for 11 lanes from 64 bits.
+     - Three state words a layer and five edges' signs a word (at most 60
+       words), with the state read a layer ahead into a second register
+       set.
+     - bench run test=ldpc_rates
+   * - O4
+     - With a registered ``llr_ready``, a simple last-beat hold admits the
+       last beat one cycle late.
+     - Ready is decided one beat early.
+     - bench run test=ldpc_latency, with the last beat offered in the
+       first possible cycle
+   * - O5
+     - Fixed latency cannot hold for BCC, whose latency follows the
+       staging backlog.
+     - The fixed latency is an LDPC property. BCC latency is a bound.
+     - stated in the interface, section Latency, and bench run
+       test=ldpc_latency for the LDPC part
+   * - O6
+     - The kit's Verilog model of the macros is single-port with other
+       ports, and it ORs writes.
+     - The project has its own 1R1W model with masked writes and unknown
+       data on a same-cycle read of a written word.
+     - every bench run
+   * - L6
+     - ``out_ready`` through a pin register loses a beat on the first
+       refused cycle.
+     - A two-entry skid buffer with ``out_ready`` on its hold enable.
+     - bench runs with random ``out_ready`` stalls
+   * - L7
+     - A level request seen for two cycles after the acknowledge is served
+       twice.
+     - Four-phase handshake on the register port.
+     - bench run test=resets (register accesses)
+   * - L8
+     - An LLR of -128 gives a magnitude that wraps to 0 and clears a row's
+       messages.
+     - Symmetric saturation at ingress.
+     - bench run test=ldpc_rail
+   * - L9
+     - Unbounded ACS metrics overflow on a long block.
+     - 13-bit modulo metrics compared by the sign of the difference.
+     - bench run test=bcc_long (longer than the wrap period)
+   * - L11
+     - The BCC throughput figure had no defined window, so one bubble a
+       window would read as a miss.
+     - The window runs from the first to the last output beat of a long
+       rate-1/2 block, and the limit stays at 500 cycles per 1,000 bits.
+     - bench run test=bcc_long
+   * - B4
+     - M6 and M8 are both horizontal, so a grid on M5, M6, M8 and M9 has
+       no crossing between M6 and M8.
+     - M7 straps above M6, or M5 joined to M8 by stacked vias.
+     - power grid and IR drop checks at sign-off
+   * - S6
+     - The LLR polarity was not defined.
+     - A positive LLR means bit 0 is more likely, stated in the port table.
+     - every bench run (the model uses the same convention)
+
+Not a fault
+-----------
+
+L10 reported that one shift delta per edge cannot serve both the first
+iteration and the later ones. The design keeps one offset register per
+column, reset to zero for each codeword, and computes the delta from it at
+each read, so the first iteration is correct.

@@ -1,0 +1,797 @@
+FEC decoder specification
+=========================
+
+The ``fec_decoder`` block decodes the forward error correction of the
+802.11 receive path in a Wi-Fi 7 access point. It takes LDPC codewords of
+n = 648, 1296 and 1944 bits (lifting size z = 27, 54 and 81) at rates 1/2,
+2/3, 3/4 and 5/6, and decodes them by layered offset min-sum with eight
+fixed iterations. It also takes BCC blocks of the K = 7 code with
+generators 133 and 171 (octal), punctured to rates 2/3, 3/4 and 5/6 and
+closed by a zero tail, and decodes them with a radix-4 Viterbi decoder.
+One pool of 81 processing lanes serves both codes. The block is one flat
+level in ASAP7 with 23 SRAM macros and runs at 1.0 GHz.
+
+Sixteen decoders sit in the SoC, eight per radio, and each one takes whole
+codewords from up to four spatial streams. The MIMO demapper abuts the west
+edge and feeds the LLR port. Decoded bits leave on the east edge towards the
+MAC descrambler.
+
+What is seen at the ports and registers, including the framing rules and
+the outcome of colliding requests, is specified in the FEC decoder
+interface. This document gives the design behind the ports.
+
+Normal operation
+----------------
+
+A codeword arrives on the LLR port as 64-bit beats of eight LLRs, with its
+stream ID and descriptor on the first beat. The ingress checks the
+descriptor, counts beats, scales every LLR by the configured shift,
+saturates it and writes the beats into the staging memory. A header for
+each codeword enters a queue of four entries, and the engine of the
+codeword's mode takes it from there.
+
+The LDPC engine copies the staged codeword into the free slot of the
+posterior memory while the previous codeword decodes in the other slot. It
+then runs eight iterations over the layers of the 802.11 base matrix, one
+edge a cycle, and finally reads the information columns back in natural
+order for the output packer.
+
+The BCC engine depunctures the staged LLRs, forms sixteen branch metrics a
+cycle and runs one radix-4 step a cycle on 64 add-compare-select (ACS)
+states held in lanes 0 to 63. Decisions go to the survivor memory in
+windows of 64 steps, and each window is traced back from a state found by
+trace-forward tags.
+
+Both engines hand their bits to one output packer, which fills 64-bit beats
+behind a two-entry skid buffer. Results leave in the order in which the
+codewords arrived. The latency of an LDPC codeword depends only on its z and
+rate while ``out_ready`` stays high, and the BCC engine sustains two decoded
+bits a cycle.
+
+Units and data flow
+-------------------
+
+Every module is Verilog-2005, one module a file. Each SRAM, clock gate and
+synchronizer is used through a wrapper (``ram_1r1w_128x64``,
+``ram_1r1w_64x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - unit
+     - macros
+     - function
+   * - ``reset_sync`` (two)
+     -
+     - synchronizes ``rst_n`` and ``cfg_rst_n``, with a port reset one clock
+       ahead of the logic reset
+   * - ``register_block``
+     -
+     - ``cfg_clk`` registers, the register handshake, and the configuration
+       and status crossings
+   * - ``llr_ingress``
+     -
+     - LLR handshake, descriptor check, beat counting, scaling and
+       saturation, drops, the LDPC last-beat hold, header queue
+   * - ``llr_staging``
+     - 2 x 128x64
+     - staged beats of every stream, even beats in one macro and odd beats
+       in the other
+   * - ``ldpc_engine``
+     -
+     - contains the LDPC units below and passes the ACS ports through
+   * - ``layer_scheduler``
+     -
+     - base-matrix tables in the chosen column order, column offsets,
+       pending-write scoreboard, iterations, output pass
+   * - ``posterior_loader``
+     -
+     - staged LLRs into the free posterior slot, two beats a cycle, in
+       cycles without a decoder write
+   * - ``posterior_memory``
+     - 11 x 64x64
+     - posteriors of the codeword in decode and of the next one
+   * - ``shift_network``
+     -
+     - rotates the 648-bit lane bus within z, registered, one cycle
+   * - ``lane_pool``, ``processing_lane`` (81)
+     -
+     - check-node update and Q FIFO per lane, one ``acs_node`` in each of
+       lanes 0 to 63
+   * - ``check_memory``
+     - 8 x 128x64
+     - minima, index and signs of each layer and lane
+   * - ``bcc_engine``
+     -
+     - contains the BCC units below
+   * - ``branch_metric_unit``
+     -
+     - depuncturing and the sixteen radix-4 branch metrics, broadcast to
+       the ACS lanes
+   * - ``survivor_memory``
+     - 2 x 128x64
+     - radix-4 decisions of two windows
+   * - ``traceback_unit``
+     -
+     - traceback from the tag of state 0, one read a cycle, bit-order
+       reversal
+   * - ``output_packer``
+     -
+     - chunks of both engines into 64-bit beats, error beats, skid buffer
+
+The data flow runs west to east. The ingress and staging sit at the LLR
+pins. The loader feeds the posterior macros, whose read data passes the
+shift network on its way into the lanes. The lanes exchange messages with
+the check macros below them, and write posteriors back to the posterior
+macros above them. In BCC mode the branch metrics are broadcast into lanes
+0 to 63, and the decisions go east to the survivor macros and the traceback
+unit. The output packer sits at the east pins.
+
+The two engines share the staging memory, the lanes and the packer, and
+never run at once. An engine starts the codeword at the head of the header
+queue only when the codeword is of its mode and the other engine is idle
+(nothing of a codeword left in it, output chunks included). The LDPC engine
+can start codeword N+1 while its own codeword N still decodes.
+
+Fixed-point formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - quantity
+     - format
+     - range and rule
+   * - port LLR x
+     - 8-bit two's complement
+     - -128 to +127
+   * - staged LLR y
+     - 8-bit two's complement
+     - y = x >>> llr_shift, then saturated to -31 .. +31
+   * - LDPC channel value c
+     - 8-bit two's complement
+     - c = y saturated to -15 .. +15
+   * - posterior P
+     - 8-bit two's complement
+     - at most 123 in magnitude, no saturation needed
+   * - Q = P - R_old
+     - 8-bit two's complement
+     - exact, at most 114 in magnitude
+   * - check magnitude
+     - 5 bits
+     - min(\|Q\|, 31), stored as min1 and min2
+   * - minimum index
+     - 5 bits
+     - edge number within the layer
+   * - check message R
+     - sign and magnitude
+     - magnitude 0 to 9
+   * - BCC LLR
+     - 8-bit two's complement
+     - y, -31 .. +31, 0 for a punctured bit
+   * - branch metric BM
+     - 8-bit two's complement
+     - -124 .. +124
+   * - path metric
+     - 13 bits, modulo 2^13
+     - larger is better, compared by the sign of the difference
+   * - trace-forward tag
+     - 6 bits
+     - a state number
+   * - decision
+     - 2 bits
+     - winning predecessor of a radix-4 step
+
+Every saturation is symmetric, so -128 never reaches a magnitude. The
+posterior bound follows from the channel and message limits. A bit column
+has at most one edge a layer and at most 12 layers (rate 1/2), so a
+posterior is at most 15 + 12 x 9 = 123, which the eight-bit format holds.
+Q leaves out one message, so it stays within 15 + 11 x 9 = 114. Wider
+channel values or messages would overflow the posterior, and a saturated
+posterior can reverse a correct bit (the FEC decoder design review, row S2).
+
+LDPC decoding
+-------------
+
+Code and indexing
+~~~~~~~~~~~~~~~~~
+
+The base matrices are those of IEEE 802.11 for n = 648, 1296 and 1944 at
+the four rates. Each has 24 block columns and L block rows (layers), with
+L = 12, 8, 6 and 4 for rates 1/2, 2/3, 3/4 and 5/6. An entry of -1 is a zero
+block. An entry s is the identity shifted so that check row i of the block
+connects to bit column (i + s) mod z. LLR n of a codeword belongs to block
+column j = n / z and lane i = n mod z.
+
+Algorithm
+~~~~~~~~~
+
+The model and the RTL agree bit for bit on the following.
+
+1. Each channel value is c[n] = y[n] saturated to -15 .. +15, and the
+   posterior starts as P[n] = c[n]. Every column offset off[j] is 0 at the
+   start of the codeword, and R_old is 0 throughout iteration 0.
+2. Eight iterations run. Each iteration processes layers 0 to L-1 in order,
+   and each layer processes its edges in the chosen column order.
+3. For edge k of layer l (column j, shift s) and lane i < z, the lane reads
+   p = P[j z + (i + s) mod z] and forms Q_k = p - R_old_k. It takes
+   mag_k = min(\|Q_k\|, 31) and neg_k = (Q_k < 0).
+4. Over the edges in processing order, the lane keeps min1 (the smallest
+   mag), idx (the first edge that reaches min1, so a later equal value does
+   not replace it), min2 (the smallest mag over the edges other than idx)
+   and the parity (XOR of every neg_k).
+5. After the last edge of the layer, each edge k gets m = min2 if k = idx,
+   else min1. Its magnitude is rmag_k = min(max(m - 1, 0), 9), its sign is
+   rneg_k = parity XOR neg_k, and R_new_k is rmag_k with that sign. The new
+   posterior P = Q_k + R_new_k is written back.
+6. The lane stores min1, min2 and idx, and rneg_k for every edge. In the
+   next iteration R_old_k is rebuilt from them by step 5, with the stored
+   sign.
+7. After iteration 8 the hard decision is bit n = 1 if P[n] < 0, else 0.
+   The information bits n = 0 to K-1 are sent, with K = (24 - L) z.
+
+The column order changes the result only through the tie rule of idx.
+
+Posterior memory and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Posteriors stay rotated in memory, so no inverse rotation exists. Stored
+position i of column j holds natural element (i + off[j]) mod z. A read for
+an edge with shift s rotates by r = (s - off[j]) mod z and then sets
+off[j] = s, so lane i receives stored position (i + r) mod z for i < z. The
+output pass reads each information column with r = (0 - off[j]) mod z. The
+offsets start at zero for each codeword, so one offset register per column
+serves the first iteration and the later ones alike.
+
+Pipeline of one edge
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - step
+   * - 0
+     - read address issued to the posterior macros
+   * - 1
+     - macro read data registered
+   * - 2
+     - shift network output registered at the lanes
+   * - 3
+     - Q, magnitude, min1, min2, idx and parity updated, Q pushed into the
+       lane's Q FIFO
+
+The layer's state words (min1, min2, idx) for R_old are read one layer
+ahead into a second register set in each lane, and the sign words are read
+as the edges arrive.
+
+Layer turnaround
+~~~~~~~~~~~~~~~~
+
+Let t be the cycle in which the last edge of a layer issues. The offset of
+the min-sum update (m - 1, limited to 9) is applied at t+4. For edge k of
+the layer, R_new and P_new are registered at t+5+k and written to the
+posterior memory at t+6+k. The first write-back therefore comes 6 cycles
+after the last read, against the 7 allowed. The next layer issues its
+edges from t+1 on, each one as soon as its column has no write pending.
+
+Schedule rules
+~~~~~~~~~~~~~~
+
+The layer scheduler issues edges by these rules, and the model's latency
+computation uses the same rules.
+
+1. At most one edge issues a cycle, with layers and edges in order.
+2. An edge of column j can issue in cycle c only if every earlier write of
+   column j was issued in a cycle before c. A read and a write of one
+   address never meet in a cycle.
+3. Edge k of layer l is written in cycle t_l + 6 + k, where t_l is the
+   issue cycle of the last edge of layer l.
+4. There are no other gaps, neither between layers nor between iterations.
+5. The output pass reads information columns 0 to K/z - 1 in order, one a
+   cycle when the packer can take it, each after the last write of its
+   column (rule 2).
+
+A stall comes from rule 2 only, when a layer's early edges need columns
+that the previous layer writes late. The column order of each layer is
+chosen offline per z and rate to avoid these stalls, and every z = 81
+latency stays under 1,400 cycles. The generator in ``model/`` writes the
+order to ``model/ldpc_schedule.json``, from which the RTL tables
+(``rtl/layer_tables.v``) and the model are made.
+
+Two slots and fixed latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Codeword N+1 loads into the free slot while codeword N decodes. The loader
+writes only in cycles without a decoder write, and the decode of N+1 starts
+only after the output-pass reads of N.
+
+The ingress holds the counted last beat of an LDPC codeword (``llr_ready``
+low) until the engine raises ``ldpc_admit_last``. The engine raises it only
+when the decode of this codeword can start a fixed number of cycles after
+the last beat is accepted. Because ``llr_ready`` is registered, the ingress
+decides one beat early. From there on the schedule depends only on z and
+rate, so every codeword of one z and rate has the same latency while
+``out_ready`` stays high, whatever came before it.
+
+Latency and interval
+~~~~~~~~~~~~~~~~~~~~
+
+Latency runs from the cycle in which the last LLR beat is accepted to the
+cycle in which the last output beat moves, with ``out_ready`` high. It is
+the sum of the ingress and loading delay, the eight iterations under the
+schedule rules, the output pass and the packer. The interval is the
+largest gap between the last output beats of consecutive codewords sent
+back to back. The table of both, for every z and rate, is printed by
+``model/latency.py`` from the committed column order, and the testbench
+measures the z = 81 latencies and the 1944-bit rate-5/6 interval against
+the limits of 1,500 and 1,300 cycles.
+
+BCC decoding
+------------
+
+Code and puncturing
+~~~~~~~~~~~~~~~~~~~
+
+The encoder takes input u_t, starts in state 0 and ends with six zero
+inputs (the tail). Its outputs are
+a_t = u_t ^ u_t-2 ^ u_t-3 ^ u_t-5 ^ u_t-6 (133) and
+b_t = u_t ^ u_t-1 ^ u_t-2 ^ u_t-3 ^ u_t-6 (171), sent in the order
+a_0 b_0 a_1 b_1 and so on. The punctured rates remove coded bits in each
+period of p input bits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - rate
+     - p
+     - sent
+     - removed
+   * - 1/2
+     - 1
+     - a0 b0
+     - none
+   * - 2/3
+     - 2
+     - a0 b0 a1
+     - b1
+   * - 3/4
+     - 3
+     - a0 b0 a1 b2
+     - b1, a2
+   * - 5/6
+     - 5
+     - a0 b0 a1 b2 a3 b4
+     - b1, a2, b3, a4
+
+Depuncturing inserts an LLR of 0 for each removed bit. BCC uses the staged
+LLR y (up to 31 in magnitude), not the 15 of LDPC. A block of B payload
+bits has S = B + 6 trellis stages, and S must be a multiple of 2, 2, 6 and
+10 for rates 1/2, 2/3, 3/4 and 5/6, so a block holds whole radix-4 steps
+and whole puncturing periods.
+
+Trellis and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State s has six bits, s[5] = u_t-1 (newest) to s[0] = u_t-6 (oldest). One
+radix-4 step covers stages t and t+1 and goes from predecessor s to
+s'' = {u_t+1, u_t, s[5:2]}. The predecessors of s'' are
+p_d = {s''[3:0], d[1:0]} for d = 0 to 3.
+
+The coded bits of a step are a_t = u_t ^ s[4] ^ s[3] ^ s[1] ^ s[0] and
+b_t = u_t ^ s[5] ^ s[4] ^ s[3] ^ s[0], and with s' = {u_t, s[5:1]} the
+same equations on s' and u_t+1 give a_t+1 and b_t+1. The branch metric
+index is c = {a_t, b_t, a_t+1, b_t+1}, with a_t in bit 3. With the LLRs A0,
+B0, A1 and B1 of those four coded bits, BM[c] is the sum of the four LLRs,
+each negated where its bit of c is 1. The branch metric unit broadcasts all
+sixteen values (-124 .. +124) to lanes 0 to 63 every step.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics are 13 bits wide, kept modulo 2^13, and larger is better. At
+block start state 0 has metric 0 and every other state -1024 (13'h1C00).
+The candidate through predecessor d is cand_d = metric(p_d) + BM[c_d]
+modulo 2^13. Candidate X beats candidate Y when bit 12 of
+(cand_Y - cand_X) mod 2^13 is set, which means X is strictly greater. The
+tournament is fixed:
+
+1. A = 1 if cand_1 beats cand_0, else 0.
+2. B = 3 if cand_3 beats cand_2, else 2.
+3. The winner is B if cand_B beats cand_A, else A.
+
+The new metric is cand_winner and the decision is the winner (2 bits).
+
+The comparison is valid while the metrics of the 64 states lie within 2^12
+of each other. Any state is reached from the best state of six stages
+earlier, and a stage moves a metric by -62 to +62, so after six stages the
+spread is at most 6 x 124 = 744. Before that it is at most the start offset
+plus the same, 1,024 + 744 = 1,768. Both are below 4,096, so no
+normalization is needed on a block of any length.
+
+Windows and traceback
+~~~~~~~~~~~~~~~~~~~~~
+
+A block has S/2 steps, cut into windows of 64 steps (128 stages) from its
+first step. The last window may be partial. Each state carries a
+trace-forward tag. In the first step of a window the new tag of s'' is its
+winning predecessor p_winner, which is the state at the window boundary. In
+the other steps the new tag is the tag of the winning predecessor.
+
+The traceback of window w (not the last) starts at the end of window w+1
+from state T, the tag of state 0 at that time. It walks the decisions of
+window w from its last step back to its first. With s the state after step
+k, d = dec_k(s), the emitted bits are u_2k+1 = s[5] and u_2k = s[4], and
+the previous state is {s[3:0], d}. The last window of a block is traced
+from state 0 after the block's last step (the tail ends in state 0), and
+the window before it from the tag of state 0 at that point. The traceback
+emits each window's bits last first, and a reversal buffer of 128 bits puts
+them back in order. The payload u_0 to u_B-1 is sent in order and the six
+tail bits are dropped.
+
+Flow control
+~~~~~~~~~~~~
+
+The survivor memory holds two windows. The ACS writes window w+2 over
+window w while the traceback reads window w, so the ACS holds at every
+window boundary until the traceback of the window that is about to be
+overwritten can start and the reversal buffer has room for its 128 bits.
+A traceback never stalls once it has started. A stall of ``out_ready``
+therefore stops the ACS at the next window boundary and never lets it
+overwrite decisions that have not been traced.
+
+A new block's ACS starts only when every traceback of the previous block
+has finished. With ``out_ready`` high and the input ahead, the engine runs
+one radix-4 step a cycle and sends two bits a cycle.
+
+Memory layouts
+--------------
+
+Macros are 1R1W with a per-bit write mask. Read data appears in the cycle
+after the read is issued. A read of a word written in the same cycle
+returns unknown data in the project's macro model, and the design never
+does it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - memory
+     - macros
+     - layout
+   * - staging
+     - 2 x 128x64
+     - even beats in macro 0, odd beats in macro 1, one beat a word, 256
+       beats. Each codeword takes an even number of beats (a zero beat is
+       added to an odd count), so it starts on a pair, and the engines pop
+       one pair a cycle.
+   * - posterior
+     - 11 x 64x64
+     - lane i in macro i/8, byte i mod 8. Word {slot, column}: slot 0 in
+       words 0 to 23, slot 1 in words 32 to 55. The 56 bits of lanes 81 to
+       87 are masked.
+   * - check
+     - 8 x 128x64
+     - macro g serves lanes 10g to 10g+9, and macro 7 also lane 80. Each
+       layer has three state words (min1, min2 and idx, 5 bits a lane, 55
+       bits for 11 lanes) and sign words with the rneg of five edges a word
+       (55 bits for 11 lanes).
+   * - survivor
+     - 2 x 128x64
+     - one radix-4 step a word, states 0 to 31 in macro 0 and 32 to 63 in
+       macro 1, two bits a state, two windows of 64 words
+   * - Q FIFO
+     - flip-flops
+     - 24 entries of 8 bits in each lane
+
+The survivor memory is written in one address order and rewritten in the
+reverse order. The window being traced back is overwritten by the window
+after next, with each write one address behind the traceback read, so the
+two windows share 128 words without a spare.
+
+Output
+------
+
+Both engines send chunks of up to 81 bits to the packer, with the number of
+valid bits (LSB first), a last flag, an error flag and the stream. The
+packer fills 64-bit beats, first bit in bit 0, and ends the codeword's last
+beat with zeros. An error chunk (count 0, last and error set) makes the
+packer discard a partly filled beat and send one error beat instead. The
+beats and their rules at the port are given in the FEC decoder interface,
+section Output port.
+
+Configuration and status
+------------------------
+
+The register block runs on ``cfg_clk``. It sends the configuration
+(``llr_shift``) to the core by request and acknowledge with held data, and
+the held register has no reset, so a transfer never delivers a torn word.
+It sends after every CONTROL write, after ``cfg_rst_n`` ends (the reset
+values) and after ``rst_n`` ends. The core applies the configuration at the
+first beat of the next codeword. ``config_valid`` falls with the core reset
+and rises when a configuration has arrived, and ``llr_ready`` stays low
+until then.
+
+Core status returns the same way, one snapshot a read. The counters of
+dropped and decoded codewords live in the register block and count pulses
+from the ingress and the packer.
+
+Clock gating
+------------
+
+Three groups of flops are gated through ``clock_gate``, which uses the
+kit's integrated clock gate:
+
+* the Q FIFO stages,
+* the BCC logic while no BCC work (ACS, traceback or packing) is
+  outstanding,
+* lanes at or above z.
+
+Each gate's enable is ``enable | core_reset``, so a synchronous reset
+reaches the flops behind a closed gate. The test enable of each gate is
+``scan_en``. A change from BCC to LDPC waits for the BCC engine to go idle,
+so the gate never closes under an unfinished traceback.
+
+Resets
+------
+
+Each clock domain has its own ``reset_sync``. Functional flops use a
+synchronous active-high reset (``core_reset`` in the ``clk`` domain,
+``cfg_reset`` in the ``cfg_clk`` domain) or none, because the kit's scan
+flops have no asynchronous reset. Only the flops of ``reset_sync`` and
+``sync_cell`` differ.
+
+The synchronizer gives two outputs. The port reset reaches the registers of
+``llr_ready`` and ``out_valid`` one clock before the logic reset reaches the
+logic behind them, so no port accepts a transfer while that logic is in
+reset, and no raw asynchronous reset reaches a port.
+
+A core reset alone cuts an output codeword short without ``out_last``, and
+no beat from before the reset leaves after it. The registers keep their
+values. A register reset alone returns the registers to their reset values
+and sends those values to the core, which applies them at the next
+codeword's first beat while traffic continues. Each domain's reset state is
+synchronized into the other, and the minimum lengths are given in the FEC
+decoder interface, section Resets.
+
+Floorplan
+---------
+
+The core outline comes from the first synthesis with scan flops:
+
+    core area = (cell area + 5,946 um2 of macros) / 0.50
+
+at an aspect ratio of 1.6:1 with the long axis west to east. The macro area
+is 11 x (8.36 x 28.0) + 12 x (8.36 x 33.6) = 2,575 + 3,371 um2. About
+250 x 155 um is expected, which implies 13,400 um2 of cells. The outline is
+fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - region
+     - contents
+   * - west band
+     - ``llr_`` pins, ``llr_ingress``, the two staging macros upright next
+       to the pins, the loader
+   * - north row
+     - the 11 posterior macros upright, each above its eight lanes, in
+       mirrored pairs that share one pin channel, with the shift network
+       below them
+   * - centre
+     - the lane pool, lanes 0 to 63 first, with the 648-bit lane bus
+       running west to east and no macro in its path
+   * - south row
+     - the eight check macros, each below its lane group, then the two
+       survivor macros at the east end
+   * - east band
+     - traceback unit, output packer, ``out_`` pins
+   * - north edge
+     - register port, clocks, resets and scan pins, with
+       ``register_block`` below them
+
+The lane pool alone would start near 60% density. Its cells can spread into
+the channels between the row macros, and M6 over the macros carries
+lane-bus wires. Macros sit flush with the core edge so that no short row
+lacks tap cells (rows under 30 um next to a macro), and on the
+manufacturing grid. Before freeze the shift network and ACS wiring is
+globally routed and the local density of the lane pool is read.
+
+A folded lane order (lanes 0 to 40 west to east and 41 to 80 back beside
+them) halves the longest rotation. The lane pool is placed with the shift
+network alone before freeze, and the order that closes timing is kept.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) drives one tree. The ``rclk`` and ``wclk`` pins of the
+macros hang on it about 40 ps ahead of the registers that drive them, which
+covers the macros' 50 ps hold time without delay cells on their roughly
+3,300 inputs. The west and east port registers are balanced within the
+sign-off window. ``cfg_clk`` (200 MHz) is asynchronous to ``clk`` and has
+its own small tree for the register block. In scan shift both clocks run
+at 100 MHz.
+
+Scan and power
+--------------
+
+Every functional flop becomes a scan flop after the floorplan. The flops
+are stitched by location after global placement into 16 chains whose
+lengths differ by at most one flop. A lockup latch is placed where a chain
+changes clock domain, and no chain ends on the first stage of a
+synchronizer. ``scan_en`` has its own buffer tree and drives the test
+enable of every clock gate.
+
+The power grid uses follow-pin rails on M1 and M2, straps on M5 and a mesh
+on M8 and M9, with the supply pins on M9. Each strap layer must cross the
+next one up, so M6 straps need M7 straps above them, or M5 joins M8
+through stacked vias. The macros' M4 supply stripes are joined by M5 straps
+over each macro. Signals use M1 to M7 only.
+
+Planned size
+------------
+
+The estimate at 81 lanes is given below. It exceeds the requirement's
+figure of about 50,000 instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - basis
+     - instances
+   * - Q FIFOs
+     - 81 x 24 x 8 flip-flops
+     - 15,600
+   * - lane datapaths
+     -
+     - 24,000
+   * - ACS (64 states)
+     -
+     - 13,000
+   * - shift network
+     -
+     - 5,000 to 6,500
+   * - scheduler tables
+     -
+     - 3,000
+   * - ingress, staging control, packer, BCC control, registers
+     -
+     - 5,000
+   * - hold and repair buffers
+     -
+     - the remainder
+   * - total
+     -
+     - 70,000 to 80,000
+
+With 64 lanes each z = 81 layer would take two passes, and the 17 rows
+outside a pass would need about 3,500 flip-flops to reach the write-back,
+or a second rotator. That saves under 5,000 instances, which is within what
+synthesis settings move, and it doubles the z = 81 latency and interval
+past their limits. The lane count is therefore 81. The first synthesis
+counts instances by unit, and this estimate is corrected from that count,
+neither padded nor cut.
+
+Budgets and margins
+-------------------
+
+Timing
+~~~~~~
+
+The corner is SS at 0.63 V and 100 C with a 1.0 ns period, 30 ps of setup
+uncertainty and 5% OCV. Three one-cycle paths set the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - path
+     - design measures
+   * - shift network
+     - register at the macros, 7 to 10 gate levels (six-input AO cells are
+       off the approved list) and 400 um or more of wire. z = 27 feeds
+       three copies of its lanes so that only z = 54 needs wrap inputs,
+       each stage's select is replicated per column group, and the long
+       stages route on M6 and M7.
+   * - ACS loop
+     - about 0.84 ns estimated, with the state metrics crossing lanes 0
+       to 63
+   * - lane subtract, saturate and compare
+     - Q, magnitude and minimum update in cycle 3 of the edge pipeline
+
+Flip-flops are LVT or RVT. SLVT cells go only to failing paths, and their
+share stays at or under 32% of instances. The macros' Liberty is typical
+only (clock to read data 218 ps, setup and hold 50 ps), so every figure
+that rests on it is an estimate and carries a 10% derate.
+
+LDPC cycles
+~~~~~~~~~~~
+
+The cycle counts of the plan for z = 81, one edge a cycle, with the
+802.11 matrices in natural column order and with a chosen order, are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - z = 81
+     - layers
+     - edges
+     - decode, natural order
+     - decode, chosen order
+   * - rate 1/2
+     - 12
+     - 86
+     - 1,462
+     - about 1,310
+   * - rate 2/3
+     - 8
+     - 88
+     - 1,218
+     - about 1,160
+   * - rate 3/4
+     - 6
+     - 85
+     - 1,075
+     - about 1,030
+   * - rate 5/6
+     - 4
+     - 79
+     - 898
+     - about 875
+
+About 6 cycles of ingress and 25 of output pass come on top. In natural
+order rate 1/2 would reach about 1,493 cycles against the limit of 1,500,
+which is why the column order is chosen to keep every z = 81 latency under
+1,400. The 1944-bit rate-5/6 interval is about 910 cycles against 1,300,
+because the next codeword is loaded during the decode.
+
+The loader needs 122 write cycles for a 1944-bit codeword (244 staged
+beats, two a cycle). At rate 5/6 the decode writes 8 x 79 = 632 of its
+about 875 cycles, which leaves about 240 free.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - memory
+     - largest use
+     - capacity
+   * - staging
+     - 244 beats of a 1944-bit codeword
+     - 256 beats
+   * - posterior
+     - two slots of 24 words, 81 lanes
+     - 64 words, 88 lanes
+   * - check
+     - 60 words (rate 1/2: 12 layers of three state words and two sign
+       words, for layers of up to 10 edges)
+     - 128 words
+   * - survivor
+     - two windows of 64 steps
+     - 128 words
+   * - Q FIFO
+     - 23 entries (a layer of 22 edges and the next layer's first Q)
+     - 24 entries
+
+The longest layers have 22 edges (rate 5/6 at z = 27 and 54). Their Q
+values are all still in the FIFO at t+4, when the first Q of the next layer
+arrives, and the first of them leaves at t+5.
+
+Power
+~~~~~
+
+The macros are taken at 3 mW for each 64x64 and 4 mW for each 128x64, 81 mW
+in all. The static IR drop must stay at or under 3% of each rail at the
+power of the workload run.
