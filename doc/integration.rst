@@ -1,0 +1,165 @@
+FEC decoder integration notes
+=============================
+
+``fec_decoder`` is delivered as one flat hard block in ASAP7. The SoC
+places sixteen of them, eight per radio. The MIMO demapper abuts the west
+edge and drives the LLR port, and the decoded bits leave on the east edge
+towards the MAC descrambler. Register access, clocks, resets and scan enter
+on the north edge.
+
+Outline and pins
+----------------
+
+The core outline is set from the first synthesis by the rule in the FEC
+decoder specification, section Floorplan, at an aspect ratio of 1.6:1 with
+the long axis west to east. About 250 x 155 um is expected, and the outline
+is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - pins
+   * - west
+     - ``llr_valid``, ``llr_ready``, ``llr_data``, ``llr_last``,
+       ``llr_stream``, ``llr_desc``
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_data``, ``out_stream``,
+       ``out_last``, ``out_error``
+   * - north
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``reg_req``,
+       ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     - none
+
+Signals and pins use M1 to M7, and M8 and M9 carry the block's power
+grid.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - clock
+     - frequency
+     - use
+   * - ``clk``
+     - 1.0 GHz
+     - core, LLR port, output port
+   * - ``cfg_clk``
+     - 200 MHz
+     - register port, asynchronous to ``clk``
+   * - both
+     - 100 MHz
+     - scan shift
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock. The
+macros' clock pins are clocked about 40 ps ahead of the registers that
+drive them, inside the block's own tree, so the SoC sees one clock input
+for each domain.
+
+``rst_n`` and ``cfg_rst_n`` are active low and can be asserted and
+released at any time. Each is synchronized inside the block, and both
+clocks must run while either reset is low. The minimum length of each reset
+is given in the FEC decoder interface, section Resets. During scan shift
+both resets must be inactive.
+
+Constraints
+-----------
+
+The constraints are kept in ``constraints/``, by mode (``func`` and
+``shift``) and within each mode by clock and interface. The port budgets
+below are the SoC's view of the block's neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 24 24 10
+
+   * - interface
+     - mode
+     - input delay, min and max
+     - output delay, min and max
+     - load
+   * - ``llr_`` (west)
+     - func
+     - 0, 0.40 ns
+     - 0, 0.50 ns
+     - 2 fF
+   * - ``out_`` (east)
+     - func
+     - 0, 0.50 ns
+     - 0, 0.50 ns
+     - 10 fF
+   * - ``reg_`` (north)
+     - func
+     - 0, 2.00 ns
+     - 0, 2.25 ns
+     - 5 fF
+   * - ``scan_`` (north)
+     - shift
+     - 0, 4.0 ns
+     - 0, 4.0 ns
+     - 5 fF
+
+The requirements give no budget for ``llr_ready`` and ``out_ready``.
+``llr_ready`` takes the west output budget, and ``out_ready`` takes 0.5 ns
+because it comes from the east neighbour over a long wire. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. Paths between ``clk`` and ``cfg_clk`` and
+from the asynchronous resets are bounded by a maximum delay of one core
+period (1.0 ns) instead of a false path. Every input is registered next to
+its pin and every output leaves from a register, so the budgets above hold
+for any neighbour that meets them.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``,
+whose lengths differ by at most one flop. ``scan_en`` is 1 in shift mode
+and 0 in functional mode, and it also opens every clock gate of the block.
+Chains that cross between the two clock domains have a lockup latch at the
+crossing, so both clocks can shift together at 100 MHz. ``scan_out`` is
+driven only in the layout, where the chains are stitched, and reads 0 in
+RTL simulation.
+
+Power
+-----
+
+The supply pins are on M9, on the block's M8 and M9 mesh. The static IR
+drop inside the block stays at or under 3% of each rail at the power of the
+sustained workload run, with 3 mW taken for each of the 11 64x64 macros
+and 4 mW for each of the 12 128x64 macros (81 mW in all). The drop of the
+SoC grid adds to that of the block, so the SoC must keep its own share of
+the rail's budget above the M9 pins.
+
+Hand-off views
+--------------
+
+The Makefile builds the views below from a clean checkout and the installed
+tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - GDS
+     - routed layout with the macros merged
+   * - LEF
+     - abstract with pins, obstructions and supply pins
+   * - Liberty
+     - timing models of the block at SS and FF
+   * - netlist
+     - routed Verilog netlist, scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - constraints of both modes
+
+The SRAM macros of the kit have a typical-only Liberty model. Every figure
+that rests on it, macro paths in the block's Liberty views among them, is
+an estimate and carries a 10% derate.
