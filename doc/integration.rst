@@ -57,7 +57,8 @@ Clocks and resets
      - 100 MHz
      - scan shift
 
-Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock. The
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
+setup uncertainty and 10 ps of hold uncertainty on every clock. The
 macros' clock pins are clocked about 40 ps ahead of the registers that
 drive them, inside the block's own tree, so the SoC sees one clock input
 for each domain.

@@ -336,11 +336,11 @@ BCC decoding
 Code and puncturing
 ~~~~~~~~~~~~~~~~~~~
 
-The encoder takes input u_t, starts in state 0 and ends with six zero
+The encoder takes input u(t), starts in state 0 and ends with six zero
 inputs (the tail). Its outputs are
-a_t = u_t ^ u_t-2 ^ u_t-3 ^ u_t-5 ^ u_t-6 (133) and
-b_t = u_t ^ u_t-1 ^ u_t-2 ^ u_t-3 ^ u_t-6 (171), sent in the order
-a_0 b_0 a_1 b_1 and so on. The punctured rates remove coded bits in each
+a(t) = u(t) ^ u(t-2) ^ u(t-3) ^ u(t-5) ^ u(t-6) (133) and
+b(t) = u(t) ^ u(t-1) ^ u(t-2) ^ u(t-3) ^ u(t-6) (171), sent in the order
+a(0) b(0) a(1) b(1) and so on. The punctured rates remove coded bits in each
 period of p input bits as follows.
 
 .. list-table::
@@ -377,15 +377,15 @@ and whole puncturing periods.
 Trellis and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-State s has six bits, s[5] = u_t-1 (newest) to s[0] = u_t-6 (oldest). One
+State s has six bits, s[5] = u(t-1) (newest) to s[0] = u(t-6) (oldest). One
 radix-4 step covers stages t and t+1 and goes from predecessor s to
-s'' = {u_t+1, u_t, s[5:2]}. The predecessors of s'' are
+s'' = {u(t+1), u(t), s[5:2]}. The predecessors of s'' are
 p_d = {s''[3:0], d[1:0]} for d = 0 to 3.
 
-The coded bits of a step are a_t = u_t ^ s[4] ^ s[3] ^ s[1] ^ s[0] and
-b_t = u_t ^ s[5] ^ s[4] ^ s[3] ^ s[0], and with s' = {u_t, s[5:1]} the
-same equations on s' and u_t+1 give a_t+1 and b_t+1. The branch metric
-index is c = {a_t, b_t, a_t+1, b_t+1}, with a_t in bit 3. With the LLRs A0,
+The coded bits of a step are a(t) = u(t) ^ s[4] ^ s[3] ^ s[1] ^ s[0] and
+b(t) = u(t) ^ s[5] ^ s[4] ^ s[3] ^ s[0]. With s' = {u(t), s[5:1]} the
+same equations on s' and u(t+1) give a(t+1) and b(t+1). The branch metric
+index is c = {a(t), b(t), a(t+1), b(t+1)}, with a(t) in bit 3. With the LLRs A0,
 B0, A1 and B1 of those four coded bits, BM[c] is the sum of the four LLRs,
 each negated where its bit of c is 1. The branch metric unit broadcasts all
 sixteen values (-124 .. +124) to lanes 0 to 63 every step.
@@ -425,12 +425,12 @@ the other steps the new tag is the tag of the winning predecessor.
 The traceback of window w (not the last) starts at the end of window w+1
 from state T, the tag of state 0 at that time. It walks the decisions of
 window w from its last step back to its first. With s the state after step
-k, d = dec_k(s), the emitted bits are u_2k+1 = s[5] and u_2k = s[4], and
+k, d = dec(k, s), the emitted bits are u(2k+1) = s[5] and u(2k) = s[4], and
 the previous state is {s[3:0], d}. The last window of a block is traced
 from state 0 after the block's last step (the tail ends in state 0), and
 the window before it from the tag of state 0 at that point. The traceback
 emits each window's bits last first, and a reversal buffer of 128 bits puts
-them back in order. The payload u_0 to u_B-1 is sent in order and the six
+them back in order. The payload u(0) to u(B-1) is sent in order and the six
 tail bits are dropped.
 
 Flow control
