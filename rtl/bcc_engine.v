@@ -183,6 +183,7 @@ module bcc_engine (
             decision_valid <= 1'b0;
             decision_window_end <= 1'b0;
             decision_block_end <= 1'b0;
+            step_first <= 1'b0;
         end else begin
             init_pending <= start_block;
             issued <= issue;
@@ -190,6 +191,9 @@ module bcc_engine (
             decision_valid <= step_valid;
             decision_window_end <= step_valid & step_window_last;
             decision_block_end <= step_valid & step_block_last;
+            if (issued) begin
+                step_first <= issued_first;
+            end
         end
     end
 
@@ -202,7 +206,6 @@ module bcc_engine (
             issued_address <= write_address;
         end
         if (issued) begin
-            step_first <= issued_first;
             step_window_last <= issued_window_last;
             step_block_last <= issued_block_last;
             step_later <= issued_later;

@@ -208,9 +208,15 @@ module traceback_unit (
         if (core_reset) begin
             output_full <= 1'b0;
             output_second <= 1'b0;
+            has_second <= 1'b0;
+            output_last <= 1'b0;
+            output_error <= 1'b0;
         end else if (load_output) begin
             output_full <= 1'b1;
             output_second <= 1'b0;
+            has_second <= ~start_skip & (window_payload > 8'd64);
+            output_last <= start_skip | window_last;
+            output_error <= start_skip | (window_error & window_last);
         end else if (output_full & chunk_ready) begin
             output_full <= ~final_chunk;
             output_second <= ~final_chunk;
@@ -222,16 +228,10 @@ module traceback_unit (
             output_bits <= 128'd0;
             first_count <= 7'd0;
             second_count <= 7'd0;
-            has_second <= 1'b0;
-            output_last <= 1'b1;
-            output_error <= 1'b1;
             output_stream <= pending_stream;
         end else if (load_window) begin
             output_bits <= window_bits & payload_mask;
             output_stream <= window_stream;
-            output_last <= window_last;
-            output_error <= window_error & window_last;
-            has_second <= window_payload > 8'd64;
             if (window_payload > 8'd64) begin
                 first_count <= 7'd64;
             end else begin

@@ -29,6 +29,7 @@ module bcc_engine_tb;
     integer ldpc_percent;
     integer seed;
     integer limit;
+    integer reset_at;
 
     // engine ports
     wire bcc_cw_pop;
@@ -301,6 +302,15 @@ module bcc_engine_tb;
                 last_step_cycle = cycle;
                 steps_seen = steps_seen + 1;
             end
+            if ((^{bcc_cw_pop, bcc_cw_done_pop, bcc_stage_pop, bcc_idle, bcc_clock_enable, acs_init, acs_step,
+                   acs_window_first, bcc_chunk_valid, bcc_chunk_last, bcc_chunk_error}) === 1'bx) begin
+                $display("FAIL cycle %0d: unknown control output", cycle);
+                failures = failures + 1;
+            end
+            if (bcc_chunk_valid && (^{bcc_chunk_count, bcc_chunk_stream}) === 1'bx) begin
+                $display("FAIL cycle %0d: unknown chunk count or stream", cycle);
+                failures = failures + 1;
+            end
             if ((acs_step || acs_init) && !bcc_clock_enable) begin
                 $display("FAIL cycle %0d: ACS work with its clock gated", cycle);
                 failures = failures + 1;
@@ -331,6 +341,7 @@ module bcc_engine_tb;
         if (!$value$plusargs("ldpc_percent=%d", ldpc_percent)) ldpc_percent = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("limit=%d", limit)) limit = 2000000;
+        if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
         index = $urandom(seed);
 
         $sformat(file_name, "%0s.blocks.hex", case_name);
@@ -368,6 +379,17 @@ module bcc_engine_tb;
         while ((beat_index < expect_count || !bcc_idle) && cycle < limit) begin
             @(posedge clk);
             cycle = cycle + 1;
+            if (cycle == reset_at) begin
+                $display("core reset at cycle %0d after %0d beats", cycle, beat_index);
+                core_reset <= 1'b1;
+                repeat (5) @(posedge clk);
+                core_reset <= 1'b0;
+                beat_index = 0;
+                gathered = 0;
+                gather = 128'd0;
+                output_bits = 0;
+                steps_seen = 0;
+            end
         end
         repeat (20) @(posedge clk);
 
