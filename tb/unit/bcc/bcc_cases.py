@@ -230,6 +230,19 @@ def case_blocks(name, rng):
         blocks.append(make_block(rng, 0, 122, 10, 5.0, 2, done_error=True))
         blocks.append(make_block(rng, 0, 2, 10, 0.0, 3))
         blocks.append(make_block(rng, 1, 124, 10, 0.0, 0))
+    elif name == "random":
+        for _ in range(40):
+            if rng.random() < 0.08:
+                blocks.append(reserved_block(rng.randint(0, 3)))
+                continue
+            rate = rng.randint(0, 3)
+            multiple = STAGE_MULTIPLE[rate]
+            stages = multiple * rng.randint((8 + multiple - 1) // multiple, 2000 // multiple)
+            blocks.append(make_block(rng, rate, payload_for_stages(stages), 10, rng.choice([0.0, 4.0, 7.0]),
+                                     rng.randint(0, 3), done_error=rng.random() < 0.1))
+    elif name == "largest":
+        blocks.append(make_block(rng, 3, 65534, 12, 4.0, 1))
+        blocks.append(make_block(rng, 0, 65530, 10, 5.0, 2))
     else:
         raise SystemExit("unknown case " + name)
     return blocks
