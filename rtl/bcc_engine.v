@@ -76,8 +76,19 @@ module bcc_engine (
     reg [1:0] window_index;
     reg later_window;
 
+    // The room flag is registered because it comes from the traceback unit at the far side of the
+    // lane pool. Seeing it a cycle late is still safe, as no traceback can start in that cycle.
+    reg room_seen;
+    always @(posedge clk) begin
+        if (core_reset) begin
+            room_seen <= 1'b0;
+        end else begin
+            room_seen <= traceback_room;
+        end
+    end
+
     wire window_start = window_step == 6'd0;
-    wire issue = (phase == RUN) & step_ready & (~window_start | ~later_window | traceback_room);
+    wire issue = (phase == RUN) & step_ready & (~window_start | ~later_window | room_seen);
     wire block_last = steps_left == 16'd1;
     wire window_last = (window_step == 6'd63) | block_last;
     wire [6:0] write_address = {window_index[0], window_index[1] ? ~window_step : window_step};
