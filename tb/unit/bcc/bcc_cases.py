@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Cases for the BCC engine unit testbench.
-
-Each case is a list of blocks. A block is encoded, punctured, given noisy
-six-bit LLRs and laid out as staging pairs. The expected output beats come
-from a bit-exact model of the windowed decoder (trace-forward tags, windows
-of 64 steps), and the model is checked against the payload on blocks that
-decode without error.
-"""
+"""Cases for the BCC engine unit testbench, with a bit-exact model of the windowed decoder."""
 
 import argparse
 import random
