@@ -77,7 +77,8 @@ module bcc_engine (
     reg later_window;
 
     // The room flag is registered because it comes from the traceback unit at the far side of the
-    // lane pool. Seeing it a cycle late is still safe, as no traceback can start in that cycle.
+    // lane pool. Seeing it a cycle late is safe, as the only traceback that can start meanwhile is the
+    // one that the waiting window needs.
     reg room_seen;
     always @(posedge clk) begin
         if (core_reset) begin
