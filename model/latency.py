@@ -35,7 +35,7 @@ def load_schedule(path=SCHEDULE_PATH):
 
 
 def decode_timing(layers, iterations=ITERATIONS):
-    """Issue and write cycles of every edge, first read in cycle 0."""
+    # cycles count from the first read of the decode
     next_issue = 0
     last_write = {}
     write_cycles = []
@@ -65,7 +65,6 @@ def decode_timing(layers, iterations=ITERATIONS):
 
 
 def output_pass(timing, z, information_columns):
-    """Reads of the information columns and the beats they feed, cycles from the first decode read."""
     last_write = timing["column_last_write"]
     total_bits = z * information_columns
     cycle = timing["last_issue"] + 1
