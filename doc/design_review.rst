@@ -26,7 +26,8 @@ Serious faults
      - LLRs are scaled by a register-set shift and saturated to +-31 at
        ingress, messages are sign and magnitude, and every saturation is
        symmetric. S2 tightened the LDPC limits.
-     - run record Model quantization in runs/, bench run test=ldpc_rail
+     - run planned: model quantization (``model/quantization.py``), bench
+       run test=rail
    * - O2
      - Back-to-back BCC blocks overrun the survivor memory. A block of 150
        steps still has 42 words of its first window to trace when the next
@@ -105,14 +106,16 @@ Serious faults
        at block start.
      - The ACS holds at every window boundary until the traceback of the
        window to be overwritten can start and has room for its 128 bits.
-     - bench run planned: a 300-cycle ``out_ready`` stall in mid-block
+     - bench run test=bcc_b2b (a 300-cycle ``out_ready`` stall in the
+       middle of its longest block)
    * - S2
      - The eight-bit posterior cannot hold 31 + 12 x 31, and its saturation
        can reverse a correct bit. A degree-12 bit stored at 127 falls by 21
        a layer when its checks return +10.
      - LDPC channel values are saturated to +-15 and message magnitudes to
        9, so the largest posterior is 123.
-     - run record Model quantization in runs/, bench run test=ldpc_rail
+     - run planned: model quantization (``model/quantization.py``), bench
+       run test=rail
    * - S3
      - A BCC block with a framing error cannot be dropped whole, because
        some of its beats have already left.
@@ -155,14 +158,13 @@ Minor faults
      - With a registered ``llr_ready``, a simple last-beat hold admits the
        last beat one cycle late.
      - Ready is decided one beat early.
-     - bench run test=ldpc_latency, with the last beat offered in the
-       first possible cycle
+     - bench run test=latency, with beats offered back to back
    * - O5
      - Fixed latency cannot hold for BCC, whose latency follows the
        staging backlog.
      - The fixed latency is an LDPC property. BCC latency is a bound.
-     - stated in the interface, section Latency, and bench run
-       test=ldpc_latency for the LDPC part
+     - FEC decoder interface, section Latency, and bench run test=latency
+       for the LDPC part
    * - O6
      - The kit's Verilog model of the macros is single-port with other
        ports, and it ORs writes.
@@ -173,17 +175,17 @@ Minor faults
      - ``out_ready`` through a pin register loses a beat on the first
        refused cycle.
      - A two-entry skid buffer with ``out_ready`` on its hold enable.
-     - bench runs with random ``out_ready`` stalls
+     - bench run test=stalls
    * - L7
      - A level request seen for two cycles after the acknowledge is served
        twice.
      - Four-phase handshake on the register port.
-     - bench run test=resets (register accesses)
+     - bench run test=registers
    * - L8
      - An LLR of -128 gives a magnitude that wraps to 0 and clears a row's
        messages.
      - Symmetric saturation at ingress.
-     - bench run test=ldpc_rail
+     - bench run test=rail
    * - L9
      - Unbounded ACS metrics overflow on a long block.
      - 13-bit modulo metrics compared by the sign of the difference.

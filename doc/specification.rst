@@ -298,9 +298,10 @@ computation uses the same rules.
 A stall comes from rule 2 only, when a layer's early edges need columns
 that the previous layer writes late. The column order of each layer is
 chosen offline per z and rate to avoid these stalls, and every z = 81
-latency stays under 1,400 cycles. The generator in ``model/`` writes the
-order to ``model/ldpc_schedule.json``, from which the RTL tables
-(``rtl/layer_tables.v``) and the model are made.
+latency stays under 1,400 cycles. ``model/column_order.py`` writes the
+order to ``model/ldpc_schedule.json``. The model reads that file, and
+``model/gen_layer_tables.py`` makes the RTL tables (``rtl/layer_tables.v``)
+from it.
 
 Two slots and fixed latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,13 +323,158 @@ Latency and interval
 
 Latency runs from the cycle in which the last LLR beat is accepted to the
 cycle in which the last output beat moves, with ``out_ready`` high. It is
-the sum of the ingress and loading delay, the eight iterations under the
-schedule rules, the output pass and the packer. The interval is the
-largest gap between the last output beats of consecutive codewords sent
-back to back. The table of both, for every z and rate, is printed by
-``model/latency.py`` from the committed column order, and the testbench
-measures the z = 81 latencies and the 1944-bit rate-5/6 interval against
-the limits of 1,500 and 1,300 cycles.
+made of a fixed start delay, the eight iterations under the schedule
+rules, the output pass and the packer. The decode starts 6 cycles after the
+last beat is accepted, an output-pass read reaches the packer 3 cycles
+after it issues, and a beat reaches the port 2 cycles after the packer
+completes it. The packer holds up to 226 bits and sends one beat a cycle.
+The interval is the spacing of consecutive decodes of one z and rate sent
+back to back, from the first read of one decode to the first read of the
+next, which is also the spacing of their last output beats.
+
+The figures below are printed by ``model/latency.py`` from these rules and
+the committed column order. Stalls are the cycles lost to rule 2, decode
+runs from the first read to the last write, and output reads is the length
+of the output pass in cycles. The last column gives the latency that the
+natural column order would have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 8 7 8 9 9 10 10 12
+
+   * - z
+     - rate
+     - layers
+     - edges
+     - stalls
+     - decode
+     - output reads
+     - latency
+     - interval
+     - latency, natural order
+   * - 27
+     - 1/2
+     - 12
+     - 88
+     - 567
+     - 1,283
+     - 12
+     - 1,303
+     - 1,292
+     - 1,407
+   * - 27
+     - 2/3
+     - 8
+     - 88
+     - 372
+     - 1,092
+     - 18
+     - 1,116
+     - 1,106
+     - 1,162
+   * - 27
+     - 3/4
+     - 6
+     - 88
+     - 279
+     - 1,003
+     - 21
+     - 1,028
+     - 1,018
+     - 1,060
+   * - 27
+     - 5/6
+     - 4
+     - 88
+     - 202
+     - 933
+     - 20
+     - 942
+     - 932
+     - 942
+   * - 54
+     - 1/2
+     - 12
+     - 86
+     - 504
+     - 1,204
+     - 12
+     - 1,221
+     - 1,210
+     - 1,374
+   * - 54
+     - 2/3
+     - 8
+     - 88
+     - 374
+     - 1,094
+     - 20
+     - 1,119
+     - 1,108
+     - 1,163
+   * - 54
+     - 3/4
+     - 6
+     - 88
+     - 277
+     - 1,000
+     - 21
+     - 1,026
+     - 1,015
+     - 1,061
+   * - 54
+     - 5/6
+     - 4
+     - 85
+     - 198
+     - 904
+     - 24
+     - 922
+     - 912
+     - 926
+   * - 81
+     - 1/2
+     - 12
+     - 86
+     - 488
+     - 1,189
+     - 19
+     - 1,216
+     - 1,204
+     - 1,390
+   * - 81
+     - 2/3
+     - 8
+     - 88
+     - 372
+     - 1,092
+     - 26
+     - 1,127
+     - 1,115
+     - 1,182
+   * - 81
+     - 3/4
+     - 6
+     - 85
+     - 277
+     - 976
+     - 30
+     - 1,010
+     - 999
+     - 1,055
+   * - 81
+     - 5/6
+     - 4
+     - 79
+     - 179
+     - 835
+     - 38
+     - 874
+     - 863
+     - 892
+
+The testbench measures the z = 81 latencies and the 1944-bit rate-5/6
+interval and holds them to 1,500 and 1,300 cycles.
 
 BCC decoding
 ------------
@@ -488,9 +634,11 @@ does it.
      - flip-flops
      - 24 entries of 8 bits in each lane
 
-The survivor memory is written in one address order and rewritten in the
-reverse order. The window being traced back is overwritten by the window
-after next, with each write one address behind the traceback read, so the
+Window w of a block (counted from 0) uses words 64 (w mod 2) to
+64 (w mod 2) + 63. Step k of the window goes to word offset k when bit 1 of
+w is 0 and to offset 63 - k when it is 1. The window after next therefore
+fills the same half in the reverse order while the traceback reads it from
+the window's last step down, each write one word behind the read, and the
 two windows share 128 words without a spare.
 
 Output
@@ -714,49 +862,16 @@ that rests on it is an estimate and carries a 10% derate.
 LDPC cycles
 ~~~~~~~~~~~
 
-The cycle counts of the plan for z = 81, one edge a cycle, with the
-802.11 matrices in natural column order and with a chosen order, are given
-below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 28 28
-
-   * - z = 81
-     - layers
-     - edges
-     - decode, natural order
-     - decode, chosen order
-   * - rate 1/2
-     - 12
-     - 86
-     - 1,462
-     - about 1,310
-   * - rate 2/3
-     - 8
-     - 88
-     - 1,218
-     - about 1,160
-   * - rate 3/4
-     - 6
-     - 85
-     - 1,075
-     - about 1,030
-   * - rate 5/6
-     - 4
-     - 79
-     - 898
-     - about 875
-
-About 6 cycles of ingress and 25 of output pass come on top. In natural
-order rate 1/2 would reach about 1,493 cycles against the limit of 1,500,
-which is why the column order is chosen to keep every z = 81 latency under
-1,400. The 1944-bit rate-5/6 interval is about 910 cycles against 1,300,
-because the next codeword is loaded during the decode.
+The largest z = 81 latency is 1,216 cycles (rate 1/2), which leaves 284
+cycles against the limit of 1,500 and stays under the design target of
+1,400. The natural column order would give 1,390 cycles, and the chosen
+order saves 174 of them. The 1944-bit rate-5/6 interval is 863 cycles against 1,300, because the next
+codeword is loaded during the decode.
 
 The loader needs 122 write cycles for a 1944-bit codeword (244 staged
-beats, two a cycle). At rate 5/6 the decode writes 8 x 79 = 632 of its
-about 875 cycles, which leaves about 240 free.
+beats, two a cycle). At rate 5/6 the decode writes the posterior memory in
+8 x 79 = 632 of the 863 cycles of an interval, so 231 cycles are free for
+the loader.
 
 Memories
 ~~~~~~~~
