@@ -61,7 +61,7 @@ check-cells: $(CELLS_DIR)/approved.txt
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
 EQ_HINTS ?= $(SYNTH_DIR)/stages
-EQ_GOLDEN_X ?= free
+EQ_GOLDEN_X ?=
 EQ_BUDGET ?= 3600
 EQ_REFERENCE := $(SYNTH_DIR)/reference/reference.v
 EQ_RUN := $(SYNTH_DIR)/eqcheck/$(EQ_NAME)
@@ -80,8 +80,15 @@ eqcheck: $(EQ_REFERENCE) $(EQ_NETLIST)
 	mkdir -p $(EQ_RUN)/in
 	cp $(EQ_REFERENCE) $(EQ_REFERENCE).boxes $(EQ_RUN)/in/
 	python3 tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_RUN)/in/netlist.v --top fec_decoder --port scan_out
+	# where the reference holds an x (a read past an array's end), the netlist may hold any value there
+	golden_x=$(EQ_GOLDEN_X); \
+	if [ -z "$$golden_x" ]; then \
+		golden_x=free; \
+		if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_REFERENCE).findings; then golden_x=dont_care; fi; \
+	fi; \
+	echo "golden_x: $$golden_x"; \
 	sed -e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
-		-e "s|@HINTS@|$(if $(EQ_HINTS),'$(realpath $(EQ_HINTS))')|" -e "s|@GOLDEN_X@|$(EQ_GOLDEN_X)|" \
+		-e "s|@HINTS@|$(if $(EQ_HINTS),'$(realpath $(EQ_HINTS))')|" -e "s|@GOLDEN_X@|$$golden_x|" \
 		-e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck/job.yaml.in > $(EQ_RUN)/job.yaml
 	cd $$(realpath $(EQ_RUN)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; exit $$status
