@@ -130,8 +130,13 @@ module layer_scheduler #(parameter START_DELAY = 0) (
     wire table_layer_last;
     wire table_iteration_last;
 
+    // The entries of a waiting codeword are fetched before its start, so its first edge can
+    // issue in the cycle after the start.
+    wire prefetch = back_valid & ~back_reserved & ~front_valid;
+    wire [3:0] table_code = front_valid ? {front_z, front_rate} : {back_z, back_rate};
+
     layer_tables u_tables (
-        .code({front_z, front_rate}),
+        .code(table_code),
         .index(table_index),
         .column(table_column),
         .shift(table_shift),
@@ -356,8 +361,6 @@ module layer_scheduler #(parameter START_DELAY = 0) (
                 sign_read_address <= back_state_words;
                 next_state_base <= 7'd3;
                 layer_gap <= 5'd0;
-                table_index <= 7'd0;
-                queue_count <= 2'd0;
             end else begin
                 if (finish_decode) begin
                     decoding <= 1'b0;
@@ -402,54 +405,55 @@ module layer_scheduler #(parameter START_DELAY = 0) (
                     if (output_column == last_information_column)
                         outputting <= 1'b0;
                 end
+            end
 
-                // table queue
-                if (finish_decode) begin
-                    queue_count <= 2'd0;
-                end else if (decoding) begin
-                    case ({issue_now, queue_count})
-                        3'b0_00: begin
-                            head_column <= table_column;
-                            head_hot <= table_hot;
-                            head_shift <= table_shift;
-                            head_layer_last <= table_layer_last;
-                            head_iteration_last <= table_iteration_last;
-                            queue_count <= 2'd1;
-                        end
-                        3'b0_01: begin
-                            next_column <= table_column;
-                            next_hot <= table_hot;
-                            next_shift <= table_shift;
-                            next_layer_last <= table_layer_last;
-                            next_iteration_last <= table_iteration_last;
-                            queue_count <= 2'd2;
-                        end
-                        3'b1_01: begin
-                            head_column <= table_column;
-                            head_hot <= table_hot;
-                            head_shift <= table_shift;
-                            head_layer_last <= table_layer_last;
-                            head_iteration_last <= table_iteration_last;
-                        end
-                        3'b1_10: begin
-                            head_column <= next_column;
-                            head_hot <= next_hot;
-                            head_shift <= next_shift;
-                            head_layer_last <= next_layer_last;
-                            head_iteration_last <= next_iteration_last;
-                            next_column <= table_column;
-                            next_hot <= table_hot;
-                            next_shift <= table_shift;
-                            next_layer_last <= table_layer_last;
-                            next_iteration_last <= table_iteration_last;
-                        end
-                        default: begin
-                            queue_count <= queue_count;
-                        end
-                    endcase
-                    if ((queue_count != 2'd2) | issue_now)
-                        table_index <= table_iteration_last ? 7'd0 : table_index + 7'd1;
-                end
+            // table queue
+            if (finish_decode | (take_header & ~decoding)) begin
+                queue_count <= 2'd0;
+                table_index <= 7'd0;
+            end else if (decoding | prefetch) begin
+                case ({issue_now, queue_count})
+                    3'b0_00: begin
+                        head_column <= table_column;
+                        head_hot <= table_hot;
+                        head_shift <= table_shift;
+                        head_layer_last <= table_layer_last;
+                        head_iteration_last <= table_iteration_last;
+                        queue_count <= 2'd1;
+                    end
+                    3'b0_01: begin
+                        next_column <= table_column;
+                        next_hot <= table_hot;
+                        next_shift <= table_shift;
+                        next_layer_last <= table_layer_last;
+                        next_iteration_last <= table_iteration_last;
+                        queue_count <= 2'd2;
+                    end
+                    3'b1_01: begin
+                        head_column <= table_column;
+                        head_hot <= table_hot;
+                        head_shift <= table_shift;
+                        head_layer_last <= table_layer_last;
+                        head_iteration_last <= table_iteration_last;
+                    end
+                    3'b1_10: begin
+                        head_column <= next_column;
+                        head_hot <= next_hot;
+                        head_shift <= next_shift;
+                        head_layer_last <= next_layer_last;
+                        head_iteration_last <= next_iteration_last;
+                        next_column <= table_column;
+                        next_hot <= table_hot;
+                        next_shift <= table_shift;
+                        next_layer_last <= table_layer_last;
+                        next_iteration_last <= table_iteration_last;
+                    end
+                    default: begin
+                        queue_count <= queue_count;
+                    end
+                endcase
+                if ((queue_count != 2'd2) | issue_now)
+                    table_index <= table_iteration_last ? 7'd0 : table_index + 7'd1;
             end
 
             write_pending <= (write_pending & ~write_clear) | (issue_now ? head_hot : 24'd0);
