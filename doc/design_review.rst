@@ -199,7 +199,7 @@ Minor faults
    * - B4
      - M6 and M8 are both horizontal, so a grid on M5, M6, M8 and M9 has
        no crossing between M6 and M8.
-     - M7 straps above M6, or M5 joined to M8 by stacked vias.
+     - M5 joined to M8 by stacked vias, with no straps on M6.
      - power grid and IR drop checks at sign-off
    * - S6
      - The LLR polarity was not defined.

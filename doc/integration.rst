@@ -20,19 +20,26 @@ is fixed at RTL freeze.
    :widths: 14 86
 
    * - edge
-     - pins
+     - pins, in order
    * - west
-     - ``llr_valid``, ``llr_ready``, ``llr_data``, ``llr_last``,
-       ``llr_stream``, ``llr_desc``
+     - the ``llr_`` port (``llr_valid``, ``llr_ready``, ``llr_data``,
+       ``llr_last``, ``llr_stream``, ``llr_desc``), centred on the lane
+       band between the two staging macros, ``llr_data`` in bit order
    * - east
-     - ``out_valid``, ``out_ready``, ``out_data``, ``out_stream``,
-       ``out_last``, ``out_error``
+     - the ``out_`` port (``out_valid``, ``out_ready``, ``out_data``,
+       ``out_stream``, ``out_last``, ``out_error``), centred on the lane
+       band, ``out_data`` in bit order
    * - north
-     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``reg_req``,
-       ``reg_ack``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
-       ``reg_rdata``, ``scan_en``, ``scan_in``, ``scan_out``
+     - from west to east: the register port with ``cfg_clk`` and
+       ``cfg_rst_n``, then ``clk`` and ``rst_n`` in the gap between the
+       posterior macros nearest the centre, then the scan pins at the east
+       end
    * - south
      - none
+
+The north pins sit only in the gaps between the posterior macros, which
+stand flush with the north edge. The die extends 1.08 um beyond the core
+on every side.
 
 Signals and pins use M1 to M7, and M8 and M9 carry the block's power
 grid.
@@ -72,9 +79,10 @@ both resets must be inactive.
 Constraints
 -----------
 
-The constraints are kept in ``constraints/``, by mode (``func`` and
-``shift``) and within each mode by clock and interface. The port budgets
-below are the SoC's view of the block's neighbours.
+The constraints are kept in ``constraints/``, one file a mode
+(``func.sdc`` and ``shift.sdc``), each arranged by clock and interface.
+The port budgets of the functional mode are the SoC's view of the block's
+neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +117,17 @@ below are the SoC's view of the block's neighbours.
 The requirements give no budget for ``llr_ready`` and ``out_ready``.
 ``llr_ready`` takes the west output budget, and ``out_ready`` takes 0.5 ns
 because it comes from the east neighbour over a long wire. Every input is
-driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. Paths between ``clk`` and ``cfg_clk`` and
-from the asynchronous resets are bounded by a maximum delay of one core
-period (1.0 ns) instead of a false path. Every input is registered next to
-its pin and every output leaves from a register, so the budgets above hold
-for any neighbour that meets them.
+driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. Every input is
+registered next to its pin and every output leaves from a register, so the
+budgets hold for any neighbour that meets them.
+
+The resets and the paths between ``clk`` and ``cfg_clk`` pass through
+synchronizers. Their setup is bounded by one core period (1.0 ns) and they
+have no hold check. In shift mode the functional ports carry no data, and
+they are not timed. ``scan_en`` is held at 0 in the functional sign-off
+and at 1 in the shift sign-off. Cells have a 5% derate for on-chip
+variation, and the SRAM macros, whose timing view is typical only, have
+10%.
 
 Scan
 ----
@@ -129,7 +143,8 @@ RTL simulation.
 Power
 -----
 
-The supply pins are on M9, on the block's M8 and M9 mesh. The static IR
+The supply pins are on M9, on the block's M8 and M9 mesh, which the core's
+M5 straps reach through stacked vias. The static IR
 drop inside the block stays at or under 3% of each rail at the power of the
 sustained workload run, with 3 mW taken for each of the 11 64x64 macros
 and 4 mW for each of the 12 128x64 macros (81 mW in all). The drop of the

@@ -376,17 +376,20 @@ Resets
 
 Each reset must be held low for at least 8 cycles of ``clk`` and at least
 4 cycles of ``cfg_clk``, with both clocks running. At the nominal clocks
-that is 20 ns. The ``clk`` count covers the reset synchronizer (two flops
-and one cycle of uncertainty), the port stage and the logic stage. The
-``cfg_clk`` count lets the other domain see the reset through its own
-synchronizer and give up a crossing in flight.
+that is 20 ns. Each reset enters its own domain through a two-flop
+synchronizer and a port stage, and the lengths also cover the other
+domain. The register block must see a core reset through its synchronizer
+on ``cfg_clk`` and end a status read in flight, and the core must see a
+configuration request withdrawn by a register reset and drop its
+acknowledge before the register block leaves reset.
 
-``rst_n`` passes a two-flop synchronizer and a port stage, so
 ``llr_ready`` and ``out_valid`` are low from the fourth or fifth rising
-edge of ``clk`` after ``rst_n`` falls. The logic behind them enters reset
-one edge later, and the two ports stay closed until that logic has left
-reset, so no beat moves while it is in reset. A beat that moves before
-then is an ordinary transfer of a codeword that the reset discards.
+edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` is low from the
+fourth or fifth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The
+logic behind each port enters reset one edge later, and the port stays
+closed until that logic has left reset, so no transfer is accepted while it
+is in reset. A beat that moves before then is an ordinary transfer of a
+codeword that the reset discards.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +449,9 @@ Concurrent requests
        new value applies from the first codeword whose first beat is
        accepted after it has reached the core (``config_pending`` back to
        0).
+   * - CONTROL write while an earlier value is still crossing
+     - The earlier transfer completes, then the last written value is sent,
+       and the core ends with it.
    * - status read while the value changes
      - The read returns one snapshot of the core, taken between the
        request and the acknowledge. Each counter value is one that the

@@ -725,8 +725,8 @@ fixed at RTL freeze.
    * - region
      - contents
    * - west band
-     - ``llr_`` pins, ``llr_ingress``, the two staging macros upright next
-       to the pins, the loader
+     - ``llr_`` pins, ``llr_ingress``, the two staging macros flush with
+       the west edge above and below the pins, the loader
    * - north row
      - the 11 posterior macros upright, each above its eight lanes, in
        mirrored pairs that share one pin channel, with the shift network
@@ -777,9 +777,9 @@ enable of every clock gate.
 
 The power grid uses follow-pin rails on M1 and M2, straps on M5 and a mesh
 on M8 and M9, with the supply pins on M9. Each strap layer must cross the
-next one up, so M6 straps need M7 straps above them, or M5 joins M8
-through stacked vias. The macros' M4 supply stripes are joined by M5 straps
-over each macro. Signals use M1 to M7 only.
+next one up, and M6 and M8 are both horizontal, so M5 joins M8 through
+stacked vias, which keeps M6 and M7 free for signals. The macros' M4 supply
+stripes are joined by M5 straps over each macro. Signals use M1 to M7 only.
 
 Planned size
 ------------
