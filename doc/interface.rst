@@ -400,9 +400,10 @@ codeword that the reset discards.
    * - ``rst_n`` alone
      - The core's codewords are discarded. An output codeword is cut short
        without ``out_last``, and no beat from before the reset leaves
-       afterwards. DROPPED and DECODED clear. During the reset a read of
-       STATUS returns 0x1 and a read of DROPPED or DECODED returns 0, and
-       every access is acknowledged. CONTROL keeps its value and is sent to
+       afterwards. DROPPED and DECODED clear. While the register block
+       sees the core in reset, which it does through a synchronizer a few
+       ``cfg_clk`` cycles late, a read of STATUS returns 0x1, a read of
+       DROPPED or DECODED returns 0, and every access is acknowledged. CONTROL keeps its value and is sent to
        the core again after the reset, before ``llr_ready`` rises.
    * - ``cfg_rst_n`` alone
      - The registers return to their reset values, ``reg_ack`` is low, and

@@ -671,18 +671,29 @@ from the ingress and the packer.
 Clock gating
 ------------
 
-Three groups of flops are gated through ``clock_gate``, which uses the
-kit's integrated clock gate:
+The lanes are clocked in nine groups of nine lanes, of which z = 27, 54 and
+81 use three, six and nine. Four kinds of clock gate are placed, each a
+``clock_gate`` on the kit's integrated clock gate cell.
 
-* the Q FIFO stages,
-* the BCC logic while no BCC work (ACS, traceback or packing) is
-  outstanding,
-* lanes at or above z.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-Each gate's enable is ``enable | core_reset``, so a synchronous reset
+   * - gated registers
+     - clock on while
+   * - ACS state of lanes 0 to 63
+     - the BCC engine has work (ACS, traceback or packing) or a BCC
+       codeword waits at the head of the queue
+   * - LDPC registers of a lane group
+     - the LDPC engine runs and the group lies below z
+   * - one Q FIFO entry of a lane group
+     - that entry is written
+   * - shift network output of a lane group
+     - the LDPC engine runs and the group lies below z
+
+Each gate's enable is ORed with ``core_reset``, so a synchronous reset
 reaches the flops behind a closed gate. The test enable of each gate is
-``scan_en``. A change from BCC to LDPC waits for the BCC engine to go idle,
-so the gate never closes under an unfinished traceback.
+``scan_en``.
 
 Resets
 ------
