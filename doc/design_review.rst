@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in
 it and who worked concrete cases through it. Rows O (ordinary operation),
 L (limits, errors and mode changes) and B (budgets) come from that review.
 A second review of the fixed plan added rows S1 to S6, and where one of them
-changed an earlier fix the earlier row says so. Every fix is part of the FEC
+changed an earlier fix the earlier row says so. The fixes are part of the FEC
 decoder specification or the FEC decoder interface.
 
 Serious faults
@@ -24,7 +24,7 @@ Serious faults
        with a channel LLR of +100 and messages of +110 sticks at +127 after
        one layer, and a later message of -30 flips the bit.
      - LLRs are scaled by a register-set shift and saturated to +-31 at
-       ingress, messages are sign and magnitude, and every saturation is
+       ingress, messages are sign and magnitude, and saturation is
        symmetric. S2 tightened the LDPC limits.
      - run planned: model quantization (``model/quantization.py``), bench
        run test=rail
@@ -68,7 +68,7 @@ Serious faults
        codeword starts.
      - bench run test=resets
    * - L5
-     - One reserved descriptor shifts the framing of every later codeword
+     - One reserved descriptor shifts the framing of all later codewords
        until reset.
      - ``llr_last`` was added. A reserved code or a wrong count drops the
        codeword up to ``llr_last``, sends an error beat and counts it.
@@ -170,7 +170,7 @@ Minor faults
        ports, and it ORs writes.
      - The project has its own 1R1W model with masked writes and unknown
        data on a same-cycle read of a written word.
-     - every bench run
+     - all bench runs
    * - L6
      - ``out_ready`` through a pin register loses a beat on the first
        refused cycle.
@@ -204,7 +204,7 @@ Minor faults
    * - S6
      - The LLR polarity was not defined.
      - A positive LLR means bit 0 is more likely, stated in the port table.
-     - every bench run (the model uses the same convention)
+     - all bench runs (the model uses the same convention)
 
 Not a fault
 -----------

@@ -39,7 +39,7 @@ is fixed at RTL freeze.
 
 The north pins sit only in the gaps between the posterior macros, which
 stand flush with the north edge. The die extends 1.08 um beyond the core
-on every side.
+on each side.
 
 Signals and pins use M1 to M7, and M8 and M9 carry the block's power
 grid.
@@ -65,9 +65,9 @@ Clocks and resets
      - scan shift
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
-setup uncertainty and 10 ps of hold uncertainty on every clock. The
+setup uncertainty and 10 ps of hold uncertainty on both clocks. The
 macros' clock pins are clocked about 40 ps ahead of the registers that
-drive them, inside the block's own tree, so the SoC sees one clock input
+drive them, inside the block's clock tree, so the SoC sees one clock input
 for each domain.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and can be asserted and
@@ -116,10 +116,10 @@ neighbours.
 
 The requirements give no budget for ``llr_ready`` and ``out_ready``.
 ``llr_ready`` takes the west output budget, and ``out_ready`` takes 0.5 ns
-because it comes from the east neighbour over a long wire. Every input is
-driven by a ``BUFx4_ASAP7_75t_R`` in the constraints. Every input is
-registered next to its pin and every output leaves from a register, so the
-budgets hold for any neighbour that meets them.
+because it comes from the east neighbour over a long wire. The constraints
+drive each input with a ``BUFx4_ASAP7_75t_R``. Inputs are registered next
+to their pins and outputs leave from registers, so the budgets hold for any
+neighbour that meets them.
 
 The resets and the paths between ``clk`` and ``cfg_clk`` pass through
 synchronizers. Their setup is bounded by one core period (1.0 ns) and they
@@ -134,7 +134,7 @@ Scan
 
 The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``,
 whose lengths differ by at most one flop. ``scan_en`` is 1 in shift mode
-and 0 in functional mode, and it also opens every clock gate of the block.
+and 0 in functional mode, and it also opens all clock gates of the block.
 Chains that cross between the two clock domains have a lockup latch at the
 crossing, so both clocks can shift together at 100 MHz. ``scan_out`` is
 driven only in the layout, where the chains are stitched, and reads 0 in
@@ -148,7 +148,7 @@ M5 straps reach through stacked vias. The static IR
 drop inside the block stays at or under 3% of each rail at the power of the
 sustained workload run, with 3 mW taken for each of the 11 64x64 macros
 and 4 mW for each of the 12 128x64 macros (81 mW in all). The drop of the
-SoC grid adds to that of the block, so the SoC must keep its own share of
+SoC grid adds to that of the block, so the SoC must keep its share of
 the rail's budget above the M9 pins.
 
 Hand-off views
@@ -176,6 +176,6 @@ tools.
    * - SDC
      - constraints of both modes
 
-The SRAM macros of the kit have a typical-only Liberty model. Every figure
-that rests on it, macro paths in the block's Liberty views among them, is
-an estimate and carries a 10% derate.
+The SRAM macros of the kit have a typical-only Liberty model. Figures that
+rest on it, macro paths in the block's Liberty views among them, are
+estimates and carry a 10% derate.

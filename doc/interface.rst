@@ -271,7 +271,7 @@ codeword is handled as follows.
 * The codeword's output ends with one error beat.
 
 An error beat has ``out_error``, ``out_last`` and ``out_valid`` high,
-``out_data`` = 0, and the codeword's own ``out_stream``. A dropped LDPC
+``out_data`` = 0, and the codeword's ``out_stream``. A dropped LDPC
 codeword and a codeword with a reserved descriptor send only the error
 beat. A dropped BCC block is decoded as framed, so some of its beats may
 already have left, and the error beat takes the place of its last data
@@ -290,7 +290,7 @@ goes to bit 0 of its first beat and bit b to bit b mod 64 of beat b / 64,
 and the last beat is filled up with zeros. For LDPC the bits are the K
 information bits with bit n = 1 when the posterior of LLR n is negative. For
 BCC they are the B payload bits, without the tail. ``out_stream`` carries
-the codeword's stream on every beat, ``out_last`` marks its last beat, and
+the codeword's stream on each beat, ``out_last`` marks its last beat, and
 ``out_error`` is high only on an error beat.
 
 Codewords leave in the order in which their first beats arrived, whatever
@@ -301,7 +301,7 @@ in any cycle without a beat being lost or repeated.
 Register port
 -------------
 
-Every access is a four-phase handshake on ``cfg_clk``.
+Each access is a four-phase handshake on ``cfg_clk``.
 
 1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``. They stay stable while ``reg_req`` is high.
@@ -334,7 +334,7 @@ acknowledge comes later, after a crossing in each direction.
      - CONTROL
      - RW
      - 0
-     - [1:0] llr_shift, right shift of every LLR (0 to 3). Other bits read
+     - [1:0] llr_shift, right shift of the LLRs (0 to 3). Other bits read
        0.
    * - 0x002
      - STATUS
@@ -363,11 +363,11 @@ acknowledge comes later, after a crossing in each direction.
 Configuration
 ~~~~~~~~~~~~~
 
-The register block sends the configuration to the core after every CONTROL
+The register block sends the configuration to the core after each CONTROL
 write, after ``cfg_rst_n`` ends and after ``rst_n`` ends.
 ``STATUS.config_pending`` is 1 from the write until the value has arrived
 in the core. The core applies the configuration at the next codeword's
-first beat, so every LLR of a codeword uses one shift. A codeword whose
+first beat, so all LLRs of a codeword use one shift. A codeword whose
 first beat is accepted after ``config_pending`` has read 0 uses the new
 value.
 
@@ -376,7 +376,7 @@ Resets
 
 Each reset must be held low for at least 8 cycles of ``clk`` and at least
 4 cycles of ``cfg_clk``, with both clocks running. At the nominal clocks
-that is 20 ns. Each reset enters its own domain through a two-flop
+that is 20 ns. Each reset enters its domain through a two-flop
 synchronizer and a port stage, and the lengths also cover the other
 domain. The register block must see a core reset through its synchronizer
 on ``cfg_clk`` and end a status read in flight, and the core must see a
@@ -400,11 +400,12 @@ codeword that the reset discards.
    * - ``rst_n`` alone
      - The core's codewords are discarded. An output codeword is cut short
        without ``out_last``, and no beat from before the reset leaves
-       afterwards. DROPPED and DECODED clear. While the register block
-       sees the core in reset, which it does through a synchronizer a few
+       afterwards. DROPPED and DECODED clear. While the register block sees
+       the core in reset, which it does through a synchronizer a few
        ``cfg_clk`` cycles late, a read of STATUS returns 0x1, a read of
-       DROPPED or DECODED returns 0, and every access is acknowledged. CONTROL keeps its value and is sent to
-       the core again after the reset, before ``llr_ready`` rises.
+       DROPPED or DECODED returns 0, and all accesses are acknowledged.
+       CONTROL keeps its value and is sent to the core again after the reset,
+       before ``llr_ready`` rises.
    * - ``cfg_rst_n`` alone
      - The registers return to their reset values, ``reg_ack`` is low, and
        the reset values are sent to the core, which applies them at the
@@ -428,7 +429,7 @@ which its last beat is accepted to the cycle in which its last output beat
 moves, as long as ``out_ready`` stays high. It does not depend on the
 codewords before it, and at z = 81 it is at most 1,500 cycles. To keep it
 fixed the block may hold ``llr_ready`` low before the last beat of an LDPC
-codeword. The figures for every z and rate are given in the FEC decoder
+codeword. The figures for each z and rate are given in the FEC decoder
 specification, section Latency and interval.
 
 BCC latency is not fixed. It grows with the beats staged ahead of the

@@ -25,7 +25,7 @@ Normal operation
 
 A codeword arrives on the LLR port as 64-bit beats of eight LLRs, with its
 stream ID and descriptor on the first beat. The ingress checks the
-descriptor, counts beats, scales every LLR by the configured shift,
+descriptor, counts beats, scales each LLR by the configured shift,
 saturates it and writes the beats into the staging memory. A header for
 each codeword enters a queue of four entries, and the engine of the
 codeword's mode takes it from there.
@@ -76,7 +76,7 @@ synchronizer is used through a wrapper (``ram_1r1w_128x64``,
        saturation, drops, the LDPC last-beat hold, header queue
    * - ``llr_staging``
      - 2 x 128x64
-     - staged beats of every stream, even beats in one macro and odd beats
+     - staged beats of all streams, even beats in one macro and odd beats
        in the other
    * - ``ldpc_engine``
      -
@@ -132,7 +132,7 @@ The two engines share the staging memory, the lanes and the packer, and
 never run at once. An engine starts the codeword at the head of the header
 queue only when the codeword is of its mode and the other engine is idle
 (nothing of a codeword left in it, output chunks included). The LDPC engine
-can start codeword N+1 while its own codeword N still decodes.
+can start codeword N+1 while its codeword N still decodes.
 
 Fixed-point formats
 -------------------
@@ -184,7 +184,7 @@ Fixed-point formats
      - 2 bits
      - winning predecessor of a radix-4 step
 
-Every saturation is symmetric, so -128 never reaches a magnitude. The
+All saturations are symmetric, and -128 cannot reach a magnitude. The
 posterior bound follows from the channel and message limits. A bit column
 has at most one edge a layer and at most 12 layers (rate 1/2), so a
 posterior is at most 15 + 12 x 9 = 123, which the eight-bit format holds.
@@ -211,7 +211,7 @@ Algorithm
 The model and the RTL agree bit for bit on the following.
 
 1. Each channel value is c[n] = y[n] saturated to -15 .. +15, and the
-   posterior starts as P[n] = c[n]. Every column offset off[j] is 0 at the
+   posterior starts as P[n] = c[n]. The column offsets off[j] are 0 at the
    start of the codeword, and R_old is 0 throughout iteration 0.
 2. Eight iterations run. Each iteration processes layers 0 to L-1 in order,
    and each layer processes its edges in the chosen column order.
@@ -226,7 +226,7 @@ The model and the RTL agree bit for bit on the following.
    else min1. Its magnitude is rmag_k = min(max(m - 1, 0), 9), its sign is
    rneg_k = parity XOR neg_k, and R_new_k is rmag_k with that sign. The new
    posterior P = Q_k + R_new_k is written back.
-6. The lane stores min1, min2 and idx, and rneg_k for every edge. In the
+6. The lane stores min1, min2 and idx, and rneg_k for each edge. In the
    next iteration R_old_k is rebuilt from them by step 5, with the stored
    sign.
 7. After iteration 8 the hard decision is bit n = 1 if P[n] < 0, else 0.
@@ -287,7 +287,7 @@ computation uses the same rules.
 1. At most one edge issues a cycle, with layers and edges in order.
 2. An edge of column j can issue in cycle c only if every earlier write of
    column j was issued in a cycle before c. A read and a write of one
-   address never meet in a cycle.
+   address do not meet in a cycle.
 3. Edge k of layer l is written in cycle t_l + 6 + k, where t_l is the
    issue cycle of the last edge of layer l.
 4. There are no other gaps, neither between layers nor between iterations.
@@ -297,8 +297,8 @@ computation uses the same rules.
 
 A stall comes from rule 2 only, when a layer's early edges need columns
 that the previous layer writes late. The column order of each layer is
-chosen offline per z and rate to avoid these stalls, and every z = 81
-latency stays under 1,400 cycles. ``model/column_order.py`` writes the
+chosen offline per z and rate to avoid these stalls, and all z = 81
+latencies stay under 1,400 cycles. ``model/column_order.py`` writes the
 order to ``model/ldpc_schedule.json``. The model reads that file, and
 ``model/gen_layer_tables.py`` makes the RTL tables (``rtl/layer_tables.v``)
 from it.
@@ -315,7 +315,7 @@ low) until the engine raises ``ldpc_admit_last``. The engine raises it only
 when the decode of this codeword can start a fixed number of cycles after
 the last beat is accepted. Because ``llr_ready`` is registered, the ingress
 decides one beat early. From there on the schedule depends only on z and
-rate, so every codeword of one z and rate has the same latency while
+rate, and all codewords of one z and rate have the same latency while
 ``out_ready`` stays high, whatever came before it.
 
 Latency and interval
@@ -534,13 +534,13 @@ same equations on s' and u(t+1) give a(t+1) and b(t+1). The branch metric
 index is c = {a(t), b(t), a(t+1), b(t+1)}, with a(t) in bit 3. With the LLRs A0,
 B0, A1 and B1 of those four coded bits, BM[c] is the sum of the four LLRs,
 each negated where its bit of c is 1. The branch metric unit broadcasts all
-sixteen values (-124 .. +124) to lanes 0 to 63 every step.
+sixteen values (-124 .. +124) to lanes 0 to 63 in each step.
 
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
 Path metrics are 13 bits wide, kept modulo 2^13, and larger is better. At
-block start state 0 has metric 0 and every other state -1024 (13'h1C00).
+block start state 0 has metric 0 and all other states -1024 (13'h1C00).
 The candidate through predecessor d is cand_d = metric(p_d) + BM[c_d]
 modulo 2^13. Candidate X beats candidate Y when bit 12 of
 (cand_Y - cand_X) mod 2^13 is set, which means X is strictly greater. The
@@ -587,10 +587,10 @@ window w while the traceback reads window w, so the ACS holds at every
 window boundary until the traceback of the window that is about to be
 overwritten can start and the reversal buffer has room for its 128 bits.
 A traceback never stalls once it has started. A stall of ``out_ready``
-therefore stops the ACS at the next window boundary and never lets it
+therefore stops the ACS at the next window boundary, before it can
 overwrite decisions that have not been traced.
 
-A new block's ACS starts only when every traceback of the previous block
+A new block's ACS starts only when all tracebacks of the previous block
 has finished. With ``out_ready`` high and the input ahead, the engine runs
 one radix-4 step a cycle and sends two bits a cycle.
 
@@ -599,8 +599,8 @@ Memory layouts
 
 Macros are 1R1W with a per-bit write mask. Read data appears in the cycle
 after the read is issued. A read of a word written in the same cycle
-returns unknown data in the project's macro model, and the design never
-does it.
+returns unknown data in the project's macro model, and the design
+avoids it.
 
 .. list-table::
    :header-rows: 1
@@ -657,8 +657,8 @@ Configuration and status
 
 The register block runs on ``cfg_clk``. It sends the configuration
 (``llr_shift``) to the core by request and acknowledge with held data, and
-the held register has no reset, so a transfer never delivers a torn word.
-It sends after every CONTROL write, after ``cfg_rst_n`` ends (the reset
+the held register has no reset, so a transfer cannot deliver a torn word.
+It sends after each CONTROL write, after ``cfg_rst_n`` ends (the reset
 values) and after ``rst_n`` ends. The core applies the configuration at the
 first beat of the next codeword. ``config_valid`` falls with the core reset
 and rises when a configuration has arrived, and ``llr_ready`` stays low
@@ -698,7 +698,7 @@ reaches the flops behind a closed gate. The test enable of each gate is
 Resets
 ------
 
-Each clock domain has its own ``reset_sync``. Functional flops use a
+Each clock domain has a ``reset_sync``. Functional flops use a
 synchronous active-high reset (``core_reset`` in the ``clk`` domain,
 ``cfg_reset`` in the ``cfg_clk`` domain) or none, because the kit's scan
 flops have no asynchronous reset. Only the flops of ``reset_sync`` and
@@ -779,12 +779,12 @@ at 100 MHz.
 Scan and power
 --------------
 
-Every functional flop becomes a scan flop after the floorplan. The flops
+All functional flops become scan flops after the floorplan. They
 are stitched by location after global placement into 16 chains whose
 lengths differ by at most one flop. A lockup latch is placed where a chain
 changes clock domain, and no chain ends on the first stage of a
-synchronizer. ``scan_en`` has its own buffer tree and drives the test
-enable of every clock gate.
+synchronizer. ``scan_en`` has a buffer tree and drives the test
+enable of each clock gate.
 
 The power grid uses follow-pin rails on M1 and M2, straps on M5 and a mesh
 on M8 and M9, with the supply pins on M9. Each strap layer must cross the
@@ -867,8 +867,8 @@ uncertainty and 5% OCV. Three one-cycle paths set the clock.
 
 Flip-flops are LVT or RVT. SLVT cells go only to failing paths, and their
 share stays at or under 32% of instances. The macros' Liberty is typical
-only (clock to read data 218 ps, setup and hold 50 ps), so every figure
-that rests on it is an estimate and carries a 10% derate.
+only (clock to read data 218 ps, setup and hold 50 ps), so figures that
+rest on it are estimates and carry a 10% derate.
 
 LDPC cycles
 ~~~~~~~~~~~
