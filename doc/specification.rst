@@ -186,8 +186,8 @@ Fixed-point formats
 
 All saturations are symmetric, and -128 cannot reach a magnitude. The
 posterior bound follows from the channel and message limits. A bit column
-has at most one edge a layer and at most 12 layers (rate 1/2), so a
-posterior is at most 15 + 12 x 9 = 123, which the eight-bit format holds.
+has at most one edge in each layer, and a code has at most 12 layers
+(rate 1/2), so a posterior is at most 15 + 12 x 9 = 123, which the eight-bit format holds.
 Q leaves out one message, so it stays within 15 + 11 x 9 = 114. Wider
 channel values or messages would overflow the posterior, and a saturated
 posterior can reverse a correct bit (the FEC decoder design review, row S2).
@@ -221,7 +221,7 @@ The model and the RTL agree bit for bit on the following.
 4. Over the edges in processing order, the lane keeps min1 (the smallest
    mag), idx (the first edge that reaches min1, so a later equal value does
    not replace it), min2 (the smallest mag over the edges other than idx)
-   and the parity (XOR of every neg_k).
+   and the parity (XOR of all neg_k).
 5. After the last edge of the layer, each edge k gets m = min2 if k = idx,
    else min1. Its magnitude is rmag_k = min(max(m - 1, 0), 9), its sign is
    rneg_k = parity XOR neg_k, and R_new_k is rmag_k with that sign. The new
