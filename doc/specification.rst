@@ -756,9 +756,9 @@ fixed at RTL freeze.
 
 The lane pool alone would start near 60% density. Its cells can spread into
 the channels between the row macros, and M6 over the macros carries
-lane-bus wires. Macros sit flush with the core edge so that no short row
-lacks tap cells (rows under 30 um next to a macro), and on the
-manufacturing grid. Before freeze the shift network and ACS wiring is
+lane-bus wires. Macros sit on the manufacturing grid and flush with the
+core edge, so that no stub of a row is left beside a macro without a tap
+cell (each cell must lie within 30 um of a tap in its row). Before freeze the shift network and ACS wiring is
 globally routed and the local density of the lane pool is read.
 
 A folded lane order (lanes 0 to 40 west to east and 41 to 80 back beside
