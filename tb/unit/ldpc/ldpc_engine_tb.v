@@ -299,13 +299,19 @@ module ldpc_engine_tb;
         end
     end
 
-    // a read and a write of one address in one cycle give unknown data in the macros
+    // a read and a write of one address in one cycle give unknown data in the macros, and a
+    // stall by the layer write-window guard would part from the schedule rules
     integer collisions;
+    integer guard_stalls;
 
     always @(posedge clk) begin
         if (core_reset) begin
             collisions <= 0;
+            guard_stalls <= 0;
         end else begin
+            if (dut.u_scheduler.decoding && dut.u_scheduler.queue_count != 2'd0 &&
+                dut.u_scheduler.head_free && !dut.u_scheduler.gap_free)
+                guard_stalls <= guard_stalls + 1;
             if (dut.u_posterior.read_enable && dut.u_posterior.write_enable &&
                 dut.u_posterior.read_address == dut.u_posterior.write_address) begin
                 $display("collision in the posterior memory in cycle %0d", cycle);
@@ -471,11 +477,12 @@ module ldpc_engine_tb;
                     last_beat_cycle[index]);
         $fclose(timing_file);
 
-        $display("%0d codewords out of %0d, %0d bit errors, %0d framing errors, %0d collisions",
-                 codewords_out, expected_codewords, bit_errors, framing_errors, collisions);
+        $display("%0d codewords out of %0d, %0d bit errors, %0d framing errors, %0d collisions, %0d guard stalls",
+                 codewords_out, expected_codewords, bit_errors, framing_errors, collisions, guard_stalls);
         if (timeout >= TIMEOUT_CYCLES)
             $display("LDPC UNIT FAIL: timeout");
-        else if (codewords_out != expected_codewords || bit_errors != 0 || framing_errors != 0 || collisions != 0)
+        else if (codewords_out != expected_codewords || bit_errors != 0 || framing_errors != 0 || collisions != 0 ||
+                 guard_stalls != 0)
             $display("LDPC UNIT FAIL");
         else
             $display("LDPC UNIT PASS");
