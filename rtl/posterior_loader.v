@@ -40,7 +40,7 @@ module posterior_loader (
     reg [79:0] queue_head;
     reg [79:0] queue_tail;
 
-    // B-side write stage
+    // column part ready to write
     reg part_valid;
     reg [4:0] part_column;
     reg [119:0] part_ring;
@@ -64,6 +64,7 @@ module posterior_loader (
     wire [6:0] head_low = first_lane[7] ? 7'd0 : first_lane[6:0];
     wire [6:0] head_high = straddle ? z_value - 7'd1 : last_lane[6:0];
     wire head_complete = head_high == z_value - 7'd1;
+    // the zero pad beat of an odd count lands past column 23 and is dropped
     wire padding = column == 5'd24;
     wire head_move = (queue_count != 2'd0) & (part_free | padding);
     wire head_done = head_move & (~straddle | padding);
