@@ -50,7 +50,7 @@ module lane_pool (
     wire [GROUPS-1:0] group_active = (lane_z == 2'd0) ? 9'b000000111 :
                                      (lane_z == 2'd1) ? 9'b000111111 : 9'b111111111;
 
-    // q fifo pointers, shared by every lane
+    // q fifo pointers, common to every lane
     reg queue_write;
     reg [23:0] write_pointer;
 

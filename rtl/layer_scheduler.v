@@ -264,7 +264,7 @@ module layer_scheduler #(parameter START_DELAY = 0) (
 
     // issue decisions
     // A layer's last edge waits until the write-back of the layer before has had its cycles, so
-    // two layers never share the write port. The committed column order never needs this stall.
+    // two layers never meet at the write port. The committed column order never needs this stall.
     wire head_free = ~|(column_busy & head_hot);
     wire gap_free = ~head_layer_last | (layer_gap == 5'd0);
     wire issue_now = decoding & (queue_count != 2'd0) & head_free & gap_free;
