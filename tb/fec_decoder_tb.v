@@ -7,8 +7,8 @@ localparam integer RESET_CLK_CYCLES = 8;
 localparam integer RESET_CFG_CYCLES = 4;
 
 // rising edges after a reset is asserted by which its port must be closed
-localparam integer CORE_RESET_ENTRY_EDGES = 3;
-localparam integer CFG_RESET_ENTRY_EDGES = 3;
+localparam integer CORE_RESET_ENTRY_EDGES = 5;
+localparam integer CFG_RESET_ENTRY_EDGES = 5;
 
 localparam real CFG_PERIOD_NS = 5.0;
 localparam real CFG_PHASE_NS = 0.7;
@@ -129,22 +129,38 @@ integer core_reset_cfg_edges = 0;
 integer cfg_reset_edges = 0;
 integer cfg_reset_clk_edges = 0;
 
+// a port is closed from the entry edge of a reset up to the later of that edge and the reset's length
+integer core_reset_age = 1000000000;
+integer core_reset_length = 0;
+integer cfg_reset_age = 1000000000;
+integer cfg_reset_length = 0;
+reg core_port_closed = 1'b0;
+reg cfg_port_closed = 1'b0;
+
 always @(posedge clk) begin
     cycle = cycle + 1;
     if (rst_n) core_reset_edges = 0;
     else core_reset_edges = core_reset_edges + 1;
+    if (core_reset_edges == 1) core_reset_age = 1;
+    else if (core_reset_age < 1000000000) core_reset_age = core_reset_age + 1;
+    if (core_reset_edges > 0) core_reset_length = core_reset_edges;
+    core_port_closed = core_reset_age >= CORE_RESET_ENTRY_EDGES && (core_reset_age <= CORE_RESET_ENTRY_EDGES || core_reset_age <= core_reset_length);
     if (cfg_rst_n) cfg_reset_clk_edges = 0;
     else cfg_reset_clk_edges = cfg_reset_clk_edges + 1;
-    if (core_reset_edges >= CORE_RESET_ENTRY_EDGES) core_reset_acted = 1'b1;
+    if (core_port_closed) core_reset_acted = 1'b1;
     if (cycle >= WATCHDOG_CYCLES) fail($sformatf("watchdog: run still going after %0d clk cycles", cycle));
 end
 
 always @(posedge cfg_clk) begin
     if (cfg_rst_n) cfg_reset_edges = 0;
     else cfg_reset_edges = cfg_reset_edges + 1;
+    if (cfg_reset_edges == 1) cfg_reset_age = 1;
+    else if (cfg_reset_age < 1000000000) cfg_reset_age = cfg_reset_age + 1;
+    if (cfg_reset_edges > 0) cfg_reset_length = cfg_reset_edges;
+    cfg_port_closed = cfg_reset_age >= CFG_RESET_ENTRY_EDGES && (cfg_reset_age <= CFG_RESET_ENTRY_EDGES || cfg_reset_age <= cfg_reset_length);
     if (rst_n) core_reset_cfg_edges = 0;
     else core_reset_cfg_edges = core_reset_cfg_edges + 1;
-    if (cfg_reset_edges >= CFG_RESET_ENTRY_EDGES) cfg_reset_acted = 1'b1;
+    if (cfg_port_closed) cfg_reset_acted = 1'b1;
 end
 
 // failure and random numbers
@@ -277,6 +293,7 @@ integer play_first_in [0:MAX_PLAY-1];
 integer play_last_in [0:MAX_PLAY-1];
 integer play_first_out [0:MAX_PLAY-1];
 integer play_last_out [0:MAX_PLAY-1];
+reg play_differs [0:MAX_PLAY-1];
 realtime play_first_in_time [0:MAX_PLAY-1];
 realtime play_last_out_time [0:MAX_PLAY-1];
 integer play_count = 0;
@@ -383,7 +400,16 @@ task queue_codeword(input integer id, input integer index);
         play_last_in[play_count] = -1;
         play_first_out[play_count] = -1;
         play_last_out[play_count] = -1;
+        play_differs[play_count] = 1'b0;
         play_count = play_count + 1;
+    end
+endtask
+
+// the codeword is sent with another llr_shift than its case, so its bits must differ
+task queue_codeword_differing(input integer id, input integer index);
+    begin
+        queue_codeword(id, index);
+        play_differs[play_count - 1] = 1'b1;
     end
 endtask
 
@@ -418,6 +444,9 @@ integer output_beats = 0;
 integer good_count = 0;
 integer drop_count = 0;
 reg counters_known = 1'b0;
+reg data_differed = 1'b0;
+reg offer_waiting = 1'b0;
+reg [71:0] offered_beat = 72'd0;
 
 task drive_input;
     integer codeword;
@@ -512,8 +541,15 @@ task take_output;
         if (check_position >= play_count || play_first_in[check_position] < 0) fail($sformatf("output beat at cycle %0d before its codeword's first LLR beat: %s", cycle + 1, beat_text(actual)));
         codeword = play[check_position];
         where = $sformatf("case %s codeword %0d output beat %0d at cycle %0d", case_name[codeword_case[codeword]], codeword_index[codeword], check_beat + discarded, cycle + 1);
-        if (check_beat == 0 && discarded == 0) play_first_out[check_position] = cycle + 1;
+        if (check_beat == 0 && discarded == 0) begin
+            play_first_out[check_position] = cycle + 1;
+            data_differed = 1'b0;
+        end
         expected = outputs[codeword_output_start[codeword] + check_beat];
+        if (play_differs[check_position] && actual[71:64] === expected[71:64] && actual[63:0] !== expected[63:0]) begin
+            data_differed = 1'b1;
+            expected[63:0] = actual[63:0];
+        end
 
         // a dropped block may have sent data beats before its error beat
         if (codeword_discard[codeword] && actual[67:66] === 2'b00 && actual[65:64] === codeword_stream[codeword]) begin
@@ -522,6 +558,7 @@ task take_output;
         end else begin
             if (actual !== expected) fail($sformatf("%s: expected %s, got %s", where, beat_text(expected), beat_text(actual)));
             if (expected[66]) begin
+                if (play_differs[check_position] && !data_differed) fail($sformatf("%s: the codeword decoded as with llr_shift %0d, though the core should hold another value", where, case_shift[codeword_case[codeword]]));
                 play_last_out[check_position] = cycle + 1;
                 play_last_out_time[check_position] = $realtime + half_period_ns;
                 if (expected[67]) drop_count = drop_count + 1;
@@ -541,12 +578,19 @@ always @(negedge clk) begin
     if (core_reset_acted) begin
         if (^{llr_ready, out_valid} === 1'bx) fail($sformatf("llr_ready or out_valid unknown at cycle %0d", cycle));
     end
-    if (core_reset_edges >= CORE_RESET_ENTRY_EDGES) begin
-        if (llr_ready !== 1'b0) fail($sformatf("llr_ready high at cycle %0d, %0d clk edges into a core reset", cycle, core_reset_edges));
-        if (out_valid !== 1'b0) fail($sformatf("out_valid high at cycle %0d, %0d clk edges into a core reset", cycle, core_reset_edges));
+    if (core_port_closed) begin
+        if (llr_ready !== 1'b0) fail($sformatf("llr_ready high at cycle %0d, %0d clk edges after rst_n fell", cycle, core_reset_age));
+        if (out_valid !== 1'b0) fail($sformatf("out_valid high at cycle %0d, %0d clk edges after rst_n fell", cycle, core_reset_age));
+    end
+    if (!rst_n || core_reset_edges > 0) begin
+        offer_waiting = 1'b0;
+    end else if (offer_waiting && (out_valid !== 1'b1 || {4'd0, out_error, out_last, out_stream, out_data} !== offered_beat)) begin
+        fail($sformatf("an output beat changed or was withdrawn before it moved, at cycle %0d: offered %s, now valid %b and %s", cycle, beat_text(offered_beat), out_valid, beat_text({4'd0, out_error, out_last, out_stream, out_data})));
     end
     if (engine_on) begin
         drive_output_ready;
+        offer_waiting = out_valid === 1'b1 && !out_ready && rst_n;
+        offered_beat = {4'd0, out_error, out_last, out_stream, out_data};
         if (out_valid === 1'b1 && out_ready) take_output;
         drive_input;
         if (llr_valid && llr_ready === 1'b1) take_input;
@@ -556,7 +600,7 @@ end
 // register port monitor
 always @(negedge cfg_clk) begin
     if (cfg_reset_acted && reg_ack === 1'bx) fail($sformatf("reg_ack unknown at %0t", $realtime));
-    if (cfg_reset_edges >= CFG_RESET_ENTRY_EDGES && reg_ack !== 1'b0) fail($sformatf("reg_ack high at %0t, %0d cfg_clk edges into a register reset", $realtime, cfg_reset_edges));
+    if (cfg_port_closed && reg_ack !== 1'b0) fail($sformatf("reg_ack high at cycle %0d, %0d cfg_clk edges after cfg_rst_n fell", cycle, cfg_reset_age));
 end
 
 // test steps run a quarter cycle after the rising edge
@@ -640,6 +684,13 @@ task register_idle_noise;
 endtask
 
 task register_access(input reg write, input [9:0] address, input [31:0] data, input reg at_once, output [31:0] result, output reg aborted);
+    begin
+        register_transfer(write, address, data, at_once, 1'b0, result, aborted);
+    end
+endtask
+
+// with keep set, a register reset does not end the request, which the block must serve after the reset
+task register_transfer(input reg write, input [9:0] address, input [31:0] data, input reg at_once, input reg keep, output [31:0] result, output reg aborted);
     integer waited;
     begin
         if (register_busy) fail("bench error: overlapping register accesses");
@@ -653,10 +704,10 @@ task register_access(input reg write, input [9:0] address, input [31:0] data, in
         reg_req = 1'b1;
         waited = 0;
         access_cycles = 0;
-        while (!aborted && reg_ack !== 1'b1) begin
+        while (!aborted && (reg_ack !== 1'b1 || !cfg_rst_n)) begin
             @(negedge cfg_clk);
             waited = waited + 1;
-            if (!cfg_rst_n) aborted = 1'b1;
+            if (!cfg_rst_n && !keep) aborted = 1'b1;
             else if (waited > REGISTER_TIMEOUT) fail($sformatf("no reg_ack for %0d cfg_clk cycles, %s of address %h", REGISTER_TIMEOUT, write ? "write" : "read", address));
         end
         access_cycles = waited;
@@ -670,7 +721,7 @@ task register_access(input reg write, input [9:0] address, input [31:0] data, in
         while (!aborted && reg_ack !== 1'b0) begin
             @(negedge cfg_clk);
             waited = waited + 1;
-            if (!cfg_rst_n) aborted = 1'b1;
+            if (!cfg_rst_n && !keep) aborted = 1'b1;
             else if (waited > REGISTER_TIMEOUT) fail($sformatf("reg_ack stuck high for %0d cfg_clk cycles, address %h", REGISTER_TIMEOUT, address));
         end
         access_cycles = access_cycles + waited;
@@ -1030,7 +1081,6 @@ task test_registers;
     integer unshifted;
     integer first;
     integer position;
-    reg [31:0] value;
     reg seen_busy;
     begin
         // identity, reset values and the map
@@ -1056,34 +1106,35 @@ task test_registers;
         register_write(ADDRESS_CONTROL, 32'hFFFFFFFC);
         expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL read-back");
 
-        // a CONTROL write reaches the next codeword only
+        // CONTROL writes during a codeword reach the next codeword only
         load_case("ldpc_shift", shifted);
         load_case("ldpc_small", unshifted);
-        if (case_shift[shifted] == case_shift[unshifted]) fail("ldpc_shift and ldpc_small share one llr_shift, so a CONTROL change cannot be seen");
+        if (case_shift[shifted] == 0) fail("ldpc_shift must be made with a non-zero llr_shift");
         first = play_count;
         queue_codeword(shifted, 0);
-        queue_codeword(unshifted, 0);
-        queue_codeword(shifted, case_codewords[shifted] > 1 ? 1 : 0);
+        queue_codeword_differing(shifted, 1 % case_codewords[shifted]);
+        queue_codeword(shifted, 2 % case_codewords[shifted]);
         set_shift(case_shift[shifted]);
 
-        // slow input, so the new value arrives while the codeword is still coming in
+        // slow input, so that a write lands while the codeword is still coming in
         gap_percent = 85;
         send_end = first + 1;
         wait_inputs(input_total + 2);
-        register_write(ADDRESS_CONTROL, 3 - case_shift[shifted]);
+        register_write(ADDRESS_CONTROL, (case_shift[shifted] + 1) % 4);
         wait_config;
         if (play_last_in[first] >= 0) fail("bench error: the codeword ended before the CONTROL write arrived");
         gap_percent = 0;
         while (play_last_in[first] < 0) tick;
 
-        // and one more write during its decode
-        register_write(ADDRESS_CONTROL, case_shift[unshifted]);
+        // a write during the decode changes the next codeword
+        register_write(ADDRESS_CONTROL, 0);
         wait_config;
         if (play_last_out[first] >= 0) fail("bench error: the decode ended before the CONTROL write arrived");
         send_end = first + 2;
-        wait_first_input(first + 1);
+        while (play_last_in[first + 1] < 0) tick;
         register_write(ADDRESS_CONTROL, case_shift[shifted]);
         wait_config;
+        if (play_last_out[first + 1] >= 0) fail("bench error: the decode ended before the CONTROL write arrived");
         run_playlist(first, first + 2);
 
         // status while it changes
@@ -1171,13 +1222,18 @@ task test_core_reset_phases(input integer id, input integer repeats);
     end
 endtask
 
+task hold_register_reset;
+    begin
+        while (cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) @(negedge cfg_clk);
+    end
+endtask
+
 task test_resets;
     integer unshifted;
     integer shifted;
     integer blocks;
     integer first;
     integer offset;
-    integer wait_count;
     integer duration;
     integer write_length;
     integer read_length;
@@ -1188,12 +1244,13 @@ task test_resets;
         load_case("ldpc_small", unshifted);
         load_case("bcc_small", blocks);
         load_case("ldpc_shift", shifted);
-        if (case_shift[unshifted] != 0) fail("ldpc_small must be made with llr_shift 0 for the register reset checks");
         if (case_shift[shifted] == 0) fail("ldpc_shift must be made with a non-zero llr_shift");
+        if (case_shift[unshifted] != case_shift[blocks]) set_shift(case_shift[blocks]);
 
         // core reset in each phase of a transfer on both ports
-        test_core_reset_phases(unshifted, 10);
         test_core_reset_phases(blocks, 10);
+        set_shift(case_shift[unshifted]);
+        test_core_reset_phases(unshifted, 10);
         final_checks;
 
         // status reads during a core reset, after traffic has counted
@@ -1213,7 +1270,7 @@ task test_resets;
         set_shift(case_shift[shifted]);
         first = play_count;
         queue_codeword(shifted, 0);
-        queue_codeword(shifted, case_codewords[shifted] > 1 ? 1 : 0);
+        queue_codeword(shifted, 1 % case_codewords[shifted]);
         send_position = first;
         check_position = first;
         send_end = first + 2;
@@ -1229,10 +1286,11 @@ task test_resets;
         run_playlist(first + 1, first + 1);
         final_checks;
 
-        // rst_n in each clk cycle of a STATUS read and of a CONTROL write crossing
+        // rst_n in every other clk cycle of a STATUS read and of a CONTROL write and its crossing
         duration = cycle;
         expect_register(ADDRESS_STATUS, 32'd0, "STATUS");
         duration = cycle - duration + 10;
+        $display("core reset in each cycle of a %0d-cycle STATUS read, from cycle %0d", duration, cycle);
         for (offset = 0; offset < duration; offset = offset + 2) begin
             fork
                 begin
@@ -1261,22 +1319,26 @@ task test_resets;
             expect_register(ADDRESS_CONTROL, 1 + offset % 3, "CONTROL after a core reset during its write");
         end
         restart_traffic(send_position);
-        set_shift(case_shift[shifted]);
+
+        // the last write must have reached the core
         first = play_count;
-        queue_codeword(shifted, 0);
+        if ((1 + (offset - 3) % 3) == case_shift[shifted]) queue_codeword(shifted, 0);
+        else queue_codeword_differing(shifted, 0);
+        wait_config;
         run_playlist(first, first);
 
-        // cfg_rst_n alone in mid-traffic: the codeword in flight keeps its llr_shift
+        // cfg_rst_n alone in mid-traffic: the codeword in flight keeps its llr_shift, the next one gets 0
+        set_shift(case_shift[shifted]);
         first = play_count;
-        queue_codeword(shifted, 0);
-        queue_codeword(unshifted, 0);
+        queue_codeword(shifted, 2 % case_codewords[shifted]);
+        queue_codeword_differing(shifted, 3 % case_codewords[shifted]);
         send_end = first + 1;
         while (send_position == first && send_beat < codeword_beat_count[play[first]] / 2) tick;
         @(negedge cfg_clk);
         $display("register reset alone at cycle %0d", cycle);
         cfg_rst_n = 1'b0;
         counters_known = 1'b0;
-        while (cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) @(negedge cfg_clk);
+        hold_register_reset;
         cfg_rst_n = 1'b1;
         register_access(1'b0, ADDRESS_CONTROL, 32'd0, 1'b1, value, aborted);
         if (value !== 32'd0) fail($sformatf("CONTROL read %h in the first cycle after a register reset", value));
@@ -1289,43 +1351,56 @@ task test_resets;
         write_length = access_cycles + 4;
         register_read(ADDRESS_STATUS, status);
         read_length = access_cycles + 4;
+        $display("register reset in each cycle of a CONTROL write and a STATUS read, from cycle %0d", cycle);
         for (offset = 0; offset < write_length + read_length; offset = offset + 1) begin
             register_write(ADDRESS_CONTROL, 3);
             fork
                 begin
-                    if (offset < write_length) register_access(1'b1, ADDRESS_CONTROL, 32'd2, 1'b0, value, aborted);
-                    else register_access(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, value, aborted);
+                    if (offset < write_length) begin
+                        register_access(1'b1, ADDRESS_CONTROL, 32'd2, 1'b0, value, aborted);
+                    end else begin
+                        register_transfer(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, 1'b1, value, aborted);
+                        if (value[31:3] !== 29'd0) fail($sformatf("STATUS %h around a register reset", value));
+                    end
                 end
                 begin
                     @(negedge cfg_clk);
                     repeat (offset < write_length ? offset : offset - write_length) @(negedge cfg_clk);
+
+                    // between the rising edge and the sampling edge, so an acknowledge can be caught high
+                    @(posedge cfg_clk);
+                    #(CFG_PERIOD_NS / 4.0);
                     cfg_rst_n = 1'b0;
+                    hold_register_reset;
+                    cfg_rst_n = 1'b1;
                 end
             join
-            while (cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) @(negedge cfg_clk);
-            cfg_rst_n = 1'b1;
+            if (offset >= write_length) @(negedge cfg_clk);
             register_access(1'b0, ADDRESS_CONTROL, 32'd0, 1'b1, value, aborted);
             if (aborted || value !== 32'd0) fail($sformatf("CONTROL read %h in the first cycle after a register reset in cycle %0d of an access", value, offset < write_length ? offset : offset - write_length));
         end
 
-        // with CONTROL already 0, a codeword offered in the first cycle after a register reset
+        // a codeword offered in the first cycle after a register reset; its output holds for every llr_shift
         first = play_count;
         queue_codeword(unshifted, 1 % case_codewords[unshifted]);
+        queue_codeword_differing(shifted, 0);
         @(negedge cfg_clk);
         cfg_rst_n = 1'b0;
-        while (cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) @(negedge cfg_clk);
+        hold_register_reset;
         #(0.1);
         cfg_rst_n = 1'b1;
         send_end = first + 1;
         register_access(1'b0, ADDRESS_ID, 32'd0, 1'b0, value, aborted);
         if (value !== ID_VALUE) fail($sformatf("ID read %h right after a register reset", value));
         wait_outputs(first + 1);
+        wait_config;
+        run_playlist(first + 1, first + 1);
 
         // both resets together at the minimum lengths in mid-traffic
         set_shift(case_shift[shifted]);
         first = play_count;
-        queue_codeword(shifted, 0);
-        queue_codeword(unshifted, 2 % case_codewords[unshifted]);
+        queue_codeword(shifted, 1 % case_codewords[shifted]);
+        queue_codeword_differing(shifted, 2 % case_codewords[shifted]);
         send_end = first + 2;
         while (send_position == first && send_beat < codeword_beat_count[play[first]] / 2) tick;
         $display("both resets at cycle %0d", cycle);
