@@ -88,24 +88,58 @@ module llr_ingress (
     assign desc_z = beat_desc[20:19];
     assign desc_bits = beat_desc[15:0];
 
-    // bits modulo 3 and 5 by digit sums
-    wire [4:0] base4_sum;
-    wire [2:0] base4_fold;
-    wire [5:0] base16_sum;
-    wire [4:0] base16_fold;
-    wire [4:0] base16_final;
-    wire bits_divisible_by_3;
-    wire bits_five_remainder_4;
+    // bits modulo 3 and 5 from nibble residues, since 16 leaves 1 for both
+    function [1:0] nibble_mod_3;
+        input [3:0] nibble;
+        begin
+            case (nibble)
+                4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: nibble_mod_3 = 2'd0;
+                4'd1, 4'd4, 4'd7, 4'd10, 4'd13: nibble_mod_3 = 2'd1;
+                default: nibble_mod_3 = 2'd2;
+            endcase
+        end
+    endfunction
 
-    assign base4_sum = {3'd0, desc_bits[1:0]} + {3'd0, desc_bits[3:2]} + {3'd0, desc_bits[5:4]} + {3'd0, desc_bits[7:6]}
-                     + {3'd0, desc_bits[9:8]} + {3'd0, desc_bits[11:10]} + {3'd0, desc_bits[13:12]} + {3'd0, desc_bits[15:14]};
-    assign base4_fold = {1'b0, base4_sum[1:0]} + {1'b0, base4_sum[3:2]} + {2'd0, base4_sum[4]};
-    assign bits_divisible_by_3 = (base4_fold == 3'd0) | (base4_fold == 3'd3) | (base4_fold == 3'd6);
+    function [1:0] add_mod_3;
+        input [1:0] first;
+        input [1:0] second;
+        reg [2:0] sum;
+        begin
+            sum = {1'b0, first} + {1'b0, second};
+            add_mod_3 = (sum >= 3'd3) ? sum[1:0] + 2'd1 : sum[1:0];
+        end
+    endfunction
 
-    assign base16_sum = {2'd0, desc_bits[3:0]} + {2'd0, desc_bits[7:4]} + {2'd0, desc_bits[11:8]} + {2'd0, desc_bits[15:12]};
-    assign base16_fold = {1'b0, base16_sum[3:0]} + {3'd0, base16_sum[5:4]};
-    assign base16_final = {1'b0, base16_fold[3:0]} + {4'd0, base16_fold[4]};
-    assign bits_five_remainder_4 = (base16_final == 5'd4) | (base16_final == 5'd9) | (base16_final == 5'd14);
+    function [2:0] nibble_mod_5;
+        input [3:0] nibble;
+        begin
+            case (nibble)
+                4'd0, 4'd5, 4'd10, 4'd15: nibble_mod_5 = 3'd0;
+                4'd1, 4'd6, 4'd11: nibble_mod_5 = 3'd1;
+                4'd2, 4'd7, 4'd12: nibble_mod_5 = 3'd2;
+                4'd3, 4'd8, 4'd13: nibble_mod_5 = 3'd3;
+                default: nibble_mod_5 = 3'd4;
+            endcase
+        end
+    endfunction
+
+    function [2:0] add_mod_5;
+        input [2:0] first;
+        input [2:0] second;
+        reg [3:0] sum;
+        begin
+            sum = {1'b0, first} + {1'b0, second};
+            add_mod_5 = (sum >= 4'd5) ? sum[2:0] - 3'd5 : sum[2:0];
+        end
+    endfunction
+
+    wire [1:0] bits_mod_3;
+    wire [2:0] bits_mod_5;
+
+    assign bits_mod_3 = add_mod_3(add_mod_3(nibble_mod_3(desc_bits[3:0]), nibble_mod_3(desc_bits[7:4])),
+                                  add_mod_3(nibble_mod_3(desc_bits[11:8]), nibble_mod_3(desc_bits[15:12])));
+    assign bits_mod_5 = add_mod_5(add_mod_5(nibble_mod_5(desc_bits[3:0]), nibble_mod_5(desc_bits[7:4])),
+                                  add_mod_5(nibble_mod_5(desc_bits[11:8]), nibble_mod_5(desc_bits[15:12])));
 
     // descriptor check
     wire ldpc_reserved;
@@ -114,23 +148,27 @@ module llr_ingress (
 
     assign ldpc_reserved = (desc_z == 2'd3) | (beat_desc[18:0] != 19'd0);
     assign bcc_reserved = (beat_desc[20:16] != 5'd0) | (desc_bits == 16'd0) | desc_bits[0]
-                        | ((desc_rate == 2'd2) & ~bits_divisible_by_3)
-                        | ((desc_rate == 2'd3) & ~bits_five_remainder_4);
+                        | ((desc_rate == 2'd2) & (bits_mod_3 != 2'd0))
+                        | ((desc_rate == 2'd3) & (bits_mod_5 != 3'd4));
     assign desc_reserved = desc_bcc ? bcc_reserved : ldpc_reserved;
 
     // port framing and last-beat hold
     reg expect_first;
     reg [7:0] port_count;
     reg hold_enable;
-    reg [7:0] ldpc_beats;
+    reg [7:0] count_before_last;
+    reg [7:0] count_two_before_last;
+    reg [7:0] count_three_before_last;
 
     wire beat_first;
     wire [7:0] desc_ldpc_beats;
-    wire [7:0] count_now;
     wire codeword_ended;
     wire hold_live;
     wire near_last;
     wire hold;
+    wire at_one_before;
+    wire at_two_before;
+    wire at_three_before;
 
     assign beat_first = expect_first;
 
@@ -153,76 +191,37 @@ module llr_ingress (
     end
 
     always @(posedge clk) begin
-        if (beat_valid & beat_first)
-            ldpc_beats <= desc_ldpc_beats;
+        if (beat_valid & beat_first) begin
+            count_before_last <= desc_ldpc_beats - 8'd1;
+            count_two_before_last <= desc_ldpc_beats - 8'd2;
+            count_three_before_last <= desc_ldpc_beats - 8'd3;
+        end
     end
 
     // the beat on the pins this cycle is not known yet, so the hold allows for one more beat
-    assign count_now = beat_valid ? port_count + 8'd1 : port_count;
+    assign at_one_before = port_count == count_before_last;
+    assign at_two_before = port_count == count_two_before_last;
+    assign at_three_before = port_count == count_three_before_last;
+
     assign codeword_ended = beat_valid ? beat_last : expect_first;
     assign hold_live = hold_enable & ~codeword_ended & ~(beat_valid & beat_first);
-    assign near_last = (count_now + 8'd1 == ldpc_beats) | (ready & (count_now + 8'd2 == ldpc_beats));
+    assign near_last = beat_valid ? (at_two_before | (ready & at_three_before)) : (at_one_before | (ready & at_two_before));
     assign hold = hold_live & near_last & ~ldpc_admit_last;
 
-    // framing stage: scaling, beat counting, early and late last
+    // descriptor stage
     reg [1:0] codeword_shift;
-    reg codeword_reserved;
-    reg codeword_past;
     reg [2:0] codeword_kind;
-    reg [17:0] codeword_remaining;
 
     wire [1:0] shift;
-    wire reserved;
     wire [2:0] kind;
-    wire [4:0] step;
-    wire counted;
-    wire write_beat;
-    wire early;
-    wire late;
-    wire [17:0] first_remaining;
-    wire [17:0] remaining_next;
-    wire [17:0] bits_times_3;
 
     assign shift = beat_first ? cfg_llr_shift : codeword_shift;
-    assign reserved = beat_first ? desc_reserved : codeword_reserved;
     assign kind = beat_first ? {desc_bcc, desc_rate} : codeword_kind;
-
-    // coded LLRs per beat, counted so that beat b is last once step * b reaches the target
-    assign step = ~kind[2] ? 5'd1 :
-                  (kind[1:0] == 2'd0) ? 5'd4 :
-                  (kind[1:0] == 2'd1) ? 5'd16 :
-                  (kind[1:0] == 2'd2) ? 5'd6 : 5'd20;
-
-    assign bits_times_3 = {2'd0, desc_bits} + {1'b0, desc_bits, 1'b0};
-
-    // target minus one step, taken at the first beat
-    assign first_remaining = ~desc_bcc ? {10'd0, desc_ldpc_beats - 8'd1} :
-                             (desc_rate == 2'd0) ? {2'd0, desc_bits} + 18'd2 :
-                             (desc_rate == 2'd1) ? bits_times_3 + 18'd2 :
-                             (desc_rate == 2'd2) ? {2'd0, desc_bits} : bits_times_3 - 18'd2;
-
-    assign counted = ~beat_first & ~codeword_reserved & ~codeword_past
-                   & (codeword_remaining[17:5] == 13'd0) & (codeword_remaining[4:0] <= step);
-    assign remaining_next = beat_first ? first_remaining : codeword_remaining - {13'd0, step};
-    assign write_beat = beat_first ? ~desc_reserved : ~codeword_reserved & ~codeword_past;
-    assign early = write_beat & beat_last & ~counted;
-    assign late = counted & ~beat_last;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            codeword_reserved <= 1'b0;
-            codeword_past <= 1'b0;
-        end else if (beat_valid) begin
-            codeword_reserved <= reserved;
-            codeword_past <= ~beat_first & (codeword_past | counted);
-        end
-    end
 
     always @(posedge clk) begin
         if (beat_valid) begin
             codeword_shift <= shift;
             codeword_kind <= kind;
-            codeword_remaining <= remaining_next;
         end
     end
 
@@ -242,34 +241,107 @@ module llr_ingress (
         end
     end
 
-    reg framed_valid;
-    reg [63:0] framed_data;
-    reg framed_counted;
-    reg framed_early;
-    reg framed_late;
-    reg [17:0] framed_remaining;
-    reg [2:0] framed_kind;
-    reg drop;
+    reg decoded_valid;
+    reg decoded_first;
+    reg decoded_last;
+    reg [63:0] decoded_data;
+    reg decoded_reserved;
+    reg [2:0] decoded_kind;
+    reg [15:0] decoded_bits;
+    reg [7:0] decoded_ldpc_beats;
+    reg [22:0] decoded_header;
+
+    always @(posedge clk) begin
+        if (core_reset)
+            decoded_valid <= 1'b0;
+        else
+            decoded_valid <= beat_valid;
+    end
+
+    // qualified by decoded_valid, so these load every cycle
+    always @(posedge clk) begin
+        decoded_first <= beat_first;
+        decoded_last <= beat_last;
+        decoded_data <= scaled;
+        decoded_reserved <= desc_reserved;
+        decoded_kind <= kind;
+        decoded_bits <= desc_bits;
+        decoded_ldpc_beats <= desc_ldpc_beats;
+        decoded_header <= {beat_stream, desc_bits, desc_z, desc_rate, desc_bcc};
+    end
+
+    // framing stage: beat counting, early and late last
+    // a BCC beat b is the counted last once floor(8b / coded LLRs per stage) reaches S = bits + 6.
+    // that floor grows by a fixed step, or at rates 2/3 and 5/6 by steps that repeat every three beats.
+    function [2:0] beat_step;
+        input [2:0] step_kind;
+        input [1:0] phase;
+        begin
+            if (~step_kind[2])
+                beat_step = 3'd1;
+            else if (step_kind[1:0] == 2'd0)
+                beat_step = 3'd4;
+            else if (step_kind[1:0] == 2'd1)
+                beat_step = (phase == 2'd2) ? 3'd6 : 3'd5;
+            else if (step_kind[1:0] == 2'd2)
+                beat_step = 3'd6;
+            else
+                beat_step = (phase == 2'd0) ? 3'd6 : 3'd7;
+        end
+    endfunction
+
+    reg codeword_reserved;
+    reg codeword_past;
+    reg [16:0] codeword_remaining;
+    reg [1:0] codeword_phase;
+
+    wire [2:0] step;
+    wire counted;
+    wire write_beat;
+    wire early;
+    wire late;
+    wire [16:0] first_remaining;
+    wire [16:0] remaining_next;
+    wire [1:0] phase_next;
+
+    // count left after the first beat
+    assign first_remaining = ~decoded_kind[2] ? {9'd0, decoded_ldpc_beats - 8'd1} :
+                             (decoded_kind[1:0] == 2'd0) ? {1'b0, decoded_bits} + 17'd2 :
+                             (decoded_kind[1:0] == 2'd1) ? {1'b0, decoded_bits} + 17'd1 : {1'b0, decoded_bits};
+
+    assign step = beat_step(decoded_kind, codeword_phase);
+    assign counted = ~decoded_first & ~codeword_reserved & ~codeword_past
+                   & (codeword_remaining[16:3] == 14'd0) & (codeword_remaining[2:0] <= step);
+    assign remaining_next = decoded_first ? first_remaining : codeword_remaining - {14'd0, step};
+    assign phase_next = decoded_first ? 2'd1 : ((codeword_phase == 2'd2) ? 2'd0 : codeword_phase + 2'd1);
+    assign write_beat = decoded_first ? ~decoded_reserved : ~codeword_reserved & ~codeword_past;
+    assign early = write_beat & decoded_last & ~counted;
+    assign late = counted & ~decoded_last;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            framed_valid <= 1'b0;
-            drop <= 1'b0;
-        end else begin
-            framed_valid <= beat_valid & write_beat;
-            drop <= beat_valid & ((beat_first & desc_reserved) | early | late);
+            codeword_reserved <= 1'b0;
+            codeword_past <= 1'b0;
+        end else if (decoded_valid) begin
+            codeword_reserved <= decoded_first ? decoded_reserved : codeword_reserved;
+            codeword_past <= ~decoded_first & (codeword_past | counted);
         end
     end
 
     always @(posedge clk) begin
-        if (beat_valid) begin
-            framed_data <= scaled;
-            framed_counted <= counted;
-            framed_early <= early;
-            framed_late <= late;
-            framed_remaining <= remaining_next;
-            framed_kind <= kind;
+        if (decoded_valid) begin
+            codeword_remaining <= remaining_next;
+            codeword_phase <= phase_next;
         end
+    end
+
+    reg drop;
+
+    always @(posedge clk) begin
+        if (core_reset)
+            drop <= 1'b0;
+        else
+            drop <= decoded_valid & ((decoded_first & decoded_reserved) | early | late);
     end
 
     assign drop_pulse = drop;
@@ -283,11 +355,11 @@ module llr_ingress (
     wire header_push;
     wire [23:0] header_head;
 
-    assign header_push = beat_valid & beat_first;
+    assign header_push = decoded_valid & decoded_first;
 
     always @(posedge clk) begin
         if (header_push)
-            header_entry[header_write] <= {desc_reserved, beat_stream, desc_bits, desc_z, desc_rate, desc_bcc};
+            header_entry[header_write] <= {decoded_reserved, decoded_header};
     end
 
     always @(posedge clk) begin
@@ -313,24 +385,28 @@ module llr_ingress (
 
     // beat queue
     reg [63:0] queue_data [0:QUEUE_DEPTH-1];
-    reg [23:0] queue_flags [0:QUEUE_DEPTH-1];
+    reg [24:0] queue_flags [0:QUEUE_DEPTH-1];
     reg [1:0] queue_write;
     reg [1:0] queue_read;
     reg [2:0] queue_count;
 
+    wire queue_push;
     wire queue_pop;
     wire queue_nonempty;
     wire [63:0] head_data;
     wire head_counted;
     wire head_early;
     wire head_late;
-    wire [17:0] head_remaining;
+    wire [16:0] head_remaining;
     wire [2:0] head_kind;
+    wire [1:0] head_phase;
+
+    assign queue_push = decoded_valid & write_beat;
 
     always @(posedge clk) begin
-        if (framed_valid) begin
-            queue_data[queue_write] <= framed_data;
-            queue_flags[queue_write] <= {framed_counted, framed_early, framed_late, framed_remaining, framed_kind};
+        if (queue_push) begin
+            queue_data[queue_write] <= decoded_data;
+            queue_flags[queue_write] <= {counted, early, late, remaining_next, decoded_kind, phase_next};
         end
     end
 
@@ -340,27 +416,29 @@ module llr_ingress (
             queue_read <= 2'd0;
             queue_count <= 3'd0;
         end else begin
-            queue_write <= queue_write + {1'b0, framed_valid};
+            queue_write <= queue_write + {1'b0, queue_push};
             queue_read <= queue_read + {1'b0, queue_pop};
-            queue_count <= queue_count + {2'd0, framed_valid} - {2'd0, queue_pop};
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
         end
     end
 
     assign queue_nonempty = queue_count != 3'd0;
     assign head_data = queue_data[queue_read];
-    assign head_counted = queue_flags[queue_read][23];
-    assign head_early = queue_flags[queue_read][22];
-    assign head_late = queue_flags[queue_read][21];
-    assign head_remaining = queue_flags[queue_read][20:3];
-    assign head_kind = queue_flags[queue_read][2:0];
+    assign head_counted = queue_flags[queue_read][24];
+    assign head_early = queue_flags[queue_read][23];
+    assign head_late = queue_flags[queue_read][22];
+    assign head_remaining = queue_flags[queue_read][21:5];
+    assign head_kind = queue_flags[queue_read][4:2];
+    assign head_phase = queue_flags[queue_read][1:0];
 
     // staging writer and zero padding
     reg padding;
     reg odd_beat;
-    reg [17:0] pad_remaining;
+    reg [16:0] pad_remaining;
     reg [2:0] pad_kind;
+    reg [1:0] pad_phase;
 
-    wire [4:0] pad_step;
+    wire [2:0] pad_step;
     wire pad_counted;
     wire issue;
     wire issue_counted;
@@ -368,12 +446,8 @@ module llr_ingress (
     wire end_push;
     wire end_error;
 
-    assign pad_step = ~pad_kind[2] ? 5'd1 :
-                      (pad_kind[1:0] == 2'd0) ? 5'd4 :
-                      (pad_kind[1:0] == 2'd1) ? 5'd16 :
-                      (pad_kind[1:0] == 2'd2) ? 5'd6 : 5'd20;
-
-    assign pad_counted = (pad_remaining[17:5] == 13'd0) & (pad_remaining[4:0] <= pad_step);
+    assign pad_step = beat_step(pad_kind, pad_phase);
+    assign pad_counted = (pad_remaining[16:3] == 14'd0) & (pad_remaining[2:0] <= pad_step);
 
     assign issue = stage_room & (padding | queue_nonempty);
     assign queue_pop = stage_room & ~padding & queue_nonempty;
@@ -397,10 +471,12 @@ module llr_ingress (
 
     always @(posedge clk) begin
         if (issue & padding) begin
-            pad_remaining <= pad_remaining - {13'd0, pad_step};
+            pad_remaining <= pad_remaining - {14'd0, pad_step};
+            pad_phase <= (pad_phase == 2'd2) ? 2'd0 : pad_phase + 2'd1;
         end else if (queue_pop) begin
             pad_remaining <= head_remaining;
             pad_kind <= head_kind;
+            pad_phase <= head_phase;
         end
     end
 
@@ -452,10 +528,11 @@ module llr_ingress (
     wire header_fits;
     wire pad_coming;
 
-    assign queue_claims = {1'b0, queue_count} - {3'd0, queue_pop} + {3'd0, framed_valid} + {3'd0, beat_valid} + {3'd0, ready};
+    assign queue_claims = {1'b0, queue_count} - {3'd0, queue_pop} + {3'd0, decoded_valid} + {3'd0, beat_valid} + {3'd0, ready};
     assign queue_fits = queue_claims < QUEUE_DEPTH;
 
-    assign header_claims = {1'b0, header_count} + {3'd0, header_push} - {3'd0, cw_pop} + {3'd0, ready & codeword_ended};
+    assign header_claims = {1'b0, header_count} + {3'd0, header_push} + {3'd0, beat_valid & beat_first} - {3'd0, cw_pop}
+                         + {3'd0, ready & codeword_ended};
     assign header_fits = header_claims < HEADER_DEPTH;
 
     assign pad_coming = padding | (queue_nonempty & head_early);
@@ -467,7 +544,7 @@ module llr_ingress (
             ready <= config_valid & ~hold & queue_fits & header_fits & ~pad_coming;
     end
 
-    assign busy = ~expect_first | beat_valid | framed_valid | queue_nonempty | padding
+    assign busy = ~expect_first | beat_valid | decoded_valid | queue_nonempty | padding
                 | end_delay_valid | cw_valid | cw_done_valid;
 
 endmodule

@@ -79,8 +79,9 @@ module output_packer (
     assign last_pending_after = last_pending & ~(beat_valid & beat_last);
     assign error_pending_after = error_pending & ~beat_valid;
 
-    // a new codeword waits until the previous one has left the accumulator
-    assign chunk_ready = ~error_pending_after & ~last_pending_after & (fill_after < 8'd64);
+    // a new codeword waits until the previous one has left the accumulator, so a chunk
+    // always lands at bit fill modulo 64 and the shifter works straight from the register
+    assign chunk_ready = ~error_pending & ~last_pending & ~fill[7] & (~fill[6] | skid_ready);
 
     // bits above count are cleared before the chunk joins the buffer
     reg [80:0] chunk_masked;
@@ -102,8 +103,8 @@ module output_packer (
             last_pending <= 1'b0;
             error_pending <= 1'b1;
         end else if (chunk_accept) begin
-            buffer <= buffer_after | ({63'd0, chunk_masked} << fill_after[5:0]);
-            fill <= fill_after + {1'b0, chunk_count};
+            buffer <= buffer_after | ({63'd0, chunk_masked} << fill[5:0]);
+            fill <= {2'b00, fill[5:0]} + {1'b0, chunk_count};
             last_pending <= chunk_last;
             error_pending <= 1'b0;
         end else begin
@@ -119,7 +120,7 @@ module output_packer (
             stream <= chunk_stream;
     end
 
-    // two-entry skid buffer, out_ready only enables the output registers
+    // two-entry skid buffer
     reg main_valid;
     reg [63:0] main_data;
     reg [1:0] main_stream;
@@ -170,8 +171,9 @@ module output_packer (
             skid_valid <= 1'b1;
     end
 
+    // the skid entry follows the accumulator while empty, which keeps out_ready off its enables
     always @(posedge clk) begin
-        if (~main_load & beat_valid) begin
+        if (~skid_valid) begin
             skid_data <= beat_data;
             skid_stream <= stream;
             skid_last <= beat_last;
