@@ -1,0 +1,71 @@
+export DESIGN_NAME = fec_decoder
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export LAYOUT_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/fec_decoder.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# cells: RVT first gives taps, ties and fillers
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# layer values, with M8 and M9 added for the grid
+export LAYER_PARASITICS_FILE = $(LAYOUT_SCRIPTS)/layer_rc.tcl
+
+# floorplan: outline from the netlist, then macros, taps and grid
+export OUTLINE_UTILIZATION ?= 0.50
+export OUTLINE_ASPECT ?= 1.6
+export OUTLINE_MARGIN ?= 1.08
+export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(LAYOUT_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(LAYOUT_SCRIPTS)/pdn.tcl
+
+# units by instance path: the macros of each memory sort into index order
+export STAGING_MACROS ?= u_staging.*
+export POSTERIOR_MACROS ?= u_ldpc.u_posterior.*
+export CHECK_MACROS ?= u_ldpc.u_check.*
+export SURVIVOR_MACROS ?= u_bcc.u_survivor_memory.*
+export LANE_CELLS ?= u_ldpc.u_lanes.*
+
+export MACRO_HALO ?= 2.0
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export WEST_BAND ?= 24.0
+export EAST_BAND ?= 20.0
+export PIN_CHANNEL ?= 20.0
+export LANE_ORDER ?= straight
+export TAP_DISTANCE ?= 25
+export ROW_MIN_WIDTH ?= 14.0
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
+
+# placement, scan stitching after the first full placement
+export PLACE_DENSITY ?= 0.60
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS ?= 16
+export SCAN_ENABLE_FANOUT ?= 24
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_netlist.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
