@@ -54,10 +54,14 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 400 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # with the scan enable held low the chain inputs reach only unselected scan data pins, and shift mode times them
-    set_false_path -from [get_ports {scan_in[*]}]
-    # with the scan enable held low the chain outputs carry no functional data, and shift mode times them
-    set_false_path -to $scan_outputs
+    # the chains are stitched after global placement, and until then nothing reads scan_in
+    set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]
+    if {$stitched} {
+        # with the scan enable held low the chain inputs reach only unselected scan data pins, and shift mode times them
+        set_false_path -from [get_ports {scan_in[*]}]
+        # with the scan enable held low the chain outputs carry no functional data, and shift mode times them
+        set_false_path -to $scan_outputs
+    }
 }
 
 # resets

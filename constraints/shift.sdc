@@ -23,7 +23,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2 $west_outputs
+set_load 5 $west_outputs
 set_load 10 $east_outputs
 set_load 5 $register_outputs
 set_load 5 $scan_outputs
