@@ -1162,6 +1162,7 @@ task wait_first_input(input integer position);
     end
 endtask
 
+// codewords of the case with three output beats or more take turns
 task test_core_reset_phases(input integer id, input integer repeats);
     integer base;
     integer position;
@@ -1169,10 +1170,21 @@ task test_core_reset_phases(input integer id, input integer repeats);
     integer codeword;
     integer beats_in;
     integer beats_out;
-    integer waited;
+    integer index;
+    integer chosen;
     begin
         base = play_count;
-        for (position = 0; position < 16; position = position + 1) queue_codeword(id, position % case_codewords[id]);
+        chosen = 0;
+        for (index = 0; index < case_codewords[id]; index = index + 1) begin
+            if (!codeword_error[case_first[id] + index] && codeword_output_count[case_first[id] + index] >= 3) chosen = chosen + 1;
+        end
+        if (chosen == 0) fail($sformatf("%s has no codeword long enough for the reset phases", case_name[id]));
+        position = 0;
+        while (play_count < base + repeats + 2) begin
+            index = position % case_codewords[id];
+            if (!codeword_error[case_first[id] + index] && codeword_output_count[case_first[id] + index] >= 3) queue_codeword(id, index);
+            position = position + 1;
+        end
         send_end = base + 1;
         send_position = base;
         check_position = base;
@@ -1196,7 +1208,7 @@ task test_core_reset_phases(input integer id, input integer repeats);
                 // during decode
                 5: begin
                     while (play_last_in[position] < 0) tick;
-                    ticks(200);
+                    ticks(codeword_desc[codeword][23] ? 10 : 200);
                 end
                 // first output beat offered
                 6: while (out_valid !== 1'b1) tick;
@@ -1242,7 +1254,7 @@ task test_resets;
     reg aborted;
     begin
         load_case("ldpc_small", unshifted);
-        load_case("bcc_small", blocks);
+        load_case("bcc_rates", blocks);
         load_case("ldpc_shift", shifted);
         if (case_shift[shifted] == 0) fail("ldpc_shift must be made with a non-zero llr_shift");
         if (case_shift[unshifted] != case_shift[blocks]) set_shift(case_shift[blocks]);
