@@ -259,16 +259,24 @@ module layer_scheduler #(parameter START_DELAY = 0) (
     // A column is busy while its write is pending, or while the loader still fills it in the
     // slot of the codeword in decode.
     wire [23:0] write_clear = write2_valid ? write2_hot : 24'd0;
-    wire [23:0] load_pending = (loader_busy & (loading_slot == front_slot)) ? ~loaded_columns : 24'd0;
-    wire [23:0] column_busy = (write_pending & ~write_clear) | load_pending;
+    wire [23:0] front_loading = (loader_busy & (loading_slot == front_slot)) ? ~loaded_columns : 24'd0;
+    wire [23:0] back_loading = (loader_busy & (loading_slot == back_slot)) ? ~loaded_columns : 24'd0;
+    wire [23:0] write_busy = write_pending & ~write_clear;
+    wire [23:0] column_busy = write_busy | front_loading;
 
     // issue decisions
     // A layer's last edge waits until the write-back of the layer before has had its cycles, so
     // two layers never meet at the write port. The committed column order never needs this stall.
     wire head_free = ~|(column_busy & head_hot);
+    wire start_head_free = ~|((write_busy | back_loading) & head_hot);
     wire gap_free = ~head_layer_last | (layer_gap == 5'd0);
-    wire issue_now = decoding & (queue_count != 2'd0) & head_free & gap_free;
-    wire finish_decode = issue_now & head_iteration_last & (iteration == 3'd7);
+    wire head_ready = (queue_count != 2'd0) & gap_free;
+
+    // The start enters last, so that the end flag from the ingress has a short path.
+    wire issue_running = head_ready & decoding & head_free;
+    wire issue_now = issue_running | (head_ready & start_decode & start_head_free);
+    wire decode_slot = start_decode ? back_slot : front_slot;
+    wire finish_decode = issue_running & head_iteration_last & (iteration == 3'd7);
 
     wire [2:0] outputs_in_flight = {2'd0, issue_output} + {2'd0, stage1_output} +
                                    {2'd0, stage2_output} + {2'd0, stage3_output};
@@ -277,8 +285,8 @@ module layer_scheduler #(parameter START_DELAY = 0) (
 
     wire state_reads = (iteration != 3'd0) | (next_state_base == 7'd0);
     wire sign_reads = iteration != 3'd0;
-    wire read_state_word = issue_now & state_reads & (edge_position != 5'd0) & (edge_position < 5'd4);
-    wire read_sign_word = issue_now & sign_reads & edge_sign_select[0];
+    wire read_state_word = issue_running & state_reads & (edge_position != 5'd0) & (edge_position < 5'd4);
+    wire read_sign_word = issue_running & sign_reads & edge_sign_select[0];
 
     wire drained = ~decoding & ~outputting & ~issue_decode & ~issue_output & ~stage1_decode & ~stage1_output &
                    ~stage2_decode & ~stage2_output & ~stage3_decode & ~stage3_output & ~sequence_active &
@@ -354,59 +362,63 @@ module layer_scheduler #(parameter START_DELAY = 0) (
             write_pending <= 24'd0;
             layer_gap <= 5'd0;
         end else begin
-            if (start_decode) begin
+            // The first edge can issue in the start cycle, so the decode state waits at its
+            // starting values while no codeword decodes.
+            if (start_decode)
                 decoding <= 1'b1;
+            if (finish_decode) begin
+                decoding <= 1'b0;
+                outputting <= 1'b1;
+                output_column <= 5'd0;
+                output_hot <= 24'd1;
+            end
+
+            // layer and iteration counts never change at a codeword's first edge
+            if (~decoding) begin
                 iteration <= 3'd0;
                 layer <= 4'd0;
+                next_state_base <= 7'd3;
+            end else if (issue_running & head_layer_last) begin
+                if (next_state_base == last_state_base)
+                    next_state_base <= 7'd0;
+                else
+                    next_state_base <= next_state_base + 7'd3;
+                if (head_iteration_last) begin
+                    iteration <= iteration + 3'd1;
+                    layer <= 4'd0;
+                end else begin
+                    layer <= layer + 4'd1;
+                end
+            end
+
+            if (issue_now) begin
+                if (head_layer_last) begin
+                    edge_position <= 5'd0;
+                    edge_sign_select <= 5'd1;
+                end else begin
+                    edge_position <= edge_position + 5'd1;
+                    edge_sign_select <= {edge_sign_select[3:0], edge_sign_select[4]};
+                end
+                if (head_iteration_last)
+                    sign_read_address <= state_words;
+                else if (edge_sign_select[0])
+                    sign_read_address <= sign_read_address + 7'd1;
+            end else if (~decoding) begin
                 edge_position <= 5'd0;
                 edge_sign_select <= 5'd1;
                 sign_read_address <= back_state_words;
-                next_state_base <= 7'd3;
-                layer_gap <= 5'd0;
-            end else begin
-                if (finish_decode) begin
-                    decoding <= 1'b0;
-                    outputting <= 1'b1;
-                    output_column <= 5'd0;
-                    output_hot <= 24'd1;
-                end
+            end
 
-                if (issue_now) begin
-                    if (head_layer_last) begin
-                        edge_position <= 5'd0;
-                        edge_sign_select <= 5'd1;
-                        if (next_state_base == last_state_base)
-                            next_state_base <= 7'd0;
-                        else
-                            next_state_base <= next_state_base + 7'd3;
-                    end else begin
-                        edge_position <= edge_position + 5'd1;
-                        edge_sign_select <= {edge_sign_select[3:0], edge_sign_select[4]};
-                    end
+            if (issue_running & head_layer_last)
+                layer_gap <= edge_position;
+            else if (layer_gap != 5'd0)
+                layer_gap <= layer_gap - 5'd1;
 
-                    if (head_iteration_last) begin
-                        iteration <= iteration + 3'd1;
-                        layer <= 4'd0;
-                        sign_read_address <= state_words;
-                    end else begin
-                        if (head_layer_last)
-                            layer <= layer + 4'd1;
-                        if (edge_sign_select[0])
-                            sign_read_address <= sign_read_address + 7'd1;
-                    end
-                end
-
-                if (issue_now & head_layer_last)
-                    layer_gap <= edge_position;
-                else if (layer_gap != 5'd0)
-                    layer_gap <= layer_gap - 5'd1;
-
-                if (output_now) begin
-                    output_column <= output_column + 5'd1;
-                    output_hot <= {output_hot[22:0], 1'b0};
-                    if (output_column == last_information_column)
-                        outputting <= 1'b0;
-                end
+            if (output_now) begin
+                output_column <= output_column + 5'd1;
+                output_hot <= {output_hot[22:0], 1'b0};
+                if (output_column == last_information_column)
+                    outputting <= 1'b0;
             end
 
             // table queue
@@ -444,17 +456,13 @@ module layer_scheduler #(parameter START_DELAY = 0) (
                         head_shift <= next_shift;
                         head_layer_last <= next_layer_last;
                         head_iteration_last <= next_iteration_last;
-                        next_column <= table_column;
-                        next_hot <= table_hot;
-                        next_shift <= table_shift;
-                        next_layer_last <= table_layer_last;
-                        next_iteration_last <= table_iteration_last;
+                        queue_count <= 2'd1;
                     end
                     default: begin
                         queue_count <= queue_count;
                     end
                 endcase
-                if ((queue_count != 2'd2) | issue_now)
+                if (queue_count != 2'd2)
                     table_index <= table_iteration_last ? 7'd0 : table_index + 7'd1;
             end
 
@@ -493,7 +501,7 @@ module layer_scheduler #(parameter START_DELAY = 0) (
             issue_column <= head_column;
             issue_hot <= head_hot;
             issue_shift <= head_shift;
-            issue_address <= {front_slot, head_column};
+            issue_address <= {decode_slot, head_column};
         end
         issue_output_last <= output_column == last_information_column;
         issue_edge <= edge_position;
