@@ -294,9 +294,10 @@ the codeword's stream on each beat, ``out_last`` marks its last beat, and
 ``out_error`` is high only on an error beat.
 
 Codewords leave in the order in which their first beats arrived, whatever
-their mode, stream or outcome. The output register sits behind a two-entry
-skid buffer with ``out_ready`` on its hold enable, so ``out_ready`` can fall
-in any cycle without a beat being lost or repeated.
+their mode, stream or outcome. The output registers form a two-entry skid
+buffer, and ``out_ready`` drives only the load enable of the registers at
+the pins, so ``out_ready`` can fall in any cycle without a beat being lost
+or repeated.
 
 Register port
 -------------

@@ -291,6 +291,10 @@ computation uses the same rules.
 3. Edge k of layer l is written in cycle t_l + 6 + k, where t_l is the
    issue cycle of the last edge of layer l.
 4. There are no other gaps, neither between layers nor between iterations.
+   Two layers never write in the same cycle. The scheduler would hold a
+   layer's last edge until the previous layer's write-back has passed, but
+   the committed column orders never need that hold, and
+   ``model/latency.py`` fails on any write collision.
 5. The output pass reads information columns 0 to K/z - 1 in order, one a
    cycle when the packer can take it, each after the last write of its
    column (rule 2).
