@@ -144,12 +144,12 @@ Power
 -----
 
 The supply pins are on M9, on the block's M8 and M9 mesh, which the core's
-M5 straps reach through stacked vias. The static IR
-drop inside the block stays at or under 3% of each rail at the power of the
-sustained workload run, with 3 mW taken for each of the 11 64x64 macros
-and 4 mW for each of the 12 128x64 macros (81 mW in all). The drop of the
-SoC grid adds to that of the block, so the SoC must keep its share of
-the rail's budget above the M9 pins.
+M5 straps reach through stacked vias. The static IR drop inside the block
+stays at or under 3% of each rail at the power of the sustained workload
+run, with 3 mW taken for each of the 11 64x64 macros and 4 mW for each of
+the 12 128x64 macros (81 mW in all). The drop of the SoC grid adds to that
+of the block, so the SoC must keep its share of the rail's budget above
+the M9 pins.
 
 Hand-off views
 --------------
