@@ -255,7 +255,7 @@ Pipeline of one edge
    * - cycle
      - step
    * - 0
-     - read address issued to the posterior macros
+     - read address sent to the posterior macros
    * - 1
      - macro read data registered
    * - 2
@@ -271,25 +271,25 @@ as the edges arrive.
 Layer turnaround
 ~~~~~~~~~~~~~~~~
 
-Let t be the cycle in which the last edge of a layer issues. The offset of
+Let t be the cycle in which the last edge of a layer is read. The offset of
 the min-sum update (m - 1, limited to 9) is applied at t+4. For edge k of
 the layer, R_new and P_new are registered at t+5+k and written to the
 posterior memory at t+6+k. The first write-back therefore comes 6 cycles
-after the last read, against the 7 allowed. The next layer issues its
+after the last read, against the 7 allowed. The next layer reads its
 edges from t+1 on, each one as soon as its column has no write pending.
 
 Schedule rules
 ~~~~~~~~~~~~~~
 
-The layer scheduler issues edges by these rules, and the model's latency
+The layer scheduler starts edges by these rules, and the model's latency
 computation uses the same rules.
 
-1. At most one edge issues a cycle, with layers and edges in order.
-2. An edge of column j can issue in cycle c only if every earlier write of
-   column j was issued in a cycle before c. A read and a write of one
+1. At most one edge is read a cycle, with layers and edges in order.
+2. An edge of column j can be read in cycle c only if every earlier write
+   of column j was made in a cycle before c. A read and a write of one
    address do not meet in a cycle.
 3. Edge k of layer l is written in cycle t_l + 6 + k, where t_l is the
-   issue cycle of the last edge of layer l.
+   read cycle of the last edge of layer l.
 4. There are no other gaps, neither between layers nor between iterations.
    Two layers never write in the same cycle. The scheduler would hold a
    layer's last edge until the previous layer's write-back has passed, but
@@ -330,7 +330,7 @@ cycle in which the last output beat moves, with ``out_ready`` high. It is
 made of a fixed start delay, the eight iterations under the schedule
 rules, the output pass and the packer. The decode starts 6 cycles after the
 last beat is accepted, an output-pass read reaches the packer 3 cycles
-after it issues, and a beat reaches the port 2 cycles after the packer
+after it starts, and a beat reaches the port 2 cycles after the packer
 completes it. The packer holds up to 226 bits and sends one beat a cycle.
 The interval is the spacing of consecutive decodes of one z and rate sent
 back to back, from the first read of one decode to the first read of the
@@ -602,7 +602,7 @@ Memory layouts
 --------------
 
 Macros are 1R1W with a per-bit write mask. Read data appears in the cycle
-after the read is issued. A read of a word written in the same cycle
+after the read address. A read of a word written in the same cycle
 returns unknown data in the project's macro model, and the design
 avoids it.
 
