@@ -116,7 +116,9 @@ module output_packer (
     end
 
     always @(posedge clk) begin
-        if (chunk_accept)
+        if (core_reset)
+            stream <= 2'd0;
+        else if (chunk_accept)
             stream <= chunk_stream;
     end
 
@@ -148,13 +150,25 @@ module output_packer (
 
     always @(posedge clk) begin
         if (main_load) begin
-            if (skid_valid) begin
+            if (skid_valid)
                 main_data <= skid_data;
+            else
+                main_data <= beat_data;
+        end
+    end
+
+    // the port's flags are known from reset on
+    always @(posedge clk) begin
+        if (port_reset) begin
+            main_stream <= 2'd0;
+            main_last <= 1'b0;
+            main_error <= 1'b0;
+        end else if (main_load) begin
+            if (skid_valid) begin
                 main_stream <= skid_stream;
                 main_last <= skid_last;
                 main_error <= skid_error;
             end else begin
-                main_data <= beat_data;
                 main_stream <= stream;
                 main_last <= beat_last;
                 main_error <= error_pending;
