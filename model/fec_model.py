@@ -2,7 +2,6 @@ import numpy as np
 
 import bcc
 import ldpc_decoder
-import ldpc_matrices
 import latency
 
 Z_CODES = {27: 0, 54: 1, 81: 2}

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import json
-import math
 import os
 import sys
 

@@ -43,7 +43,7 @@ def corrupt_schedule(schedule, text):
     return changed
 
 
-def schedule_matrix(layers, z):
+def schedule_matrix(layers):
     base = -np.ones((len(layers), ldpc_matrices.BLOCK_COLUMNS), dtype=np.int64)
     for row, layer in enumerate(layers):
         for column, shift in layer:
@@ -55,7 +55,7 @@ def check_matrices(checks, schedule):
     failures = ldpc_matrices.self_test(ldpc_matrices.BASE_MATRICES)
     checks.expect(not failures, "base matrices: " + "; ".join(failures))
     for (z, rate), layers in schedule.items():
-        decoder_base = schedule_matrix(layers, z)
+        decoder_base = schedule_matrix(layers)
         errors = ldpc_matrices.structure_errors(decoder_base, z)
         checks.expect(not errors, f"decoder matrix z={z} rate {rate}: " + "; ".join(errors))
         checks.expect((decoder_base == ldpc_matrices.base_matrix(z, rate)).all(),
