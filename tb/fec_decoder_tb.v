@@ -33,7 +33,7 @@ localparam integer MAX_CASES = 8;
 
 // time limits in clk cycles
 localparam integer PROGRESS_TIMEOUT = 8000;
-localparam integer WATCHDOG_CYCLES = 400000;
+localparam integer WATCHDOG_CYCLES = 100000;
 localparam integer REGISTER_TIMEOUT = 400;
 
 // ports
@@ -118,6 +118,7 @@ end
 string test_name = "";
 reg [31:0] random_state = 32'h1234567;
 integer cycle = 0;
+integer progress_cycle = 0;
 reg engine_on = 1'b0;
 reg core_reset_acted = 1'b0;
 reg cfg_reset_acted = 1'b0;
@@ -149,6 +150,7 @@ always @(posedge clk) begin
     else cfg_reset_clk_edges = cfg_reset_clk_edges + 1;
     if (core_port_closed) core_reset_acted = 1'b1;
     if (cycle >= WATCHDOG_CYCLES) fail($sformatf("watchdog: run still going after %0d clk cycles", cycle));
+    if (cycle - progress_cycle > PROGRESS_TIMEOUT) fail($sformatf("nothing moved on any port for %0d clk cycles", PROGRESS_TIMEOUT));
 end
 
 always @(posedge cfg_clk) begin
@@ -497,6 +499,7 @@ task take_input;
         end
         presenting = 1'b0;
         input_total = input_total + 1;
+        progress_cycle = cycle;
         if (send_beat == codeword_beat_count[codeword] - 1) begin
             play_last_in[send_position] = cycle + 1;
             send_position = send_position + 1;
@@ -538,6 +541,7 @@ task take_output;
     begin
         actual = {4'd0, out_error, out_last, out_stream, out_data};
         output_beats = output_beats + 1;
+        progress_cycle = cycle;
         if (check_position >= play_count || play_first_in[check_position] < 0) fail($sformatf("output beat at cycle %0d before its codeword's first LLR beat: %s", cycle + 1, beat_text(actual)));
         codeword = play[check_position];
         where = $sformatf("case %s codeword %0d output beat %0d at cycle %0d", case_name[codeword_case[codeword]], codeword_index[codeword], check_beat + discarded, cycle + 1);
@@ -708,9 +712,10 @@ task register_transfer(input reg write, input [9:0] address, input [31:0] data, 
             @(negedge cfg_clk);
             waited = waited + 1;
             if (!cfg_rst_n && !keep) aborted = 1'b1;
-            else if (waited > REGISTER_TIMEOUT) fail($sformatf("no reg_ack for %0d cfg_clk cycles, %s of address %h", REGISTER_TIMEOUT, write ? "write" : "read", address));
+            else if (waited > REGISTER_TIMEOUT) fail($sformatf("no reg_ack for %0d cfg_clk cycles, access to address %h with reg_write %b", REGISTER_TIMEOUT, address, write));
         end
         access_cycles = waited;
+        progress_cycle = cycle;
         if (!aborted) begin
             result = reg_rdata;
             if (write && reg_rdata !== 32'd0) fail($sformatf("reg_rdata %h during the acknowledge of a write", reg_rdata));
