@@ -306,7 +306,6 @@ task load_case(input string name, output integer id);
     integer output_count;
     integer index;
     integer start;
-    integer output_start;
     integer codeword;
     integer beat_in_file;
     integer output_in_file;
@@ -339,7 +338,6 @@ task load_case(input string name, output integer id);
         case_first[id] = codeword_total;
         case_codewords[id] = 0;
         start = beat_total;
-        output_start = output_total;
         output_in_file = 1;
         for (beat_in_file = 1; beat_in_file <= count; beat_in_file = beat_in_file + 1) begin
             if (^file_beats[beat_in_file] === 1'bx) fail($sformatf("%s.in.hex: word %0d unreadable", name, beat_in_file));
@@ -653,19 +651,7 @@ task wait_inputs(input integer count);
     end
 endtask
 
-task wait_output_beats(input integer count);
-    integer waited;
-    begin
-        waited = 0;
-        while (output_beats < count) begin
-            tick;
-            waited = waited + 1;
-            if (waited > PROGRESS_TIMEOUT) fail($sformatf("output port sent no beat for %0d cycles", PROGRESS_TIMEOUT));
-        end
-    end
-endtask
-
-task run_playlist(input integer first, input integer last);
+task run_through(input integer last);
     begin
         send_end = last + 1;
         wait_outputs(last + 1);
@@ -898,10 +884,6 @@ task print_figure(input string name, input integer value);
 endtask
 
 // tests
-integer first_case;
-integer second_case;
-integer third_case;
-
 task run_case(input string name, input reg fixed_latency);
     integer id;
     integer first;
@@ -911,7 +893,7 @@ task run_case(input string name, input reg fixed_latency);
         if (case_shift[id] != 0) set_shift(case_shift[id]);
         first = play_count;
         queue_case(id);
-        run_playlist(first, play_count - 1);
+        run_through(play_count - 1);
         if (fixed_latency) check_fixed_latency(first, play_count - 1, largest);
     end
 endtask
@@ -926,7 +908,7 @@ task test_workload;
         if (case_shift[id] != 0) set_shift(case_shift[id]);
         queue_case(id);
         if (play_count < 2) fail("the workload needs two codewords or more");
-        run_playlist(0, play_count - 1);
+        run_through(play_count - 1);
         check_fixed_latency(0, play_count - 1, largest);
         interval = 0;
         for (position = 1; position < play_count; position = position + 1) begin
@@ -950,7 +932,7 @@ task test_latency;
         // half the codewords queue behind the previous decode, the others follow an idle gap
         idle_zero_percent = 50;
         idle_max = 1600;
-        run_playlist(0, play_count - 1);
+        run_through(play_count - 1);
         check_fixed_latency(0, play_count - 1, largest);
         if (largest < 0) fail("ldpc_latency holds no z = 81 codeword");
         print_figure("ldpc_latency_cycles", largest);
@@ -967,7 +949,7 @@ task test_bcc_long;
         load_case("bcc_long", id);
         if (case_shift[id] != 0) set_shift(case_shift[id]);
         queue_case(id);
-        run_playlist(0, play_count - 1);
+        run_through(play_count - 1);
         codeword = play[0];
         if (!codeword_desc[codeword][23] || codeword_error[codeword]) fail("bcc_long must start with a good BCC block");
         bits = information_bits(codeword_desc[codeword]);
@@ -1010,8 +992,6 @@ task test_bcc_b2b;
 endtask
 
 task test_stalls;
-    integer id;
-    integer first;
     begin
         gap_percent = 35;
         idle_zero_percent = 50;
@@ -1140,7 +1120,7 @@ task test_registers;
         register_write(ADDRESS_CONTROL, case_shift[shifted]);
         wait_config;
         if (play_last_out[first + 1] >= 0) fail("bench error: the decode ended before the CONTROL write arrived");
-        run_playlist(first, first + 2);
+        run_through(first + 2);
 
         // status while it changes
         first = play_count;
@@ -1235,7 +1215,7 @@ task test_core_reset_phases(input integer id, input integer repeats);
         end
 
         // the codeword offered in the first cycle after the last reset must decode
-        run_playlist(send_position, send_position);
+        run_through(send_position);
     end
 endtask
 
@@ -1300,7 +1280,7 @@ task test_resets;
         @(negedge cfg_clk);
         register_access(1'b0, ADDRESS_CONTROL, 32'd0, 1'b1, value, aborted);
         if (value !== case_shift[shifted]) fail($sformatf("CONTROL read %h in the first cycle after a core reset, expected %0d", value, case_shift[shifted]));
-        run_playlist(first + 1, first + 1);
+        run_through(first + 1);
         final_checks;
 
         // rst_n in every other clk cycle of a STATUS read and of a CONTROL write and its crossing
@@ -1342,7 +1322,7 @@ task test_resets;
         if ((1 + (offset - 3) % 3) == case_shift[shifted]) queue_codeword(shifted, 0);
         else queue_codeword_differing(shifted, 0);
         wait_config;
-        run_playlist(first, first);
+        run_through(first);
 
         // cfg_rst_n alone in mid-traffic: the codeword in flight keeps its llr_shift, the next one gets 0
         set_shift(case_shift[shifted]);
@@ -1361,7 +1341,7 @@ task test_resets;
         if (value !== 32'd0) fail($sformatf("CONTROL read %h in the first cycle after a register reset", value));
         wait_outputs(first + 1);
         wait_config;
-        run_playlist(first + 1, first + 1);
+        run_through(first + 1);
 
         // cfg_rst_n in each cfg_clk cycle of a CONTROL write and of a STATUS read
         register_write(ADDRESS_CONTROL, 2);
@@ -1411,7 +1391,7 @@ task test_resets;
         if (value !== ID_VALUE) fail($sformatf("ID read %h right after a register reset", value));
         wait_outputs(first + 1);
         wait_config;
-        run_playlist(first + 1, first + 1);
+        run_through(first + 1);
 
         // both resets together at the minimum lengths in mid-traffic
         set_shift(case_shift[shifted]);
@@ -1431,7 +1411,7 @@ task test_resets;
         register_access(1'b0, ADDRESS_CONTROL, 32'd0, 1'b1, value, aborted);
         if (value !== 32'd0) fail($sformatf("CONTROL read %h in the first cycle after both resets", value));
         expect_register(ADDRESS_ID, ID_VALUE, "ID after both resets");
-        run_playlist(first + 1, first + 1);
+        run_through(first + 1);
         final_checks;
     end
 endtask
