@@ -325,8 +325,8 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# scan: every flop on one of the chains, equal lengths, lockups at clock changes,
-# no chain ending on a synchronizer's first stage
+# scan: every flop on one of the chains, equal lengths, lockups at clock changes, both
+# ends on the clock of the scan ports, no chain ending on a synchronizer's first stage
 set flops {}
 set domain_of {}
 foreach inst [$block getInsts] {
@@ -367,6 +367,12 @@ proc scan_next { net } {
   return $found
 }
 
+set census {}
+dict for {inst domain} $domain_of {
+  dict incr census $domain
+}
+set primary [lindex [lsort -stride 2 -index 1 -integer -decreasing $census] 0]
+
 set seen {}
 set lengths {}
 set chains $::env(SCAN_CHAINS)
@@ -402,6 +408,9 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       break
     }
     dict set seen $object 1
+    if { $last == "" && [dict get $domain_of $object] != $primary } {
+      miss "chain $chain starts on [$object getName], outside the scan ports' clock"
+    }
     if { $last != "" } {
       set from [lindex [dict get $domain_of $last] 0]
       set to [lindex [dict get $domain_of $object] 0]
@@ -417,6 +426,9 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       set output [$object findITerm Q]
     }
     set net [$output getNet]
+  }
+  if { $last != "" && [dict get $domain_of $last] != $primary } {
+    miss "chain $chain ends on [$last getName], outside the scan ports' clock"
   }
   if { $last != "" && [is_first_stage $last $domain_of] } {
     miss "chain $chain ends on the synchronizer stage [$last getName]"

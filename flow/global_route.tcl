@@ -21,18 +21,44 @@ proc unit_of { name } {
   return [join [lrange $parts 0 [expr { min(1, [llength $parts] - 2) }]] .]
 }
 
+# paths from the scan ports are left to the shift mode, and listed apart
+proc from_scan { path } {
+  return [string match scan_* [get_full_name [get_property $path startpoint]]]
+}
+
 proc worst_paths { count } {
   upvar summary summary
-  set paths [find_timing_paths -corner slow -path_delay max -group_path_count $count \
-    -endpoint_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -corner slow -path_delay max -group_path_count 50000 \
+    -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+  set listed 0
+  set total 0.0
+  set failing 0
+  set scan_failing 0
+  set scan_worst 0.0
   foreach path $paths {
+    if { [from_scan $path] } {
+      incr scan_failing
+      set scan_worst [expr { min($scan_worst, [get_property $path slack]) }]
+      continue
+    }
+    incr failing
+    set total [expr { $total + [get_property $path slack] }]
+    if { $listed >= $count } {
+      continue
+    }
+    incr listed
     set units {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { [get_property $pin is_port] } {
         continue
       }
-      set unit [unit_of [get_full_name [get_property $pin instance]]]
+      set name [get_full_name [get_property $pin instance]]
+      # repair buffers carry no hierarchy
+      if { [string first . $name] < 0 } {
+        continue
+      }
+      set unit [unit_of $name]
       if { [lindex $units end] != $unit } {
         lappend units $unit
       }
@@ -41,6 +67,8 @@ proc worst_paths { count } {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     note "          [join $units { > }]"
   }
+  note [format "functional endpoints failing: %d, TNS %.2f ns; scan-port endpoints failing: %d, worst %.1f ps" \
+    $failing [expr { $total / 1000.0 }] $scan_failing $scan_worst]
 }
 
 proc timing_summary { label } {

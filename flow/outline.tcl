@@ -1,5 +1,8 @@
 source $::env(LAYOUT_SCRIPTS)/plan.tcl
 
+# the floorplan step repairs timing before any later step sets the approved list
+set_dont_use $::env(DONT_USE_CELLS)
+
 # cell area as it will be once every flop is a scan flop
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# netlist of the placement for the equivalence check, without the physical-only cells
+# netlist and DEF of the placement, for the equivalence check and the early sign-off checks
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -8,3 +8,4 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(RESULTS_DIR)/3_place.v
+write_def $::env(RESULTS_DIR)/3_place.def

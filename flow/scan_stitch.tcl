@@ -62,7 +62,7 @@ proc snake { items } {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 }
 
-# scan flops and their clock domains; falling-edge flops go ahead of rising ones
+# scan flops and their clock domains
 set items {}
 set domain_of {}
 foreach inst [$block getInsts] {
@@ -85,6 +85,14 @@ foreach item $items {
   dict set first_stage $inst [is_first_stage $inst $domain_of]
 }
 
+# the scan ports are timed on the clock that has the most flops, so every chain starts and
+# ends there and no crossing lies between a port and a flop
+set census {}
+dict for {inst domain} $domain_of {
+  dict incr census $domain
+}
+set primary [lindex [lsort -stride 2 -index 1 -integer -decreasing $census] 0]
+
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set lockups 0
 set chain 0
@@ -97,7 +105,14 @@ foreach group [split_groups $items $chains] {
   }
   set order {}
   foreach domain [lsort [dict keys $by_domain]] {
-    set order [concat $order [lmap item [snake [dict get $by_domain $domain]] { lindex $item 0 }]]
+    if { $domain != $primary } {
+      set order [concat $order [lmap item [snake [dict get $by_domain $domain]] { lindex $item 0 }]]
+    }
+  }
+  if { [dict exists $by_domain $primary] } {
+    set main [lmap item [snake [dict get $by_domain $primary]] { lindex $item 0 }]
+    set half [expr { [llength $order] > 0 ? [llength $main] / 2 : 0 }]
+    set order [concat [lrange $main 0 [expr { $half - 1 }]] $order [lrange $main $half end]]
   }
 
   # end on a flop that is no synchronizer's first stage, without leaving the last domain
