@@ -58,6 +58,10 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_FLOOR_
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_PLACE_SCRIPTS)
 	$(LAYOUT_ORFS) do-place
 
+# written beside the detailed placement
+$(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_place.odb
+	test -f $@
+
 # one global route of the placement, with congestion, lane density and slow-corner paths
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/global_route.tcl
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_global_route
