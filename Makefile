@@ -1,0 +1,52 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+SIGNOFF_CONFIG := signoff/fec_decoder.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/synth.mk
+include tools/flow.mk
+
+.PHONY: help model-test cases bench function early-synth early-place place-netlist eqcheck-place ci signoff
+
+help:
+	@echo "make ci            what continuous integration runs"
+	@echo "make model-test    reference model self-test"
+	@echo "make bench         lock, design and bench checks on the RTL"
+	@echo "make function      bench, coverage and mutants"
+	@echo "make synth         synthesis to build/synth/fec_decoder.v"
+	@echo "make layout-place  floorplan, power grid, scan and placement"
+	@echo "make early-place   sign-off's early checks on the placed design"
+	@echo "make eqcheck-place equivalence of the placed netlist with the RTL"
+
+# reference model
+model-test:
+	python3 model/selftest.py
+	mkdir -p build && ! python3 model/selftest.py --corrupt 27,1/2,0,0,1 > build/model_selftest_corrupt.log 2>&1
+
+cases:
+	python3 model/gen_cases.py
+
+# function checks on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# early sign-off checks of constraints and taps
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early-synth
+
+early-place: $(LAYOUT_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-place
+
+# equivalence of the placed netlist, scan held off
+eqcheck-place: $(LAYOUT_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/3_place.v EQ_NAME=placed EQ_HINTS=
+
+ci:
+	bash tests/ci_steps.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# runs each continuous-integration step, prints one line a step and the totals
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - started)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+    fi
+}
+
+# the function checks run beside the flow
+make --no-print-directory function > build/ci/function.log 2>&1 &
+function_job=$!
+
+step model-test make --no-print-directory model-test
+step cells make --no-print-directory cells check-cells
+step synth make --no-print-directory synth
+step place make --no-print-directory layout-place
+step floorplan-check make --no-print-directory layout-check
+step early-place make --no-print-directory early-place
+step eqcheck-place make --no-print-directory eqcheck-place
+
+started=$SECONDS
+if wait $function_job; then
+    echo "PASS function (lock, design, bench, coverage, mutants)"
+    passed=$((passed + 1))
+else
+    echo "FAIL function, last lines of build/ci/function.log:"
+    tail -25 build/ci/function.log | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/function.log | sed 's/^/    /'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
