@@ -50,3 +50,6 @@ ci:
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder
+
+print-placed-netlist:
+	@echo $(LAYOUT_RESULTS)/3_place.v

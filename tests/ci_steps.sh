@@ -25,9 +25,11 @@ make --no-print-directory function > build/ci/function.log 2>&1 &
 function_job=$!
 
 step model-test make --no-print-directory model-test
-step cells make --no-print-directory cells check-cells
+step cells make --no-print-directory cells
 step synth make --no-print-directory synth
+step cells-synth make --no-print-directory check-cells
 step place make --no-print-directory layout-place
+step cells-place make --no-print-directory check-cells CHECK_NETLIST=$(make --no-print-directory -s print-placed-netlist)
 step floorplan-check make --no-print-directory layout-check
 step early-place make --no-print-directory early-place
 step eqcheck-place make --no-print-directory eqcheck-place
