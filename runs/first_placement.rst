@@ -81,7 +81,11 @@ Scan put the 29,696 flops into 16 chains of 1,856 each, with two lockup
 latches around the register-clock flops of one chain. ``scan_en`` reaches
 29,931 enables through 1,303 buffers in three levels, at most 24 loads a
 net. ``make layout-check`` passed, and sign-off's early checks passed on
-the placed DEF (``make early-place``, 3 min 40 s).
+the placed DEF (``make early-place``, 3 min 40 s). The floorplan check
+failed, as it should, with 18 misses on a copy of the placement in which
+one posterior macro was moved into the lane band, one staging macro was
+turned to face the west edge, ``llr_data[0]`` was moved to the north edge
+and one scan link was cut.
 
 Worst paths after global route::
 
