@@ -153,7 +153,7 @@ foreach inst [staging_macros] {
   }
 }
 
-# mirrored pairs: a macro with pins east, a shared channel, a macro with pins west
+# mirrored pairs, a macro with pins east and one with pins west around a shared channel
 proc pairs_in { insts } {
   set sorted [lsort -command { apply { { a b } {
     expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $insts]

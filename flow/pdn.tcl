@@ -18,8 +18,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: M5 straps across the M4 supply stripes of each one. The grid's halo is half
-# the row halo, so that the core straps still reach the first rail beside a macro.
+# M5 straps across the M4 supply stripes of each macro. The grid's halo is half the
+# row halo, so that the core straps still reach the first rail beside a macro.
 set halo [expr { $::env(MACRO_HALO) / 2 }]
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE \
   -halo [list $halo $halo]

@@ -67,9 +67,9 @@ proc snap { value step } {
   return [expr { round($value / $step) * $step }]
 }
 
-# One row of macros along an edge. Each item is {inst centre}. Neighbours in x order
-# form mirrored pairs whose pin edges face one shared channel; the pairs are then
-# spread without overlap between west and east. Returns {inst x orient} triples.
+# one row of macros along an edge, from {inst centre} items to {inst x orient}
+# neighbours in x order form mirrored pairs whose pin edges face one shared channel,
+# and the pairs are spread without overlap between west and east
 proc row_layout { items west east } {
   set halo $::env(MACRO_HALO)
   set channel $::env(PIN_CHANNEL)

@@ -206,8 +206,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 941 "scan: $flop_count flops in $chains chains of [tcl::mathfunc::min {*}$lengths]\
  to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
 
-# scan_en tree: the buffers and inverter pairs that placement gave it go, then each new buffer drives the
-# nearest loads, level by level up to the port
+# scan_en tree: the buffers and inverter pairs that placement gave it go, then each new
+# buffer drives the nearest loads, level by level up to the port
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set root [[$block findBTerm scan_en] getNet]
 set pending [list [list $root 0]]

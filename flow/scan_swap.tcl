@@ -33,7 +33,7 @@ foreach inst $flops {
 
   dict for {pin net} $pins {
     if { $pin == "Q" } {
-      # the twin has only QN: an inverter restores Q
+      # the twin has only QN, so an inverter restores Q
       set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] ${name}_q]
       set inner [odb::dbNet_create $block ${name}_qn]
       [$scan_flop findITerm QN] connect $inner
