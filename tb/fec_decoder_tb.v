@@ -2,13 +2,18 @@
 
 module fec_decoder_tb;
 
-// reset lengths
-localparam integer RESET_CLK_CYCLES = 8;
-localparam integer RESET_CFG_CYCLES = 4;
+// minimum reset lengths
+localparam integer CORE_RESET_CLK_CYCLES = 8;
+localparam integer CORE_RESET_CFG_CYCLES = 4;
+localparam integer REGISTER_RESET_CLK_CYCLES = 8;
+localparam integer REGISTER_RESET_CFG_CYCLES = 5;
 
-// rising edges after a reset is asserted by which its port must be closed
+// a port is closed from this rising edge after its reset falls
 localparam integer CORE_RESET_ENTRY_EDGES = 5;
 localparam integer CFG_RESET_ENTRY_EDGES = 5;
+
+// and stays closed for this many rising edges after the reset rises, while the logic behind it leaves reset
+localparam integer RESET_EXIT_EDGES = 4;
 
 localparam real CFG_PERIOD_NS = 5.0;
 localparam real CFG_PHASE_NS = 0.7;
@@ -130,7 +135,7 @@ integer core_reset_cfg_edges = 0;
 integer cfg_reset_edges = 0;
 integer cfg_reset_clk_edges = 0;
 
-// a port is closed from the entry edge of a reset up to the later of that edge and the reset's length
+// a port is closed from the entry edge of a reset until the exit edges after its release have passed
 integer core_reset_age = 1000000000;
 integer core_reset_length = 0;
 integer cfg_reset_age = 1000000000;
@@ -145,7 +150,7 @@ always @(posedge clk) begin
     if (core_reset_edges == 1) core_reset_age = 1;
     else if (core_reset_age < 1000000000) core_reset_age = core_reset_age + 1;
     if (core_reset_edges > 0) core_reset_length = core_reset_edges;
-    core_port_closed = core_reset_age >= CORE_RESET_ENTRY_EDGES && (core_reset_age <= CORE_RESET_ENTRY_EDGES || core_reset_age <= core_reset_length);
+    core_port_closed = core_reset_age >= CORE_RESET_ENTRY_EDGES && (core_reset_age <= CORE_RESET_ENTRY_EDGES || core_reset_age <= core_reset_length + RESET_EXIT_EDGES);
     if (cfg_rst_n) cfg_reset_clk_edges = 0;
     else cfg_reset_clk_edges = cfg_reset_clk_edges + 1;
     if (core_port_closed) core_reset_acted = 1'b1;
@@ -159,7 +164,7 @@ always @(posedge cfg_clk) begin
     if (cfg_reset_edges == 1) cfg_reset_age = 1;
     else if (cfg_reset_age < 1000000000) cfg_reset_age = cfg_reset_age + 1;
     if (cfg_reset_edges > 0) cfg_reset_length = cfg_reset_edges;
-    cfg_port_closed = cfg_reset_age >= CFG_RESET_ENTRY_EDGES && (cfg_reset_age <= CFG_RESET_ENTRY_EDGES || cfg_reset_age <= cfg_reset_length);
+    cfg_port_closed = cfg_reset_age >= CFG_RESET_ENTRY_EDGES && (cfg_reset_age <= CFG_RESET_ENTRY_EDGES || cfg_reset_age <= cfg_reset_length + RESET_EXIT_EDGES);
     if (rst_n) core_reset_cfg_edges = 0;
     else core_reset_cfg_edges = core_reset_cfg_edges + 1;
     if (cfg_port_closed) cfg_reset_acted = 1'b1;
@@ -797,7 +802,7 @@ endtask
 // resets
 task hold_core_reset;
     begin
-        while (core_reset_edges < RESET_CLK_CYCLES || core_reset_cfg_edges < RESET_CFG_CYCLES) tick;
+        while (core_reset_edges < CORE_RESET_CLK_CYCLES || core_reset_cfg_edges < CORE_RESET_CFG_CYCLES) tick;
     end
 endtask
 
@@ -838,7 +843,7 @@ task initial_reset;
     begin
         rst_n = 1'b0;
         cfg_rst_n = 1'b0;
-        while (core_reset_edges < RESET_CLK_CYCLES || core_reset_cfg_edges < RESET_CFG_CYCLES || cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) tick;
+        while (core_reset_edges < CORE_RESET_CLK_CYCLES || core_reset_cfg_edges < CORE_RESET_CFG_CYCLES || cfg_reset_edges < REGISTER_RESET_CFG_CYCLES || cfg_reset_clk_edges < REGISTER_RESET_CLK_CYCLES) tick;
         rst_n = 1'b1;
         cfg_rst_n = 1'b1;
         restart_traffic(0);
@@ -1221,7 +1226,7 @@ endtask
 
 task hold_register_reset;
     begin
-        while (cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) @(negedge cfg_clk);
+        while (cfg_reset_edges < REGISTER_RESET_CFG_CYCLES || cfg_reset_clk_edges < REGISTER_RESET_CLK_CYCLES) @(negedge cfg_clk);
     end
 endtask
 
@@ -1403,7 +1408,7 @@ task test_resets;
         $display("both resets at cycle %0d", cycle);
         rst_n = 1'b0;
         cfg_rst_n = 1'b0;
-        while (core_reset_edges < RESET_CLK_CYCLES || core_reset_cfg_edges < RESET_CFG_CYCLES || cfg_reset_edges < RESET_CFG_CYCLES || cfg_reset_clk_edges < RESET_CLK_CYCLES) tick;
+        while (core_reset_edges < CORE_RESET_CLK_CYCLES || core_reset_cfg_edges < CORE_RESET_CFG_CYCLES || cfg_reset_edges < REGISTER_RESET_CFG_CYCLES || cfg_reset_clk_edges < REGISTER_RESET_CLK_CYCLES) tick;
         rst_n = 1'b1;
         cfg_rst_n = 1'b1;
         restart_traffic(first + 1);
