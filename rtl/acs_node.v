@@ -2,9 +2,9 @@ module acs_node #(parameter STATE = 0) (
     input clk,
     input core_reset,
     input init,
-    input step,
     input window_first,
-    input [127:0] branch_metrics,
+    input [31:0] branch_metrics,
+    input [47:0] branch_differences,
     input [51:0] pred_metrics,
     input [23:0] pred_tags,
     output [12:0] metric,
@@ -15,73 +15,40 @@ module acs_node #(parameter STATE = 0) (
     localparam [5:0] NODE = STATE[5:0];
     localparam [12:0] START_METRIC = (STATE == 0) ? 13'h0000 : 13'h1C00;
 
-    // predecessor p_d = {NODE[3:0], d}, inputs u_t = NODE[4], u_t+1 = NODE[5]
-    localparam [5:0] PRED0 = {NODE[3:0], 2'd0};
-    localparam [5:0] PRED1 = {NODE[3:0], 2'd1};
-    localparam [5:0] PRED2 = {NODE[3:0], 2'd2};
-    localparam [5:0] PRED3 = {NODE[3:0], 2'd3};
-
-    localparam [5:0] MID0 = {NODE[4], PRED0[5:1]};
-    localparam [5:0] MID1 = {NODE[4], PRED1[5:1]};
-    localparam [5:0] MID2 = {NODE[4], PRED2[5:1]};
-    localparam [5:0] MID3 = {NODE[4], PRED3[5:1]};
-
-    localparam [3:0] CODE0 = {NODE[4] ^ PRED0[4] ^ PRED0[3] ^ PRED0[1] ^ PRED0[0],
-                              NODE[4] ^ PRED0[5] ^ PRED0[4] ^ PRED0[3] ^ PRED0[0],
-                              NODE[5] ^ MID0[4] ^ MID0[3] ^ MID0[1] ^ MID0[0],
-                              NODE[5] ^ MID0[5] ^ MID0[4] ^ MID0[3] ^ MID0[0]};
-    localparam [3:0] CODE1 = {NODE[4] ^ PRED1[4] ^ PRED1[3] ^ PRED1[1] ^ PRED1[0],
-                              NODE[4] ^ PRED1[5] ^ PRED1[4] ^ PRED1[3] ^ PRED1[0],
-                              NODE[5] ^ MID1[4] ^ MID1[3] ^ MID1[1] ^ MID1[0],
-                              NODE[5] ^ MID1[5] ^ MID1[4] ^ MID1[3] ^ MID1[0]};
-    localparam [3:0] CODE2 = {NODE[4] ^ PRED2[4] ^ PRED2[3] ^ PRED2[1] ^ PRED2[0],
-                              NODE[4] ^ PRED2[5] ^ PRED2[4] ^ PRED2[3] ^ PRED2[0],
-                              NODE[5] ^ MID2[4] ^ MID2[3] ^ MID2[1] ^ MID2[0],
-                              NODE[5] ^ MID2[5] ^ MID2[4] ^ MID2[3] ^ MID2[0]};
-    localparam [3:0] CODE3 = {NODE[4] ^ PRED3[4] ^ PRED3[3] ^ PRED3[1] ^ PRED3[0],
-                              NODE[4] ^ PRED3[5] ^ PRED3[4] ^ PRED3[3] ^ PRED3[0],
-                              NODE[5] ^ MID3[4] ^ MID3[3] ^ MID3[1] ^ MID3[0],
-                              NODE[5] ^ MID3[5] ^ MID3[4] ^ MID3[3] ^ MID3[0]};
-
-    // branch metrics of the four transitions
-    wire [7:0] branch0 = branch_metrics[8 * CODE0 +: 8];
-    wire [7:0] branch1 = branch_metrics[8 * CODE1 +: 8];
-    wire [7:0] branch2 = branch_metrics[8 * CODE2 +: 8];
-    wire [7:0] branch3 = branch_metrics[8 * CODE3 +: 8];
-
-    wire [12:0] extended0 = {{5{branch0[7]}}, branch0};
-    wire [12:0] extended1 = {{5{branch1[7]}}, branch1};
-    wire [12:0] extended2 = {{5{branch2[7]}}, branch2};
-    wire [12:0] extended3 = {{5{branch3[7]}}, branch3};
-
     wire [12:0] metric0 = pred_metrics[12:0];
     wire [12:0] metric1 = pred_metrics[25:13];
     wire [12:0] metric2 = pred_metrics[38:26];
     wire [12:0] metric3 = pred_metrics[51:39];
 
     // candidates
-    wire [12:0] candidate0 = metric0 + extended0;
-    wire [12:0] candidate1 = metric1 + extended1;
-    wire [12:0] candidate2 = metric2 + extended2;
-    wire [12:0] candidate3 = metric3 + extended3;
+    wire [7:0] branch0 = branch_metrics[7:0];
+    wire [7:0] branch1 = branch_metrics[15:8];
+    wire [7:0] branch2 = branch_metrics[23:16];
+    wire [7:0] branch3 = branch_metrics[31:24];
 
-    // Each comparison adds the branch difference straight to the metric difference instead of
-    // subtracting two candidates, so only one carry chain lies on the loop.
-    wire [12:0] delta_10 = extended0 - extended1;
-    wire [12:0] delta_32 = extended2 - extended3;
-    wire [12:0] delta_20 = extended0 - extended2;
-    wire [12:0] delta_30 = extended0 - extended3;
-    wire [12:0] delta_21 = extended1 - extended2;
-    wire [12:0] delta_31 = extended1 - extended3;
+    wire [12:0] candidate0 = metric0 + {{5{branch0[7]}}, branch0};
+    wire [12:0] candidate1 = metric1 + {{5{branch1[7]}}, branch1};
+    wire [12:0] candidate2 = metric2 + {{5{branch2[7]}}, branch2};
+    wire [12:0] candidate3 = metric3 + {{5{branch3[7]}}, branch3};
 
-    wire [12:0] difference_10 = metric0 - metric1 + delta_10;
-    wire [12:0] difference_32 = metric2 - metric3 + delta_32;
-    wire [12:0] difference_20 = metric0 - metric2 + delta_20;
-    wire [12:0] difference_30 = metric0 - metric3 + delta_30;
-    wire [12:0] difference_21 = metric1 - metric2 + delta_21;
-    wire [12:0] difference_31 = metric1 - metric3 + delta_31;
+    // comparisons
+    // Each difference holds half of BM(x) - BM(y), which is always even. Adding it, doubled and
+    // plus one, to metric x and the complement of metric y gives cand(x) - cand(y) with a single
+    // carry chain behind the predecessor registers.
+    wire [7:0] half_10 = branch_differences[7:0];
+    wire [7:0] half_32 = branch_differences[15:8];
+    wire [7:0] half_20 = branch_differences[23:16];
+    wire [7:0] half_30 = branch_differences[31:24];
+    wire [7:0] half_21 = branch_differences[39:32];
+    wire [7:0] half_31 = branch_differences[47:40];
 
-    // tournament
+    wire [12:0] difference_10 = metric0 + ~metric1 + {{4{half_10[7]}}, half_10, 1'b1};
+    wire [12:0] difference_32 = metric2 + ~metric3 + {{4{half_32[7]}}, half_32, 1'b1};
+    wire [12:0] difference_20 = metric0 + ~metric2 + {{4{half_20[7]}}, half_20, 1'b1};
+    wire [12:0] difference_30 = metric0 + ~metric3 + {{4{half_30[7]}}, half_30, 1'b1};
+    wire [12:0] difference_21 = metric1 + ~metric2 + {{4{half_21[7]}}, half_21, 1'b1};
+    wire [12:0] difference_31 = metric1 + ~metric3 + {{4{half_31[7]}}, half_31, 1'b1};
+
     wire one_beats_zero = difference_10 >= 13'h1000;
     wire three_beats_two = difference_32 >= 13'h1000;
     wire two_beats_zero = difference_20 >= 13'h1000;
@@ -89,22 +56,36 @@ module acs_node #(parameter STATE = 0) (
     wire two_beats_one = difference_21 >= 13'h1000;
     wire three_beats_one = difference_31 >= 13'h1000;
 
+    // tournament as a one-hot select
     wire upper_beats_zero = three_beats_two ? three_beats_zero : two_beats_zero;
     wire upper_beats_one = three_beats_two ? three_beats_one : two_beats_one;
-    wire upper_wins = one_beats_zero ? upper_beats_one : upper_beats_zero;
+    wire lower_beats_two = one_beats_zero ? ~two_beats_one : ~two_beats_zero;
+    wire lower_beats_three = one_beats_zero ? ~three_beats_one : ~three_beats_zero;
 
-    wire [12:0] lower_metric = one_beats_zero ? candidate1 : candidate0;
-    wire [12:0] upper_metric = three_beats_two ? candidate3 : candidate2;
-    wire [12:0] next_metric = upper_wins ? upper_metric : lower_metric;
+    wire select0 = ~one_beats_zero & ~upper_beats_zero;
+    wire select1 = one_beats_zero & ~upper_beats_one;
+    wire select2 = ~three_beats_two & ~lower_beats_two;
+    wire select3 = three_beats_two & ~lower_beats_three;
 
-    wire [1:0] winner = upper_wins ? {1'b1, three_beats_two} : {1'b0, one_beats_zero};
+    wire [12:0] next_metric = ({13{select0}} & candidate0)
+                            | ({13{select1}} & candidate1)
+                            | ({13{select2}} & candidate2)
+                            | ({13{select3}} & candidate3);
+
+    wire [1:0] winner = {select2 | select3, select1 | select3};
 
     // trace-forward tag
-    wire [5:0] lower_tag = one_beats_zero ? pred_tags[11:6] : pred_tags[5:0];
-    wire [5:0] upper_tag = three_beats_two ? pred_tags[23:18] : pred_tags[17:12];
-    wire [5:0] carried_tag = upper_wins ? upper_tag : lower_tag;
-    wire [5:0] next_tag = window_first ? {NODE[3:0], winner} : carried_tag;
+    wire [5:0] first_tag0 = window_first ? {NODE[3:0], 2'd0} : pred_tags[5:0];
+    wire [5:0] first_tag1 = window_first ? {NODE[3:0], 2'd1} : pred_tags[11:6];
+    wire [5:0] first_tag2 = window_first ? {NODE[3:0], 2'd2} : pred_tags[17:12];
+    wire [5:0] first_tag3 = window_first ? {NODE[3:0], 2'd3} : pred_tags[23:18];
 
+    wire [5:0] next_tag = ({6{select0}} & first_tag0)
+                        | ({6{select1}} & first_tag1)
+                        | ({6{select2}} & first_tag2)
+                        | ({6{select3}} & first_tag3);
+
+    // The clock runs only in cycles with a step or an init, so the registers need no enable.
     reg [12:0] metric_state;
     reg [5:0] tag_state;
     reg [1:0] decision_state;
@@ -113,16 +94,10 @@ module acs_node #(parameter STATE = 0) (
         if (core_reset | init) begin
             metric_state <= START_METRIC;
             tag_state <= NODE;
-        end else if (step) begin
+            decision_state <= 2'd0;
+        end else begin
             metric_state <= next_metric;
             tag_state <= next_tag;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            decision_state <= 2'd0;
-        end else if (step) begin
             decision_state <= winner;
         end
     end

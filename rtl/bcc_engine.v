@@ -167,7 +167,7 @@ module bcc_engine (
         end
     end
 
-    // step pipeline: issue, depunctured llrs, branch metrics at the lanes, decisions
+    // step pipeline: issue, branch metrics to the lane pool, step in its trellis groups, decisions
     reg init_pending;
     reg issued;
     reg issued_first;
@@ -176,7 +176,6 @@ module bcc_engine (
     reg issued_later;
     reg [6:0] issued_address;
     reg step_valid;
-    reg step_first;
     reg step_window_last;
     reg step_block_last;
     reg step_later;
@@ -195,7 +194,7 @@ module bcc_engine (
             decision_valid <= 1'b0;
             decision_window_end <= 1'b0;
             decision_block_end <= 1'b0;
-            step_first <= 1'b0;
+            issued_first <= 1'b0;
         end else begin
             init_pending <= start_block;
             issued <= issue;
@@ -203,15 +202,14 @@ module bcc_engine (
             decision_valid <= step_valid;
             decision_window_end <= step_valid & step_window_last;
             decision_block_end <= step_valid & step_block_last;
-            if (issued) begin
-                step_first <= issued_first;
+            if (issue) begin
+                issued_first <= window_start;
             end
         end
     end
 
     always @(posedge clk) begin
         if (issue) begin
-            issued_first <= window_start;
             issued_window_last <= window_last;
             issued_block_last <= block_last;
             issued_later <= (window_index != 2'd0) | later_window;
@@ -230,8 +228,8 @@ module bcc_engine (
     end
 
     assign acs_init = init_pending;
-    assign acs_step = step_valid;
-    assign acs_window_first = step_first;
+    assign acs_step = issued;
+    assign acs_window_first = issued_first;
 
     branch_metric_unit u_branch_metric_unit (
         .clk(clk),

@@ -175,35 +175,13 @@ module branch_metric_unit (
         end
     end
 
-    // depunctured llrs
-    reg [7:0] stage_a0;
-    reg [7:0] stage_b0;
-    reg [7:0] stage_a1;
-    reg [7:0] stage_b1;
-    reg stage_valid;
-
-    always @(posedge clk) begin
-        if (core_reset) begin
-            stage_valid <= 1'b0;
-        end else begin
-            stage_valid <= issue;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (issue) begin
-            stage_a0 <= llr_a0;
-            stage_b0 <= llr_b0;
-            stage_a1 <= llr_a1;
-            stage_b1 <= llr_b1;
-        end
-    end
-
     // sixteen radix-4 branch metrics
-    wire [7:0] first_same = stage_a0 + stage_b0;
-    wire [7:0] first_differ = stage_a0 - stage_b0;
-    wire [7:0] second_same = stage_a1 + stage_b1;
-    wire [7:0] second_differ = stage_a1 - stage_b1;
+    // The metrics load every cycle from the llrs at the front, so in the cycle after an issue they
+    // hold that step's values, which is when the lane pool takes them.
+    wire [7:0] first_same = llr_a0 + llr_b0;
+    wire [7:0] first_differ = llr_a0 - llr_b0;
+    wire [7:0] second_same = llr_a1 + llr_b1;
+    wire [7:0] second_differ = llr_a1 - llr_b1;
 
     wire [31:0] first_pair = {8'd0 - first_same, 8'd0 - first_differ, first_differ, first_same};
     wire [31:0] second_pair = {8'd0 - second_same, 8'd0 - second_differ, second_differ, second_same};
@@ -211,10 +189,8 @@ module branch_metric_unit (
     reg [127:0] metrics;
     integer code;
     always @(posedge clk) begin
-        if (stage_valid) begin
-            for (code = 0; code < 16; code = code + 1) begin
-                metrics[8 * code +: 8] <= first_pair[8 * (code / 4) +: 8] + second_pair[8 * (code % 4) +: 8];
-            end
+        for (code = 0; code < 16; code = code + 1) begin
+            metrics[8 * code +: 8] <= first_pair[8 * (code / 4) +: 8] + second_pair[8 * (code % 4) +: 8];
         end
     end
 

@@ -75,9 +75,131 @@ module lane_pool (
         .gated_clk(acs_clock)
     );
 
+    // branch code of the step from predecessor {state[3:0], d} to state
+    function [3:0] branch_code;
+        input [5:0] state;
+        input [1:0] d;
+        reg [5:0] previous;
+        begin
+            previous = {state[3:0], d};
+            branch_code = {state[4] ^ previous[4] ^ previous[3] ^ previous[1] ^ previous[0],
+                           state[4] ^ previous[5] ^ previous[4] ^ previous[3] ^ previous[0],
+                           state[5] ^ previous[5] ^ previous[4] ^ previous[2] ^ previous[1],
+                           state[5] ^ state[4] ^ previous[5] ^ previous[4] ^ previous[1]};
+        end
+    endfunction
+
+    // The four codes of one state differ by 0000, 1100, 1011 and 0111, so every state's codes
+    // fill one coset of that group. Each coset is served by one trellis group of sixteen states,
+    // and bits 3:2 tell its four codes apart.
+    function [1:0] code_coset;
+        input [3:0] code;
+        begin
+            code_coset = {^(code & 4'b1101), ^(code & 4'b0011)};
+        end
+    endfunction
+
+    function integer code_index;
+        input [1:0] upper;
+        begin
+            code_index = {30'd0, upper[1] ^ upper[0], upper[0]};
+        end
+    endfunction
+
+    function [3:0] coset_code;
+        input [1:0] coset;
+        input integer index;
+        reg [4:0] code;
+        begin
+            coset_code = 4'd0;
+            for (code = 5'd0; code < 5'd16; code = code + 5'd1)
+                if (code_coset(code[3:0]) == coset && code_index(code[3:2]) == index)
+                    coset_code = code[3:0];
+        end
+    endfunction
+
+    // slot of the ordered pair (first, second) among the twelve differences of a group
+    function integer pair_slot;
+        input integer first;
+        input integer second;
+        begin
+            pair_slot = 3 * first + ((second < first) ? second : second - 1);
+        end
+    endfunction
+
     wire [12:0] lane_metric [0:80];
     wire [5:0] lane_tag [0:80];
     wire [1:0] lane_decision [0:80];
+
+    // trellis groups
+    // Each group registers the step controls, its four branch metrics and their twelve differences
+    // beside its sixteen ACS nodes, one cycle after the branch metric unit, and clocks those nodes
+    // only in cycles with a step or an init.
+    wire [3:0] trellis_clock;
+    wire [3:0] trellis_init;
+    wire [3:0] trellis_window_first;
+    wire [31:0] trellis_metrics [0:3];
+    wire [95:0] trellis_differences [0:3];
+
+    genvar trellis;
+    genvar first;
+    genvar second;
+    generate
+        for (trellis = 0; trellis < 4; trellis = trellis + 1) begin : trellis_group
+            reg step;
+            reg init;
+            reg window_first;
+
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    step <= 1'b0;
+                    init <= 1'b0;
+                    window_first <= 1'b0;
+                end else begin
+                    step <= acs_step;
+                    init <= acs_init;
+                    window_first <= acs_window_first;
+                end
+            end
+
+            clock_gate u_step_gate (
+                .clk(clk),
+                .enable(step | init | core_reset),
+                .test_enable(scan_en),
+                .gated_clk(trellis_clock[trellis])
+            );
+
+            assign trellis_init[trellis] = init;
+            assign trellis_window_first[trellis] = window_first;
+
+            for (first = 0; first < 4; first = first + 1) begin : metric
+                localparam [3:0] CODE = coset_code(trellis, first);
+
+                reg [7:0] value;
+
+                always @(posedge acs_clock)
+                    value <= acs_branch_metrics[8 * CODE +: 8];
+
+                assign trellis_metrics[trellis][8 * first +: 8] = value;
+
+                for (second = 0; second < 4; second = second + 1) begin : difference
+                    if (second != first) begin : pair
+                        localparam [3:0] OTHER = coset_code(trellis, second);
+
+                        // All sixteen metrics share one parity, so half the difference is the
+                        // difference of the halves.
+                        reg [7:0] half;
+
+                        always @(posedge acs_clock)
+                            half <= {acs_branch_metrics[8 * CODE + 7], acs_branch_metrics[8 * CODE + 1 +: 7]}
+                                  - {acs_branch_metrics[8 * OTHER + 7], acs_branch_metrics[8 * OTHER + 1 +: 7]};
+
+                        assign trellis_differences[trellis][8 * pair_slot(first, second) +: 8] = half;
+                    end
+                end
+            end
+        end
+    endgenerate
 
     genvar group;
     genvar member;
@@ -167,21 +289,54 @@ module lane_pool (
 
                 wire [51:0] pred_metrics;
                 wire [23:0] pred_tags;
+                wire step_clock;
+                wire step_init;
+                wire step_window_first;
+                wire [31:0] branch_metrics;
+                wire [47:0] branch_differences;
 
                 if (INDEX < 64) begin : trellis_links
+                    localparam [3:0] CODE0 = branch_code(INDEX, 2'd0);
+                    localparam [3:0] CODE1 = branch_code(INDEX, 2'd1);
+                    localparam [3:0] CODE2 = branch_code(INDEX, 2'd2);
+                    localparam [3:0] CODE3 = branch_code(INDEX, 2'd3);
+                    localparam [1:0] COSET = code_coset(CODE0);
+                    localparam integer INDEX0 = code_index(CODE0[3:2]);
+                    localparam integer INDEX1 = code_index(CODE1[3:2]);
+                    localparam integer INDEX2 = code_index(CODE2[3:2]);
+                    localparam integer INDEX3 = code_index(CODE3[3:2]);
+
                     assign pred_metrics = {lane_metric[PREDECESSOR + 3], lane_metric[PREDECESSOR + 2],
                                            lane_metric[PREDECESSOR + 1], lane_metric[PREDECESSOR]};
                     assign pred_tags = {lane_tag[PREDECESSOR + 3], lane_tag[PREDECESSOR + 2],
                                         lane_tag[PREDECESSOR + 1], lane_tag[PREDECESSOR]};
+                    assign step_clock = trellis_clock[COSET];
+                    assign step_init = trellis_init[COSET];
+                    assign step_window_first = trellis_window_first[COSET];
+                    assign branch_metrics = {trellis_metrics[COSET][8 * INDEX3 +: 8],
+                                             trellis_metrics[COSET][8 * INDEX2 +: 8],
+                                             trellis_metrics[COSET][8 * INDEX1 +: 8],
+                                             trellis_metrics[COSET][8 * INDEX0 +: 8]};
+                    assign branch_differences = {trellis_differences[COSET][8 * pair_slot(INDEX1, INDEX3) +: 8],
+                                                 trellis_differences[COSET][8 * pair_slot(INDEX1, INDEX2) +: 8],
+                                                 trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX3) +: 8],
+                                                 trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX2) +: 8],
+                                                 trellis_differences[COSET][8 * pair_slot(INDEX2, INDEX3) +: 8],
+                                                 trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX1) +: 8]};
                 end else begin : no_trellis_links
                     assign pred_metrics = 52'd0;
                     assign pred_tags = 24'd0;
+                    assign step_clock = 1'b0;
+                    assign step_init = 1'b0;
+                    assign step_window_first = 1'b0;
+                    assign branch_metrics = 32'd0;
+                    assign branch_differences = 48'd0;
                 end
 
                 processing_lane #(.LANE(INDEX)) u_lane (
                     .lane_clock(lane_clock),
                     .queue_clocks(queue_clocks),
-                    .acs_clock(acs_clock),
+                    .acs_clock(step_clock),
                     .core_reset(core_reset),
                     .check_read_field(check_read_data[64 * CHECK_MACRO + 5 * CHECK_FIELD +: 5]),
                     .load_signs(group_load_signs),
@@ -204,10 +359,10 @@ module lane_pool (
                     .check_write_select(group_check_write_select),
                     .posterior_update(posterior_update[8 * INDEX +: 8]),
                     .check_write_field(check_write_data[64 * CHECK_MACRO + 5 * CHECK_FIELD +: 5]),
-                    .acs_init(acs_init),
-                    .acs_step(acs_step),
-                    .acs_window_first(acs_window_first),
-                    .acs_branch_metrics(acs_branch_metrics),
+                    .acs_init(step_init),
+                    .acs_window_first(step_window_first),
+                    .acs_branch_metrics(branch_metrics),
+                    .acs_branch_differences(branch_differences),
                     .acs_pred_metrics(pred_metrics),
                     .acs_pred_tags(pred_tags),
                     .acs_metric(lane_metric[INDEX]),

@@ -33,9 +33,9 @@ module processing_lane #(parameter LANE = 0) (
     output [4:0] check_write_field,
 
     input acs_init,
-    input acs_step,
     input acs_window_first,
-    input [127:0] acs_branch_metrics,
+    input [31:0] acs_branch_metrics,
+    input [47:0] acs_branch_differences,
     input [51:0] acs_pred_metrics,
     input [23:0] acs_pred_tags,
     output [12:0] acs_metric,
@@ -224,9 +224,9 @@ module processing_lane #(parameter LANE = 0) (
                 .clk(acs_clock),
                 .core_reset(core_reset),
                 .init(acs_init),
-                .step(acs_step),
                 .window_first(acs_window_first),
                 .branch_metrics(acs_branch_metrics),
+                .branch_differences(acs_branch_differences),
                 .pred_metrics(acs_pred_metrics),
                 .pred_tags(acs_pred_tags),
                 .metric(acs_metric),
@@ -234,8 +234,9 @@ module processing_lane #(parameter LANE = 0) (
                 .decision(acs_decision)
             );
         end else begin : no_trellis
-            wire unused_trellis_inputs = acs_clock ^ core_reset ^ acs_init ^ acs_step ^ acs_window_first ^
-                                         (^acs_branch_metrics) ^ (^acs_pred_metrics) ^ (^acs_pred_tags);
+            wire unused_trellis_inputs = acs_clock ^ core_reset ^ acs_init ^ acs_window_first ^
+                                         (^acs_branch_metrics) ^ (^acs_branch_differences) ^
+                                         (^acs_pred_metrics) ^ (^acs_pred_tags);
 
             assign acs_metric = 13'd0;
             assign acs_tag = 6'd0;

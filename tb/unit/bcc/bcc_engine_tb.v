@@ -101,38 +101,45 @@ module bcc_engine_tb;
         .bcc_chunk_stream(bcc_chunk_stream)
     );
 
-    // lane pool as the LDPC engine wires it
-    wire acs_clk;
-    clock_gate u_acs_gate (
-        .clk(clk),
-        .enable(bcc_clock_enable | core_reset),
-        .test_enable(1'b0),
-        .gated_clk(acs_clk)
-    );
+    // lane pool with its LDPC side idle
+    wire [647:0] posterior_update;
+    wire [511:0] check_write_data;
 
-    wire [12:0] node_metric [0:63];
-    wire [5:0] node_tag [0:63];
-    genvar node;
-    generate
-        for (node = 0; node < 64; node = node + 1) begin : lane
-            acs_node #(.STATE(node)) u_acs (
-                .clk(acs_clk),
-                .core_reset(core_reset),
-                .init(acs_init),
-                .step(acs_step),
-                .window_first(acs_window_first),
-                .branch_metrics(acs_branch_metrics),
-                .pred_metrics({node_metric[(node % 16) * 4 + 3], node_metric[(node % 16) * 4 + 2],
-                               node_metric[(node % 16) * 4 + 1], node_metric[(node % 16) * 4]}),
-                .pred_tags({node_tag[(node % 16) * 4 + 3], node_tag[(node % 16) * 4 + 2],
-                            node_tag[(node % 16) * 4 + 1], node_tag[(node % 16) * 4]}),
-                .metric(node_metric[node]),
-                .tag(node_tag[node]),
-                .decision(acs_decisions[2 * node +: 2])
-            );
-        end
-    endgenerate
-    assign acs_tag_state0 = node_tag[0];
+    lane_pool u_lanes (
+        .clk(clk),
+        .core_reset(core_reset),
+        .scan_en(1'b0),
+        .lane_clock_enable(1'b0),
+        .lane_z(2'd2),
+        .load_signs(1'b0),
+        .load_first_offset(1'b0),
+        .load_second_offset(1'b0),
+        .load_minimum_index(1'b0),
+        .start_layer(1'b0),
+        .read_edge(5'd0),
+        .read_sign_select(5'd0),
+        .first_iteration(1'b0),
+        .queue_push(1'b0),
+        .update_valid(1'b0),
+        .update_first(1'b0),
+        .update_last(1'b0),
+        .update_edge(5'd0),
+        .write_valid(1'b0),
+        .write_edge(5'd0),
+        .write_sign_select(5'd0),
+        .check_write_select(4'd0),
+        .posterior(648'd0),
+        .check_read_data(512'd0),
+        .posterior_update(posterior_update),
+        .check_write_data(check_write_data),
+        .acs_init(acs_init),
+        .acs_step(acs_step),
+        .acs_window_first(acs_window_first),
+        .acs_branch_metrics(acs_branch_metrics),
+        .bcc_clock_enable(bcc_clock_enable),
+        .acs_decisions(acs_decisions),
+        .acs_tag_state0(acs_tag_state0)
+    );
 
     // staging, header and end queues
     integer cycle;
