@@ -213,27 +213,37 @@ def ldpc_rail(case):
             "+-1, +126 and -127. With llr_shift 0 the ingress saturates them to +-31 and the LDPC input to +-15.")
 
 
-def ldpc_shift(case, schedule):
-    # keep codewords whose decoded bits under llr_shift 2 differ from those under every other shift
+def shift_dependent(case, schedule, shift):
+    # keep codewords whose decoded bits under the case's shift differ from those under every other shift
     kept = 0
     tries = 0
     while kept < 4:
         tries += 1
         if tries > 400:
-            raise RuntimeError("no codeword found that depends on llr_shift")
-        trial = Case("trial", 2, int(case.generator.integers(1 << 30)))
+            raise RuntimeError(f"no codeword found whose output depends on llr_shift {shift}")
+        trial = Case("trial", shift, int(case.generator.integers(1 << 30)))
         label, codeword, llrs = trial.ldpc(27, "1/2", 1.2, 0, scale=24)
         outputs = []
-        for shift in range(4):
-            y = fec_model.scale(llrs, shift)
+        for other in range(4):
+            y = fec_model.scale(llrs, other)
             model = fec_model.Model(schedule)
             outputs.append(model.decode_ldpc(y, 27, "1/2"))
-        if all((outputs[2] != outputs[shift]).any() for shift in (0, 1, 3)):
+        if all((outputs[shift] != outputs[other]).any() for other in range(4) if other != shift):
             case.add_codeword(llrs, fec_model.ldpc_descriptor(27, "1/2"), kept)
             case.sent.append(trial.sent[0])
             kept += 1
+
+
+def ldpc_shift(case, schedule):
+    shift_dependent(case, schedule, 2)
     return ("Four 648-bit rate-1/2 codewords with large LLRs, chosen so that the decoded bits with llr_shift 2 "
             "differ from those with llr_shift 0, 1 and 3.")
+
+
+def ldpc_zero(case, schedule):
+    shift_dependent(case, schedule, 0)
+    return ("Four 648-bit rate-1/2 codewords with large LLRs, chosen so that the decoded bits with llr_shift 0 "
+            "differ from those with llr_shift 1, 2 and 3, for the codewords that follow a register reset.")
 
 
 def ldpc_small(case, schedule):
@@ -343,6 +353,7 @@ CASES = [
     ("ldpc_rail", 0, ldpc_rail),
     ("ldpc_shift", 2, ldpc_shift),
     ("ldpc_small", 0, ldpc_small),
+    ("ldpc_zero", 0, ldpc_zero),
     ("bcc_rates", 1, bcc_rates),
     ("bcc_long", 1, bcc_long),
     ("bcc_b2b", 1, bcc_b2b),
@@ -363,7 +374,7 @@ def main():
         if arguments.names and name not in arguments.names:
             continue
         case = Case(name, shift, zlib.crc32(name.encode()))
-        if build in (ldpc_shift, ldpc_small):
+        if build in (ldpc_shift, ldpc_small, ldpc_zero):
             summary = build(case, schedule)
         else:
             summary = build(case)

@@ -1069,6 +1069,7 @@ endtask
 task test_registers;
     integer shifted;
     integer unshifted;
+    integer zero;
     integer first;
     integer position;
     reg seen_busy;
@@ -1099,10 +1100,12 @@ task test_registers;
         // CONTROL writes during a codeword reach the next codeword only
         load_case("ldpc_shift", shifted);
         load_case("ldpc_small", unshifted);
+        load_case("ldpc_zero", zero);
         if (case_shift[shifted] == 0) fail("ldpc_shift must be made with a non-zero llr_shift");
+        if (case_shift[zero] != 0) fail("ldpc_zero must be made with llr_shift 0");
         first = play_count;
         queue_codeword(shifted, 0);
-        queue_codeword_differing(shifted, 1 % case_codewords[shifted]);
+        queue_codeword(zero, 1 % case_codewords[zero]);
         queue_codeword(shifted, 2 % case_codewords[shifted]);
         set_shift(case_shift[shifted]);
 
@@ -1117,7 +1120,7 @@ task test_registers;
         while (play_last_in[first] < 0) tick;
 
         // a write during the decode changes the next codeword
-        register_write(ADDRESS_CONTROL, 0);
+        register_write(ADDRESS_CONTROL, case_shift[zero]);
         wait_config;
         if (play_last_out[first] >= 0) fail("bench error: the decode ended before the CONTROL write arrived");
         send_end = first + 2;
@@ -1233,6 +1236,7 @@ endtask
 task test_resets;
     integer unshifted;
     integer shifted;
+    integer zero;
     integer blocks;
     integer first;
     integer offset;
@@ -1246,7 +1250,9 @@ task test_resets;
         load_case("ldpc_small", unshifted);
         load_case("bcc_rates", blocks);
         load_case("ldpc_shift", shifted);
+        load_case("ldpc_zero", zero);
         if (case_shift[shifted] == 0) fail("ldpc_shift must be made with a non-zero llr_shift");
+        if (case_shift[zero] != 0) fail("ldpc_zero must be made with llr_shift 0");
         if (case_shift[unshifted] != case_shift[blocks]) set_shift(case_shift[blocks]);
 
         // core reset in each phase of a transfer on both ports
@@ -1333,7 +1339,7 @@ task test_resets;
         set_shift(case_shift[shifted]);
         first = play_count;
         queue_codeword(shifted, 2 % case_codewords[shifted]);
-        queue_codeword_differing(shifted, 3 % case_codewords[shifted]);
+        queue_codeword(zero, 3 % case_codewords[zero]);
         send_end = first + 1;
         while (send_position == first && send_beat < codeword_beat_count[play[first]] / 2) tick;
         @(negedge cfg_clk);
@@ -1383,9 +1389,10 @@ task test_resets;
         end
 
         // a codeword offered in the first cycle after a register reset; its output holds for every llr_shift
+        set_shift(case_shift[shifted]);
         first = play_count;
         queue_codeword(unshifted, 1 % case_codewords[unshifted]);
-        queue_codeword_differing(shifted, 0);
+        queue_codeword(zero, 0);
         @(negedge cfg_clk);
         cfg_rst_n = 1'b0;
         hold_register_reset;
@@ -1402,7 +1409,7 @@ task test_resets;
         set_shift(case_shift[shifted]);
         first = play_count;
         queue_codeword(shifted, 1 % case_codewords[shifted]);
-        queue_codeword_differing(shifted, 2 % case_codewords[shifted]);
+        queue_codeword(zero, 2 % case_codewords[zero]);
         send_end = first + 2;
         while (send_position == first && send_beat < codeword_beat_count[play[first]] / 2) tick;
         $display("both resets at cycle %0d", cycle);
