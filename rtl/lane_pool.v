@@ -204,15 +204,18 @@ module lane_pool (
     genvar group;
     genvar member;
     genvar entry;
+    genvar load;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : lane_group
             // clocks of the group
             wire lane_clock;
             wire [23:0] queue_clocks;
 
+            wire lane_active = lane_clock_enable & group_active[group];
+
             clock_gate u_lane_gate (
                 .clk(clk),
-                .enable((lane_clock_enable & group_active[group]) | core_reset),
+                .enable(lane_active | core_reset),
                 .test_enable(scan_en),
                 .gated_clk(lane_clock)
             );
@@ -281,6 +284,27 @@ module lane_pool (
                 group_write_sign_select <= write_sign_select;
             end
 
+            // clocks of the lane registers that load on a control: the two offsets, the minimum
+            // index and the signs read ahead, layer start, update, layer end and each written sign
+            wire [11:0] load_enables = {group_write_sign_select & {5{group_write_valid}},
+                                        group_update_valid & group_update_last,
+                                        group_update_valid,
+                                        group_start_layer,
+                                        group_load_signs,
+                                        group_load_minimum_index,
+                                        group_load_second_offset,
+                                        group_load_first_offset};
+            wire [11:0] load_clocks;
+
+            for (load = 0; load < 12; load = load + 1) begin : load_gate
+                clock_gate u_load_gate (
+                    .clk(clk),
+                    .enable((lane_active & load_enables[load]) | core_reset),
+                    .test_enable(scan_en),
+                    .gated_clk(load_clocks[load])
+                );
+            end
+
             for (member = 0; member < GROUP_LANES; member = member + 1) begin : lane
                 localparam INDEX = group * GROUP_LANES + member;
                 localparam CHECK_MACRO = (INDEX == 80) ? 7 : INDEX / 10;
@@ -338,24 +362,16 @@ module lane_pool (
                     .queue_clocks(queue_clocks),
                     .acs_clock(step_clock),
                     .core_reset(core_reset),
+                    .load_clocks(load_clocks),
                     .check_read_field(check_read_data[64 * CHECK_MACRO + 5 * CHECK_FIELD +: 5]),
-                    .load_signs(group_load_signs),
-                    .load_first_offset(group_load_first_offset),
-                    .load_second_offset(group_load_second_offset),
-                    .load_minimum_index(group_load_minimum_index),
-                    .start_layer(group_start_layer),
                     .read_edge(group_read_edge),
                     .read_sign_select(group_read_sign_select),
                     .first_iteration(group_first_iteration),
                     .posterior(posterior[8 * INDEX +: 8]),
-                    .update_valid(group_update_valid),
                     .update_first(group_update_first),
-                    .update_last(group_update_last),
                     .update_edge(group_update_edge),
                     .queue_select(read_pointer),
-                    .write_valid(group_write_valid),
                     .write_edge(group_write_edge),
-                    .write_sign_select(group_write_sign_select),
                     .check_write_select(group_check_write_select),
                     .posterior_update(posterior_update[8 * INDEX +: 8]),
                     .check_write_field(check_write_data[64 * CHECK_MACRO + 5 * CHECK_FIELD +: 5]),

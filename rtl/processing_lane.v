@@ -2,14 +2,10 @@ module processing_lane #(parameter LANE = 0) (
     input lane_clock,
     input [23:0] queue_clocks,
     input acs_clock,
+    input [11:0] load_clocks,
     input core_reset,
 
     input [4:0] check_read_field,
-    input load_signs,
-    input load_first_offset,
-    input load_second_offset,
-    input load_minimum_index,
-    input start_layer,
 
     input [4:0] read_edge,
     input [4:0] read_sign_select,
@@ -17,15 +13,11 @@ module processing_lane #(parameter LANE = 0) (
 
     input [7:0] posterior,
 
-    input update_valid,
     input update_first,
-    input update_last,
     input [4:0] update_edge,
 
     input [23:0] queue_select,
-    input write_valid,
     input [4:0] write_edge,
-    input [4:0] write_sign_select,
 
     input [3:0] check_write_select,
 
@@ -56,34 +48,43 @@ module processing_lane #(parameter LANE = 0) (
         end
     endfunction
 
+    // clocks of the registers that load on a control
+    wire first_offset_clock = load_clocks[0];
+    wire second_offset_clock = load_clocks[1];
+    wire minimum_index_clock = load_clocks[2];
+    wire signs_clock = load_clocks[3];
+    wire layer_start_clock = load_clocks[4];
+    wire update_clock = load_clocks[5];
+    wire layer_end_clock = load_clocks[6];
+    wire [4:0] sign_write_clocks = load_clocks[11:7];
+
     // state of the layer read one layer ahead
     reg [3:0] pending_first;
     reg [3:0] pending_second;
     reg [4:0] pending_index;
     reg [4:0] read_signs;
 
-    always @(posedge lane_clock) begin
-        if (load_first_offset)
-            pending_first <= check_read_field[3:0];
-        if (load_second_offset)
-            pending_second <= check_read_field[3:0];
-        if (load_minimum_index)
-            pending_index <= check_read_field;
-        if (load_signs)
-            read_signs <= check_read_field;
-    end
+    always @(posedge first_offset_clock)
+        pending_first <= check_read_field[3:0];
+
+    always @(posedge second_offset_clock)
+        pending_second <= check_read_field[3:0];
+
+    always @(posedge minimum_index_clock)
+        pending_index <= check_read_field;
+
+    always @(posedge signs_clock)
+        read_signs <= check_read_field;
 
     // state of the layer in flight
     reg [3:0] old_first;
     reg [3:0] old_second;
     reg [4:0] old_index;
 
-    always @(posedge lane_clock) begin
-        if (start_layer) begin
-            old_first <= pending_first;
-            old_second <= pending_second;
-            old_index <= pending_index;
-        end
+    always @(posedge layer_start_clock) begin
+        old_first <= pending_first;
+        old_second <= pending_second;
+        old_index <= pending_index;
     end
 
     // old message of the edge
@@ -153,13 +154,11 @@ module processing_lane #(parameter LANE = 0) (
     wire [4:0] next_index = below_first ? update_edge : current_index;
     wire next_parity = current_parity ^ update_negative;
 
-    always @(posedge lane_clock) begin
-        if (update_valid) begin
-            first_minimum <= next_first;
-            second_minimum <= next_second;
-            minimum_index <= next_index;
-            parity <= next_parity;
-        end
+    always @(posedge update_clock) begin
+        first_minimum <= next_first;
+        second_minimum <= next_second;
+        minimum_index <= next_index;
+        parity <= next_parity;
     end
 
     // The offset is taken of each candidate before the selection, because it is monotonic, so
@@ -176,13 +175,11 @@ module processing_lane #(parameter LANE = 0) (
     reg [4:0] layer_index;
     reg layer_parity;
 
-    always @(posedge lane_clock) begin
-        if (update_valid & update_last) begin
-            layer_first <= next_first_offset;
-            layer_second <= next_second_offset;
-            layer_index <= next_index;
-            layer_parity <= next_parity;
-        end
+    always @(posedge layer_end_clock) begin
+        layer_first <= next_first_offset;
+        layer_second <= next_second_offset;
+        layer_index <= next_index;
+        layer_parity <= next_parity;
     end
 
     // new message and posterior
@@ -201,13 +198,23 @@ module processing_lane #(parameter LANE = 0) (
     wire [7:0] sum_minus = queued - {4'd0, new_magnitude};
 
     reg [7:0] updated;
-    reg [4:0] write_signs;
 
-    always @(posedge lane_clock) begin
+    always @(posedge lane_clock)
         updated <= new_negative ? sum_minus : sum_plus;
-        if (write_valid)
-            write_signs <= (write_signs & ~write_sign_select) | ({5{new_negative}} & write_sign_select);
-    end
+
+    wire [4:0] write_signs;
+
+    genvar sign;
+    generate
+        for (sign = 0; sign < 5; sign = sign + 1) begin : sign_write
+            reg value;
+
+            always @(posedge sign_write_clocks[sign])
+                value <= new_negative;
+
+            assign write_signs[sign] = value;
+        end
+    endgenerate
 
     assign posterior_update = updated;
 
