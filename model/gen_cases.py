@@ -128,6 +128,8 @@ def describe(case, model, summary):
             text += f", {errors} residual bit errors" if errors else ", decodes without error"
         elif record["outcome"] in ("early", "late"):
             text += f", llr_last {record['outcome']}, one error beat"
+            if record["uncertain"]:
+                text += ", possibly after data beats that the receiver discards"
         lines.append(f"{number:3d}  {text}")
     lines.append("")
     lines.append(f"Written by model/gen_cases.py ({case.name}).")
@@ -139,7 +141,10 @@ def finish(case, summary, directory, schedule):
     output = model.run(case.beats, case.llr_shift)
     model.output = output
     for record in model.records:
-        if record["uncertain"] or record["outcome"] == "unfinished":
+        # Data beats of a dropped BCC block may leave before its error beat. The receiver discards
+        # them back to the previous out_last, so the error beat alone is the exact expected output.
+        dropped_block = record["info"]["mode"] == "bcc" and record["outcome"] in ("early", "late")
+        if (record["uncertain"] and not dropped_block) or record["outcome"] == "unfinished":
             raise RuntimeError(f"{case.name}: a codeword has no exact expected output")
     files = {
         f"{case.name}.in.hex": format_input(case),
@@ -311,15 +316,29 @@ def mixed(case):
 
 def framing(case):
     ldpc = fec_model.ldpc_descriptor
+    block = fec_model.bcc_descriptor
 
-    # reserved descriptors, consumed up to llr_last
+    def reserved_block(rate, payload_bits, bit, stream):
+        payload = case.generator.integers(0, 2, size=payload_bits, dtype=np.uint8)
+        coded = bcc.puncture(bcc.encode(payload), rate)
+        llrs = channel.awgn_llrs(coded, 5.0, RATE_VALUES[rate], LLR_SCALE, case.generator)
+        case.add_codeword(llrs, block(rate, payload_bits) | (1 << bit), stream, scramble_fields=True)
+
+    def dropped_block(rate, payload_bits, stream, last_at=None, extra_beats=0):
+        count = bcc.coded_count(payload_bits + bcc.TAIL, rate) + 8 * extra_beats
+        llrs = case.generator.integers(-40, 40, size=count)
+        case.add_codeword(llrs, block(rate, payload_bits), stream, last_at=last_at, scramble_fields=True)
+
+    # reserved descriptors, consumed up to llr_last; where the descriptor gives a length, they have it
     case.raw(case.random_words(3), ldpc(81, "1/2") | (3 << 19), 1)
     case.ldpc(27, "1/2", 4.0, 0)
-    case.raw(case.random_words(1), ldpc(27, "3/4") | 0x40, 2)
+    case.raw(case.random_words(81), ldpc(27, "3/4") | 0x40, 2)
+    case.raw(case.random_words(162), ldpc(54, "5/6") | 0x1, 3)
     case.bcc("1/2", 20, 5.0, 3)
-    case.raw(case.random_words(2), fec_model.bcc_descriptor("1/2", 0), 0)
-    case.raw(case.random_words(5), fec_model.bcc_descriptor("3/4", 100), 1)
-    case.raw(case.random_words(4), fec_model.bcc_descriptor("1/2", 20) | (1 << 18), 2)
+    case.raw(case.random_words(2), block("1/2", 0), 0)
+    case.raw(case.random_words(18), block("3/4", 100), 1)
+    for bit, rate in zip(range(16, 21), ("1/2", "2/3", "3/4", "5/6", "1/2")):
+        reserved_block(rate, valid_payload(rate, 40), bit, bit % 4)
     case.ldpc(54, "5/6", 5.0, 1)
 
     # early llr_last: the ingress pads, the codeword is dropped
@@ -328,22 +347,29 @@ def framing(case):
     case.ldpc(27, "2/3", 4.0, 0)
     case.add_codeword(early[:8], ldpc(27, "5/6"), 2, last_at=0)
     case.bcc("1/2", 30, 5.0, 1)
-    short = case.generator.integers(-40, 40, size=bcc.coded_count(56 + bcc.TAIL, "1/2"))
-    case.add_codeword(short, fec_model.bcc_descriptor("1/2", 56), 2, last_at=5, scramble_fields=True)
+    dropped_block("1/2", 56, 2, last_at=5)
     case.ldpc(27, "1/2", 4.0, 3)
+    dropped_block("1/2", 300, 0, last_at=60)
+    case.bcc("3/4", 60, 5.0, 3)
+    dropped_block("5/6", 334, 3, last_at=40)
+    case.ldpc(27, "3/4", 4.0, 2)
 
     # late llr_last: beats after the counted last beat are discarded
     late = case.generator.integers(-40, 40, size=24 * 27 + 8 * 7)
     case.add_codeword(late, ldpc(27, "1/2"), 0, scramble_fields=True)
     case.bcc("2/3", 40, 5.0, 2)
-    long_block = case.generator.integers(-40, 40, size=bcc.coded_count(54 + bcc.TAIL, "5/6") + 8 * 3)
-    case.add_codeword(long_block, fec_model.bcc_descriptor("5/6", 54), 1, scramble_fields=True)
+    dropped_block("5/6", 54, 1, extra_beats=3)
+    case.bcc("1/2", 100, 5.0, 0)
+    dropped_block("2/3", 250, 1, extra_beats=3)
+    case.bcc("5/6", 74, 5.0, 2)
+    dropped_block("1/2", 200, 2, extra_beats=2)
     case.ldpc(81, "3/4", 4.5, 0)
-    return ("Reserved descriptors (LDPC z code 3, LDPC low bits set, BCC B=0, BCC S not a multiple of P, BCC bits "
-            "20:16 set), then early and late llr_last on LDPC and short BCC codewords, each followed by good "
-            "codewords that must decode. Dropped BCC blocks are shorter than 64 payload bits so that no data "
-            "beat can leave before their error beat. Descriptor and stream are random on every beat but the "
-            "first of the dropped codewords.")
+    return ("Reserved descriptors (LDPC z code 3, LDPC low bits set, BCC B=0, BCC S not a multiple of P, and BCC "
+            "bits 16 to 20 one at a time), with the beat count of the descriptor wherever it gives one, then "
+            "early and late llr_last on LDPC codewords and on BCC blocks of every stream, each followed by good "
+            "codewords that must decode. The BCC blocks of 300, 334, 250 and 200 payload bits are dropped after "
+            "several windows, so data beats may leave before their error beat. Descriptor and stream are random "
+            "on every beat but the first of the dropped codewords.")
 
 
 CASES = [

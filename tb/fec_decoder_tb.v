@@ -431,6 +431,8 @@ integer idle_max = 0;
 integer idle_zero_percent = 100;
 integer ready_low_percent = 0;
 integer stall_left = 0;
+integer codeword_stall = 0;
+integer stalled_position = -1;
 reg hold_ready_low = 1'b0;
 
 // input side
@@ -445,6 +447,7 @@ integer input_total = 0;
 integer check_position = 0;
 integer check_beat = 0;
 integer discarded = 0;
+integer discarded_total = 0;
 integer output_beats = 0;
 integer good_count = 0;
 integer drop_count = 0;
@@ -517,6 +520,11 @@ endtask
 
 task drive_output_ready;
     begin
+        // out_ready falls for a while when each codeword offers its first beat, so the engines back up
+        if (codeword_stall > 0 && out_valid === 1'b1 && check_position != stalled_position) begin
+            stalled_position = check_position;
+            stall_left = codeword_stall;
+        end
         if (hold_ready_low) begin
             out_ready = 1'b0;
         end else if (stall_left > 0) begin
@@ -561,6 +569,7 @@ task take_output;
         // a dropped block may have sent data beats before its error beat
         if (codeword_discard[codeword] && actual[67:66] === 2'b00 && actual[65:64] === codeword_stream[codeword]) begin
             discarded = discarded + 1;
+            discarded_total = discarded_total + 1;
             if (discarded > (information_bits(codeword_desc[codeword]) + 63) / 64) fail($sformatf("%s: too many data beats before the error beat", where));
         end else begin
             if (actual !== expected) fail($sformatf("%s: expected %s, got %s", where, beat_text(expected), beat_text(actual)));
@@ -965,6 +974,14 @@ task test_bcc_long;
     end
 endtask
 
+task test_bcc_rates;
+    begin
+        codeword_stall = 200;
+        run_case("bcc_rates", 1'b0);
+        final_checks;
+    end
+endtask
+
 task test_bcc_b2b;
     integer id;
     integer position;
@@ -1013,8 +1030,10 @@ task test_framing;
     begin
         gap_percent = 10;
         ready_low_percent = 10;
+        codeword_stall = 150;
         run_case("framing", 1'b0);
         if (drop_count == 0) fail("framing: no codeword was dropped");
+        $display("framing: %0d codewords dropped, %0d data beats of dropped blocks discarded", drop_count, discarded_total);
         final_checks;
     end
 endtask
@@ -1450,10 +1469,7 @@ initial begin
             run_case("ldpc_rail", 1'b1);
             final_checks;
         end
-        "bcc_rates": begin
-            run_case("bcc_rates", 1'b0);
-            final_checks;
-        end
+        "bcc_rates": test_bcc_rates;
         "bcc_long": test_bcc_long;
         "bcc_b2b": test_bcc_b2b;
         "mixed": begin
