@@ -12,7 +12,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA
 CELL_LIBS := $(foreach family,AO OA SIMPLE INVBUF SEQ,$(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(family)_$(vt)_$(corner)_nldm_*.lib*))))
 CELL_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: cells synth check-cells eqcheck FORCE
+.PHONY: cells synth check-cells eqcheck eqcheck-later FORCE
 
 # a stamp changes only when the listed files change, so that dates alone never start a run
 define content_stamp
@@ -91,4 +91,21 @@ eqcheck: $(EQ_REFERENCE) $(EQ_NETLIST)
 		-e "s|@HINTS@|$(if $(EQ_HINTS),'$(realpath $(EQ_HINTS))')|" -e "s|@GOLDEN_X@|$$golden_x|" \
 		-e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck/job.yaml.in > $(EQ_RUN)/job.yaml
 	cd $$(realpath $(EQ_RUN)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; exit $$status
+
+# equivalence of a later netlist with the synthesized one, which eqcheck proves equal to the RTL
+EQ_LATER ?=
+EQ_LATER_NAME ?= placed
+EQ_LATER_RUN := $(SYNTH_DIR)/eqcheck/$(EQ_LATER_NAME)-vs-synth
+
+eqcheck-later: $(SYNTH_NETLIST)
+	test -n "$(EQ_LATER)" && test -f "$(EQ_LATER)"
+	rm -rf $(EQ_LATER_RUN)
+	mkdir -p $(EQ_LATER_RUN)/in
+	python3 tools/eqcheck/remove_ports.py $(SYNTH_NETLIST) $(EQ_LATER_RUN)/in/golden.v --top fec_decoder --port scan_out
+	python3 tools/eqcheck/remove_ports.py $(EQ_LATER) $(EQ_LATER_RUN)/in/candidate.v --top fec_decoder --port scan_out
+	# the lockup latches of the scan chains have no partner, so registers are matched freely
+	sed -e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
+		-e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck/netlists.yaml.in > $(EQ_LATER_RUN)/job.yaml
+	cd $$(realpath $(EQ_LATER_RUN)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; exit $$status
