@@ -41,9 +41,11 @@ early-synth: $(SYNTH_NETLIST)
 early-place: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-place
 
-# equivalence of the placed netlist, scan held off
+# equivalence of the placed netlist with the RTL, scan held off: the synthesized netlist is
+# proved equal to the RTL, then the placed one to the synthesized one
 eqcheck-place: $(LAYOUT_RESULTS)/3_place.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/3_place.v EQ_NAME=placed EQ_HINTS=
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory eqcheck-later EQ_LATER=$(LAYOUT_RESULTS)/3_place.v EQ_LATER_NAME=placed
 
 ci:
 	bash tests/ci_steps.sh
