@@ -59,19 +59,21 @@ module processing_lane #(parameter LANE = 0) (
     wire [4:0] sign_write_clocks = load_clocks[11:7];
 
     // state of the layer read one layer ahead
-    reg [3:0] pending_first;
-    reg [3:0] pending_second;
-    reg [4:0] pending_index;
+    // The pending state is stored inverted, because the kit's flip-flops have only an inverted
+    // output, so the layer state copies it without inverters.
+    reg [3:0] pending_first_inverted;
+    reg [3:0] pending_second_inverted;
+    reg [4:0] pending_index_inverted;
     reg [4:0] read_signs;
 
     always @(posedge first_offset_clock)
-        pending_first <= check_read_field[3:0];
+        pending_first_inverted <= ~check_read_field[3:0];
 
     always @(posedge second_offset_clock)
-        pending_second <= check_read_field[3:0];
+        pending_second_inverted <= ~check_read_field[3:0];
 
     always @(posedge minimum_index_clock)
-        pending_index <= check_read_field;
+        pending_index_inverted <= ~check_read_field;
 
     always @(posedge signs_clock)
         read_signs <= check_read_field;
@@ -82,9 +84,9 @@ module processing_lane #(parameter LANE = 0) (
     reg [4:0] old_index;
 
     always @(posedge layer_start_clock) begin
-        old_first <= pending_first;
-        old_second <= pending_second;
-        old_index <= pending_index;
+        old_first <= ~pending_first_inverted;
+        old_second <= ~pending_second_inverted;
+        old_index <= ~pending_index_inverted;
     end
 
     // old message of the edge
@@ -121,17 +123,19 @@ module processing_lane #(parameter LANE = 0) (
     end
 
     // q fifo, one gated clock an entry
+    // Entries are stored inverted, because the kit's flip-flops have only an inverted output,
+    // which then feeds the read multiplexer directly.
     wire [7:0] queue_entry [0:23];
 
     genvar entry;
     generate
         for (entry = 0; entry < 24; entry = entry + 1) begin : queue
-            reg [7:0] value;
+            reg [7:0] inverted;
 
             always @(posedge queue_clocks[entry])
-                value <= difference;
+                inverted <= ~difference;
 
-            assign queue_entry[entry] = value;
+            assign queue_entry[entry] = ~inverted;
         end
     endgenerate
 
