@@ -1,0 +1,62 @@
+Runs
+====
+
+One line a run that decided something. Slacks are at the slow corner (SS,
+0.63 V, 100 C) in the functional mode, with 30 ps setup uncertainty and 5%
+derates, unless the record says otherwise. Hold is given once the clock tree
+exists. Area is the standard-cell area by Liberty, macros apart. A dash means
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - 1e61109
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 18,133
+     - tools/README.rst, log excerpts
+   * - first full placement
+     - 1e61109
+     - global route
+     - -84.9
+     - -8.31
+     - -
+     - 25 edges by one track
+     - -
+     - 20,298 with scan flops
+     - first_placement.rst
+   * - lane pool and shift network alone
+     - 1e61109
+     - global route
+     - +102.9 (straight order)
+     - 0
+     - -
+     - -
+     - -
+     - 15,224
+     - lane_shift_placement.rst
+   * - LDPC quantisation
+     - 3f3a1c8
+     - model run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model_quantization.rst
