@@ -5,20 +5,24 @@ module acs_node #(parameter STATE = 0) (
     input window_first,
     input [31:0] branch_metrics,
     input [47:0] branch_differences,
-    input [51:0] pred_metrics,
+    input [47:0] pred_metrics,
     input [23:0] pred_tags,
-    output [12:0] metric,
+    output [11:0] metric,
     output [5:0] tag,
     output [1:0] decision
 );
 
     localparam [5:0] NODE = STATE[5:0];
-    localparam [12:0] START_METRIC = (STATE == 0) ? 13'h0000 : 13'h1C00;
+    localparam [11:0] START_METRIC = (STATE == 0) ? 12'h000 : 12'hC00;
 
-    wire [12:0] metric0 = pred_metrics[12:0];
-    wire [12:0] metric1 = pred_metrics[25:13];
-    wire [12:0] metric2 = pred_metrics[38:26];
-    wire [12:0] metric3 = pred_metrics[51:39];
+    // Path metrics are held modulo 2^12 instead of 2^13. Two compared candidates never differ by
+    // more than 1,768 (state metrics spread at most 1,520 in the first two steps and 744 later,
+    // and branch metrics 248), so a twelve-bit difference has the sign of the thirteen-bit one and
+    // every decision and tag is the same.
+    wire [11:0] metric0 = pred_metrics[11:0];
+    wire [11:0] metric1 = pred_metrics[23:12];
+    wire [11:0] metric2 = pred_metrics[35:24];
+    wire [11:0] metric3 = pred_metrics[47:36];
 
     // candidates
     wire [7:0] branch0 = branch_metrics[7:0];
@@ -26,10 +30,10 @@ module acs_node #(parameter STATE = 0) (
     wire [7:0] branch2 = branch_metrics[23:16];
     wire [7:0] branch3 = branch_metrics[31:24];
 
-    wire [12:0] candidate0 = metric0 + {{5{branch0[7]}}, branch0};
-    wire [12:0] candidate1 = metric1 + {{5{branch1[7]}}, branch1};
-    wire [12:0] candidate2 = metric2 + {{5{branch2[7]}}, branch2};
-    wire [12:0] candidate3 = metric3 + {{5{branch3[7]}}, branch3};
+    wire [11:0] candidate0 = metric0 + {{4{branch0[7]}}, branch0};
+    wire [11:0] candidate1 = metric1 + {{4{branch1[7]}}, branch1};
+    wire [11:0] candidate2 = metric2 + {{4{branch2[7]}}, branch2};
+    wire [11:0] candidate3 = metric3 + {{4{branch3[7]}}, branch3};
 
     // comparisons
     // Each difference holds half of BM(x) - BM(y), which is always even. Adding it, doubled and
@@ -42,19 +46,19 @@ module acs_node #(parameter STATE = 0) (
     wire [7:0] half_21 = branch_differences[39:32];
     wire [7:0] half_31 = branch_differences[47:40];
 
-    wire [12:0] difference_10 = metric0 + ~metric1 + {{4{half_10[7]}}, half_10, 1'b1};
-    wire [12:0] difference_32 = metric2 + ~metric3 + {{4{half_32[7]}}, half_32, 1'b1};
-    wire [12:0] difference_20 = metric0 + ~metric2 + {{4{half_20[7]}}, half_20, 1'b1};
-    wire [12:0] difference_30 = metric0 + ~metric3 + {{4{half_30[7]}}, half_30, 1'b1};
-    wire [12:0] difference_21 = metric1 + ~metric2 + {{4{half_21[7]}}, half_21, 1'b1};
-    wire [12:0] difference_31 = metric1 + ~metric3 + {{4{half_31[7]}}, half_31, 1'b1};
+    wire [11:0] difference_10 = metric0 + ~metric1 + {{3{half_10[7]}}, half_10, 1'b1};
+    wire [11:0] difference_32 = metric2 + ~metric3 + {{3{half_32[7]}}, half_32, 1'b1};
+    wire [11:0] difference_20 = metric0 + ~metric2 + {{3{half_20[7]}}, half_20, 1'b1};
+    wire [11:0] difference_30 = metric0 + ~metric3 + {{3{half_30[7]}}, half_30, 1'b1};
+    wire [11:0] difference_21 = metric1 + ~metric2 + {{3{half_21[7]}}, half_21, 1'b1};
+    wire [11:0] difference_31 = metric1 + ~metric3 + {{3{half_31[7]}}, half_31, 1'b1};
 
-    wire one_beats_zero = difference_10 >= 13'h1000;
-    wire three_beats_two = difference_32 >= 13'h1000;
-    wire two_beats_zero = difference_20 >= 13'h1000;
-    wire three_beats_zero = difference_30 >= 13'h1000;
-    wire two_beats_one = difference_21 >= 13'h1000;
-    wire three_beats_one = difference_31 >= 13'h1000;
+    wire one_beats_zero = difference_10 >= 12'h800;
+    wire three_beats_two = difference_32 >= 12'h800;
+    wire two_beats_zero = difference_20 >= 12'h800;
+    wire three_beats_zero = difference_30 >= 12'h800;
+    wire two_beats_one = difference_21 >= 12'h800;
+    wire three_beats_one = difference_31 >= 12'h800;
 
     // tournament as a one-hot select
     wire upper_beats_zero = three_beats_two ? three_beats_zero : two_beats_zero;
@@ -67,10 +71,10 @@ module acs_node #(parameter STATE = 0) (
     wire select2 = ~three_beats_two & ~lower_beats_two;
     wire select3 = three_beats_two & ~lower_beats_three;
 
-    wire [12:0] next_metric = ({13{select0}} & candidate0)
-                            | ({13{select1}} & candidate1)
-                            | ({13{select2}} & candidate2)
-                            | ({13{select3}} & candidate3);
+    wire [11:0] next_metric = ({12{select0}} & candidate0)
+                            | ({12{select1}} & candidate1)
+                            | ({12{select2}} & candidate2)
+                            | ({12{select3}} & candidate3);
 
     wire [1:0] winner = {select2 | select3, select1 | select3};
 
@@ -86,7 +90,7 @@ module acs_node #(parameter STATE = 0) (
                         | ({6{select3}} & first_tag3);
 
     // The clock runs only in cycles with a step or an init, so the registers need no enable.
-    reg [12:0] metric_state;
+    reg [11:0] metric_state;
     reg [5:0] tag_state;
     reg [1:0] decision_state;
 

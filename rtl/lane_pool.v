@@ -127,7 +127,7 @@ module lane_pool (
         end
     endfunction
 
-    wire [12:0] lane_metric [0:80];
+    wire [11:0] lane_metric [0:80];
     wire [5:0] lane_tag [0:80];
     wire [1:0] lane_decision [0:80];
 
@@ -311,7 +311,7 @@ module lane_pool (
                 localparam CHECK_FIELD = INDEX - 10 * CHECK_MACRO;
                 localparam PREDECESSOR = (INDEX % 16) * 4;
 
-                wire [51:0] pred_metrics;
+                wire [47:0] pred_metrics;
                 wire [23:0] pred_tags;
                 wire step_clock;
                 wire step_init;
@@ -348,7 +348,7 @@ module lane_pool (
                                                  trellis_differences[COSET][8 * pair_slot(INDEX2, INDEX3) +: 8],
                                                  trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX1) +: 8]};
                 end else begin : no_trellis_links
-                    assign pred_metrics = 52'd0;
+                    assign pred_metrics = 48'd0;
                     assign pred_tags = 24'd0;
                     assign step_clock = 1'b0;
                     assign step_init = 1'b0;

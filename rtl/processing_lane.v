@@ -28,9 +28,9 @@ module processing_lane #(parameter LANE = 0) (
     input acs_window_first,
     input [31:0] acs_branch_metrics,
     input [47:0] acs_branch_differences,
-    input [51:0] acs_pred_metrics,
+    input [47:0] acs_pred_metrics,
     input [23:0] acs_pred_tags,
-    output [12:0] acs_metric,
+    output [11:0] acs_metric,
     output [5:0] acs_tag,
     output [1:0] acs_decision
 );
@@ -249,7 +249,7 @@ module processing_lane #(parameter LANE = 0) (
                                          (^acs_branch_metrics) ^ (^acs_branch_differences) ^
                                          (^acs_pred_metrics) ^ (^acs_pred_tags);
 
-            assign acs_metric = 13'd0;
+            assign acs_metric = 12'd0;
             assign acs_tag = 6'd0;
             assign acs_decision = 2'd0;
         end
