@@ -8,11 +8,11 @@ localparam integer CORE_RESET_CFG_CYCLES = 4;
 localparam integer REGISTER_RESET_CLK_CYCLES = 8;
 localparam integer REGISTER_RESET_CFG_CYCLES = 5;
 
-// a port is closed from this rising edge after its reset falls
+// rising edge after a reset falls from which its port is closed
 localparam integer CORE_RESET_ENTRY_EDGES = 5;
 localparam integer CFG_RESET_ENTRY_EDGES = 5;
 
-// and stays closed for this many rising edges after the reset rises, while the logic behind it leaves reset
+// rising edges after a reset rises during which its port stays closed, while the logic behind it leaves reset
 localparam integer RESET_EXIT_EDGES = 4;
 
 localparam real CFG_PERIOD_NS = 5.0;
