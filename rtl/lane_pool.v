@@ -89,41 +89,47 @@ module lane_pool (
         end
     endfunction
 
-    // The four codes of one state differ by 0000, 1100, 1011 and 0111, so every state's codes
-    // fill one coset of that group. Each coset is served by one trellis group of sixteen states,
-    // and bits 3:2 tell its four codes apart.
-    function [1:0] code_coset;
-        input [3:0] code;
+    // The two codes compared by an ACS node differ by 1100, 1011 or 0111, and BM(a) - BM(b) then
+    // depends only on that mask and on the bits of a under it, so twenty differences serve every
+    // comparison. Slots 0 to 3 hold mask 1100, 4 to 11 mask 1011 and 12 to 19 mask 0111.
+    function [3:0] slot_mask;
+        input integer slot;
         begin
-            code_coset = {^(code & 4'b1101), ^(code & 4'b0011)};
+            if (slot < 4)
+                slot_mask = 4'b1100;
+            else if (slot < 12)
+                slot_mask = 4'b1011;
+            else
+                slot_mask = 4'b0111;
         end
     endfunction
 
-    function integer code_index;
-        input [1:0] upper;
+    function [3:0] slot_code;
+        input integer slot;
+        reg [2:0] offset;
         begin
-            code_index = {30'd0, upper[1] ^ upper[0], upper[0]};
+            offset = slot[2:0];
+            if (slot < 4)
+                slot_code = {offset[1:0], 2'b00};
+            else if (slot < 12)
+                slot_code = {offset[2] ^ 1'b1, 1'b0, offset[1:0]};
+            else
+                slot_code = {1'b0, offset[2:0] ^ 3'b100};
         end
     endfunction
 
-    function [3:0] coset_code;
-        input [1:0] coset;
-        input integer index;
-        reg [4:0] code;
+    function integer difference_slot;
+        input [3:0] first;
+        input [3:0] second;
+        reg [3:0] mask;
         begin
-            coset_code = 4'd0;
-            for (code = 5'd0; code < 5'd16; code = code + 5'd1)
-                if (code_coset(code[3:0]) == coset && code_index(code[3:2]) == index)
-                    coset_code = code[3:0];
-        end
-    endfunction
-
-    // slot of the ordered pair (first, second) among the twelve differences of a group
-    function integer pair_slot;
-        input integer first;
-        input integer second;
-        begin
-            pair_slot = 3 * first + ((second < first) ? second : second - 1);
+            mask = first ^ second;
+            if (mask == 4'b1100)
+                difference_slot = {30'd0, first[3:2]};
+            else if (mask == 4'b1011)
+                difference_slot = 4 + {29'd0, first[3], first[1:0]};
+            else
+                difference_slot = 12 + {29'd0, first[2:0]};
         end
     endfunction
 
@@ -131,21 +137,43 @@ module lane_pool (
     wire [5:0] lane_tag [0:80];
     wire [1:0] lane_decision [0:80];
 
-    // trellis groups
-    // Each group registers the step controls, its four branch metrics and their twelve differences
-    // beside its sixteen ACS nodes, one cycle after the branch metric unit, and clocks those nodes
-    // only in cycles with a step or an init.
-    wire [3:0] trellis_clock;
-    wire [3:0] trellis_init;
-    wire [3:0] trellis_window_first;
-    wire [31:0] trellis_metrics [0:3];
-    wire [95:0] trellis_differences [0:3];
+    // trellis stage
+    // The branch metrics and their differences are registered once more beside the ACS nodes, one
+    // cycle after the branch metric unit, so its broadcast leaves the ACS cycle.
+    reg [127:0] step_metrics;
 
-    genvar trellis;
-    genvar first;
-    genvar second;
+    always @(posedge acs_clock)
+        step_metrics <= acs_branch_metrics;
+
+    wire [159:0] step_differences;
+
+    genvar slot;
     generate
-        for (trellis = 0; trellis < 4; trellis = trellis + 1) begin : trellis_group
+        for (slot = 0; slot < 20; slot = slot + 1) begin : step_difference
+            localparam [3:0] FIRST = slot_code(slot);
+            localparam [3:0] SECOND = FIRST ^ slot_mask(slot);
+
+            // All sixteen metrics share one parity, so half the difference is the difference of
+            // the halves.
+            reg [7:0] half;
+
+            always @(posedge acs_clock)
+                half <= {acs_branch_metrics[8 * FIRST + 7], acs_branch_metrics[8 * FIRST + 1 +: 7]}
+                      - {acs_branch_metrics[8 * SECOND + 7], acs_branch_metrics[8 * SECOND + 1 +: 7]};
+
+            assign step_differences[8 * slot +: 8] = half;
+        end
+    endgenerate
+
+    // step controls and the clock of sixteen ACS nodes, one copy a quarter of the states
+    // The nodes run only in cycles with a step or an init.
+    wire [3:0] quarter_clock;
+    wire [3:0] quarter_init;
+    wire [3:0] quarter_window_first;
+
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : trellis_quarter
             reg step;
             reg init;
             reg window_first;
@@ -166,38 +194,11 @@ module lane_pool (
                 .clk(clk),
                 .enable(step | init | core_reset),
                 .test_enable(scan_en),
-                .gated_clk(trellis_clock[trellis])
+                .gated_clk(quarter_clock[quarter])
             );
 
-            assign trellis_init[trellis] = init;
-            assign trellis_window_first[trellis] = window_first;
-
-            for (first = 0; first < 4; first = first + 1) begin : metric
-                localparam [3:0] CODE = coset_code(trellis, first);
-
-                reg [7:0] value;
-
-                always @(posedge acs_clock)
-                    value <= acs_branch_metrics[8 * CODE +: 8];
-
-                assign trellis_metrics[trellis][8 * first +: 8] = value;
-
-                for (second = 0; second < 4; second = second + 1) begin : difference
-                    if (second != first) begin : pair
-                        localparam [3:0] OTHER = coset_code(trellis, second);
-
-                        // All sixteen metrics share one parity, so half the difference is the
-                        // difference of the halves.
-                        reg [7:0] half;
-
-                        always @(posedge acs_clock)
-                            half <= {acs_branch_metrics[8 * CODE + 7], acs_branch_metrics[8 * CODE + 1 +: 7]}
-                                  - {acs_branch_metrics[8 * OTHER + 7], acs_branch_metrics[8 * OTHER + 1 +: 7]};
-
-                        assign trellis_differences[trellis][8 * pair_slot(first, second) +: 8] = half;
-                    end
-                end
-            end
+            assign quarter_init[quarter] = init;
+            assign quarter_window_first[quarter] = window_first;
         end
     endgenerate
 
@@ -324,29 +325,23 @@ module lane_pool (
                     localparam [3:0] CODE1 = branch_code(INDEX, 2'd1);
                     localparam [3:0] CODE2 = branch_code(INDEX, 2'd2);
                     localparam [3:0] CODE3 = branch_code(INDEX, 2'd3);
-                    localparam [1:0] COSET = code_coset(CODE0);
-                    localparam integer INDEX0 = code_index(CODE0[3:2]);
-                    localparam integer INDEX1 = code_index(CODE1[3:2]);
-                    localparam integer INDEX2 = code_index(CODE2[3:2]);
-                    localparam integer INDEX3 = code_index(CODE3[3:2]);
+                    localparam QUARTER = INDEX / 16;
 
                     assign pred_metrics = {lane_metric[PREDECESSOR + 3], lane_metric[PREDECESSOR + 2],
                                            lane_metric[PREDECESSOR + 1], lane_metric[PREDECESSOR]};
                     assign pred_tags = {lane_tag[PREDECESSOR + 3], lane_tag[PREDECESSOR + 2],
                                         lane_tag[PREDECESSOR + 1], lane_tag[PREDECESSOR]};
-                    assign step_clock = trellis_clock[COSET];
-                    assign step_init = trellis_init[COSET];
-                    assign step_window_first = trellis_window_first[COSET];
-                    assign branch_metrics = {trellis_metrics[COSET][8 * INDEX3 +: 8],
-                                             trellis_metrics[COSET][8 * INDEX2 +: 8],
-                                             trellis_metrics[COSET][8 * INDEX1 +: 8],
-                                             trellis_metrics[COSET][8 * INDEX0 +: 8]};
-                    assign branch_differences = {trellis_differences[COSET][8 * pair_slot(INDEX1, INDEX3) +: 8],
-                                                 trellis_differences[COSET][8 * pair_slot(INDEX1, INDEX2) +: 8],
-                                                 trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX3) +: 8],
-                                                 trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX2) +: 8],
-                                                 trellis_differences[COSET][8 * pair_slot(INDEX2, INDEX3) +: 8],
-                                                 trellis_differences[COSET][8 * pair_slot(INDEX0, INDEX1) +: 8]};
+                    assign step_clock = quarter_clock[QUARTER];
+                    assign step_init = quarter_init[QUARTER];
+                    assign step_window_first = quarter_window_first[QUARTER];
+                    assign branch_metrics = {step_metrics[8 * CODE3 +: 8], step_metrics[8 * CODE2 +: 8],
+                                             step_metrics[8 * CODE1 +: 8], step_metrics[8 * CODE0 +: 8]};
+                    assign branch_differences = {step_differences[8 * difference_slot(CODE1, CODE3) +: 8],
+                                                 step_differences[8 * difference_slot(CODE1, CODE2) +: 8],
+                                                 step_differences[8 * difference_slot(CODE0, CODE3) +: 8],
+                                                 step_differences[8 * difference_slot(CODE0, CODE2) +: 8],
+                                                 step_differences[8 * difference_slot(CODE2, CODE3) +: 8],
+                                                 step_differences[8 * difference_slot(CODE0, CODE1) +: 8]};
                 end else begin : no_trellis_links
                     assign pred_metrics = 48'd0;
                     assign pred_tags = 24'd0;
