@@ -79,15 +79,12 @@ module acs_node #(parameter STATE = 0) (
     wire [1:0] winner = {select2 | select3, select1 | select3};
 
     // trace-forward tag
-    wire [5:0] first_tag0 = window_first ? {NODE[3:0], 2'd0} : pred_tags[5:0];
-    wire [5:0] first_tag1 = window_first ? {NODE[3:0], 2'd1} : pred_tags[11:6];
-    wire [5:0] first_tag2 = window_first ? {NODE[3:0], 2'd2} : pred_tags[17:12];
-    wire [5:0] first_tag3 = window_first ? {NODE[3:0], 2'd3} : pred_tags[23:18];
+    wire [5:0] carried_tag = ({6{select0}} & pred_tags[5:0])
+                           | ({6{select1}} & pred_tags[11:6])
+                           | ({6{select2}} & pred_tags[17:12])
+                           | ({6{select3}} & pred_tags[23:18]);
 
-    wire [5:0] next_tag = ({6{select0}} & first_tag0)
-                        | ({6{select1}} & first_tag1)
-                        | ({6{select2}} & first_tag2)
-                        | ({6{select3}} & first_tag3);
+    wire [5:0] next_tag = window_first ? {NODE[3:0], winner} : carried_tag;
 
     // The clock runs only in cycles with a step or an init, so the registers need no enable.
     reg [11:0] metric_state;

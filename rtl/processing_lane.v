@@ -198,13 +198,12 @@ module processing_lane #(parameter LANE = 0) (
 
     wire new_negative = layer_parity ^ queued[7];
     wire [3:0] new_magnitude = (write_edge == layer_index) ? layer_second : layer_first;
-    wire [7:0] sum_plus = queued + {4'd0, new_magnitude};
-    wire [7:0] sum_minus = queued - {4'd0, new_magnitude};
+    wire [7:0] new_message = {8{new_negative}} ^ {4'd0, new_magnitude};
 
     reg [7:0] updated;
 
     always @(posedge lane_clock)
-        updated <= new_negative ? sum_minus : sum_plus;
+        updated <= queued + new_message + {7'd0, new_negative};
 
     wire [4:0] write_signs;
 
