@@ -62,14 +62,15 @@ module branch_metric_unit (
 
     assign step_ready = {3'b000, need} <= fill;
 
-    // front of the buffer
-    wire [4:0] pointer1 = read_pointer + 5'd1;
-    wire [4:0] pointer2 = read_pointer + 5'd2;
-    wire [4:0] pointer3 = read_pointer + 5'd3;
-    wire [7:0] front0 = buffer[8 * read_pointer +: 8];
-    wire [7:0] front1 = buffer[8 * pointer1 +: 8];
-    wire [7:0] front2 = buffer[8 * pointer2 +: 8];
-    wire [7:0] front3 = buffer[8 * pointer3 +: 8];
+    // front of the buffer: the two words of four llrs that hold it, then its four llrs by offset
+    wire [2:0] word = read_pointer[4:2];
+    wire [2:0] next_word = word + 3'd1;
+    wire [1:0] offset = read_pointer[1:0];
+    wire [63:0] window = {buffer[32 * next_word +: 32], buffer[32 * word +: 32]};
+    wire [7:0] front0 = window[8 * offset +: 8];
+    wire [7:0] front1 = window[8 * offset + 8 +: 8];
+    wire [7:0] front2 = window[8 * offset + 16 +: 8];
+    wire [7:0] front3 = window[8 * offset + 24 +: 8];
 
     // depuncturing
     reg [7:0] llr_a0;
