@@ -52,16 +52,16 @@ module lane_pool (
 
     // q fifo pointers, common to every lane
     reg queue_write;
-    reg [23:0] write_pointer;
+    reg [22:0] write_pointer;
 
     always @(posedge clk) begin
         if (core_reset) begin
             queue_write <= 1'b0;
-            write_pointer <= 24'd1;
+            write_pointer <= 23'd1;
         end else begin
             queue_write <= queue_push;
             if (queue_write)
-                write_pointer <= {write_pointer[22:0], write_pointer[23]};
+                write_pointer <= {write_pointer[21:0], write_pointer[22]};
         end
     end
 
@@ -210,7 +210,7 @@ module lane_pool (
         for (group = 0; group < GROUPS; group = group + 1) begin : lane_group
             // clocks of the group
             wire lane_clock;
-            wire [23:0] queue_clocks;
+            wire [22:0] queue_clocks;
 
             wire lane_active = lane_clock_enable & group_active[group];
 
@@ -221,7 +221,7 @@ module lane_pool (
                 .gated_clk(lane_clock)
             );
 
-            for (entry = 0; entry < 24; entry = entry + 1) begin : queue_gate
+            for (entry = 0; entry < 23; entry = entry + 1) begin : queue_gate
                 clock_gate u_queue_gate (
                     .clk(clk),
                     .enable((queue_write & write_pointer[entry] & group_active[group]) | core_reset),
@@ -247,7 +247,7 @@ module lane_pool (
             reg [4:0] group_write_edge;
             reg [4:0] group_write_sign_select;
             reg [3:0] group_check_write_select;
-            reg [23:0] read_pointer;
+            reg [22:0] read_pointer;
 
             always @(posedge clk) begin
                 if (core_reset) begin
@@ -259,7 +259,7 @@ module lane_pool (
                     group_update_valid <= 1'b0;
                     group_write_valid <= 1'b0;
                     group_check_write_select <= 4'd0;
-                    read_pointer <= 24'd1;
+                    read_pointer <= 23'd1;
                 end else begin
                     group_load_signs <= load_signs;
                     group_load_first_offset <= load_first_offset;
@@ -270,7 +270,7 @@ module lane_pool (
                     group_write_valid <= write_valid;
                     group_check_write_select <= check_write_select;
                     if (group_write_valid)
-                        read_pointer <= {read_pointer[22:0], read_pointer[23]};
+                        read_pointer <= {read_pointer[21:0], read_pointer[22]};
                 end
             end
 

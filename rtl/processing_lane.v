@@ -1,6 +1,6 @@
 module processing_lane #(parameter LANE = 0) (
     input lane_clock,
-    input [23:0] queue_clocks,
+    input [22:0] queue_clocks,
     input acs_clock,
     input [11:0] load_clocks,
     input core_reset,
@@ -16,7 +16,7 @@ module processing_lane #(parameter LANE = 0) (
     input update_first,
     input [4:0] update_edge,
 
-    input [23:0] queue_select,
+    input [22:0] queue_select,
     input [4:0] write_edge,
 
     input [3:0] check_write_select,
@@ -123,13 +123,15 @@ module processing_lane #(parameter LANE = 0) (
     end
 
     // q fifo, one gated clock an entry
+    // Twenty-three entries are enough: a lane holds at most the largest layer degree (22) and the
+    // next layer's first entry, which can arrive one cycle before the layer's first write-back.
     // Entries are stored inverted, because the kit's flip-flops have only an inverted output,
     // which then feeds the read multiplexer directly.
-    wire [7:0] queue_entry [0:23];
+    wire [7:0] queue_entry [0:22];
 
     genvar entry;
     generate
-        for (entry = 0; entry < 24; entry = entry + 1) begin : queue
+        for (entry = 0; entry < 23; entry = entry + 1) begin : queue
             reg [7:0] inverted;
 
             always @(posedge queue_clocks[entry])
@@ -192,7 +194,7 @@ module processing_lane #(parameter LANE = 0) (
 
     always @(*) begin
         queued = 8'd0;
-        for (position = 0; position < 24; position = position + 1)
+        for (position = 0; position < 23; position = position + 1)
             queued = queued | (queue_entry[position] & {8{queue_select[position]}});
     end
 
