@@ -76,6 +76,12 @@ module four_state_tb;
     always #2.5 cfg_clk = ~cfg_clk;
 
     // resets: both from X, then rst_n alone, cfg_rst_n alone and both in mid-traffic
+    localparam [1:0] BUS_IDLE = 2'd0;
+    localparam [1:0] BUS_ACK = 2'd1;
+    localparam [1:0] BUS_RELEASE = 2'd2;
+    reg [1:0] bus_state = BUS_IDLE;
+    integer beats_sent = 0;
+    integer beats_out = 0;
     reg [8*16-1:0] reset_name;
     integer core_armed_edges = 0;
     integer cfg_armed_edges = 0;
@@ -174,8 +180,6 @@ module four_state_tb;
     integer count;
     integer index;
     integer seed = 1;
-    integer beats_sent = 0;
-    integer beats_out = 0;
     integer lasts_out = 0;
     integer errors_out = 0;
     reg mid_codeword = 1'b0;
@@ -243,10 +247,6 @@ module four_state_tb;
     end
 
     // register accesses: CONTROL writes and reads of every register, each dropped by cfg_rst_n
-    localparam [1:0] BUS_IDLE = 2'd0;
-    localparam [1:0] BUS_ACK = 2'd1;
-    localparam [1:0] BUS_RELEASE = 2'd2;
-    reg [1:0] bus_state = BUS_IDLE;
     integer accesses = 0;
     integer reads_done = 0;
 
