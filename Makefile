@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist eqcheck-place ci signoff
 
@@ -18,6 +19,7 @@ help:
 	@echo "make layout-place  floorplan, power grid, scan and placement"
 	@echo "make early-place   sign-off's early checks on the placed design"
 	@echo "make eqcheck-place equivalence of the placed netlist with the RTL"
+	@echo "make checks        scan shift, four-state reset and target checks"
 
 # reference model
 model-test:

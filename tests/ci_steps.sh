@@ -33,6 +33,8 @@ step cells-place make --no-print-directory check-cells CHECK_NETLIST=$(make --no
 step floorplan-check make --no-print-directory layout-check
 step early-place make --no-print-directory early-place
 step eqcheck-place make --no-print-directory eqcheck-place
+step scan-check make --no-print-directory scan-check
+step four-state make --no-print-directory four-state
 
 started=$SECONDS
 if wait $function_job; then
@@ -44,6 +46,9 @@ else
     failed=$((failed + 1))
 fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/function.log | sed 's/^/    /'
+
+# the targets read the function run's bench figures
+step targets-check make --no-print-directory targets-check
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
