@@ -25,15 +25,29 @@ module acs_node #(parameter STATE = 0) (
     wire [11:0] metric3 = pred_metrics[47:36];
 
     // candidates
-    wire [7:0] branch0 = branch_metrics[7:0];
-    wire [7:0] branch1 = branch_metrics[15:8];
-    wire [7:0] branch2 = branch_metrics[23:16];
-    wire [7:0] branch3 = branch_metrics[31:24];
+    // Each candidate adds BM + 128, an unsigned byte, which raises every metric of a step by the
+    // same amount and so changes no comparison. The upper four bits then only take the carry of
+    // the lower byte, and are chosen between the metric and its increment to keep the carry chain
+    // to eight bits.
+    wire [7:0] branch0 = {~branch_metrics[7], branch_metrics[6:0]};
+    wire [7:0] branch1 = {~branch_metrics[15], branch_metrics[14:8]};
+    wire [7:0] branch2 = {~branch_metrics[23], branch_metrics[22:16]};
+    wire [7:0] branch3 = {~branch_metrics[31], branch_metrics[30:24]};
 
-    wire [11:0] candidate0 = metric0 + {{4{branch0[7]}}, branch0};
-    wire [11:0] candidate1 = metric1 + {{4{branch1[7]}}, branch1};
-    wire [11:0] candidate2 = metric2 + {{4{branch2[7]}}, branch2};
-    wire [11:0] candidate3 = metric3 + {{4{branch3[7]}}, branch3};
+    wire [8:0] lower0 = {1'b0, metric0[7:0]} + {1'b0, branch0};
+    wire [8:0] lower1 = {1'b0, metric1[7:0]} + {1'b0, branch1};
+    wire [8:0] lower2 = {1'b0, metric2[7:0]} + {1'b0, branch2};
+    wire [8:0] lower3 = {1'b0, metric3[7:0]} + {1'b0, branch3};
+
+    wire [3:0] raised0 = metric0[11:8] + 4'd1;
+    wire [3:0] raised1 = metric1[11:8] + 4'd1;
+    wire [3:0] raised2 = metric2[11:8] + 4'd1;
+    wire [3:0] raised3 = metric3[11:8] + 4'd1;
+
+    wire [11:0] candidate0 = {lower0[8] ? raised0 : metric0[11:8], lower0[7:0]};
+    wire [11:0] candidate1 = {lower1[8] ? raised1 : metric1[11:8], lower1[7:0]};
+    wire [11:0] candidate2 = {lower2[8] ? raised2 : metric2[11:8], lower2[7:0]};
+    wire [11:0] candidate3 = {lower3[8] ? raised3 : metric3[11:8], lower3[7:0]};
 
     // comparisons
     // Each difference holds half of BM(x) - BM(y), which is always even. Adding it, doubled and

@@ -113,7 +113,7 @@ module bcc_engine (
                     end
                 end
                 FINISH: begin
-                    if (block_ended & cw_done_valid) begin
+                    if (block_done & cw_done_valid) begin
                         phase <= PREVIOUS;
                     end
                 end
@@ -167,7 +167,8 @@ module bcc_engine (
         end
     end
 
-    // step pipeline: issue, branch metrics to the lane pool, step in its trellis groups, decisions
+    // step pipeline: issue, depunctured llrs, branch metrics to the lane pool, step in its trellis
+    // stage, decisions
     reg init_pending;
     reg issued;
     reg issued_first;
@@ -176,15 +177,24 @@ module bcc_engine (
     reg issued_later;
     reg [6:0] issued_address;
     reg step_valid;
+    reg step_first;
     reg step_window_last;
     reg step_block_last;
     reg step_later;
     reg [6:0] step_address;
+    reg applied_valid;
+    reg applied_window_last;
+    reg applied_block_last;
+    reg applied_later;
+    reg [6:0] applied_address;
     reg decision_valid;
     reg decision_window_end;
     reg decision_block_end;
     reg decision_later;
     reg [6:0] decision_address;
+
+    // the block's last decisions are out in the cycle of decision_block_end
+    wire block_done = block_ended | decision_block_end;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -194,22 +204,25 @@ module bcc_engine (
             decision_valid <= 1'b0;
             decision_window_end <= 1'b0;
             decision_block_end <= 1'b0;
-            issued_first <= 1'b0;
+            step_first <= 1'b0;
+            applied_valid <= 1'b0;
         end else begin
             init_pending <= start_block;
             issued <= issue;
             step_valid <= issued;
-            decision_valid <= step_valid;
-            decision_window_end <= step_valid & step_window_last;
-            decision_block_end <= step_valid & step_block_last;
-            if (issue) begin
-                issued_first <= window_start;
+            applied_valid <= step_valid;
+            decision_valid <= applied_valid;
+            decision_window_end <= applied_valid & applied_window_last;
+            decision_block_end <= applied_valid & applied_block_last;
+            if (issued) begin
+                step_first <= issued_first;
             end
         end
     end
 
     always @(posedge clk) begin
         if (issue) begin
+            issued_first <= window_start;
             issued_window_last <= window_last;
             issued_block_last <= block_last;
             issued_later <= (window_index != 2'd0) | later_window;
@@ -222,14 +235,20 @@ module bcc_engine (
             step_address <= issued_address;
         end
         if (step_valid) begin
-            decision_later <= step_later;
-            decision_address <= step_address;
+            applied_window_last <= step_window_last;
+            applied_block_last <= step_block_last;
+            applied_later <= step_later;
+            applied_address <= step_address;
+        end
+        if (applied_valid) begin
+            decision_later <= applied_later;
+            decision_address <= applied_address;
         end
     end
 
     assign acs_init = init_pending;
-    assign acs_step = issued;
-    assign acs_window_first = issued_first;
+    assign acs_step = step_valid;
+    assign acs_window_first = step_first;
 
     branch_metric_unit u_branch_metric_unit (
         .clk(clk),
@@ -264,7 +283,7 @@ module bcc_engine (
     wire [6:0] job_length = push_final ? final_length : 7'd64;
     wire job_error = start_reserved | (block_error & job_last & ~push_middle);
 
-    assign bcc_cw_done_pop = (phase == FINISH) & block_ended & cw_done_valid;
+    assign bcc_cw_done_pop = (phase == FINISH) & block_done & cw_done_valid;
 
     always @(posedge clk) begin
         if (phase == LOAD) begin

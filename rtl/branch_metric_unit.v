@@ -176,13 +176,26 @@ module branch_metric_unit (
         end
     end
 
+    // depunctured llrs of the step at the front
+    // These and the metrics load every cycle, so the metrics hold an issued step's values two
+    // cycles after its issue, which is when the lane pool takes them.
+    reg [7:0] stage_a0;
+    reg [7:0] stage_b0;
+    reg [7:0] stage_a1;
+    reg [7:0] stage_b1;
+
+    always @(posedge clk) begin
+        stage_a0 <= llr_a0;
+        stage_b0 <= llr_b0;
+        stage_a1 <= llr_a1;
+        stage_b1 <= llr_b1;
+    end
+
     // sixteen radix-4 branch metrics
-    // The metrics load every cycle from the llrs at the front, so in the cycle after an issue they
-    // hold that step's values, which is when the lane pool takes them.
-    wire [7:0] first_same = llr_a0 + llr_b0;
-    wire [7:0] first_differ = llr_a0 - llr_b0;
-    wire [7:0] second_same = llr_a1 + llr_b1;
-    wire [7:0] second_differ = llr_a1 - llr_b1;
+    wire [7:0] first_same = stage_a0 + stage_b0;
+    wire [7:0] first_differ = stage_a0 - stage_b0;
+    wire [7:0] second_same = stage_a1 + stage_b1;
+    wire [7:0] second_differ = stage_a1 - stage_b1;
 
     wire [31:0] first_pair = {8'd0 - first_same, 8'd0 - first_differ, first_differ, first_same};
     wire [31:0] second_pair = {8'd0 - second_same, 8'd0 - second_differ, second_differ, second_same};
