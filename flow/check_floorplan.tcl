@@ -90,8 +90,17 @@ foreach inst $macros {
   if { [$inst getOrient] ni {R0 MY} } {
     miss "$name is not upright ([$inst getOrient])"
   }
-  if { ![near $mx0 $xl] && ![near $mx1 $xh] && ![near $my0 $yl] && ![near $my1 $yh] } {
+  if { ![near $mx0 $xl 0.048] && ![near $mx1 $xh 0.048] && ![near $my0 $yl 0.048] && ![near $my1 $yh 0.048] } {
     miss "$name is not flush with the core edge"
+  }
+  set steps [expr { $my0 / 0.048 }]
+  if { abs($steps - round($steps)) > 0.01 } {
+    miss "$name has its pins off the M4 tracks"
+  }
+  set pin [expr { [$inst getOrient] == "MY" ? $mx1 - 0.012 : $mx0 + 0.012 }]
+  set gap [expr { fmod($pin - 0.012 + 0.0005, 0.048) }]
+  if { $gap < 0.012 || $gap > 0.036 } {
+    miss "$name has an M5 track through its pins"
   }
   foreach other $macros {
     if { $other == $inst } {
@@ -114,13 +123,13 @@ proc row_check { label insts edge count } {
   set previous -1e9
   foreach inst $insts {
     set box [$inst getBBox]
-    if { $edge == "north" && ![near [to_um [$box yMax]] $yh] } {
+    if { $edge == "north" && ![near [to_um [$box yMax]] $yh 0.048] } {
       miss "$label: [$inst getName] is not on the north edge"
     }
-    if { $edge == "south" && ![near [to_um [$box yMin]] $yl] } {
+    if { $edge == "south" && ![near [to_um [$box yMin]] $yl 0.048] } {
       miss "$label: [$inst getName] is not on the south edge"
     }
-    if { $edge == "west" && ![near [to_um [$box xMin]] $xl] } {
+    if { $edge == "west" && ![near [to_um [$box xMin]] $xl 0.048] } {
       miss "$label: [$inst getName] is not on the west edge"
     }
     if { $edge != "west" } {
