@@ -7,6 +7,8 @@ export LAYOUT_SCRIPTS := $(PROJECT_ROOT)/flow
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/fec_decoder.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+# the flow drops SDC_FILE after placement, and the SDC is read again once the tree is built
+export CONSTRAINTS_SDC := $(SDC_FILE)
 
 # cells: RVT first gives taps, ties and fillers
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -69,3 +71,20 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_netlist.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# clock tree of approved buffers, skew bounded for the port registers; the register
+# files are hung on it afterwards, ahead of the registers that feed them
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40
+export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_LEAD ?= 40
+export MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+
+# repair after the tree and at global route, both corners
+export HOLD_SLACK_MARGIN ?= 5
+export SKIP_REPORT_METRICS = 1
+
+# repair on extracted wires after routing, where these margins are missed
+export ECO_SETUP_MARGIN ?= 2
+export ECO_HOLD_MARGIN ?= 2

@@ -4,7 +4,7 @@ source $::env(LAYOUT_SCRIPTS)/plan.tcl
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set summary [open $reports/5_1_global_route.txt w]
+set summary [open $reports/3_6_global_route.txt w]
 
 proc note { text } {
   upvar summary summary
@@ -86,7 +86,7 @@ note "worst paths at placement, slow corner:"
 worst_paths 10
 
 source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/3_6_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 timing_summary "global route"
@@ -181,5 +181,5 @@ if { [llength $lane_cells] > 0 } {
 }
 
 close $summary
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-write_def $::env(RESULTS_DIR)/5_1_grt.def
+orfs_write_db $::env(RESULTS_DIR)/3_6_global_route.odb
+write_def $::env(RESULTS_DIR)/3_6_global_route.def

@@ -1,0 +1,166 @@
+source $::env(LAYOUT_SCRIPTS)/plan.tcl
+source $::env(LAYOUT_SCRIPTS)/clock_report.tcl
+
+set block [ord::get_db_block]
+set slow [lindex $::env(CORNERS) 0]
+set lead $::env(MACRO_CLOCK_LEAD)
+set buffer_cell $::env(MACRO_CLOCK_BUFFER)
+set summary [open $::env(REPORTS_DIR)/4_cts_summary.txt w]
+estimate_parasitics -placement
+
+# nets of the clk tree ahead of the clock gates, with the polarity they carry
+proc tree_nets { } {
+  set found {}
+  set queue [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0]]
+  while { [llength $queue] } {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    lappend found $entry
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
+        set output [[$iterm getInst] findITerm Y]
+        if { [$output getNet] != "NULL" } {
+          set flip [expr { [string match *INV* $master] ? !$inverted : $inverted }]
+          lappend queue [list [$output getNet] $flip]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_pin { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+# timing names escape brackets, database names may not
+proc db_inst { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+  }
+  return $inst
+}
+
+proc pin_centre { name } {
+  set cut [string last / $name]
+  set inst [db_inst [string range $name 0 [expr { $cut - 1 }]]]
+  set iterm [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+  set box [$iterm getBBox]
+  return [list [to_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# candidate branches: upright tree nets driven by a tree cell, with their driver's arrival
+set branches {}
+foreach entry [tree_nets] {
+  lassign $entry net inverted
+  set driver [driver_pin $net]
+  if { $inverted || $driver == "" } {
+    continue
+  }
+  set time [arrival_at [get_pins $driver] $slow]
+  if { $time == "" } {
+    continue
+  }
+  lappend branches [list [$net getName] $time {*}[pin_centre $driver]]
+}
+utl::info FLW 951 "[llength $branches] branches of the clk tree to hang the register files on"
+
+# each register file gets a buffer beside its clock pins, first fed from the nearest branch
+set hung {}
+foreach inst [macro_cells] {
+  set name [get_full_name $inst]
+  set clocks [get_pins -of_objects $inst -filter "name == rclk || name == wclk"]
+  lassign [pin_centre [get_full_name [lindex $clocks 0]]] pin_x pin_y
+  set box [[db_inst $name] getBBox]
+  set side [expr { abs($pin_x - [to_um [$box xMin]]) < abs($pin_x - [to_um [$box xMax]]) ? -1 : 1 }]
+  set x [expr { $pin_x + $side * ($::env(MACRO_HALO) + 1.0) }]
+  set near {}
+  foreach branch $branches {
+    lassign $branch net time bx by
+    set distance [expr { abs($bx - $x) + abs($by - $pin_y) }]
+    if { $distance <= 80.0 } {
+      lappend near [list $distance $net $time]
+    }
+  }
+  set near [lsort -real -index 0 $near]
+  foreach pin $clocks {
+    connect_pin [lindex $near 0 1] $pin
+  }
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $clocks -location [list $x $pin_y] \
+    -buffer_name macro_clock -net_name macro_clock]
+  lappend hung [list $name [get_full_name $buffer] $near]
+}
+estimate_parasitics -placement
+
+# then from the branch that puts the clock pins the lead ahead of the registers that
+# drive the inputs, tried on the few whose arrival comes nearest
+set results {}
+foreach entry $hung {
+  lassign $entry name buffer near
+  set times {}
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != rclk && name != wclk"]
+  foreach path [find_timing_paths -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+    set start [start_clock_pin $path]
+    if { $start == "" } {
+      continue
+    }
+    set time [arrival_at $start $slow]
+    if { $time != "" } {
+      lappend times $time
+    }
+  }
+  set feeders [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set target [expr { $feeders - $lead }]
+
+  set clock [get_pins $name/rclk]
+  set input [get_pins $buffer/A]
+  set extra [expr { [arrival_at $clock $slow] - [lindex $near 0 2] }]
+  set ranked [lsort -real -index 0 [lmap branch $near { list [expr { abs([lindex $branch 2] + $extra - $target) }] [lindex $branch 1] }]]
+  set best ""
+  foreach candidate [lrange $ranked 0 3] {
+    set net [lindex $candidate 1]
+    disconnect_pin [get_full_name [get_nets -of_objects $input]] $input
+    connect_pin $net $input
+    estimate_parasitics -placement
+    set miss [expr { abs([arrival_at $clock $slow] - $target) }]
+    if { $best == "" || $miss < [lindex $best 0] } {
+      set best [list $miss $net]
+    }
+  }
+  disconnect_pin [get_full_name [get_nets -of_objects $input]] $input
+  connect_pin [lindex $best 1] $input
+  lappend results [list $name $feeders]
+}
+
+estimate_parasitics -placement
+foreach entry $results {
+  lassign $entry name feeders
+  puts $summary [format "register file %s: clock pins at %.1f ps, registers that feed it at %.1f ps" \
+    $name [arrival_at [get_pins $name/rclk] $slow] $feeders]
+}
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+timing_summary $summary "tree"
+clock_summary $summary
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+timing_summary $summary "repaired"
+clock_summary $summary
+close $summary
