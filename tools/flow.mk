@@ -1,6 +1,5 @@
 # layout stages: OpenROAD-flow-scripts driven by laypnr, from the synthesized netlist
-# through global and detailed placement, then one global route, the floorplan check
-# and a picture
+# through placement, clock tree, routing and the final database, with hand-off views
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
@@ -31,22 +30,29 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(LAYOUT_SDC) \
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(LAYOUT_DONT_USE))"
 
+# the floorplan and placement follow config.mk up to its first back-end section
+LAYOUT_PLACE_CONFIG = $(LAYOUT_DIR)/place_config.sha256
 LAYOUT_FLOOR_SCRIPTS = $(addprefix $(CURDIR)/flow/,plan.tcl outline.tcl scan_swap.tcl macros.tcl \
-	tapcell.tcl pdn.tcl layer_rc.tcl) $(LAYOUT_CONFIG)
+	tapcell.tcl pdn.tcl layer_rc.tcl) $(LAYOUT_PLACE_CONFIG)
 LAYOUT_PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/,pins.tcl scan_stitch.tcl place_netlist.tcl)
 
 .PHONY: layout-synth layout-floorplan layout-place layout-route layout-check layout-picture layout
 
 layout: layout-place layout-route layout-check layout-picture
 
+$(LAYOUT_PLACE_CONFIG): FORCE
+	@mkdir -p $(@D)
+	@sed '/^# clock tree/,$$d' $(LAYOUT_CONFIG) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 layout-synth: $(LAYOUT_RESULTS)/1_synth.odb
 layout-floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 layout-place: $(LAYOUT_RESULTS)/3_place.odb
-layout-route: $(LAYOUT_RESULTS)/5_1_grt.odb
+layout-route: $(LAYOUT_RESULTS)/3_6_global_route.odb
 layout-picture: $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(LAYOUT_VARIANT).png
 
 # the netlist and SDC stand in for the flow's own synthesis
-$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) $(LAYOUT_CONFIG)
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE) $(LAYOUT_PLACE_CONFIG)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -63,12 +69,93 @@ $(LAYOUT_RESULTS)/3_place.v $(LAYOUT_RESULTS)/3_place.def: $(LAYOUT_RESULTS)/3_p
 	test -f $@
 
 # one global route of the placement, with congestion, lane density and slow-corner paths
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/global_route.tcl
-	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_global_route
+$(LAYOUT_RESULTS)/3_6_global_route.odb: $(LAYOUT_RESULTS)/3_place.odb $(CURDIR)/flow/global_route.tcl
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=3_6_global_route
 
 layout-check: $(LAYOUT_RESULTS)/3_place.odb
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(LAYOUT_VARIANT).png: $(LAYOUT_RESULTS)/5_1_grt.odb $(CURDIR)/flow/picture.tcl
+$(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(LAYOUT_VARIANT).png: $(LAYOUT_RESULTS)/3_6_global_route.odb $(CURDIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
-		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE=$@
+		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture PICTURE=$@ \
+		PICTURE_DEF=$(LAYOUT_RESULTS)/3_6_global_route.def PICTURE_WIDTH=2400
+
+# clock tree, with repair at both corners once the SDC is read against the built tree
+LAYOUT_CTS_SCRIPTS = $(addprefix $(CURDIR)/flow/,cts_pre.tcl cts_post.tcl clock_report.tcl) $(LAYOUT_CONFIG)
+
+.PHONY: layout-cts
+
+layout-cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CTS_SCRIPTS)
+	$(LAYOUT_ORFS) do-cts
+
+# global route with repair at both corners, detailed route and filler cells
+.PHONY: layout-grt layout-detail layout-eco layout-final layout-views layout-image layout-timing
+
+layout-grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+layout-detail: $(LAYOUT_RESULTS)/5_3_fillcell.odb
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_ORFS) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_3_fillcell.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(LAYOUT_ORFS) do-5_2_route do-5_3_fillcell
+
+# hold and setup repair on extracted wires, with the touched nets routed again
+layout-eco: $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_3_fillcell.odb $(addprefix $(CURDIR)/flow/,eco.tcl clock_report.tcl)
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+# final database, DEF, netlist, SPEF and GDS, copied to build/layout/final.*
+layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
+
+$(LAYOUT_LOGS)/6_report.log: $(LAYOUT_RESULTS)/5_route.odb
+	$(LAYOUT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_LOGS)/6_report.log
+	$(LAYOUT_ORFS) do-gds
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_LOGS)/6_report.log
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+$(LAYOUT_DIR)/final.v: $(LAYOUT_LOGS)/6_report.log
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
+	cp $< $@
+
+# hand-off views: abstract, timing models one corner a session, netlist, SPEF and SDC
+LAYOUT_VIEWS = $(LAYOUT_DIR)/views
+LAYOUT_VIEW_FILES = $(addprefix $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN),_slow.lib _fast.lib .lef .v .spef .sdc)
+
+layout-views: $(LAYOUT_VIEW_FILES)
+
+$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_%.lib: $(LAYOUT_LOGS)/6_report.log $(CURDIR)/flow/views.tcl
+	mkdir -p $(LAYOUT_VIEWS)
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS)
+	test -f $@
+
+$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef: $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_slow.lib
+	test -f $@
+
+$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).%: $(LAYOUT_LOGS)/6_report.log
+	mkdir -p $(LAYOUT_VIEWS)
+	cp $(LAYOUT_RESULTS)/6_final.$* $@
+
+# picture of the final layout, drawn by OpenROAD from the DEF
+layout-image: $(CURDIR)/doc/layout.png
+
+$(CURDIR)/doc/layout.png: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
+		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final PICTURE=$@ \
+		PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_WIDTH=640
+
+# sign-off's timing checks of the routed layout
+layout-timing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+	signoff run signoff/fec_decoder.toml \
+		--only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics \
+		--out build/signoff/layout-timing
