@@ -100,25 +100,27 @@ module acs_node #(parameter STATE = 0) (
 
     wire [5:0] next_tag = window_first ? {NODE[3:0], winner} : carried_tag;
 
-    // The clock runs only in cycles with a step or an init, so the registers need no enable.
+    // The clock runs only in cycles with a step or an init, so the registers need no enable. The
+    // tag is stored inverted, because the kit's flip-flops have only an inverted output, which then
+    // feeds the successors' tag selects directly.
     reg [11:0] metric_state;
-    reg [5:0] tag_state;
+    reg [5:0] tag_inverted;
     reg [1:0] decision_state;
 
     always @(posedge clk) begin
         if (core_reset | init) begin
             metric_state <= START_METRIC;
-            tag_state <= NODE;
+            tag_inverted <= ~NODE;
             decision_state <= 2'd0;
         end else begin
             metric_state <= next_metric;
-            tag_state <= next_tag;
+            tag_inverted <= ~next_tag;
             decision_state <= winner;
         end
     end
 
     assign metric = metric_state;
-    assign tag = tag_state;
+    assign tag = ~tag_inverted;
     assign decision = decision_state;
 
 endmodule

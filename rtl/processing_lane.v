@@ -123,8 +123,8 @@ module processing_lane #(parameter LANE = 0) (
     end
 
     // q fifo, one gated clock an entry
-    // Twenty-three entries are enough: a lane holds at most the largest layer degree (22) and the
-    // next layer's first entry, which can arrive one cycle before the layer's first write-back.
+    // Twenty-three entries are enough, because a lane holds at most the largest layer degree (22)
+    // and the next layer's first entry, which can arrive one cycle before the first write-back.
     // Entries are stored inverted, because the kit's flip-flops have only an inverted output,
     // which then feeds the read multiplexer directly.
     wire [7:0] queue_entry [0:22];
