@@ -98,7 +98,8 @@ synchronizer is used through a wrapper (``ram_1r1w_128x64``,
    * - ``lane_pool``, ``processing_lane`` (81)
      -
      - check-node update and Q FIFO per lane, one ``acs_node`` in each of
-       lanes 0 to 63
+       lanes 0 to 63, and the registers of the branch metrics beside
+       them
    * - ``check_memory``
      - 8 x 128x64
      - minima, index and signs of each layer and lane
@@ -161,7 +162,8 @@ Fixed-point formats
      - exact, at most 114 in magnitude
    * - check magnitude
      - 5 bits
-     - min(\|Q\|, 31), stored as min1 and min2
+     - min(\|Q\|, 31), kept as min1 and min2, which the check memory
+       holds after the offset (0 to 9)
    * - minimum index
      - 5 bits
      - edge number within the layer
@@ -175,7 +177,7 @@ Fixed-point formats
      - 8-bit two's complement
      - -124 .. +124
    * - path metric
-     - 13 bits, modulo 2^13
+     - 12 bits, modulo 2^12
      - larger is better, compared by the sign of the difference
    * - trace-forward tag
      - 6 bits
@@ -187,10 +189,25 @@ Fixed-point formats
 All saturations are symmetric, and -128 cannot reach a magnitude. The
 posterior bound follows from the channel and message limits. A bit column
 has at most one edge in each layer, and a code has at most 12 layers
-(rate 1/2), so a posterior is at most 15 + 12 x 9 = 123, which the eight-bit format holds.
-Q leaves out one message, so it stays within 15 + 11 x 9 = 114. Wider
-channel values or messages would overflow the posterior, and a saturated
-posterior can reverse a correct bit (the FEC decoder design review, row S2).
+(rate 1/2), so a posterior is at most 15 + 12 x 9 = 123, which the
+eight-bit format holds. Q leaves out one message, so it stays within
+15 + 11 x 9 = 114. Wider channel values or messages would overflow the
+posterior, and a saturated posterior can reverse a correct bit (the FEC
+decoder design review, row S2).
+
+These limits cost decoding performance. The model was run at z = 81 over
+an AWGN channel against the limits of the first plan (channel values
++-31, message magnitudes up to 31 and a posterior that saturates at
++-127), which measured no loss against floating-point min-sum. At rate 1/2
+the limits above need 2.23 dB for a frame error rate of 1e-2, against
+2.01 dB for the first plan, so they lose about 0.2 dB. They also leave an
+error floor at rate 1/2 that rises with the LLR scale, from a frame error
+rate of 2e-3 at 3.0 dB with a scale of 1.5 to 1.2e-1 with a scale of 3.0.
+The message limit of 9 causes both, because a decoder with the same
+channel limit and messages up to 31 shows neither. At rate 5/6 no loss was
+measured. At rate 1/2 software should therefore set ``llr_shift`` so
+that the staged LLRs are about 1.5 times the natural LLR. The run record
+Model quantization study gives the figures.
 
 LDPC decoding
 -------------
@@ -259,10 +276,12 @@ Pipeline of one edge
    * - 1
      - macro read data registered
    * - 2
-     - shift network output registered at the lanes
+     - shift network output registered at the lanes, R_old registered in
+       the lane
    * - 3
-     - Q, magnitude, min1, min2, idx and parity updated, Q pushed into the
-       lane's Q FIFO
+     - Q formed and pushed into the lane's Q FIFO, its magnitude registered
+   * - 4
+     - min1, min2, idx and parity updated
 
 The layer's state words (min1, min2, idx) for R_old are read one layer
 ahead into a second register set in each lane, and the sign words are read
@@ -272,11 +291,13 @@ Layer turnaround
 ~~~~~~~~~~~~~~~~
 
 Let t be the cycle in which the last edge of a layer is read. The offset of
-the min-sum update (m - 1, limited to 9) is applied at t+4. For edge k of
-the layer, R_new and P_new are registered at t+5+k and written to the
-posterior memory at t+6+k. The first write-back therefore comes 6 cycles
-after the last read, against the 7 allowed. The next layer reads its
-edges from t+1 on, each one as soon as its column has no write pending.
+the min-sum update (m - 1, limited to 9) is applied at t+4, in the cycle of
+the last minimum update, because the lane takes the offset of each
+candidate before it selects. For edge k of the layer, R_new and P_new are
+registered at t+5+k and written to the posterior memory at t+6+k. The
+first write-back therefore comes 6 cycles after the last read, against the
+7 allowed. The next layer reads its edges from t+1 on, each one as soon as
+its column has no write pending.
 
 Schedule rules
 ~~~~~~~~~~~~~~
@@ -329,15 +350,17 @@ Latency runs from the cycle in which the last LLR beat is accepted to the
 cycle in which the last output beat moves, with ``out_ready`` high. It is
 made of a fixed start delay, the eight iterations under the schedule
 rules, the output pass and the packer. The decode starts 6 cycles after the
-last beat is accepted, an output-pass read reaches the packer 3 cycles
-after it starts, and a beat reaches the port 2 cycles after the packer
-completes it. The packer holds up to 226 bits and sends one beat a cycle.
+last beat is accepted, and a beat reaches the port 2 cycles after the
+packer completes it. An output-pass read reaches the packer 4 cycles after
+it is issued, because its hard decisions pass a chunk queue after the shift
+network. The packer holds up to 226 bits and sends one beat a cycle.
 The interval is the spacing of consecutive decodes of one z and rate sent
 back to back, from the first read of one decode to the first read of the
 next, which is also the spacing of their last output beats.
 
 The figures below are printed by ``model/latency.py`` from these rules and
-the committed column order. Stalls are the cycles lost to rule 2, decode
+the committed column order. The model takes 3 cycles from an output-pass
+read to the packer. Stalls are the cycles lost to rule 2, decode
 runs from the first read to the last write, and output reads is the length
 of the output pass in cycles. The last column gives the latency that the
 natural column order would have.
@@ -477,8 +500,53 @@ natural column order would have.
      - 863
      - 892
 
-The testbench measures the z = 81 latencies and the 1944-bit rate-5/6
-interval and holds them to 1,500 and 1,300 cycles.
+The testbench measures the latency of every LDPC codeword and the
+1944-bit rate-5/6 interval on the RTL, and holds the z = 81 latencies to
+1,500 cycles and the interval to 1,300. The bench runs test=latency,
+test=ldpc_rates and test=workload gave the figures below on the RTL of
+commit 2f51bef.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - figure at z = 81
+     - rate 1/2
+     - rate 2/3
+     - rate 3/4
+     - rate 5/6
+     - limit
+   * - latency, model
+     - 1,216
+     - 1,127
+     - 1,010
+     - 874
+     - 1,500
+   * - latency, RTL
+     - 1,212
+     - 1,121
+     - 1,005
+     - 868
+     - 1,500
+   * - interval, model
+     -
+     -
+     -
+     - 863
+     - 1,300
+   * - interval, RTL
+     -
+     -
+     -
+     - 866
+     - 1,300
+
+At z = 27 and 54 every latency of the RTL is the model's plus one, because
+the model takes one cycle less from an output-pass read to the packer. At
+z = 81 the RTL is 4 to 6 cycles faster, because the packer turns 81-bit
+chunks into beats on other cycles than the model assumes. The model's
+figures are used for planning, and the testbench's are the ones held to the
+limits.
 
 BCC decoding
 ------------
@@ -537,17 +605,18 @@ b(t) = u(t) ^ s[5] ^ s[4] ^ s[3] ^ s[0]. With s' = {u(t), s[5:1]} the
 same equations on s' and u(t+1) give a(t+1) and b(t+1). The branch metric
 index is c = {a(t), b(t), a(t+1), b(t+1)}, with a(t) in bit 3. With the LLRs A0,
 B0, A1 and B1 of those four coded bits, BM[c] is the sum of the four LLRs,
-each negated where its bit of c is 1. The branch metric unit broadcasts all
-sixteen values (-124 .. +124) to lanes 0 to 63 in each step.
+each negated where its bit of c is 1. The branch metric unit forms all
+sixteen values (-124 .. +124) for each step and sends them to the lane
+pool.
 
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
-Path metrics are 13 bits wide, kept modulo 2^13, and larger is better. At
-block start state 0 has metric 0 and all other states -1024 (13'h1C00).
+Path metrics are 12 bits wide, kept modulo 2^12, and larger is better. At
+block start state 0 has metric 0 and all other states -1024 (12'hC00).
 The candidate through predecessor d is cand_d = metric(p_d) + BM[c_d]
-modulo 2^13. Candidate X beats candidate Y when bit 12 of
-(cand_Y - cand_X) mod 2^13 is set, which means X is strictly greater. The
+modulo 2^12. Candidate X beats candidate Y when bit 11 of
+(cand_Y - cand_X) mod 2^12 is set, which means X is strictly greater. The
 tournament is fixed:
 
 1. A = 1 if cand_1 beats cand_0, else 0.
@@ -556,12 +625,46 @@ tournament is fixed:
 
 The new metric is cand_winner and the decision is the winner (2 bits).
 
-The comparison is valid while the metrics of the 64 states lie within 2^12
-of each other. Any state is reached from the best state of six stages
-earlier, and a stage moves a metric by -62 to +62, so after six stages the
-spread is at most 6 x 124 = 744. Before that it is at most the start offset
-plus the same, 1,024 + 744 = 1,768. Both are below 4,096, so no
-normalization is needed on a block of any length.
+The comparison is valid while two compared candidates differ by less than
+2^11 = 2,048. A stage moves a metric by -62 to +62. Any state is reached
+from the best state of six stages earlier, so from the third step on the
+metrics of the 64 states spread at most 6 x 124 = 744. In the first two
+steps they spread at most the start offset plus four stages,
+1,024 + 4 x 124 = 1,520. Two candidates add branch metrics that differ by
+at most 248, so they differ by at most 1,520 + 248 = 1,768. That is below
+2,048, so 12-bit metrics give the decisions of exact arithmetic on a block
+of any length, the same as 13-bit metrics would, and no normalization is
+needed.
+
+The RTL adds BM + 128 (an unsigned byte) to each candidate, which raises
+every metric of a step alike and changes no decision, and it forms each
+comparison from the two metrics and half the difference of their branch
+metrics in one carry chain.
+
+Pipeline of one step
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cycle
+     - step
+   * - 0
+     - step issued, its LLRs selected from the branch metric unit's buffer
+   * - 1
+     - depunctured LLRs registered
+   * - 2
+     - sixteen branch metrics registered in the branch metric unit
+   * - 3
+     - branch metrics and the twenty halved differences between them
+       registered in the lane pool beside the ACS nodes, with the step
+       controls
+   * - 4
+     - new metrics, tags and decisions registered in the ACS nodes
+
+The registers of cycle 3 keep the broadcast across the lane pool out of the
+ACS cycle, and the step controls and decisions are delayed to match.
 
 Windows and traceback
 ~~~~~~~~~~~~~~~~~~~~~
@@ -627,16 +730,17 @@ avoids it.
    * - check
      - 8 x 128x64
      - macro g serves lanes 10g to 10g+9, and macro 7 also lane 80. Each
-       layer has three state words (min1, min2 and idx, 5 bits a lane, 55
-       bits for 11 lanes) and sign words with the rneg of five edges a word
-       (55 bits for 11 lanes).
+       layer has three state words (min1 and min2 after the offset, and
+       idx, 5 bits a lane, 55 bits for 11 lanes) and sign words with the
+       rneg of five edges a word (55 bits for 11 lanes).
    * - survivor
      - 2 x 128x64
      - one radix-4 step a word, states 0 to 31 in macro 0 and 32 to 63 in
        macro 1, two bits a state, two windows of 64 words
    * - Q FIFO
      - flip-flops
-     - 24 entries of 8 bits in each lane
+     - 23 entries of 8 bits in each lane, stored inverted, each entry
+       behind its own clock gate
 
 Window w of a block (counted from 0) uses words 64 (w mod 2) to
 64 (w mod 2) + 63. Step k of the window goes to word offset k when bit 1 of
@@ -676,7 +780,7 @@ Clock gating
 ------------
 
 The lanes are clocked in nine groups of nine lanes, of which z = 27, 54 and
-81 use three, six and nine. Four kinds of clock gate are placed, each a
+81 use three, six and nine. The clock gates below are placed, each a
 ``clock_gate`` on the kit's integrated clock gate cell.
 
 .. list-table::
@@ -685,15 +789,25 @@ The lanes are clocked in nine groups of nine lanes, of which z = 27, 54 and
 
    * - gated registers
      - clock on while
-   * - ACS state of lanes 0 to 63
+   * - branch metrics and differences beside the ACS nodes (one gate)
      - the BCC engine has work (ACS, traceback or packing) or a BCC
        codeword waits at the head of the queue
-   * - LDPC registers of a lane group
+   * - ACS nodes of 16 states (four gates)
+     - a step or an init is in the trellis stage
+   * - LDPC registers of a lane group that load every cycle (one gate a
+       group)
      - the LDPC engine runs and the group lies below z
-   * - one Q FIFO entry of a lane group
+   * - LDPC registers of a lane group that load on one control (twelve
+       gates a group, one a control)
+     - that control is active and the group lies below z
+   * - one Q FIFO entry of a lane group (23 gates a group)
      - that entry is written
    * - shift network output of a lane group
      - the LDPC engine runs and the group lies below z
+
+A gated register needs no hold multiplexer, so the lane registers that load
+on a control (offsets and signs read ahead, layer state, running minima,
+layer result and written signs) sit behind the gates of their control.
 
 Each gate's enable is ORed with ``core_reset``, so a synchronous reset
 reaches the flops behind a closed gate. The test enable of each gate is
@@ -724,14 +838,18 @@ decoder interface, section Resets.
 Floorplan
 ---------
 
-The core outline comes from the first synthesis with scan flops:
+The core outline comes from the synthesized netlist, with every flop
+counted at the area of its scan twin:
 
     core area = (cell area + 5,946 um2 of macros) / 0.50
 
-at an aspect ratio of 1.6:1 with the long axis west to east. The macro area
-is 11 x (8.36 x 28.0) + 12 x (8.36 x 33.6) = 2,575 + 3,371 um2. About
-250 x 155 um is expected, which implies 13,400 um2 of cells. The outline is
-fixed at RTL freeze.
+at an aspect ratio of 1.6:1 with the long axis west to east, rounded to
+whole row pairs and to the site and track pitches. The macro area is
+11 x (8.36 x 28.0) + 12 x (8.36 x 33.6) = 2,575 + 3,371 um2. The first
+synthesis holds 20,297.5 um2 of cells with scan flops, which gives a core
+of 289.872 x 180.900 um (1.602:1) and a die of 292.032 x 183.060 um. That
+is 35% larger than the 250 x 155 um first expected, which assumed
+13,400 um2 of cells. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -747,8 +865,9 @@ fixed at RTL freeze.
        mirrored pairs that share one pin channel, with the shift network
        below them
    * - centre
-     - the lane pool, lanes 0 to 63 first, with the 648-bit lane bus
-       running west to east and no macro in its path
+     - the lane pool, lanes 0 to 80 west to east below their posterior
+       macros, with the 648-bit lane bus running west to east and no macro
+       in its path
    * - south row
      - the eight check macros, each below its lane group, then the two
        survivor macros at the east end
@@ -758,16 +877,27 @@ fixed at RTL freeze.
      - register port, clocks, resets and scan pins, with
        ``register_block`` below them
 
-The lane pool alone would start near 60% density. Its cells can spread into
-the channels between the row macros, and M6 over the macros carries
-lane-bus wires. Macros sit on the manufacturing grid and flush with the
-core edge, so that no stub of a row is left beside a macro without a tap
-cell (each cell must lie within 30 um of a tap in its row). Before freeze the shift network and ACS wiring is
-globally routed and the local density of the lane pool is read.
+The lane pool fills the core between the macro rows. In the first full
+placement its cells stood at 0.54 of the row area over their box and at
+most 0.64 in a 10 um bin, and one global route left 25 gcell edges over by
+one track. M6 over the macros carries lane-bus wires. The placer gathers
+the 64 ACS nodes, which the trellis ties together, at the east end beside
+the survivor macros.
+
+Each cell must lie within 30 um of a tap cell in its own row, which is the
+kit's tap distance. The kit's flow places no tap in a row shorter than
+14 um beside a macro, so the macros sit on the manufacturing grid and
+flush with the core edge, and the row pieces shorter than 14 um that
+remain beside a macro are removed.
 
 A folded lane order (lanes 0 to 40 west to east and 41 to 80 back beside
-them) halves the longest rotation. The lane pool is placed with the shift
-network alone before freeze, and the order that closes timing is kept.
+them) would halve the longest rotation. The lane pool was placed with the
+shift network alone in both orders. After global route the shift network
+kept 102.9 ps in the straight order and missed by 8.3 ps in the folded
+one, because the rotator is placed as one compact block in either order
+and the folded order only mixes bytes of lanes that lie apart inside it.
+The straight order is kept. The run records First full placement and Lane
+pool with the shift network alone give the figures.
 
 Clocks
 ------
@@ -799,48 +929,92 @@ stripes are joined by M5 straps over each macro. Signals use M1 to M7 only.
 Planned size
 ------------
 
-The estimate at 81 lanes is given below. It exceeds the requirement's
-figure of about 50,000 instances.
+The requirement names about 50,000 instances, and the limits of sign-off
+set a ceiling of 100,000. The first synthesis of the full RTL
+(commit 1e61109) counted 119,585 instances, 29,696 of them registers, in
+23,957.5 um2, of which 5,824.8 um2 are the 23 macros by their Liberty
+area. The 81 lanes and the 64 ACS nodes make up two thirds of it.
+
+The RTL has since been changed for timing and area. The branch metrics are
+registered beside the ACS nodes, with one table of twenty differences for
+all nodes, and the ACS loop is shorter, with 12-bit path metrics. The Q
+FIFO entries and the pending layer state are stored inverted, because the
+kit's flip-flops have only an inverted output. The lane registers that load
+on a control are clocked through gates of their group, and the Q FIFO has
+23 entries. The synthesis of commit 40c9a6a counts 98,717 instances,
+29,335 of them registers, in 21,901.1 um2 with the same macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 52 24 24
 
-   * - part
-     - basis
-     - instances
-   * - Q FIFOs
-     - 81 x 24 x 8 flip-flops
-     - 15,600
-   * - lane datapaths
-     -
-     - 24,000
-   * - ACS (64 states)
-     -
-     - 13,000
-   * - shift network
-     -
-     - 5,000 to 6,500
-   * - scheduler tables
-     -
-     - 3,000
-   * - ingress, staging control, packer, BCC control, registers
-     -
-     - 5,000
-   * - hold and repair buffers
-     -
-     - the remainder
+   * - unit
+     - commit 1e61109
+     - commit 40c9a6a
+   * - ``ldpc_engine``
+     - 107,931
+     - 87,904
+   * - of which the 81 lanes without their ACS nodes
+     - 58,899
+     - 47,757
+   * - of which the 64 ACS nodes
+     - 20,078
+     - 13,624
+   * - of which the rest of the lane pool
+     - 10,211
+     - 7,684
+   * - of which ``shift_network``
+     - 5,857
+     - 5,846
+   * - of which ``layer_scheduler``
+     - 5,804
+     - 6,106
+   * - of which ``posterior_memory``
+     - 3,128
+     - 3,116
+   * - of which ``posterior_loader``
+     - 1,957
+     - 1,915
+   * - of which ``check_memory``
+     - 990
+     - 1,089
+   * - of which other logic of the engine
+     - 1,007
+     - 767
+   * - ``bcc_engine``
+     - 4,887
+     - 4,729
+   * - ``llr_ingress``
+     - 2,680
+     - 2,503
+   * - ``output_packer``
+     - 2,078
+     - 2,030
+   * - top level
+     - 775
+     - 326
+   * - ``llr_staging``
+     - 758
+     - 758
+   * - ``register_block``
+     - 465
+     - 456
+   * - ``reset_sync`` (two)
+     - 11
+     - 11
    * - total
-     -
-     - 70,000 to 80,000
+     - 119,585
+     - 98,717
+
+The layout adds buffers and repair cells. The first full placement held
+130,022 standard cells besides its taps and end caps, above the ceiling,
+so the count must be read again after each layout.
 
 With 64 lanes each z = 81 layer would take two passes, and the 17 rows
 outside a pass would need about 3,500 flip-flops to reach the write-back,
-or a second rotator. That saves under 5,000 instances, which is within what
-synthesis settings move, and it doubles the z = 81 latency and interval
-past their limits. The lane count is therefore 81. The first synthesis
-counts instances by unit, and this estimate is corrected from that count,
-neither padded nor cut.
+or a second rotator. That would save under 5,000 instances and double the
+z = 81 latency and interval past their limits, so the lane count stays
+at 81.
 
 Budgets and margins
 -------------------
@@ -862,12 +1036,18 @@ uncertainty and 5% OCV. Three one-cycle paths set the clock.
        off the approved list) and 400 um or more of wire. z = 27 feeds
        three copies of its lanes so that only z = 54 needs wrap inputs,
        each stage's select is replicated per column group, and the long
-       stages route on M6 and M7.
+       stages route on M6 and M7. Placed as one compact block, it kept
+       64 ps after global route in the first full placement.
    * - ACS loop
-     - about 0.84 ns estimated, with the state metrics crossing lanes 0
-       to 63
+     - the state metrics cross lanes 0 to 63. In the first full placement
+       every failing path was an ACS path (-84.9 ps after global route,
+       25 cell levels), with the branch metrics still broadcast inside the
+       cycle. The branch metrics are now registered beside the nodes, the
+       metrics are 12 bits wide, each comparison is one carry chain and
+       the winner is a one-hot select.
    * - lane subtract, saturate and compare
-     - Q, magnitude and minimum update in cycle 3 of the edge pipeline
+     - Q and its magnitude in cycle 3 and the minimum update in cycle 4 of
+       the edge pipeline
 
 Flip-flops are LVT or RVT. SLVT cells go only to failing paths, and their
 share stays at or under 32% of instances. The macros' Liberty is typical
@@ -877,11 +1057,12 @@ rest on it are estimates and carry a 10% derate.
 LDPC cycles
 ~~~~~~~~~~~
 
-The largest z = 81 latency is 1,216 cycles (rate 1/2), which leaves 284
-cycles against the limit of 1,500 and stays under the design target of
-1,400. The natural column order would give 1,390 cycles, and the chosen
-order saves 174 of them. The 1944-bit rate-5/6 interval is 863 cycles against 1,300, because the next
-codeword is loaded during the decode.
+The largest z = 81 latency is 1,212 cycles on the RTL (1,216 in the model,
+rate 1/2), which leaves 288 cycles against the limit of 1,500 and stays
+under the design target of 1,400. The natural column order would give
+1,390 cycles in the model, and the chosen order saves 174 of them. The
+1944-bit rate-5/6 interval is 866 cycles on the RTL (863 in the model)
+against 1,300, because the next codeword is loaded during the decode.
 
 The loader needs 122 write cycles for a 1944-bit codeword (244 staged
 beats, two a cycle). At rate 5/6 the decode writes the posterior memory in
@@ -913,11 +1094,12 @@ Memories
      - 128 words
    * - Q FIFO
      - 23 entries (a layer of 22 edges and the next layer's first Q)
-     - 24 entries
+     - 23 entries
 
 The longest layers have 22 edges (rate 5/6 at z = 27 and 54). Their Q
 values are all still in the FIFO at t+4, when the first Q of the next layer
-arrives, and the first of them leaves at t+5.
+arrives, and the first of them leaves at t+5. No column order can hold more
+in a lane, so 23 entries suffice.
 
 Power
 ~~~~~
