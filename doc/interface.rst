@@ -154,13 +154,15 @@ LLR port
 A beat moves at a rising edge of ``clk`` when ``llr_valid`` and
 ``llr_ready`` are both high. The sender can insert idle cycles anywhere.
 ``llr_data`` holds eight 8-bit two's complement LLRs in codeword order,
-LLR k in bits 8k+7 to 8k. Each LLR is log(P(0)/P(1)). ``llr_stream`` and ``llr_desc`` are sampled with
-the first beat of a codeword and ignored on its other beats.
+LLR k in bits 8k+7 to 8k. Each LLR is log(P(0)/P(1)). ``llr_stream`` and
+``llr_desc`` are sampled with the first beat of a codeword and ignored on
+its other beats.
 
 The block scales each LLR by ``CONTROL.llr_shift`` and saturates it, as
 given in the FEC decoder specification, section Fixed-point formats. The
 shift used for a codeword is the one that the core holds when the
-codeword's first beat is accepted.
+codeword's first beat is accepted. The same section gives the shift that
+suits LDPC codewords at rate 1/2.
 
 Descriptor
 ~~~~~~~~~~
@@ -375,21 +377,41 @@ value.
 Resets
 ------
 
-Each reset must be held low for at least 8 cycles of ``clk`` and at least
-4 cycles of ``cfg_clk``, with both clocks running. At the nominal clocks
-that is 20 ns. Each reset enters its domain through a two-flop
-synchronizer and a port stage, and the lengths also cover the other
-domain. The register block must see a core reset through its synchronizer
-on ``cfg_clk`` and end a status read in flight, and the core must see a
-configuration request withdrawn by a register reset and drop its
-acknowledge before the register block leaves reset.
+Both clocks must run while either reset is low, and each reset must be
+held low for at least the cycles below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - reset
+     - ``clk`` cycles
+     - ``cfg_clk`` cycles
+     - at the nominal clocks
+   * - ``rst_n``
+     - 8
+     - 4
+     - 20 ns
+   * - ``cfg_rst_n``
+     - 8
+     - 5
+     - 25 ns
+
+Each reset enters its domain through a two-flop synchronizer and a port
+stage, and the lengths also cover the other domain. The register block
+must see a core reset through its synchronizer on ``cfg_clk`` and end a
+status read in flight. A register reset withdraws a configuration request,
+and the core must see the request fall and drop its acknowledge before the
+register block leaves reset. The testbench holds each reset for exactly
+these lengths.
 
 ``llr_ready`` and ``out_valid`` are low from the fourth or fifth rising
 edge of ``clk`` after ``rst_n`` falls, and ``reg_ack`` is low from the
 fourth or fifth rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The
-logic behind each port enters reset one edge later, and the port stays
-closed until that logic has left reset, so no transfer is accepted while it
-is in reset. A beat that moves before then is an ordinary transfer of a
+logic behind each port enters reset one edge later. After the reset rises
+the port stays closed for four more rising edges of its clock, until that
+logic has left reset, so no transfer is accepted while it is in reset. A
+beat that moves before the port closes is an ordinary transfer of a
 codeword that the reset discards.
 
 .. list-table::
