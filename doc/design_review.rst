@@ -8,6 +8,15 @@ A second review of the fixed plan added rows S1 to S6, and where one of them
 changed an earlier fix the earlier row says so. The fixes are part of the FEC
 decoder specification or the FEC decoder interface.
 
+Each row names what covers it: bench runs of the testbench (test=NAME), run
+records, and the checks beside sign-off. The four-state check
+(``make four-state``) runs the RTL from X through both resets, each alone
+and both together, and fails on an unknown port output or on a clock gate
+whose enable is not forced on in core reset. The scan shift check (``make scan-check``) traces
+every chain of a netlist and shifts 128 bits through each, once with
+``cfg_clk`` 3 ns late and once 3 ns early, so that a missing lockup latch
+fails.
+
 Serious faults
 --------------
 
@@ -26,8 +35,8 @@ Serious faults
      - LLRs are scaled by a register-set shift and saturated to +-31 at
        ingress, messages are sign and magnitude, and saturation is
        symmetric. S2 tightened the LDPC limits.
-     - run planned: model quantization (``model/quantization.py``), bench
-       run test=rail
+     - run record Model quantization study (``model/quantization.py``),
+       bench run test=rail
    * - O2
      - Back-to-back BCC blocks overrun the survivor memory. A block of 150
        steps still has 42 words of its first window to trace when the next
@@ -49,7 +58,7 @@ Serious faults
      - Flops behind a closed clock gate never see the synchronous reset,
        and the BCC traceback controls leave reset unknown.
      - Each clock gate's enable is forced on during reset.
-     - run planned: four-state simulation from reset
+     - four-state check (``make four-state``)
    * - L3
      - A change from BCC to LDPC gates the BCC clock off under an
        unfinished traceback, and the block loses its last bits and
@@ -80,16 +89,18 @@ Serious faults
      - Lane cells spread into the channels between row macros, M6 over the
        macros carries lane-bus wires, and the shift network and ACS wiring
        is globally routed before the outline freezes.
-     - run planned: first placement and global route, congestion and
-       lane-pool density
+     - run record First full placement (lane pool at 0.54 over its box
+       and at most 0.64 in a 10 um bin, 25 gcell edges over by one track)
    * - B2
      - The one-cycle shift network does not fit. The worst rotation hops
        160 lanes (400 to 485 um), needs 7 to 10 gate levels and one select
        drives 648 muxes, for 0.85 to 1.05 ns.
-     - Three copies of the z = 27 lanes, replicated selects, long stages
-       on M6 and M7 with fast Vt, and a folded lane order. The lane pool
-       and shift network are placed and timed alone first.
-     - run planned: placed timing of the shift network at SS
+     - Three copies of the z = 27 lanes, replicated selects, and long
+       stages on M6 and M7 with fast Vt. The lane pool and shift network
+       were placed and timed alone in the straight and the folded lane
+       order, and the straight order is kept.
+     - run record Lane pool with the shift network alone (+102.9 ps
+       straight and -8.3 ps folded after global route)
    * - B3
      - The size estimate left out hold buffers for about 3,000 macro
        inputs, and choosing the lane count by instance count alone picks
@@ -98,8 +109,9 @@ Serious faults
      - The macros' clocks run about 40 ps early instead of delay chains,
        81 lanes are kept, and the planned size is corrected from the first
        synthesis.
-     - run planned: first synthesis count by unit, hold buffer count after
-       the first routed run
+     - first synthesis count by unit (the FEC decoder specification,
+       section Planned size). The hold buffer count of a routed run has
+       no run record yet.
    * - S1
      - A long ``out_ready`` stall inside a BCC block lets the ACS overwrite
        survivors that have not been traced back, because the only hold was
@@ -112,10 +124,11 @@ Serious faults
      - The eight-bit posterior cannot hold 31 + 12 x 31, and its saturation
        can reverse a correct bit. A degree-12 bit stored at 127 falls by 21
        a layer when its checks return +10.
-     - LDPC channel values are saturated to +-15 and message magnitudes to
-       9, so the largest posterior is 123.
-     - run planned: model quantization (``model/quantization.py``), bench
-       run test=rail
+     - Fixed as suggested. LDPC channel values are saturated to +-15 and
+       message magnitudes to 9, so the largest posterior is 123. The
+       measured cost is listed under Open weaknesses.
+     - run record Model quantization study (``model/quantization.py``),
+       bench run test=rail
    * - S3
      - A BCC block with a framing error cannot be dropped whole, because
        some of its beats have already left.
@@ -128,7 +141,8 @@ Serious faults
        low at any moment, inside the neighbours' setup windows.
      - ``rst_n`` is synchronized first, and the port registers are reset
        one clock before the logic behind them.
-     - bench run test=resets, clock-domain crossing check at sign-off
+     - bench run test=resets, four-state check, clock-domain crossing
+       check at sign-off
    * - S5
      - After ``cfg_rst_n`` alone the registers and the core can hold
        different configurations.
@@ -188,7 +202,8 @@ Minor faults
      - bench run test=rail
    * - L9
      - Unbounded ACS metrics overflow on a long block.
-     - 13-bit modulo metrics compared by the sign of the difference.
+     - Modulo metrics compared by the sign of the difference, 12 bits
+       wide, because compared candidates differ by at most 1,768.
      - bench run test=bcc_long (longer than the wrap period)
    * - L11
      - The BCC throughput figure had no defined window, so one bubble a
@@ -205,6 +220,18 @@ Minor faults
      - The LLR polarity was not defined.
      - A positive LLR means bit 0 is more likely, stated in the port table.
      - all bench runs (the model uses the same convention)
+
+Open weaknesses
+---------------
+
+The LDPC limits of S2 cost decoding performance. At rate 1/2 the decoder
+needs about 0.2 dB more than with the limits of the first plan (a frame
+error rate of 1e-2 at 2.23 dB against 2.01 dB), and it has an error floor
+that rises with the LLR scale. The message limit of 9 causes both. The
+saturating posterior of the first plan, the case of S2, cost nothing
+measurable in the same run. With the present limits the ``llr_shift``
+register can keep the LLR scale near 1.5 at rate 1/2, the scale with the
+lowest floor of those measured. The run record Model quantization study gives the figures.
 
 Not a fault
 -----------
