@@ -10,10 +10,11 @@ on the north edge.
 Outline and pins
 ----------------
 
-The core outline is set from the first synthesis by the rule in the FEC
+The core outline is set from the synthesized netlist by the rule in the FEC
 decoder specification, section Floorplan, at an aspect ratio of 1.6:1 with
-the long axis west to east. About 250 x 155 um is expected, and the outline
-is fixed at RTL freeze.
+the long axis west to east. The first synthesis gave a core of
+289.872 x 180.900 um and a die of 292.032 x 183.060 um, and the outline is
+fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +73,10 @@ for each domain.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and can be asserted and
 released at any time. Each is synchronized inside the block, and both
-clocks must run while either reset is low. The minimum length of each reset
-is given in the FEC decoder interface, section Resets. During scan shift
-both resets must be inactive.
+clocks must run while either reset is low. ``rst_n`` must stay low for at
+least 8 ``clk`` and 4 ``cfg_clk`` cycles, and ``cfg_rst_n`` for at least
+8 ``clk`` and 5 ``cfg_clk`` cycles (the FEC decoder interface, section
+Resets). During scan shift both resets must be inactive.
 
 Constraints
 -----------
@@ -155,27 +157,84 @@ Hand-off views
 --------------
 
 The Makefile builds the views below from a clean checkout and the installed
-tools.
+tools. ``make synth`` comes first, and each later target runs the layout
+stages that it needs (floorplan, placement, clock tree, routing and the
+repair on extracted wires).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 34 20 30
 
    * - view
      - content
+     - make target
+     - file
    * - GDS
      - routed layout with the macros merged
+     - ``layout-final``
+     - ``build/layout/final.gds``
    * - LEF
      - abstract with pins, obstructions and supply pins
+     - ``layout-views``
+     - ``build/layout/views/fec_decoder.lef``
    * - Liberty
      - timing models of the block at SS and FF
+     - ``layout-views``
+     - ``fec_decoder_slow.lib`` and ``fec_decoder_fast.lib`` beside it
    * - netlist
      - routed Verilog netlist, scan chains stitched
+     - ``layout-views``
+     - ``fec_decoder.v`` beside it
    * - SPEF
      - parasitics extracted from the routed layout
+     - ``layout-views``
+     - ``fec_decoder.spef`` beside it
    * - SDC
-     - constraints of both modes
+     - functional constraints as the layout read them
+     - ``layout-views``
+     - ``fec_decoder.sdc`` beside it
 
-The SRAM macros of the kit have a typical-only Liberty model. Figures that
-rest on it, macro paths in the block's Liberty views among them, are
-estimates and carry a 10% derate.
+The constraints of both modes are kept in ``constraints/``. The SRAM macros
+of the kit have a typical-only Liberty model. Figures that rest on it,
+macro paths in the block's Liberty views among them, are estimates and
+carry a 10% derate.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - make target
+     - check
+   * - ``bench``
+     - the testbench's twelve runs on the RTL, with the lock and design
+       checks of sign-off
+   * - ``function``
+     - the same with coverage and mutants
+   * - ``eqcheck-place``
+     - the synthesized netlist equal to the RTL, then the placed netlist
+       equal to the synthesized one, with scan held off
+   * - ``early-place``
+     - sign-off's early checks on the placed design
+   * - ``four-state``
+     - the RTL from X through both resets, on the RTL and on two damaged
+       copies that must fail
+   * - ``scan-check``
+     - every scan chain of the placed netlist traced and shifted, with
+       ``cfg_clk`` 3 ns late and 3 ns early, after damaged copies that
+       must fail
+   * - ``targets-check``
+     - approved cells, floorplan check, outline, start utilization, signal
+       layers and the bench figures against the limits, after damaged
+       cases that must fail
+   * - ``checks``
+     - ``scan-check``, ``four-state`` and ``targets-check``
+   * - ``layout-timing``
+     - sign-off's timing checks of the routed layout
+   * - ``signoff``
+     - the whole sign-off
+   * - ``ci``
+     - the steps of continuous integration, from the model self-test to
+       ``targets-check``
