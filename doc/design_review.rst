@@ -12,10 +12,10 @@ Each row names what covers it: bench runs of the testbench (test=NAME), run
 records, and the checks beside sign-off. The four-state check
 (``make four-state``) runs the RTL from X through both resets, each alone
 and both together, and fails on an unknown port output or on a clock gate
-whose enable is not forced on in core reset. The scan shift check (``make scan-check``) traces
-every chain of a netlist and shifts 128 bits through each, once with
-``cfg_clk`` 3 ns late and once 3 ns early, so that a missing lockup latch
-fails.
+whose enable is not forced on in core reset. The scan shift check
+(``make scan-check``) traces every chain of a netlist and shifts 128 bits
+through each, once with ``cfg_clk`` 3 ns late and once 3 ns early, so that
+a missing lockup latch fails.
 
 Serious faults
 --------------
