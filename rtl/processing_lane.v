@@ -167,13 +167,9 @@ module processing_lane #(parameter LANE = 0) (
         parity <= next_parity;
     end
 
-    // The offset is taken of each candidate before the selection, because it is monotonic, so
-    // the layer result is ready one cycle after its last edge.
-    wire [3:0] magnitude_offset = offset_magnitude(update_magnitude);
-    wire [3:0] first_offset = offset_magnitude(current_first);
-    wire [3:0] second_offset = offset_magnitude(current_second);
-    wire [3:0] next_first_offset = below_first ? magnitude_offset : first_offset;
-    wire [3:0] next_second_offset = below_first ? first_offset : (below_second ? magnitude_offset : second_offset);
+    // the offset minima of the layer, ready one cycle after its last edge
+    wire [3:0] next_first_offset = offset_magnitude(next_first);
+    wire [3:0] next_second_offset = offset_magnitude(next_second);
 
     // layer result for the write-back
     reg [3:0] layer_first;
