@@ -74,29 +74,21 @@ module acs_node #(parameter STATE = 0) (
     wire two_beats_one = difference_21 >= 12'h800;
     wire three_beats_one = difference_31 >= 12'h800;
 
-    // tournament as a one-hot select
+    // tournament
     wire upper_beats_zero = three_beats_two ? three_beats_zero : two_beats_zero;
     wire upper_beats_one = three_beats_two ? three_beats_one : two_beats_one;
-    wire lower_beats_two = one_beats_zero ? ~two_beats_one : ~two_beats_zero;
-    wire lower_beats_three = one_beats_zero ? ~three_beats_one : ~three_beats_zero;
+    wire upper_wins = one_beats_zero ? upper_beats_one : upper_beats_zero;
 
-    wire select0 = ~one_beats_zero & ~upper_beats_zero;
-    wire select1 = one_beats_zero & ~upper_beats_one;
-    wire select2 = ~three_beats_two & ~lower_beats_two;
-    wire select3 = three_beats_two & ~lower_beats_three;
+    wire [11:0] lower_metric = one_beats_zero ? candidate1 : candidate0;
+    wire [11:0] upper_metric = three_beats_two ? candidate3 : candidate2;
+    wire [11:0] next_metric = upper_wins ? upper_metric : lower_metric;
 
-    wire [11:0] next_metric = ({12{select0}} & candidate0)
-                            | ({12{select1}} & candidate1)
-                            | ({12{select2}} & candidate2)
-                            | ({12{select3}} & candidate3);
-
-    wire [1:0] winner = {select2 | select3, select1 | select3};
+    wire [1:0] winner = upper_wins ? {1'b1, three_beats_two} : {1'b0, one_beats_zero};
 
     // trace-forward tag
-    wire [5:0] carried_tag = ({6{select0}} & pred_tags[5:0])
-                           | ({6{select1}} & pred_tags[11:6])
-                           | ({6{select2}} & pred_tags[17:12])
-                           | ({6{select3}} & pred_tags[23:18]);
+    wire [5:0] lower_tag = one_beats_zero ? pred_tags[11:6] : pred_tags[5:0];
+    wire [5:0] upper_tag = three_beats_two ? pred_tags[23:18] : pred_tags[17:12];
+    wire [5:0] carried_tag = upper_wins ? upper_tag : lower_tag;
 
     wire [5:0] next_tag = window_first ? {NODE[3:0], winner} : carried_tag;
 
