@@ -80,6 +80,7 @@ export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_LEAD ?= 40
 export MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # repair after the tree and at global route, both corners
 export HOLD_SLACK_MARGIN ?= 5

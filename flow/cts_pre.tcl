@@ -1,4 +1,5 @@
 source $::env(LAYOUT_SCRIPTS)/clock_report.tcl
+source $::env(LAYOUT_SCRIPTS)/plan.tcl
 
 # the register files join the tree only once it is built, on a branch that reaches them
 # ahead of the registers that feed them, so that their inputs meet hold without delay cells
@@ -12,3 +13,44 @@ foreach inst [macro_cells] {
   }
 }
 utl::info FLW 950 "[llength $::macro_clock_pins] register file clock pins left off the tree"
+
+# every port that meets logic other than buffers gets a buffer of its own; the chain
+# ends share a register with functional logic, which the port buffering of placement passes by
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getName] in {clk cfg_clk} } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $master port_buffer_$added]
+  set outer [odb::dbNet_create $block port_net_$added]
+  $bterm disconnect
+  $bterm connect $outer
+  if { [$bterm getIoType] == "INPUT" } {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [core_box] xl yl xh yh
+  $buffer setLocation [to_dbu [expr { min(max([to_um [$box xMin]], $xl), $xh - 1.0) }]] \
+    [to_dbu [expr { min(max([to_um [$box yMin]], $yl), $yh - 1.0) }]]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  incr added
+}
+utl::info FLW 952 "$added ports got a buffer of their own"

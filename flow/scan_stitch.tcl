@@ -222,9 +222,9 @@ while { [llength $pending] > 0 } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV)} $master -> kind] } {
+    if { [regexp {^(BUF|INV|CKINV)} $master -> kind] } {
       lappend stale $inst
-      lappend pending [list [[$inst findITerm Y] getNet] [expr { $kind == "INV" ? !$inverted : $inverted }]]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr { $kind == "BUF" ? $inverted : !$inverted }]]
     } elseif { $inverted } {
       utl::error FLW 943 "scan_en reaches [$inst getName] inverted"
     } else {
