@@ -291,13 +291,13 @@ Layer turnaround
 ~~~~~~~~~~~~~~~~
 
 Let t be the cycle in which the last edge of a layer is read. The offset of
-the min-sum update (m - 1, limited to 9) is applied at t+4, in the cycle of
-the last minimum update, because the lane takes the offset of each
-candidate before it selects. For edge k of the layer, R_new and P_new are
-registered at t+5+k and written to the posterior memory at t+6+k. The
-first write-back therefore comes 6 cycles after the last read, against the
-7 allowed. The next layer reads its edges from t+1 on, each one as soon as
-its column has no write pending.
+the min-sum update (m - 1, limited to 9) is applied at t+4, in the same
+cycle as the last minimum update, to the two minima that it selects. For
+edge k of the layer, R_new and P_new are registered at t+5+k and written
+to the posterior memory at t+6+k. The first write-back therefore comes 6
+cycles after the last read, against the 7 allowed. The next layer reads
+its edges from t+1 on, each one as soon as its column has no write
+pending.
 
 Schedule rules
 ~~~~~~~~~~~~~~
@@ -938,11 +938,12 @@ area. The 81 lanes and the 64 ACS nodes make up two thirds of it.
 The RTL has since been changed for timing and area. The branch metrics are
 registered beside the ACS nodes, with one table of twenty differences for
 all nodes, and the ACS loop is shorter, with 12-bit path metrics. The Q
-FIFO entries and the pending layer state are stored inverted, because the
-kit's flip-flops have only an inverted output. The lane registers that load
-on a control are clocked through gates of their group, and the Q FIFO has
-23 entries. The synthesis of commit 40c9a6a counts 98,717 instances,
-29,335 of them registers, in 21,901.1 um2 with the same macros.
+FIFO entries, the pending layer state and the trace-forward tags are
+stored inverted, because the kit's flip-flops have only an inverted
+output. The lane registers that load on a control are clocked through
+gates of their group, the offset is taken of the selected minima only, and
+the Q FIFO has 23 entries. The synthesis of commit 69b5649 counts 96,631 instances,
+29,335 of them registers, in 21,685.4 um2 with the same macros.
 
 .. list-table::
    :header-rows: 1
@@ -950,61 +951,61 @@ on a control are clocked through gates of their group, and the Q FIFO has
 
    * - unit
      - commit 1e61109
-     - commit 40c9a6a
+     - commit 69b5649
    * - ``ldpc_engine``
      - 107,931
-     - 87,904
+     - 85,873
    * - of which the 81 lanes without their ACS nodes
      - 58,899
-     - 47,757
+     - 46,182
    * - of which the 64 ACS nodes
      - 20,078
-     - 13,624
+     - 12,646
    * - of which the rest of the lane pool
      - 10,211
-     - 7,684
+     - 8,362
    * - of which ``shift_network``
      - 5,857
-     - 5,846
+     - 5,764
    * - of which ``layer_scheduler``
      - 5,804
-     - 6,106
+     - 5,980
    * - of which ``posterior_memory``
      - 3,128
-     - 3,116
+     - 3,124
    * - of which ``posterior_loader``
      - 1,957
-     - 1,915
+     - 1,947
    * - of which ``check_memory``
      - 990
-     - 1,089
+     - 1,090
    * - of which other logic of the engine
      - 1,007
-     - 767
+     - 778
    * - ``bcc_engine``
      - 4,887
-     - 4,729
+     - 4,710
    * - ``llr_ingress``
      - 2,680
-     - 2,503
+     - 2,486
    * - ``output_packer``
      - 2,078
-     - 2,030
+     - 2,021
    * - top level
      - 775
      - 326
    * - ``llr_staging``
      - 758
-     - 758
+     - 743
    * - ``register_block``
      - 465
-     - 456
+     - 461
    * - ``reset_sync`` (two)
      - 11
      - 11
    * - total
      - 119,585
-     - 98,717
+     - 96,631
 
 The layout adds buffers and repair cells. The first full placement held
 130,022 standard cells besides its taps and end caps, above the ceiling,
@@ -1044,7 +1045,8 @@ uncertainty and 5% OCV. Three one-cycle paths set the clock.
        25 cell levels), with the branch metrics still broadcast inside the
        cycle. The branch metrics are now registered beside the nodes, the
        metrics are 12 bits wide, each comparison is one carry chain and
-       the winner is a one-hot select.
+       the winner passes two levels of two-way selects, as the tournament
+       reads.
    * - lane subtract, saturate and compare
      - Q and its magnitude in cycle 3 and the minimum update in cycle 4 of
        the edge pipeline
