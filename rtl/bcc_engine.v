@@ -44,6 +44,7 @@ module bcc_engine (
 
     reg [1:0] block_rate;
     reg [15:0] block_bits;
+    reg [16:0] stages;
     reg [1:0] block_stream;
     reg block_error;
 
@@ -140,14 +141,14 @@ module bcc_engine (
         if (start_block) begin
             block_rate <= cw_rate;
             block_bits <= cw_bits;
+            // taken with the header, so that the budget in LOAD needs one adder
+            stages <= {1'b0, cw_bits} + 17'd6;
             block_stream <= cw_stream;
         end
         if (bcc_cw_done_pop) begin
             block_error <= cw_done_error;
         end
     end
-
-    wire [16:0] stages = {1'b0, block_bits} + 17'd6;
 
     always @(posedge clk) begin
         if (phase == LOAD) begin
