@@ -145,7 +145,11 @@ module lane_pool (
     always @(posedge acs_clock)
         step_metrics <= acs_branch_metrics;
 
+    // Two copies of the differences, one for the states with bit 4 clear and one for those with it
+    // set, halve the loads of each. The second is stored inverted, so that synthesis keeps the two
+    // apart. States that share a comparison have the same bit 4.
     wire [159:0] step_differences;
+    wire [159:0] step_differences_upper;
 
     genvar slot;
     generate
@@ -155,13 +159,18 @@ module lane_pool (
 
             // All sixteen metrics share one parity, so half the difference is the difference of
             // the halves.
+            wire [7:0] difference = {acs_branch_metrics[8 * FIRST + 7], acs_branch_metrics[8 * FIRST + 1 +: 7]}
+                                  - {acs_branch_metrics[8 * SECOND + 7], acs_branch_metrics[8 * SECOND + 1 +: 7]};
             reg [7:0] half;
+            reg [7:0] half_inverted;
 
-            always @(posedge acs_clock)
-                half <= {acs_branch_metrics[8 * FIRST + 7], acs_branch_metrics[8 * FIRST + 1 +: 7]}
-                      - {acs_branch_metrics[8 * SECOND + 7], acs_branch_metrics[8 * SECOND + 1 +: 7]};
+            always @(posedge acs_clock) begin
+                half <= difference;
+                half_inverted <= ~difference;
+            end
 
             assign step_differences[8 * slot +: 8] = half;
+            assign step_differences_upper[8 * slot +: 8] = ~half_inverted;
         end
     endgenerate
 
@@ -336,12 +345,15 @@ module lane_pool (
                     assign step_window_first = quarter_window_first[QUARTER];
                     assign branch_metrics = {step_metrics[8 * CODE3 +: 8], step_metrics[8 * CODE2 +: 8],
                                              step_metrics[8 * CODE1 +: 8], step_metrics[8 * CODE0 +: 8]};
-                    assign branch_differences = {step_differences[8 * difference_slot(CODE1, CODE3) +: 8],
-                                                 step_differences[8 * difference_slot(CODE1, CODE2) +: 8],
-                                                 step_differences[8 * difference_slot(CODE0, CODE3) +: 8],
-                                                 step_differences[8 * difference_slot(CODE0, CODE2) +: 8],
-                                                 step_differences[8 * difference_slot(CODE2, CODE3) +: 8],
-                                                 step_differences[8 * difference_slot(CODE0, CODE1) +: 8]};
+                    wire upper = INDEX[4];
+                    wire [159:0] differences = upper ? step_differences_upper : step_differences;
+
+                    assign branch_differences = {differences[8 * difference_slot(CODE1, CODE3) +: 8],
+                                                 differences[8 * difference_slot(CODE1, CODE2) +: 8],
+                                                 differences[8 * difference_slot(CODE0, CODE3) +: 8],
+                                                 differences[8 * difference_slot(CODE0, CODE2) +: 8],
+                                                 differences[8 * difference_slot(CODE2, CODE3) +: 8],
+                                                 differences[8 * difference_slot(CODE0, CODE1) +: 8]};
                 end else begin : no_trellis_links
                     assign pred_metrics = 48'd0;
                     assign pred_tags = 24'd0;
