@@ -57,3 +57,7 @@ signoff:
 
 print-placed-netlist:
 	@echo $(LAYOUT_RESULTS)/3_place.v
+
+# the layout names its inputs by absolute paths
+$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;
+$(CURDIR)/$(CELLS_DIR)/dont_use.txt: $(CELLS_DIR)/dont_use.txt ;
