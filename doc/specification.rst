@@ -659,7 +659,8 @@ Pipeline of one step
    * - 3
      - branch metrics and the twenty halved differences between them
        registered in the lane pool beside the ACS nodes, with the step
-       controls
+       controls. The differences are held twice, once for the states with
+       bit 4 clear and once for those with it set, to halve their loads.
    * - 4
      - new metrics, tags and decisions registered in the ACS nodes
 
@@ -936,14 +937,14 @@ set a ceiling of 100,000. The first synthesis of the full RTL
 area. The 81 lanes and the 64 ACS nodes make up two thirds of it.
 
 The RTL has since been changed for timing and area. The branch metrics are
-registered beside the ACS nodes, with one table of twenty differences for
-all nodes, and the ACS loop is shorter, with 12-bit path metrics. The Q
+registered beside the ACS nodes, with one table of twenty differences in
+two copies, and the ACS loop is shorter, with 12-bit path metrics. The Q
 FIFO entries, the pending layer state and the trace-forward tags are
 stored inverted, because the kit's flip-flops have only an inverted
 output. The lane registers that load on a control are clocked through
 gates of their group, the offset is taken of the selected minima only, and
-the Q FIFO has 23 entries. The synthesis of commit 69b5649 counts 96,631 instances,
-29,335 of them registers, in 21,685.4 um2 with the same macros.
+the Q FIFO has 23 entries. The synthesis of commit bcab5fe counts 96,932 instances,
+29,512 of them registers, in 21,749.3 um2 with the same macros.
 
 .. list-table::
    :header-rows: 1
@@ -951,61 +952,61 @@ the Q FIFO has 23 entries. The synthesis of commit 69b5649 counts 96,631 instanc
 
    * - unit
      - commit 1e61109
-     - commit 69b5649
+     - commit bcab5fe
    * - ``ldpc_engine``
      - 107,931
-     - 85,873
+     - 86,127
    * - of which the 81 lanes without their ACS nodes
      - 58,899
-     - 46,182
+     - 46,223
    * - of which the 64 ACS nodes
      - 20,078
-     - 12,646
+     - 12,501
    * - of which the rest of the lane pool
      - 10,211
-     - 8,362
+     - 8,963
    * - of which ``shift_network``
      - 5,857
-     - 5,764
+     - 5,780
    * - of which ``layer_scheduler``
      - 5,804
-     - 5,980
+     - 5,724
    * - of which ``posterior_memory``
      - 3,128
-     - 3,124
+     - 3,127
    * - of which ``posterior_loader``
      - 1,957
-     - 1,947
+     - 1,949
    * - of which ``check_memory``
      - 990
      - 1,090
    * - of which other logic of the engine
      - 1,007
-     - 778
+     - 770
    * - ``bcc_engine``
      - 4,887
-     - 4,710
+     - 4,743
    * - ``llr_ingress``
      - 2,680
-     - 2,486
+     - 2,495
    * - ``output_packer``
      - 2,078
-     - 2,021
+     - 2,009
    * - top level
      - 775
-     - 326
+     - 340
    * - ``llr_staging``
      - 758
-     - 743
+     - 745
    * - ``register_block``
      - 465
-     - 461
+     - 462
    * - ``reset_sync`` (two)
      - 11
      - 11
    * - total
      - 119,585
-     - 96,631
+     - 96,932
 
 The layout adds buffers and repair cells. The first full placement held
 130,022 standard cells besides its taps and end caps, above the ceiling,
