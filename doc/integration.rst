@@ -157,9 +157,9 @@ Hand-off views
 --------------
 
 The Makefile builds the views below from a clean checkout and the installed
-tools. ``make synth`` comes first, and each later target runs the layout
-stages that it needs (floorplan, placement, clock tree, routing and the
-repair on extracted wires).
+tools. Each target runs the stages that it needs, from the cell list and
+synthesis through floorplan, placement, clock tree, routing and the repair
+on extracted wires.
 
 .. list-table::
    :header-rows: 1
