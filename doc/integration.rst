@@ -213,9 +213,6 @@ Checks
        checks of sign-off
    * - ``function``
      - the same with coverage and mutants
-   * - ``eqcheck-place``
-     - the synthesized netlist equal to the RTL, then the placed netlist
-       equal to the synthesized one, with scan held off
    * - ``early-place``
      - sign-off's early checks on the placed design
    * - ``four-state``
@@ -238,3 +235,7 @@ Checks
    * - ``ci``
      - the steps of continuous integration, from the model self-test to
        ``targets-check``
+
+The equivalence checks, which prove the synthesized netlist equal to the
+RTL and the placed netlist equal to the synthesized one, are run from
+``tools/``, whose notes name their targets.
