@@ -87,5 +87,5 @@ export HOLD_SLACK_MARGIN ?= 5
 export SKIP_REPORT_METRICS = 1
 
 # repair on extracted wires after routing, where these margins are missed
-export ECO_SETUP_MARGIN ?= 2
-export ECO_HOLD_MARGIN ?= 2
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 5
