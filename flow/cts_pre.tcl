@@ -33,17 +33,20 @@ foreach bterm [$block getBTerms] {
   if { !$bare } {
     continue
   }
-  set name [$bterm getName]
+  # the port keeps its own net, whose name sign-off reads as the port, and the logic moves
+  # to a new inner net behind the buffer
   set buffer [odb::dbInst_create $block $master port_buffer_$added]
-  set outer [odb::dbNet_create $block port_net_$added]
-  $bterm disconnect
-  $bterm connect $outer
+  set inner [odb::dbNet_create $block port_net_$added]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   lassign [core_box] xl yl xh yh
@@ -54,3 +57,15 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 utl::info FLW 952 "$added ports got a buffer of their own"
+
+# a net left with a port's name after the chains took the port, such as a tie that scan_out
+# shared before stitching, is renamed, because sign-off reads a net of that name as the port
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if { $named != "NULL" && $named != [$bterm getNet] } {
+    $named rename "[$bterm getName]_inner"
+    incr renamed
+  }
+}
+utl::info FLW 953 "$renamed nets renamed away from port names"
