@@ -94,3 +94,45 @@ sources.VSS = [
     ["M9", 198.48, 160.0], ["M9", 198.48, 166.0], ["M9", 198.48, 172.0],
     ["M9", 241.68, 160.0], ["M9", 241.68, 166.0], ["M9", 241.68, 172.0],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "CONTROL holds two bits; the other bits of a register write are ignored, as the specification's register map says"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "the raw core reset enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "the raw register reset enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.logic_stage"]
+modes = ["func"]
+reason = "the core's reset state is synchronized into the register clock, so that status reads during a core reset are answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_ack", "u_registers.config_request", "u_registers.status_ack", "u_registers.status_request"]
+reason = "request and acknowledge of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.status_hold"]
+to = ["u_registers.read_data"]
+reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.config_hold"]
+to = ["u_registers.core_llr_shift"]
+reason = "the configuration word is held in the register clock until the synchronized request lets the core take it"
