@@ -60,3 +60,33 @@ the stage did not produce the figure.
      - -
      - -
      - model_quantization.rst
+   * - first routed layout, sign-off timing
+     - 1e61109
+     - final database
+     - +23.7
+     - 0
+     - +5.4
+     - 55 edges, free tracks
+     - 0
+     - 22,298 with taps
+     - routed_layout.rst
+   * - routed layout after the ACS change
+     - 69b5649
+     - final database
+     - +32.2
+     - 0
+     - +2.4
+     - 13 edges, free tracks
+     - 0
+     - 19,550
+     - routed_layout.rst
+   * - routed layout, hold repaired to 5 ps on extracted wires
+     - bcab5fe
+     - final database
+     - +36.3
+     - 0
+     - +8.0
+     - 28 edges, free tracks
+     - 0
+     - 19,885
+     - routed_layout.rst
