@@ -90,3 +90,13 @@ the stage did not produce the figure.
      - 0
      - 19,885
      - routed_layout.rst
+   * - first whole sign-off
+     - 191e0e1
+     - GDS, sign-off
+     - +36.3
+     - 0
+     - +4.4
+     - 0
+     - 204
+     - 19,730
+     - first_signoff.rst

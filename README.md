@@ -1,0 +1,105 @@
+# Gomel-FEC decoder block
+
+`fec_decoder` is the unified LDPC and convolutional (BCC) decoder of a Wi-Fi 7
+access-point SoC. It decodes IEEE 802.11 LDPC codewords (n = 648, 1296 and
+1944, rates 1/2 to 5/6) by layered offset min-sum with eight fixed iterations,
+and 802.11 BCC blocks (K = 7, rates 1/2 to 5/6) by a radix-4 Viterbi decoder.
+One pool of 81 processing lanes does both. The block is one flat level in
+ASAP7 at 1.0 GHz with 23 SRAM macros, built on the yield-approved cell list.
+
+![placed layout](doc/layout.png)
+
+The specification is `doc/specification.rst`, the port and register behaviour
+`doc/interface.rst`, the review of the plan `doc/design_review.rst` and the
+notes for chip integration `doc/integration.rst`.
+
+## Status
+
+The RTL, the testbench, the reference model and the flow from RTL to GDS are
+complete, and the design is **not signed off**. The whole sign-off run on the
+routed layout passes 26 checks and fails three: static IR drop (10.2% on VDD
+and 13.3% on VSS at the posterior register files, against 3%), DRC (204
+markers of M6 wider than 640 nm at the M5-to-M8 stacked vias of the power
+grid) and the figure record, which needs a recorded run. Each stands in
+`signoff/pending` with its figure, together with the project's own open
+items: the measured cost of the LDPC limits at rate 1/2, the instance count
+against the requirement's figure of about 50,000, and three surviving
+mutants.
+
+Closed: bench, coverage, mutants, gate-level simulation, size, equivalence of
+the final netlist with the synthesized netlist and with the RTL, structure,
+crossings, placement, macros, grid, routing (no router violation), LVS,
+corners, parasitics, setup and hold slack in both modes at SS, TT and FF,
+clocks, electrical rules, SDC, constraints, exceptions, power and the three
+throughput and latency goals. The project's own scan shift, four-state reset
+and target checks pass.
+
+RTL freeze has not been declared: the IR drop and DRC fixes are in the power
+grid, but a later RTL change may still follow from them.
+
+## Targets and measured results
+
+Figures from the whole sign-off run on the layout of commit 191e0e1 (RTL of
+commit bcab5fe), unless the row says otherwise.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +36.3 ps | sign-off slack, func SS |
+| hold at SS and FF | 10 ps uncertainty | +4.4 ps (FF), +22.3 ps (SS) | sign-off slack |
+| scan shift mode | 10 ns | setup +686 ps, hold +4.4 ps | sign-off slack, shift |
+| 1944-bit rate-5/6 interval | 1,300 cycles | 866 | bench run test=workload |
+| LDPC latency at z = 81, every rate | 1,500 cycles | 1,212 (identical per rate) | bench run test=latency |
+| BCC throughput | 500 cycles per 1,000 bits | 485 | bench run test=bcc_long |
+| instances | about 50,000 (ceiling 100,000) | 96,909 after synthesis | sign-off size |
+| off-list instances | 0 | 0 | `make check-cells` on the final netlist |
+| SLVT share | at most 32% | 7.1% (8,119 of 115,026 cells) | `make check-cells` on the final netlist |
+| static IR drop | 3% a rail | 10.2% VDD, 13.3% VSS | sign-off ir, **open** |
+| DRC | no marker beyond a stock block's | 204 (M6.W.2) | sign-off drc, **open** |
+| LVS | clean | clean | sign-off lvs |
+| outline | about 1.6:1, west to east | 279.5 x 175.5 um die | sign-off placement |
+| line and branch coverage | 90% | 99.9% and 99.9% | sign-off coverage |
+| mutants caught | 85% and 70% | 93% and 95% | sign-off mutants |
+| power on the workload | | 243 mW (208 mW of it the register files) | sign-off power |
+
+## Building and testing
+
+The test command, which continuous integration runs, is:
+
+    make ci
+
+It runs the reference model's self-test, the approved cell list and its
+checker, synthesis, the layout through global and detailed placement, the
+floorplan check, sign-off's early checks on the placed design, the
+equivalence of the placed netlist with the RTL, and the sign-off command's
+lock, design, bench, coverage and mutant checks on the RTL. Its last line
+counts the steps that passed and failed. Other targets are listed by
+`make help`.
+
+Every result is rebuilt from the committed files into `build/`, which is
+never committed. Make a link from `build` to a folder of your own (for
+example under /var/cache) before the first run, or let make create the
+folder.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff` (configured in
+`signoff/fec_decoder.toml`, with the specification's limits in
+`signoff/fec_decoder.limits.toml` and the open items in `signoff/pending`),
+Python 3 with NumPy, Verilator, OpenROAD, OpenROAD-flow-scripts and KLayout.
+The synthesis, place-and-route, simulation and equivalence tools, their
+versions and which of them runs each step are described in `tools/README.rst`.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | Verilog RTL, one module a file, and the macros' own simulation models |
+| `model/` | bit-exact Python reference model, base matrices, column-order and case generators |
+| `tests/cases/` | test inputs and expected outputs made by `model/gen_cases.py` |
+| `tb/` | self-checking top-level testbench and unit benches |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | layout settings and scripts, the cell-list script and checks |
+| `tools/` | make includes and scripts that name the tools |
+| `signoff/` | sign-off configuration, limits and open items |
+| `doc/` | specification, interface, review and integration notes |
+| `runs/` | table of runs and a record of each run that decided something |
