@@ -852,6 +852,16 @@ of 289.872 x 180.900 um (1.602:1) and a die of 292.032 x 183.060 um. That
 is 35% larger than the 250 x 155 um first expected, which assumed
 13,400 um2 of cells. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit bcab5fe. Its synthesis holds 18,075.9 um2 of
+cells with scan flops, so the outline is fixed at a core of
+277.344 x 173.340 um (1.600:1) and a die of 279.504 x 175.500 um, with the
+core 1.08 um inside the die on every side. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and the outline
+does not move.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82

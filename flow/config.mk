@@ -33,6 +33,9 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_SCRIPTS)/layer_rc.tcl
 export OUTLINE_UTILIZATION ?= 0.50
 export OUTLINE_ASPECT ?= 1.6
 export OUTLINE_MARGIN ?= 1.08
+
+# outline fixed at RTL freeze, from the synthesis of the frozen RTL
+export OUTLINE_CORE_SIZE ?= 277.344 173.340
 export PRE_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/macros.tcl
