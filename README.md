@@ -34,8 +34,9 @@ clocks, electrical rules, SDC, constraints, exceptions, power and the three
 throughput and latency goals. The project's own scan shift, four-state reset
 and target checks pass.
 
-RTL freeze has not been declared: the IR drop and DRC fixes are in the power
-grid, but a later RTL change may still follow from them.
+RTL freeze is declared at commit bcab5fe, with the outline it gave: a core of
+277.344 x 173.340 um and a die of 279.504 x 175.500 um (the specification,
+section RTL freeze). The open IR drop and DRC items lie in the power grid.
 
 ## Targets and measured results
 
@@ -56,7 +57,7 @@ commit bcab5fe), unless the row says otherwise.
 | static IR drop | 3% a rail | 10.2% VDD, 13.3% VSS | sign-off ir, **open** |
 | DRC | no marker beyond a stock block's | 204 (M6.W.2) | sign-off drc, **open** |
 | LVS | clean | clean | sign-off lvs |
-| outline | about 1.6:1, west to east | 279.5 x 175.5 um die | sign-off placement |
+| outline | about 1.6:1, west to east | core 277.344 x 173.340 um (1.600:1) | sign-off placement |
 | line and branch coverage | 90% | 99.9% and 99.9% | sign-off coverage |
 | mutants caught | 85% and 70% | 93% and 95% | sign-off mutants |
 | power on the workload | | 243 mW (208 mW of it the register files) | sign-off power |
