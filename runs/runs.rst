@@ -100,3 +100,13 @@ the stage did not produce the figure.
      - 204
      - 19,730
      - first_signoff.rst
+   * - supply mesh at 10.8 um
+     - bcab5fe
+     - final database
+     - +49.3
+     - 0
+     - +7.6
+     - 64 edges, free tracks
+     - 0
+     - 19,777
+     - supply_mesh.rst
