@@ -34,65 +34,165 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the scan data for half a shift cycle where a chain passes between the clk and cfg_clk registers"
 
-# supply bumps of 16 um: each rail's bumps stand on every second M9 strap of the rail,
-# 43.2 um apart, in rows 45 um apart, with the VSS rows halfway between the VDD rows
-# (28.8 um between neighbouring bumps), and each bump feeds its strap at three points
+# supply bumps of 16 um: each rail's bumps stand 43.2 um apart in rows 45 um apart, with
+# the VSS rows halfway between the VDD rows (28.8 um between neighbouring bumps), and each
+# bump feeds every M9 strap of its rail under it at three points
 [power]
 sources.VDD = [
-    ["M9", 7.68, 2.5], ["M9", 7.68, 8.5], ["M9", 7.68, 14.5],
-    ["M9", 50.88, 2.5], ["M9", 50.88, 8.5], ["M9", 50.88, 14.5],
-    ["M9", 94.08, 2.5], ["M9", 94.08, 8.5], ["M9", 94.08, 14.5],
-    ["M9", 137.28, 2.5], ["M9", 137.28, 8.5], ["M9", 137.28, 14.5],
-    ["M9", 180.48, 2.5], ["M9", 180.48, 8.5], ["M9", 180.48, 14.5],
-    ["M9", 223.68, 2.5], ["M9", 223.68, 8.5], ["M9", 223.68, 14.5],
-    ["M9", 266.88, 2.5], ["M9", 266.88, 8.5], ["M9", 266.88, 14.5],
-    ["M9", 7.68, 47.5], ["M9", 7.68, 53.5], ["M9", 7.68, 59.5],
-    ["M9", 50.88, 47.5], ["M9", 50.88, 53.5], ["M9", 50.88, 59.5],
-    ["M9", 94.08, 47.5], ["M9", 94.08, 53.5], ["M9", 94.08, 59.5],
-    ["M9", 137.28, 47.5], ["M9", 137.28, 53.5], ["M9", 137.28, 59.5],
-    ["M9", 180.48, 47.5], ["M9", 180.48, 53.5], ["M9", 180.48, 59.5],
-    ["M9", 223.68, 47.5], ["M9", 223.68, 53.5], ["M9", 223.68, 59.5],
-    ["M9", 266.88, 47.5], ["M9", 266.88, 53.5], ["M9", 266.88, 59.5],
-    ["M9", 7.68, 92.5], ["M9", 7.68, 98.5], ["M9", 7.68, 104.5],
-    ["M9", 50.88, 92.5], ["M9", 50.88, 98.5], ["M9", 50.88, 104.5],
-    ["M9", 94.08, 92.5], ["M9", 94.08, 98.5], ["M9", 94.08, 104.5],
-    ["M9", 137.28, 92.5], ["M9", 137.28, 98.5], ["M9", 137.28, 104.5],
-    ["M9", 180.48, 92.5], ["M9", 180.48, 98.5], ["M9", 180.48, 104.5],
-    ["M9", 223.68, 92.5], ["M9", 223.68, 98.5], ["M9", 223.68, 104.5],
-    ["M9", 266.88, 92.5], ["M9", 266.88, 98.5], ["M9", 266.88, 104.5],
-    ["M9", 7.68, 137.5], ["M9", 7.68, 143.5], ["M9", 7.68, 149.5],
-    ["M9", 50.88, 137.5], ["M9", 50.88, 143.5], ["M9", 50.88, 149.5],
-    ["M9", 94.08, 137.5], ["M9", 94.08, 143.5], ["M9", 94.08, 149.5],
-    ["M9", 137.28, 137.5], ["M9", 137.28, 143.5], ["M9", 137.28, 149.5],
-    ["M9", 180.48, 137.5], ["M9", 180.48, 143.5], ["M9", 180.48, 149.5],
-    ["M9", 223.68, 137.5], ["M9", 223.68, 143.5], ["M9", 223.68, 149.5],
-    ["M9", 266.88, 137.5], ["M9", 266.88, 143.5], ["M9", 266.88, 149.5],
+    ["M9", 6.38, 2.5], ["M9", 6.38, 8.5], ["M9", 6.38, 14.5],
+    ["M9", 11.78, 2.5], ["M9", 11.78, 8.5], ["M9", 11.78, 14.5],
+    ["M9", 44.18, 2.5], ["M9", 44.18, 8.5], ["M9", 44.18, 14.5],
+    ["M9", 49.58, 2.5], ["M9", 49.58, 8.5], ["M9", 49.58, 14.5],
+    ["M9", 54.98, 2.5], ["M9", 54.98, 8.5], ["M9", 54.98, 14.5],
+    ["M9", 87.38, 2.5], ["M9", 87.38, 8.5], ["M9", 87.38, 14.5],
+    ["M9", 92.78, 2.5], ["M9", 92.78, 8.5], ["M9", 92.78, 14.5],
+    ["M9", 98.18, 2.5], ["M9", 98.18, 8.5], ["M9", 98.18, 14.5],
+    ["M9", 130.58, 2.5], ["M9", 130.58, 8.5], ["M9", 130.58, 14.5],
+    ["M9", 135.98, 2.5], ["M9", 135.98, 8.5], ["M9", 135.98, 14.5],
+    ["M9", 141.38, 2.5], ["M9", 141.38, 8.5], ["M9", 141.38, 14.5],
+    ["M9", 173.78, 2.5], ["M9", 173.78, 8.5], ["M9", 173.78, 14.5],
+    ["M9", 179.18, 2.5], ["M9", 179.18, 8.5], ["M9", 179.18, 14.5],
+    ["M9", 184.58, 2.5], ["M9", 184.58, 8.5], ["M9", 184.58, 14.5],
+    ["M9", 216.98, 2.5], ["M9", 216.98, 8.5], ["M9", 216.98, 14.5],
+    ["M9", 222.38, 2.5], ["M9", 222.38, 8.5], ["M9", 222.38, 14.5],
+    ["M9", 227.78, 2.5], ["M9", 227.78, 8.5], ["M9", 227.78, 14.5],
+    ["M9", 260.18, 2.5], ["M9", 260.18, 8.5], ["M9", 260.18, 14.5],
+    ["M9", 265.58, 2.5], ["M9", 265.58, 8.5], ["M9", 265.58, 14.5],
+    ["M9", 270.98, 2.5], ["M9", 270.98, 8.5], ["M9", 270.98, 14.5],
+    ["M9", 6.38, 47.5], ["M9", 6.38, 53.5], ["M9", 6.38, 59.5],
+    ["M9", 11.78, 47.5], ["M9", 11.78, 53.5], ["M9", 11.78, 59.5],
+    ["M9", 44.18, 47.5], ["M9", 44.18, 53.5], ["M9", 44.18, 59.5],
+    ["M9", 49.58, 47.5], ["M9", 49.58, 53.5], ["M9", 49.58, 59.5],
+    ["M9", 54.98, 47.5], ["M9", 54.98, 53.5], ["M9", 54.98, 59.5],
+    ["M9", 87.38, 47.5], ["M9", 87.38, 53.5], ["M9", 87.38, 59.5],
+    ["M9", 92.78, 47.5], ["M9", 92.78, 53.5], ["M9", 92.78, 59.5],
+    ["M9", 98.18, 47.5], ["M9", 98.18, 53.5], ["M9", 98.18, 59.5],
+    ["M9", 130.58, 47.5], ["M9", 130.58, 53.5], ["M9", 130.58, 59.5],
+    ["M9", 135.98, 47.5], ["M9", 135.98, 53.5], ["M9", 135.98, 59.5],
+    ["M9", 141.38, 47.5], ["M9", 141.38, 53.5], ["M9", 141.38, 59.5],
+    ["M9", 173.78, 47.5], ["M9", 173.78, 53.5], ["M9", 173.78, 59.5],
+    ["M9", 179.18, 47.5], ["M9", 179.18, 53.5], ["M9", 179.18, 59.5],
+    ["M9", 184.58, 47.5], ["M9", 184.58, 53.5], ["M9", 184.58, 59.5],
+    ["M9", 216.98, 47.5], ["M9", 216.98, 53.5], ["M9", 216.98, 59.5],
+    ["M9", 222.38, 47.5], ["M9", 222.38, 53.5], ["M9", 222.38, 59.5],
+    ["M9", 227.78, 47.5], ["M9", 227.78, 53.5], ["M9", 227.78, 59.5],
+    ["M9", 260.18, 47.5], ["M9", 260.18, 53.5], ["M9", 260.18, 59.5],
+    ["M9", 265.58, 47.5], ["M9", 265.58, 53.5], ["M9", 265.58, 59.5],
+    ["M9", 270.98, 47.5], ["M9", 270.98, 53.5], ["M9", 270.98, 59.5],
+    ["M9", 6.38, 92.5], ["M9", 6.38, 98.5], ["M9", 6.38, 104.5],
+    ["M9", 11.78, 92.5], ["M9", 11.78, 98.5], ["M9", 11.78, 104.5],
+    ["M9", 44.18, 92.5], ["M9", 44.18, 98.5], ["M9", 44.18, 104.5],
+    ["M9", 49.58, 92.5], ["M9", 49.58, 98.5], ["M9", 49.58, 104.5],
+    ["M9", 54.98, 92.5], ["M9", 54.98, 98.5], ["M9", 54.98, 104.5],
+    ["M9", 87.38, 92.5], ["M9", 87.38, 98.5], ["M9", 87.38, 104.5],
+    ["M9", 92.78, 92.5], ["M9", 92.78, 98.5], ["M9", 92.78, 104.5],
+    ["M9", 98.18, 92.5], ["M9", 98.18, 98.5], ["M9", 98.18, 104.5],
+    ["M9", 130.58, 92.5], ["M9", 130.58, 98.5], ["M9", 130.58, 104.5],
+    ["M9", 135.98, 92.5], ["M9", 135.98, 98.5], ["M9", 135.98, 104.5],
+    ["M9", 141.38, 92.5], ["M9", 141.38, 98.5], ["M9", 141.38, 104.5],
+    ["M9", 173.78, 92.5], ["M9", 173.78, 98.5], ["M9", 173.78, 104.5],
+    ["M9", 179.18, 92.5], ["M9", 179.18, 98.5], ["M9", 179.18, 104.5],
+    ["M9", 184.58, 92.5], ["M9", 184.58, 98.5], ["M9", 184.58, 104.5],
+    ["M9", 216.98, 92.5], ["M9", 216.98, 98.5], ["M9", 216.98, 104.5],
+    ["M9", 222.38, 92.5], ["M9", 222.38, 98.5], ["M9", 222.38, 104.5],
+    ["M9", 227.78, 92.5], ["M9", 227.78, 98.5], ["M9", 227.78, 104.5],
+    ["M9", 260.18, 92.5], ["M9", 260.18, 98.5], ["M9", 260.18, 104.5],
+    ["M9", 265.58, 92.5], ["M9", 265.58, 98.5], ["M9", 265.58, 104.5],
+    ["M9", 270.98, 92.5], ["M9", 270.98, 98.5], ["M9", 270.98, 104.5],
+    ["M9", 6.38, 137.5], ["M9", 6.38, 143.5], ["M9", 6.38, 149.5],
+    ["M9", 11.78, 137.5], ["M9", 11.78, 143.5], ["M9", 11.78, 149.5],
+    ["M9", 44.18, 137.5], ["M9", 44.18, 143.5], ["M9", 44.18, 149.5],
+    ["M9", 49.58, 137.5], ["M9", 49.58, 143.5], ["M9", 49.58, 149.5],
+    ["M9", 54.98, 137.5], ["M9", 54.98, 143.5], ["M9", 54.98, 149.5],
+    ["M9", 87.38, 137.5], ["M9", 87.38, 143.5], ["M9", 87.38, 149.5],
+    ["M9", 92.78, 137.5], ["M9", 92.78, 143.5], ["M9", 92.78, 149.5],
+    ["M9", 98.18, 137.5], ["M9", 98.18, 143.5], ["M9", 98.18, 149.5],
+    ["M9", 130.58, 137.5], ["M9", 130.58, 143.5], ["M9", 130.58, 149.5],
+    ["M9", 135.98, 137.5], ["M9", 135.98, 143.5], ["M9", 135.98, 149.5],
+    ["M9", 141.38, 137.5], ["M9", 141.38, 143.5], ["M9", 141.38, 149.5],
+    ["M9", 173.78, 137.5], ["M9", 173.78, 143.5], ["M9", 173.78, 149.5],
+    ["M9", 179.18, 137.5], ["M9", 179.18, 143.5], ["M9", 179.18, 149.5],
+    ["M9", 184.58, 137.5], ["M9", 184.58, 143.5], ["M9", 184.58, 149.5],
+    ["M9", 216.98, 137.5], ["M9", 216.98, 143.5], ["M9", 216.98, 149.5],
+    ["M9", 222.38, 137.5], ["M9", 222.38, 143.5], ["M9", 222.38, 149.5],
+    ["M9", 227.78, 137.5], ["M9", 227.78, 143.5], ["M9", 227.78, 149.5],
+    ["M9", 260.18, 137.5], ["M9", 260.18, 143.5], ["M9", 260.18, 149.5],
+    ["M9", 265.58, 137.5], ["M9", 265.58, 143.5], ["M9", 265.58, 149.5],
+    ["M9", 270.98, 137.5], ["M9", 270.98, 143.5], ["M9", 270.98, 149.5],
 ]
 sources.VSS = [
-    ["M9", 25.68, 25.0], ["M9", 25.68, 31.0], ["M9", 25.68, 37.0],
-    ["M9", 68.88, 25.0], ["M9", 68.88, 31.0], ["M9", 68.88, 37.0],
-    ["M9", 112.08, 25.0], ["M9", 112.08, 31.0], ["M9", 112.08, 37.0],
-    ["M9", 155.28, 25.0], ["M9", 155.28, 31.0], ["M9", 155.28, 37.0],
-    ["M9", 198.48, 25.0], ["M9", 198.48, 31.0], ["M9", 198.48, 37.0],
-    ["M9", 241.68, 25.0], ["M9", 241.68, 31.0], ["M9", 241.68, 37.0],
-    ["M9", 25.68, 70.0], ["M9", 25.68, 76.0], ["M9", 25.68, 82.0],
-    ["M9", 68.88, 70.0], ["M9", 68.88, 76.0], ["M9", 68.88, 82.0],
-    ["M9", 112.08, 70.0], ["M9", 112.08, 76.0], ["M9", 112.08, 82.0],
-    ["M9", 155.28, 70.0], ["M9", 155.28, 76.0], ["M9", 155.28, 82.0],
-    ["M9", 198.48, 70.0], ["M9", 198.48, 76.0], ["M9", 198.48, 82.0],
-    ["M9", 241.68, 70.0], ["M9", 241.68, 76.0], ["M9", 241.68, 82.0],
-    ["M9", 25.68, 115.0], ["M9", 25.68, 121.0], ["M9", 25.68, 127.0],
-    ["M9", 68.88, 115.0], ["M9", 68.88, 121.0], ["M9", 68.88, 127.0],
-    ["M9", 112.08, 115.0], ["M9", 112.08, 121.0], ["M9", 112.08, 127.0],
-    ["M9", 155.28, 115.0], ["M9", 155.28, 121.0], ["M9", 155.28, 127.0],
-    ["M9", 198.48, 115.0], ["M9", 198.48, 121.0], ["M9", 198.48, 127.0],
-    ["M9", 241.68, 115.0], ["M9", 241.68, 121.0], ["M9", 241.68, 127.0],
-    ["M9", 25.68, 160.0], ["M9", 25.68, 166.0], ["M9", 25.68, 172.0],
-    ["M9", 68.88, 160.0], ["M9", 68.88, 166.0], ["M9", 68.88, 172.0],
-    ["M9", 112.08, 160.0], ["M9", 112.08, 166.0], ["M9", 112.08, 172.0],
-    ["M9", 155.28, 160.0], ["M9", 155.28, 166.0], ["M9", 155.28, 172.0],
-    ["M9", 198.48, 160.0], ["M9", 198.48, 166.0], ["M9", 198.48, 172.0],
-    ["M9", 241.68, 160.0], ["M9", 241.68, 166.0], ["M9", 241.68, 172.0],
+    ["M9", 19.88, 25.0], ["M9", 19.88, 31.0], ["M9", 19.88, 37.0],
+    ["M9", 25.28, 25.0], ["M9", 25.28, 31.0], ["M9", 25.28, 37.0],
+    ["M9", 30.68, 25.0], ["M9", 30.68, 31.0], ["M9", 30.68, 37.0],
+    ["M9", 63.08, 25.0], ["M9", 63.08, 31.0], ["M9", 63.08, 37.0],
+    ["M9", 68.48, 25.0], ["M9", 68.48, 31.0], ["M9", 68.48, 37.0],
+    ["M9", 73.88, 25.0], ["M9", 73.88, 31.0], ["M9", 73.88, 37.0],
+    ["M9", 106.28, 25.0], ["M9", 106.28, 31.0], ["M9", 106.28, 37.0],
+    ["M9", 111.68, 25.0], ["M9", 111.68, 31.0], ["M9", 111.68, 37.0],
+    ["M9", 117.08, 25.0], ["M9", 117.08, 31.0], ["M9", 117.08, 37.0],
+    ["M9", 149.48, 25.0], ["M9", 149.48, 31.0], ["M9", 149.48, 37.0],
+    ["M9", 154.88, 25.0], ["M9", 154.88, 31.0], ["M9", 154.88, 37.0],
+    ["M9", 160.28, 25.0], ["M9", 160.28, 31.0], ["M9", 160.28, 37.0],
+    ["M9", 192.68, 25.0], ["M9", 192.68, 31.0], ["M9", 192.68, 37.0],
+    ["M9", 198.08, 25.0], ["M9", 198.08, 31.0], ["M9", 198.08, 37.0],
+    ["M9", 203.48, 25.0], ["M9", 203.48, 31.0], ["M9", 203.48, 37.0],
+    ["M9", 235.88, 25.0], ["M9", 235.88, 31.0], ["M9", 235.88, 37.0],
+    ["M9", 241.28, 25.0], ["M9", 241.28, 31.0], ["M9", 241.28, 37.0],
+    ["M9", 246.68, 25.0], ["M9", 246.68, 31.0], ["M9", 246.68, 37.0],
+    ["M9", 19.88, 70.0], ["M9", 19.88, 76.0], ["M9", 19.88, 82.0],
+    ["M9", 25.28, 70.0], ["M9", 25.28, 76.0], ["M9", 25.28, 82.0],
+    ["M9", 30.68, 70.0], ["M9", 30.68, 76.0], ["M9", 30.68, 82.0],
+    ["M9", 63.08, 70.0], ["M9", 63.08, 76.0], ["M9", 63.08, 82.0],
+    ["M9", 68.48, 70.0], ["M9", 68.48, 76.0], ["M9", 68.48, 82.0],
+    ["M9", 73.88, 70.0], ["M9", 73.88, 76.0], ["M9", 73.88, 82.0],
+    ["M9", 106.28, 70.0], ["M9", 106.28, 76.0], ["M9", 106.28, 82.0],
+    ["M9", 111.68, 70.0], ["M9", 111.68, 76.0], ["M9", 111.68, 82.0],
+    ["M9", 117.08, 70.0], ["M9", 117.08, 76.0], ["M9", 117.08, 82.0],
+    ["M9", 149.48, 70.0], ["M9", 149.48, 76.0], ["M9", 149.48, 82.0],
+    ["M9", 154.88, 70.0], ["M9", 154.88, 76.0], ["M9", 154.88, 82.0],
+    ["M9", 160.28, 70.0], ["M9", 160.28, 76.0], ["M9", 160.28, 82.0],
+    ["M9", 192.68, 70.0], ["M9", 192.68, 76.0], ["M9", 192.68, 82.0],
+    ["M9", 198.08, 70.0], ["M9", 198.08, 76.0], ["M9", 198.08, 82.0],
+    ["M9", 203.48, 70.0], ["M9", 203.48, 76.0], ["M9", 203.48, 82.0],
+    ["M9", 235.88, 70.0], ["M9", 235.88, 76.0], ["M9", 235.88, 82.0],
+    ["M9", 241.28, 70.0], ["M9", 241.28, 76.0], ["M9", 241.28, 82.0],
+    ["M9", 246.68, 70.0], ["M9", 246.68, 76.0], ["M9", 246.68, 82.0],
+    ["M9", 19.88, 115.0], ["M9", 19.88, 121.0], ["M9", 19.88, 127.0],
+    ["M9", 25.28, 115.0], ["M9", 25.28, 121.0], ["M9", 25.28, 127.0],
+    ["M9", 30.68, 115.0], ["M9", 30.68, 121.0], ["M9", 30.68, 127.0],
+    ["M9", 63.08, 115.0], ["M9", 63.08, 121.0], ["M9", 63.08, 127.0],
+    ["M9", 68.48, 115.0], ["M9", 68.48, 121.0], ["M9", 68.48, 127.0],
+    ["M9", 73.88, 115.0], ["M9", 73.88, 121.0], ["M9", 73.88, 127.0],
+    ["M9", 106.28, 115.0], ["M9", 106.28, 121.0], ["M9", 106.28, 127.0],
+    ["M9", 111.68, 115.0], ["M9", 111.68, 121.0], ["M9", 111.68, 127.0],
+    ["M9", 117.08, 115.0], ["M9", 117.08, 121.0], ["M9", 117.08, 127.0],
+    ["M9", 149.48, 115.0], ["M9", 149.48, 121.0], ["M9", 149.48, 127.0],
+    ["M9", 154.88, 115.0], ["M9", 154.88, 121.0], ["M9", 154.88, 127.0],
+    ["M9", 160.28, 115.0], ["M9", 160.28, 121.0], ["M9", 160.28, 127.0],
+    ["M9", 192.68, 115.0], ["M9", 192.68, 121.0], ["M9", 192.68, 127.0],
+    ["M9", 198.08, 115.0], ["M9", 198.08, 121.0], ["M9", 198.08, 127.0],
+    ["M9", 203.48, 115.0], ["M9", 203.48, 121.0], ["M9", 203.48, 127.0],
+    ["M9", 235.88, 115.0], ["M9", 235.88, 121.0], ["M9", 235.88, 127.0],
+    ["M9", 241.28, 115.0], ["M9", 241.28, 121.0], ["M9", 241.28, 127.0],
+    ["M9", 246.68, 115.0], ["M9", 246.68, 121.0], ["M9", 246.68, 127.0],
+    ["M9", 19.88, 160.0], ["M9", 19.88, 166.0], ["M9", 19.88, 172.0],
+    ["M9", 25.28, 160.0], ["M9", 25.28, 166.0], ["M9", 25.28, 172.0],
+    ["M9", 30.68, 160.0], ["M9", 30.68, 166.0], ["M9", 30.68, 172.0],
+    ["M9", 63.08, 160.0], ["M9", 63.08, 166.0], ["M9", 63.08, 172.0],
+    ["M9", 68.48, 160.0], ["M9", 68.48, 166.0], ["M9", 68.48, 172.0],
+    ["M9", 73.88, 160.0], ["M9", 73.88, 166.0], ["M9", 73.88, 172.0],
+    ["M9", 106.28, 160.0], ["M9", 106.28, 166.0], ["M9", 106.28, 172.0],
+    ["M9", 111.68, 160.0], ["M9", 111.68, 166.0], ["M9", 111.68, 172.0],
+    ["M9", 117.08, 160.0], ["M9", 117.08, 166.0], ["M9", 117.08, 172.0],
+    ["M9", 149.48, 160.0], ["M9", 149.48, 166.0], ["M9", 149.48, 172.0],
+    ["M9", 154.88, 160.0], ["M9", 154.88, 166.0], ["M9", 154.88, 172.0],
+    ["M9", 160.28, 160.0], ["M9", 160.28, 166.0], ["M9", 160.28, 172.0],
+    ["M9", 192.68, 160.0], ["M9", 192.68, 166.0], ["M9", 192.68, 172.0],
+    ["M9", 198.08, 160.0], ["M9", 198.08, 166.0], ["M9", 198.08, 172.0],
+    ["M9", 203.48, 160.0], ["M9", 203.48, 166.0], ["M9", 203.48, 172.0],
+    ["M9", 235.88, 160.0], ["M9", 235.88, 166.0], ["M9", 235.88, 172.0],
+    ["M9", 241.28, 160.0], ["M9", 241.28, 166.0], ["M9", 241.28, 172.0],
+    ["M9", 246.68, 160.0], ["M9", 246.68, 166.0], ["M9", 246.68, 172.0],
 ]
 
 [[allow]]
