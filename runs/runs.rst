@@ -110,3 +110,23 @@ the stage did not produce the figure.
      - 0
      - 19,777
      - supply_mesh.rst
+   * - supply grid at 10.8 um
+     - 8c90c61
+     - GDS, sign-off
+     - +37.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 19,926
+     - final_signoff.rst
+   * - supply grid at 5.4 um, whole sign-off
+     - de6d30c
+     - GDS, sign-off
+     - +33.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 19,886
+     - final_signoff.rst
