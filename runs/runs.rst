@@ -130,3 +130,13 @@ the stage did not produce the figure.
      - 0
      - 19,886
      - final_signoff.rst
+   * - supply mesh at 7.2 um, six rows of cuts (trial, not kept)
+     - bcab5fe
+     - final database
+     - +38.0
+     - 0
+     - +7.8
+     - 29 edges, free tracks
+     - 0
+     - 19,931
+     - supply_mesh.rst

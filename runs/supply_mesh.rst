@@ -39,9 +39,15 @@ rebuilt in the same session in several forms and analyzed again.
    * - M8 and M9 at 10.8 um, seven macro straps, nothing else changed
      - 27.5 / 8.6 mV
      - 39.3 / 10.7 mV
-   * - the same with 2.0 um M8 and M9 straps (chosen)
+   * - the same with 2.0 um M8 and M9 straps
      - 24.5 / 7.0 mV
      - 33.2 / 8.6 mV
+   * - the same, six rows of cuts in the M5 to M8 stacks
+     - 23.6 / 9.7 mV
+     - 34.3 / 11.4 mV
+   * - the same, M8 and M9 at 7.2 um
+     - 15.4 / 4.6 mV
+     - 19.3 / 5.1 mV
    * - first grid, every M9 strap fed every 22.5 um (a bound, not a bump plan)
      - 75.0 / 9.6 mV
      - 88.9 / 10.5 mV
@@ -54,20 +60,31 @@ the rest followed the mesh and the spacing of the bumps more than the
 straps below M8. Straps on M6 and M7 would also take tracks that the
 specification keeps for signals, and M5 straps at 2.7 um left three router
 violations beside the pins of two check macros that no repair cleared. The
-chosen grid keeps the layers of the specification: M5 straps at 5.4 um,
-seven M5 straps over each macro, and the M8 and M9 mesh of 2.0 um straps
-at 10.8 um, so the bumps of the first plan still stand on straps of their
-rail.
+grids that were routed keep the layers of the specification: M5 straps at
+5.4 um, seven M5 straps over each macro, and a denser M8 and M9 mesh, on
+whose straps the bumps of the first plan still stand.
 
-Routed with the chosen grid, the layout kept its timing and routed clean
-(setup +34.0 ps at SS and hold +8.0 ps at FF by the flow after its repair,
-no router violation), with 64 gcell edges over the adjusted capacity of
-the global route against 28 before, all with free tracks. Its own drop
-analysis read 21.0 mV (3.3%) on VDD and 29.5 mV (4.7%) on VSS at the slow
-corner, where VSS has 24 bumps to the 28 of VDD. Sign-off's timing checks
-all passed on it, with setup +49.3 ps (func, SS) and hold +7.6 ps (FF),
-and so did its structure and crossing checks and the early checks of the
-placement.
+The stacked vias from M5 to M8 had as many rows of cuts as the M8 strap is
+wide, which left M6 landings 1.6 to 2.0 um tall. The layout deck allows
+640 nm (M6.W.2), and sign-off's DRC counted 204 markers on the first grid
+and 436 on the grid at 10.8 um in its sample windows. Six rows of cuts at
+80 nm keep the landing under the limit, and the DRC run on the grid at
+7.2 um found no M6.W.2 marker. The fewer cuts cost 3 to 5 mV of drop on
+the mesh at 10.8 um.
+
+Routed with the mesh at 7.2 um and six rows of cuts, the layout kept its
+timing and routed clean (setup +27.1 ps at SS and hold +8.1 ps at FF by the
+flow after its repair, no router violation, 29 gcell edges over the
+adjusted capacity of the global route, all with free tracks). Its own drop
+analysis read 13.9 mV (2.2%) on VDD and 19.9 mV (3.2%) on VSS at the slow
+corner with 317 mW, where VSS has 24 bumps to the 28 of VDD. All eight of
+sign-off's timing checks passed on it, with setup +38.0 ps (func, SS), hold
++7.8 ps (FF), 38 ps of clock skew and the port registers within 12.5 ps of
+the mean arrival, and so did the structure and crossing checks. The layout
+on the grid at 10.8 um had passed the same checks with setup +49.3 ps and
+hold +7.6 ps. The mesh that was kept is the one at 5.4 um with 1.7 um
+straps and seven rows of cuts, judged by the whole sign-off in the record
+Supply grid fixes and the whole sign-off.
 
 Not checked
 -----------
