@@ -65,7 +65,13 @@ Whole sign-off run
     SIGNOFF FAIL fec_decoder (not signed off): 27 passed; failed: ir
 
 The only failure was the pending row of the drop that now passed, which was
-then removed. The figures were written to runs/signoff.csv.
+then removed. The figures were written to runs/signoff.csv. A second whole
+run on the same layout, with the row removed and the figures compared with
+the record, gave::
+
+    PASS  ir           2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS fec_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -16,51 +16,50 @@ notes for chip integration `doc/integration.rst`.
 ## Status
 
 The RTL, the testbench, the reference model and the flow from RTL to GDS are
-complete, and the design is **not signed off**. The whole sign-off run on the
-routed layout passes 26 checks and fails three: static IR drop (10.2% on VDD
-and 13.3% on VSS at the posterior register files, against 3%), DRC (204
-markers of M6 wider than 640 nm at the M5-to-M8 stacked vias of the power
-grid) and the figure record, which needs a recorded run. Each stands in
-`signoff/pending` with its figure, together with the project's own open
-items: the measured cost of the LDPC limits at rate 1/2, the instance count
-against the requirement's figure of about 50,000, and three surviving
-mutants.
-
-Closed: bench, coverage, mutants, gate-level simulation, size, equivalence of
-the final netlist with the synthesized netlist and with the RTL, structure,
-crossings, placement, macros, grid, routing (no router violation), LVS,
-corners, parasitics, setup and hold slack in both modes at SS, TT and FF,
-clocks, electrical rules, SDC, constraints, exceptions, power and the three
-throughput and latency goals. The project's own scan shift, four-state reset
-and target checks pass.
+complete. The whole sign-off run on the routed layout of commit de6d30c
+(RTL of commit bcab5fe) passed every check that applies, with the verdict SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable). The
+project's own scan shift, four-state reset and target checks pass.
 
 RTL freeze is declared at commit bcab5fe, with the outline it gave: a core of
 277.344 x 173.340 um and a die of 279.504 x 175.500 um (the specification,
-section RTL freeze). The open IR drop and DRC items lie in the power grid.
+section RTL freeze).
+
+Open items of the project's own, in `signoff/pending`:
+
+- the specification's LDPC limits (channel +-15, messages at most 9) cost
+  about 0.2 dB at rate 1/2 against the first plan's limits, with an error
+  floor that grows with the LLR scale (`runs/model_quantization.rst`);
+- 96,909 cells after synthesis, under the specification's ceiling of 100,000
+  but about twice the requirement's figure of 50,000;
+- three surviving mutants, one shown unobservable at the ports and two
+  without a better test yet.
+
+Figures that rest on the register files' typical-only timing views and on
+their Liberty power are estimates, as sign-off notes.
 
 ## Targets and measured results
 
-Figures from the whole sign-off run on the layout of commit 191e0e1 (RTL of
-commit bcab5fe), unless the row says otherwise.
+Figures from the whole sign-off run on the layout of commit de6d30c
+(`runs/final_signoff.rst`), unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +36.3 ps | sign-off slack, func SS |
-| hold at SS and FF | 10 ps uncertainty | +4.4 ps (FF), +22.3 ps (SS) | sign-off slack |
-| scan shift mode | 10 ns | setup +686 ps, hold +4.4 ps | sign-off slack, shift |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +33.0 ps | sign-off slack, func SS |
+| hold at SS and FF | 10 ps uncertainty | +7.8 ps (FF), +26.9 ps (SS) | sign-off slack |
+| scan shift mode | 10 ns | setup +625 ps, hold +7.9 ps | sign-off slack, shift |
 | 1944-bit rate-5/6 interval | 1,300 cycles | 866 | bench run test=workload |
 | LDPC latency at z = 81, every rate | 1,500 cycles | 1,212 (identical per rate) | bench run test=latency |
 | BCC throughput | 500 cycles per 1,000 bits | 485 | bench run test=bcc_long |
-| instances | about 50,000 (ceiling 100,000) | 96,909 after synthesis | sign-off size |
+| instances | about 50,000 (ceiling 100,000) | 96,909 after synthesis, 117,356 placed | sign-off size, placement |
 | off-list instances | 0 | 0 | `make check-cells` on the final netlist |
-| SLVT share | at most 32% | 7.1% (8,119 of 115,026 cells) | `make check-cells` on the final netlist |
-| static IR drop | 3% a rail | 10.2% VDD, 13.3% VSS | sign-off ir, **open** |
-| DRC | no marker beyond a stock block's | 204 (M6.W.2) | sign-off drc, **open** |
+| SLVT share | at most 32% | 6.4% | `make check-cells` on the final netlist |
+| static IR drop | 3% a rail | 1.78% VDD, 2.08% VSS | sign-off ir |
+| DRC | no marker beyond a stock block's | 0 | sign-off drc |
 | LVS | clean | clean | sign-off lvs |
 | outline | about 1.6:1, west to east | core 277.344 x 173.340 um (1.600:1) | sign-off placement |
 | line and branch coverage | 90% | 99.9% and 99.9% | sign-off coverage |
 | mutants caught | 85% and 70% | 93% and 95% | sign-off mutants |
-| power on the workload | | 243 mW (208 mW of it the register files) | sign-off power |
+| power on the workload | | 243.7 mW (208.5 mW of it the register files) | sign-off power |
 
 ## Building and testing
 
