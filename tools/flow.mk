@@ -159,3 +159,12 @@ layout-timing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 	signoff run signoff/fec_decoder.toml \
 		--only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics \
 		--out build/signoff/layout-timing
+
+# equivalence of the placed netlist with the RTL, scan held off: eqcheck proves the
+# synthesized netlist equal to the RTL, then the placed one equal to the synthesized one
+
+.PHONY: equivalence-place
+
+equivalence-place: $(LAYOUT_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory eqcheck-later EQ_LATER=$(LAYOUT_RESULTS)/3_place.v EQ_LATER_NAME=placed

@@ -109,3 +109,4 @@ eqcheck-later: $(SYNTH_NETLIST)
 		-e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck/netlists.yaml.in > $(EQ_LATER_RUN)/job.yaml
 	cd $$(realpath $(EQ_LATER_RUN)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -h 'Verdict' run.log; echo "eqcheck exit $$status"; exit $$status
+
