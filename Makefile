@@ -8,7 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: help model-test cases bench function early-synth early-place place-netlist eqcheck-place ci signoff
+.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -18,7 +18,7 @@ help:
 	@echo "make synth         synthesis to build/synth/fec_decoder.v"
 	@echo "make layout-place  floorplan, power grid, scan and placement"
 	@echo "make early-place   sign-off's early checks on the placed design"
-	@echo "make eqcheck-place equivalence of the placed netlist with the RTL"
+	@echo "make equivalence-place  equivalence of the placed netlist with the RTL"
 	@echo "make checks        scan shift, four-state reset and target checks"
 
 # reference model
@@ -42,12 +42,6 @@ early-synth: $(SYNTH_NETLIST)
 
 early-place: $(LAYOUT_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-place
-
-# equivalence of the placed netlist with the RTL, scan held off: the synthesized netlist is
-# proved equal to the RTL, then the placed one to the synthesized one
-eqcheck-place: $(LAYOUT_RESULTS)/3_place.v
-	$(MAKE) --no-print-directory eqcheck
-	$(MAKE) --no-print-directory eqcheck-later EQ_LATER=$(LAYOUT_RESULTS)/3_place.v EQ_LATER_NAME=placed
 
 ci:
 	bash tests/ci_steps.sh

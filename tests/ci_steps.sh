@@ -32,7 +32,7 @@ step place make --no-print-directory layout-place
 step cells-place make --no-print-directory check-cells CHECK_NETLIST=$(make --no-print-directory -s print-placed-netlist)
 step floorplan-check make --no-print-directory layout-check
 step early-place make --no-print-directory early-place
-step eqcheck-place make --no-print-directory eqcheck-place
+step equivalence-place make --no-print-directory equivalence-place
 step scan-check make --no-print-directory scan-check
 step four-state make --no-print-directory four-state
 
