@@ -46,8 +46,12 @@ early-place: $(LAYOUT_RESULTS)/3_place.def
 ci:
 	bash tests/ci_steps.sh
 
-signoff:
+# the whole sign-off: every stage from the cell list to the GDS, the sign-off command,
+# then the project's own checks on the final netlist and layout
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def
 
 print-placed-netlist:
 	@echo $(LAYOUT_RESULTS)/3_place.v
