@@ -86,3 +86,8 @@ max = 1500
 [[goal]]
 figure = "bench_bcc_cycles_per_kbit"       # BCC steady state, two bits a cycle
 max = 500
+
+[[goal]]
+figure = "die_area_um2"                    # outline fixed at RTL freeze: die 279.504 x 175.500 um
+min = 49040
+max = 49060
