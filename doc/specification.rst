@@ -1022,11 +1022,12 @@ The layout adds buffers and repair cells. The first full placement held
 130,022 standard cells besides its taps and end caps, above the ceiling,
 so the count must be read again after each layout.
 
-With 64 lanes each z = 81 layer would take two passes, and the 17 rows
-outside a pass would need about 3,500 flip-flops to reach the write-back,
-or a second rotator. That would save under 5,000 instances and double the
-z = 81 latency and interval past their limits, so the lane count stays
-at 81.
+With 64 lanes each z = 81 layer takes two passes, and the requirements let
+the z = 81 latency and interval scale to match. The 17 rows outside a pass
+would need about 3,500 flip-flops to reach the write-back, or a second
+rotator, so the saving comes to under 5,000 instances, about 5% of the
+block. The lane count stays at 81, because that saving does not pay for
+doubling the z = 81 latency and interval.
 
 Budgets and margins
 -------------------
