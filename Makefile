@@ -8,7 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff
+.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -48,10 +48,17 @@ ci:
 
 # the whole sign-off: every stage from the cell list to the GDS, the sign-off command,
 # then the project's own checks on the final netlist and layout
+# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory hold-census
+
+# hold buffers of the final netlist by the kind of pin they delay
+hold-census: $(LAYOUT_DIR)/final.v
+	python3 flow/hold_census.py $(LAYOUT_DIR)/final.v
+	! python3 flow/hold_census.py /dev/null 2> /dev/null
 
 print-placed-netlist:
 	@echo $(LAYOUT_RESULTS)/3_place.v

@@ -85,10 +85,15 @@ export MACRO_CLOCK_LEAD ?= 40
 export MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
 export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 
-# repair after the tree and at global route, both corners
+# repair after the tree, both corners; the repair at global route is left out, because
+# it pads hundreds of ends that meet hold to mend a few, and the repair on extracted wires
+# after routing mends those few one buffer at a time
 export HOLD_SLACK_MARGIN ?= 5
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
 # repair on extracted wires after routing, where these margins are missed
 export ECO_SETUP_MARGIN ?= 5
 export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+export ECO_HOLD_ROUNDS ?= 4

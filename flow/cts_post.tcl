@@ -149,6 +149,9 @@ foreach entry $results {
     $name [arrival_at [get_pins $name/rclk] $slow] $feeders]
 }
 
+source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
+estimate_parasitics -placement
+
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

@@ -19,6 +19,15 @@ proc worst_slack { side } {
   return [expr { 1e12 * $worst }]
 }
 
+proc pin_location { pin } {
+  set name [get_full_name $pin]
+  set cut [string last / $name]
+  set inst [[ord::get_db_block] findInst [string map {\\ {}} [string range $name 0 [expr { $cut - 1 }]]]]
+  set box [[$inst findITerm [string range $name [expr { $cut + 1 }] end]] getBBox]
+  set scale [expr { 2.0 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  return [list [expr { ([$box xMin] + [$box xMax]) / $scale }] [expr { ([$box yMin] + [$box yMax]) / $scale }]]
+}
+
 # each signal net's pins, masters and places, to find the nets whose wires an edit spoilt
 proc net_pins { } {
   set found {}
@@ -53,7 +62,38 @@ if { $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) } {
   }
 
   global_route -start_incremental
-  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if { $setup < $::env(ECO_SETUP_MARGIN) } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+
+  # hold: a delay buffer in front of each end under the margin, and again until it is met,
+  # because the repair command also pads ends that already meet it
+  set added 0
+  for { set round 1 } { $round <= $::env(ECO_HOLD_ROUNDS) } { incr round } {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 / [sta::time_ui_sta 1] }] \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      dict set ends [get_full_name $pin] $pin
+    }
+    if { [dict size $ends] == 0 } {
+      break
+    }
+    dict for {name pin} $ends {
+      set setup_path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if { [llength $setup_path] && [get_property [lindex $setup_path 0] slack] * [sta::time_ui_sta 1] * 1e12 < $::env(ECO_SETUP_MARGIN) + 15 } {
+        puts $summary "hold end $name left alone: its setup slack is under [expr { $::env(ECO_SETUP_MARGIN) + 15 }] ps"
+        continue
+      }
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -location [pin_location $pin] \
+        -buffer_name hold_eco -net_name hold_eco
+      incr added
+    }
+    puts $summary "hold round $round: [dict size $ends] ends under [set ::env(ECO_HOLD_MARGIN)] ps, $added buffers so far"
+  }
 
   # only new and resized cells are legalized, the rest keep their places and wires
   set held {}
