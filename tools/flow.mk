@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/$(LAYOUT_DESIGN)_$(LAYOUT_VARIANT).png: $(LAYOUT_RESULTS)/3_6_glob
 		PICTURE_DEF=$(LAYOUT_RESULTS)/3_6_global_route.def PICTURE_WIDTH=2400
 
 # clock tree, with repair at both corners once the SDC is read against the built tree
-LAYOUT_CTS_SCRIPTS = $(addprefix $(CURDIR)/flow/,cts_pre.tcl cts_post.tcl clock_report.tcl) $(LAYOUT_CONFIG)
+LAYOUT_CTS_SCRIPTS = $(addprefix $(CURDIR)/flow/,cts_pre.tcl cts_post.tcl scan_reorder.tcl clock_report.tcl) $(LAYOUT_CONFIG)
 
 .PHONY: layout-cts
 
