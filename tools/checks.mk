@@ -140,3 +140,31 @@ targets-check:
 	echo "targets-check: outline, start utilization, signal layers and bench figures"; \
 	$(check_targets) --def $(TARGETS_DEF) --netlist $(TARGETS_START_NETLIST) --reports $(TARGETS_REPORTS) || status=1; \
 	exit $$status
+
+# agreement of the hand-off views: ports, pin shapes, supplies, the models' port timing
+# against the routed block at each corner, and the integration SDC read on the final
+# netlist; first on a copy whose abstract has one pin moved by two tracks
+VIEWS_CHECK_DIR ?= $(LAYOUT_VIEWS)_check
+VIEWS_SLOW_LIBS = $(SYNTH_LIBS)
+VIEWS_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+VIEWS_MOVED_PIN = llr_data[0]
+
+check_views = python3 flow/check_views.py --design $(LAYOUT_DESIGN) --def $(LAYOUT_RESULTS)/6_final.def \
+	--odb $(LAYOUT_FINAL_DB) --timer $(LAYPNR) --sta sta --threads $(CHECKS_THREADS) \
+	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS)
+
+.PHONY: views-check
+
+views-check: $(LAYOUT_VIEW_FILES)
+	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)/moved/views
+	@echo "views-check: a copy with $(VIEWS_MOVED_PIN) moved in the abstract must fail"
+	ln -s $(LAYOUT_VIEW_FILES) $(VIEWS_CHECK_DIR)/moved/views/
+	rm $(VIEWS_CHECK_DIR)/moved/views/$(LAYOUT_DESIGN).lef
+	awk '$$1 == "PIN" { pin = $$2 } pin == "$(VIEWS_MOVED_PIN)" && $$1 == "RECT" { $$3 += 0.192; $$5 += 0.192 } { print }' \
+		$(LAYOUT_VIEW).lef > $(VIEWS_CHECK_DIR)/moved/views/$(LAYOUT_DESIGN).lef
+	if $(check_views) --views $(VIEWS_CHECK_DIR)/moved/views --work $(VIEWS_CHECK_DIR)/moved \
+		> $(VIEWS_CHECK_DIR)/moved.log 2>&1; then echo "views-check passed a moved pin"; exit 1; fi
+	grep -F 'MISS LEF pin $(VIEWS_MOVED_PIN)' $(VIEWS_CHECK_DIR)/moved.log || { cat $(VIEWS_CHECK_DIR)/moved.log; exit 1; }
+	grep 'VIEWS CHECK' $(VIEWS_CHECK_DIR)/moved.log
+	@echo "views-check: $(LAYOUT_VIEWS)"
+	$(check_views) --views $(LAYOUT_VIEWS) --work $(VIEWS_CHECK_DIR)/views

@@ -127,24 +127,41 @@ $(LAYOUT_DIR)/final.v: $(LAYOUT_LOGS)/6_report.log
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
 	cp $< $@
 
-# hand-off views: abstract, timing models one corner a session, netlist, SPEF and SDC
+# hand-off views from the final database:
+# GDS, abstract, netlist with supplies, timing model and SPEF of each corner (one corner a
+# session), integration SDC of each mode and the pin order
+LAYOUT_FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_VIEWS = $(LAYOUT_DIR)/views
-LAYOUT_VIEW_FILES = $(addprefix $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN),_slow.lib _fast.lib .lef .v .spef .sdc)
+LAYOUT_VIEW = $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)
+LAYOUT_VIEW_FILES = $(addprefix $(LAYOUT_VIEW),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+	_func.sdc _shift.sdc _pins.csv)
 
 layout-views: $(LAYOUT_VIEW_FILES)
 
-$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_%.lib: $(LAYOUT_LOGS)/6_report.log $(CURDIR)/flow/views.tcl
+$(LAYOUT_FINAL_DB): $(LAYOUT_LOGS)/6_report.log
+	test -f $@
+
+$(LAYOUT_VIEW)_%.lib $(LAYOUT_VIEW)_%.spef $(LAYOUT_VIEW)_%.arrival: $(LAYOUT_FINAL_DB) $(CURDIR)/flow/views.tcl
 	mkdir -p $(LAYOUT_VIEWS)
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS)
+	test -f $(LAYOUT_VIEW)_$*.lib && test -f $(LAYOUT_VIEW)_$*.spef && test -f $(LAYOUT_VIEW)_$*.arrival
+
+$(LAYOUT_VIEW).lef $(LAYOUT_VIEW).v: $(LAYOUT_VIEW)_slow.lib
 	test -f $@
 
-$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).lef: $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)_slow.lib
-	test -f $@
-
-$(LAYOUT_VIEWS)/$(LAYOUT_DESIGN).%: $(LAYOUT_LOGS)/6_report.log
+$(LAYOUT_VIEW).gds: $(LAYOUT_FINAL_DB)
 	mkdir -p $(LAYOUT_VIEWS)
-	cp $(LAYOUT_RESULTS)/6_final.$* $@
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+$(LAYOUT_VIEW)_pins.csv: $(LAYOUT_FINAL_DB) $(CURDIR)/flow/pin_order.py
+	mkdir -p $(LAYOUT_VIEWS)
+	python3 $(CURDIR)/flow/pin_order.py $(LAYOUT_RESULTS)/6_final.def --out $@
+
+$(LAYOUT_VIEW)_%.sdc: $(CURDIR)/constraints/%.sdc $(LAYOUT_VIEW)_slow.arrival $(LAYOUT_VIEW)_fast.arrival \
+		$(CURDIR)/flow/integration_sdc.py
+	python3 $(CURDIR)/flow/integration_sdc.py $< --slow $(LAYOUT_VIEW)_slow.arrival \
+		--fast $(LAYOUT_VIEW)_fast.arrival --out $@
 
 # picture of the final layout, drawn by OpenROAD from the DEF
 layout-image: $(CURDIR)/doc/layout.png
