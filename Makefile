@@ -8,7 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 
-.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census
+.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -20,6 +20,11 @@ help:
 	@echo "make early-place   sign-off's early checks on the placed design"
 	@echo "make equivalence-place  equivalence of the placed netlist with the RTL"
 	@echo "make checks        scan shift, four-state reset and target checks"
+	@echo "make signoff       every stage to the GDS, the sign-off command, then the checks"
+	@echo "make layout-views  hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order"
+	@echo "make views-check   agreement of the hand-off views"
+	@echo "make cell-count    approved cell list and off-list and SLVT count of the final netlist"
+	@echo "make hold-census   hold buffers of the final netlist by kind"
 
 # reference model
 model-test:
@@ -50,10 +55,17 @@ ci:
 # then the project's own checks on the final netlist and layout
 # (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
-		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def
-	$(MAKE) --no-print-directory hold-census
+		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory cell-count hold-census || status=1; \
+	$(MAKE) --no-print-directory layout-views views-check || status=1; \
+	exit $$status
+
+# the approved cell list and the count of the final netlist: off-list cells and SLVT share
+cell-count: $(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(LAYOUT_DIR)/final.v
 
 # hold buffers of the final netlist by the kind of pin they delay
 hold-census: $(LAYOUT_DIR)/final.v
