@@ -305,6 +305,67 @@ def bcc_small(case):
     return "Three short blocks (rates 1/2, 3/4 and 5/6)."
 
 
+# ACS node whose comparison of predecessors 2 and 3 the bcc_close blocks depend on
+CLOSE_STATE = 51
+
+
+def acs_steps_faulted(llrs, state):
+    # bcc.acs_steps with bit 6 of the half branch difference of predecessors 2 and 3 cleared at one state
+    steps = len(llrs) // 4
+    metric = np.full(bcc.STATES, bcc.METRIC_START_OTHER, dtype=np.int64)
+    metric[0] = 0
+    tag = np.arange(bcc.STATES, dtype=np.int64)
+    decisions = np.zeros((steps, bcc.STATES), dtype=np.int64)
+    tag_state0 = np.zeros(steps, dtype=np.int64)
+    lanes = np.arange(bcc.STATES)
+    for step in range(steps):
+        bm = bcc.branch_metrics(*llrs[4 * step:4 * step + 4])
+        candidate = (metric[bcc.PREDECESSOR] + bm[bcc.BRANCH]) & bcc.METRIC_MASK
+        first = np.where(bcc.beats(candidate[:, 1], candidate[:, 0]), 1, 0)
+        second = np.where(bcc.beats(candidate[:, 3], candidate[:, 2]), 3, 2)
+
+        half = ((bm[bcc.BRANCH[state, 2]] - bm[bcc.BRANCH[state, 3]]) // 2) & 0xFF
+        if half & 0x40:
+            difference = (candidate[state, 2] - candidate[state, 3] - 128) & bcc.METRIC_MASK
+            second[state] = 3 if difference & bcc.METRIC_SIGN else 2
+
+        first_value = candidate[lanes, first]
+        second_value = candidate[lanes, second]
+        winner = np.where(bcc.beats(second_value, first_value), second, first)
+        winning_predecessor = bcc.PREDECESSOR[lanes, winner]
+        if step % bcc.WINDOW_STEPS == 0:
+            tag = winning_predecessor.copy()
+        else:
+            tag = tag[winning_predecessor]
+        metric = candidate[lanes, winner]
+        decisions[step] = winner
+        tag_state0[step] = tag[0]
+    return decisions, tag_state0
+
+
+def bcc_close(case):
+    # keep blocks whose decoded bits change when that one comparison is disturbed
+    for number, near in enumerate((122, 250)):
+        payload_bits = valid_payload("1/2", near)
+        tries = 0
+        while True:
+            tries += 1
+            if tries > 4000:
+                raise RuntimeError(f"no block of {payload_bits} bits depends on the comparison at state {CLOSE_STATE}")
+            trial = Case("trial", case.llr_shift, int(case.generator.integers(1 << 30)))
+            llrs = trial.bcc("1/2", payload_bits, 2.0, 0)
+            y = fec_model.scale(llrs, case.llr_shift)
+            full = bcc.depuncture(y, payload_bits + bcc.TAIL, "1/2")
+            faulted = bcc.traceback(*acs_steps_faulted(full, CLOSE_STATE))[:payload_bits]
+            if (faulted != bcc.decode(y, payload_bits, "1/2")).any():
+                break
+        case.add_codeword(llrs, fec_model.bcc_descriptor("1/2", payload_bits), number)
+        case.sent.append(trial.sent[0])
+    return (f"Two rate-1/2 blocks at Eb/N0 2 dB, chosen so that their decoded bits change when the ACS node of "
+            f"state {CLOSE_STATE} loses bit 6 of the half branch difference between predecessors 2 and 3. That "
+            "changes a decision only where the two candidates come within 128 of each other.")
+
+
 def mixed(case):
     case.bcc("1/2", 250, 3.0, 0)
     case.ldpc(54, "2/3", 3.5, 1)
@@ -384,6 +445,7 @@ CASES = [
     ("bcc_long", 1, bcc_long),
     ("bcc_b2b", 1, bcc_b2b),
     ("bcc_small", 1, bcc_small),
+    ("bcc_close", 1, bcc_close),
     ("mixed", 1, mixed),
     ("framing", 1, framing),
 ]

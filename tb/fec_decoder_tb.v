@@ -978,6 +978,7 @@ task test_bcc_rates;
     begin
         codeword_stall = 200;
         run_case("bcc_rates", 1'b0);
+        run_case("bcc_close", 1'b0);
         final_checks;
     end
 endtask
