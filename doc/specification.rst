@@ -958,69 +958,102 @@ the Q FIFO has 23 entries. The synthesis of commit bcab5fe counts 96,932 instanc
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - unit
-     - commit 1e61109
-     - commit bcab5fe
+     - synthesis, commit 1e61109
+     - synthesis, commit bcab5fe
+     - placement, commit 70a0dc2
    * - ``ldpc_engine``
      - 107,931
      - 86,127
+     - 86,247
    * - of which the 81 lanes without their ACS nodes
      - 58,899
      - 46,223
+     - 46,194
    * - of which the 64 ACS nodes
      - 20,078
      - 12,501
+     - 12,385
    * - of which the rest of the lane pool
      - 10,211
      - 8,963
+     - 8,547
    * - of which ``shift_network``
      - 5,857
      - 5,780
+     - 5,778
    * - of which ``layer_scheduler``
      - 5,804
      - 5,724
+     - 5,712
    * - of which ``posterior_memory``
      - 3,128
      - 3,127
+     - 3,224
    * - of which ``posterior_loader``
      - 1,957
      - 1,949
+     - 1,937
    * - of which ``check_memory``
      - 990
      - 1,090
+     - 1,707
    * - of which other logic of the engine
      - 1,007
      - 770
+     - 763
    * - ``bcc_engine``
      - 4,887
      - 4,743
+     - 4,843
    * - ``llr_ingress``
      - 2,680
+     - 2,495
      - 2,495
    * - ``output_packer``
      - 2,078
      - 2,009
+     - 2,007
    * - top level
      - 775
      - 340
+     - 320
    * - ``llr_staging``
      - 758
      - 745
+     - 873
    * - ``register_block``
      - 465
      - 462
+     - 461
    * - ``reset_sync`` (two)
      - 11
      - 11
+     - 11
+   * - buffers added by placement (repair, ``scan_en`` tree, ports)
+     - -
+     - -
+     - 8,365
+   * - scan lockup latches
+     - -
+     - -
+     - 4
    * - total
      - 119,585
      - 96,932
+     - 105,622
 
 The layout adds buffers and repair cells. The first full placement held
-130,022 standard cells besides its taps and end caps, above the ceiling,
-so the count must be read again after each layout.
+130,022 standard cells besides its taps and end caps, above the ceiling.
+The placement of the frozen RTL holds 105,622 cells besides taps and end
+caps, and the routed layout of the same commit 107,749 instances,
+23 macros among them, after the clock tree, its repair and the hold
+buffers. This is the planned size of the block: about 97,000 instances
+after synthesis and 108,000 routed. The requirement's figure of about
+50,000 instances was an estimate made before the RTL existed, and the count
+stays listed against it as an open item.
 
 With 64 lanes each z = 81 layer takes two passes, and the requirements let
 the z = 81 latency and interval scale to match. The 17 rows outside a pass
