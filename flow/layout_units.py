@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Placement of the routed block coloured by unit, with the macros named and a legend."""
+
+# writes doc/layout_units.png through the layout-units-image target
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+# legend text, colour and instance-name prefixes, west to east
+UNITS = [
+    ("LLR ingress", 0x1F77B4, ["u_ingress"]),
+    ("staging", 0x17BECF, ["u_staging"]),
+    ("posterior memory", 0x2CA02C, ["u_ldpc.u_posterior"]),
+    ("loader and shift", 0xBCBD22, ["u_ldpc.u_loader", "u_ldpc.u_shift"]),
+    ("lane pool", 0xFFAA55, ["u_ldpc.u_lanes"]),
+    ("check memory", 0xD62728, ["u_ldpc.u_check"]),
+    ("scheduler", 0x9467BD, ["u_ldpc.u_scheduler"]),
+    ("BCC engine", 0x8C564B, ["u_bcc"]),
+    ("output packer", 0xE377C2, ["u_packer"]),
+    ("registers and resets", 0x1A1A66, ["u_registers", "u_core_reset", "u_cfg_reset"]),
+]
+OTHER = ("clock tree, buffers, taps", 0xC8C8C8)
+SKIPPED = re.compile(r"^(FILLER|DECAP)")
+
+MACRO_WORDS = {"u_posterior": "post", "u_check": "check", "u_staging": "stage",
+               "u_survivor_memory": "surv"}
+SWAPPED = {"E", "W", "FE", "FW"}
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_components(path):
+    units = die = None
+    components = []
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                die = [int(v) for v in re.findall(r"-?\d+", line)]
+            elif line.startswith("COMPONENTS"):
+                break
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                return units, die, components
+            statement += line
+            if not statement.rstrip().endswith(";"):
+                continue
+            match = COMPONENT.search(statement)
+            statement = ""
+            if match:
+                name, master, x, y, orient = match.groups()
+                components.append((name.lstrip("\\").replace("\\", ""), master, int(x), int(y), orient))
+    raise ValueError(f"{path}: no end of COMPONENTS")
+
+
+def unit_of(name):
+    for index, (_, _, prefixes) in enumerate(UNITS):
+        if any(name.startswith(prefix + ".") for prefix in prefixes):
+            return index
+    return len(UNITS)
+
+
+def macro_label(name):
+    parts = name.split(".")
+    for position, part in enumerate(parts[:-1]):
+        if part in MACRO_WORDS:
+            detail = parts[position + 1]
+            detail = re.sub(r"^bank\[(\d+)\]$", r"\1", detail)
+            return f"{MACRO_WORDS[part]} {detail.removeprefix('u_')}"
+    return parts[0]
+
+
+def mix(colour, weight):
+    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
+    channels = [round(c + (255 - c) * weight) for c in channels]
+    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--width", type=int, default=1000)
+args = parser.parse_args()
+
+view = lay.LayoutView()
+layout = view.cellview(view.create_layout(False)).layout()
+top = layout.create_cell("units")
+sizes = read_sizes(args.lef)
+
+# one layer a unit, then macros, labels and the die outline
+cells = [layout.layer(index, 0) for index in range(len(UNITS) + 1)]
+macros = [layout.layer(100 + index, 0) for index in range(len(UNITS) + 1)]
+labels = layout.layer(200, 0)
+outline = layout.layer(201, 0)
+
+scale, die, components = read_components(args.def_file)
+layout.dbu = 1.0 / scale
+macro_texts = []
+for name, master, x, y, orient in components:
+    if SKIPPED.match(master):
+        continue
+    width, height = sizes[master]
+    if orient in SWAPPED:
+        width, height = height, width
+    box = db.Box(x, y, x + round(width * scale), y + round(height * scale))
+    unit = unit_of(name)
+    if master.startswith("fakeregfile"):
+        top.shapes(macros[unit]).insert(box)
+        macro_texts.append((macro_label(name), box))
+    else:
+        top.shapes(cells[unit]).insert(box)
+
+font = db.TextGenerator.default_generator()
+
+
+def write(text, x, y, height, vertical=False):
+    shape = font.text(text, layout.dbu, height)
+    if vertical:
+        shape.transform(db.Trans(db.Trans.R90))
+    shape.move(x, y)
+    top.shapes(labels).insert(shape)
+
+
+# macro names run up the macro, centred
+for text, box in macro_texts:
+    height = min(box.width() / scale * 0.55, 4.5)
+    extent = font.text(text, layout.dbu, height).bbox()
+    top_x = box.center().x + extent.height() // 2
+    write(text, top_x, box.center().y - extent.width() // 2, height, vertical=True)
+
+die_box = db.Box(*die)
+top.shapes(outline).insert(die_box)
+
+# legend in rows of three under the die
+entries = [(text, colour) for text, colour, _ in UNITS] + [OTHER]
+text_height = 4.5
+row_pitch = round(8 * scale)
+column_pitch = die_box.width() // 3
+legend_top = die_box.bottom - round(4 * scale)
+for index, (text, colour) in enumerate(entries):
+    x = die_box.left + (index % 3) * column_pitch
+    y = legend_top - (index // 3 + 1) * row_pitch
+    swatch = round(text_height * scale)
+    top.shapes(cells[index]).insert(db.Box(x, y, x + swatch, y + swatch))
+    write(text, x + swatch + round(2 * scale), y, text_height)
+
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
+
+# colours, each layer drawn over the ones before it
+colours = [colour for _, colour, _ in UNITS] + [OTHER[1]]
+order = [(cells[i], c, c) for i, c in reversed(list(enumerate(colours)))]
+order += [(macros[i], mix(c, 0.6), c) for i, c in enumerate(colours)]
+order += [(outline, None, 0x606060), (labels, 0x000000, 0x000000)]
+for layer, fill, frame in order:
+    info = layout.get_info(layer)
+    node = lay.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    node.dither_pattern = 0 if fill is not None else 1
+    if fill is not None:
+        node.fill_color = fill
+    node.frame_color = frame
+    node.width = 1
+    view.insert_layer(view.end_layers(), node)
+
+view.select_cell(top.cell_index(), 0)
+view.max_hier()
+picture = top.dbbox().enlarged(3, 3)
+height = round(args.width * picture.height() / picture.width())
+view.save_image_with_options(args.out, args.width, height, 0, 1, 0, picture, False)
