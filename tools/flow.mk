@@ -91,7 +91,8 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_CTS_SCRIPTS)
 	$(LAYOUT_ORFS) do-cts
 
 # global route with repair at both corners, detailed route and filler cells
-.PHONY: layout-grt layout-detail layout-eco layout-final layout-views layout-image layout-timing
+.PHONY: layout-grt layout-detail layout-eco layout-final layout-views layout-image layout-units-image \
+	layout-timing
 
 layout-grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 layout-detail: $(LAYOUT_RESULTS)/5_3_fillcell.odb
@@ -170,6 +171,16 @@ $(CURDIR)/doc/layout.png: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
 		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final PICTURE=$@ \
 		PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_WIDTH=640
+
+# placement of the final layout coloured by unit, drawn by KLayout's Python module
+LAYOUT_UNITS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeregfile_64x64.lef fakeregfile_128x64.lef)
+
+layout-units-image: $(CURDIR)/doc/layout_units.png
+
+$(CURDIR)/doc/layout_units.png: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/layout_units.py
+	python3 $(CURDIR)/flow/layout_units.py $< --lef $(LAYOUT_UNITS_LEFS) --out $@ --width 1000
 
 # sign-off's timing checks of the routed layout
 layout-timing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
