@@ -888,6 +888,13 @@ does not move.
      - register port, clocks, resets and scan pins, with
        ``register_block`` below them
 
+The placement of the frozen RTL (the layout picture by unit) keeps the
+macro rows, the west band and the lane pool as planned. The placer spreads
+the rest by its own wires: the branch metric unit stands in the west band
+beside the ingress, the traceback unit and the output packer in the middle
+of the east half, and the scheduler beside the loader in the north-west and
+in the centre.
+
 The lane pool fills the core between the macro rows. In the first full
 placement its cells stood at 0.54 of the row area over their box and at
 most 0.64 in a 10 um bin, and one global route left 25 gcell edges over by
@@ -925,11 +932,16 @@ Scan and power
 --------------
 
 All functional flops become scan flops after the floorplan. They
-are stitched by location after global placement into 16 chains whose
-lengths differ by at most one flop. A lockup latch is placed where a chain
-changes clock domain, and no chain ends on the first stage of a
-synchronizer. ``scan_en`` has a buffer tree and drives the test
-enable of each clock gate.
+are stitched by location after global placement, so that placement sees
+the scan wires, and stitched again once the clock tree is built, in the
+order of a depth-first walk of each clock's tree, nearest branch first.
+Neighbours in a chain then share a leaf buffer or a near branch, and a
+shift path needs no hold delay for the skew between far leaves. The walk
+is cut into 16 chains whose lengths differ by at most one flop. The
+``cfg_clk`` registers go into one chain as one piece, with a lockup latch
+at each change of clock domain, and no chain ends on the first stage of a
+synchronizer. ``scan_en`` has a buffer tree and drives the test enable of
+each clock gate.
 
 The power grid uses follow-pin rails on M1 and M2, straps on M5 and a mesh
 on M8 and M9, with the supply pins on M9. Each strap layer must cross the
