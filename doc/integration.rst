@@ -5,71 +5,216 @@ FEC decoder integration notes
 places sixteen of them, eight per radio. The MIMO demapper abuts the west
 edge and drives the LLR port, and the decoded bits leave on the east edge
 towards the MAC descrambler. Register access, clocks, resets and scan enter
-on the north edge.
+on the north edge. The figures below come from the release run, a whole
+sign-off of commit a690511 from a clean checkout (record
+``runs/release_1_0.rst``).
 
-Outline and pins
-----------------
+Outline and placement
+---------------------
 
-The core outline is set from the synthesized netlist by the rule in the FEC
-decoder specification, section Floorplan, at an aspect ratio of 1.6:1 with
-the long axis west to east. The first synthesis gave a core of
-289.872 x 180.900 um and a die of 292.032 x 183.060 um, and the outline is
-fixed at RTL freeze.
+The outline was fixed at RTL freeze. The core is 277.344 x 173.340 um and
+the die 279.504 x 175.500 um (49,053 um2), with 1.08 um between core and
+die on each side. The die height is 650 rows of 0.27 um.
+
+Copies are placed with their origin on the 0.054 um grid in x and on a row
+boundary in y. Only orientations R0 and MX keep the LLR port on the west
+edge. MX moves the north pins to the south edge. The abstract obstructs
+every layer from M1 to M9 over the whole die, so the SoC routes no wire
+over the block and reaches each pin at the die edge. Keep a halo of at
+least 2 um between copies and around other blocks, except on the west edge,
+where the demapper abuts and its pins face the LLR pins.
+
+Pins
+----
+
+Signal pins lie on M4 on the west and east edges and on M5 on the north
+edge, on the routing tracks of their layer. The table is taken from the pin
+order view (``fec_decoder_pins.csv``), which gives every pin with its edge,
+layer, position and order along the edge. Positions count from the die's
+lower left corner, along y on the west and east edges and along x on the
+north edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 26 10 26 26
 
    * - edge
-     - pins, in order
+     - pins
+     - layer
+     - span (um)
+     - order along the edge
    * - west
-     - the ``llr_`` port (``llr_valid``, ``llr_ready``, ``llr_data``,
-       ``llr_last``, ``llr_stream``, ``llr_desc``), centred on the lane
-       band between the two staging macros, ``llr_data`` in bit order
-   * - east
-     - the ``out_`` port (``out_valid``, ``out_ready``, ``out_data``,
-       ``out_stream``, ``out_last``, ``out_error``), centred on the lane
-       band, ``out_data`` in bit order
+     - ``llr_desc`` (24)
+     - M4
+     - 73.260 to 75.852
+     - 1 to 25
+   * - west
+     - ``llr_stream`` (2)
+     - M4
+     - 75.564 to 75.948
+     - 24 to 26
+   * - west
+     - ``llr_last``
+     - M4
+     - 77.964
+     - 27
+   * - west
+     - ``llr_valid``
+     - M4
+     - 78.444
+     - 28
+   * - west
+     - ``llr_ready``
+     - M4
+     - 78.540
+     - 29
+   * - west
+     - ``llr_data`` (64)
+     - M4
+     - 91.404 to 97.452
+     - 30 to 93
    * - north
-     - from west to east: the register port with ``cfg_clk`` and
-       ``cfg_rst_n``, then ``clk`` and ``rst_n`` in the gap between the
-       posterior macros nearest the centre, then the scan pins at the east
-       end
-   * - south
-     - none
+     - ``scan_in`` (16)
+     - M5
+     - 0.780 to 3.756
+     - 1 to 32
+   * - north
+     - ``reg_rdata`` (32)
+     - M5
+     - 1.452 to 13.932
+     - 8 to 80
+   * - north
+     - ``reg_addr`` (10)
+     - M5
+     - 2.988 to 12.204
+     - 24 to 62
+   * - north
+     - ``reg_wdata`` (32)
+     - M5
+     - 3.852 to 277.068
+     - 33 to 114
+   * - north
+     - ``cfg_clk``
+     - M5
+     - 10.284
+     - 52
+   * - north
+     - ``cfg_rst_n``
+     - M5
+     - 11.340
+     - 53
+   * - north
+     - ``reg_ack``
+     - M5
+     - 11.724
+     - 57
+   * - north
+     - ``reg_req``
+     - M5
+     - 13.260
+     - 73
+   * - north
+     - ``reg_write``
+     - M5
+     - 13.452
+     - 75
+   * - north
+     - ``rst_n``
+     - M5
+     - 86.508
+     - 81
+   * - north
+     - ``clk``
+     - M5
+     - 89.580
+     - 82
+   * - north
+     - ``scan_en``
+     - M5
+     - 131.340
+     - 83
+   * - north
+     - ``scan_out`` (16)
+     - M5
+     - 136.812 to 144.876
+     - 84 to 99
+   * - east
+     - ``out_valid``
+     - M4
+     - 109.836
+     - 1
+   * - east
+     - ``out_stream`` (2)
+     - M4
+     - 109.932 to 110.028
+     - 2 to 3
+   * - east
+     - ``out_ready``
+     - M4
+     - 110.124
+     - 4
+   * - east
+     - ``out_last``
+     - M4
+     - 110.220
+     - 5
+   * - east
+     - ``out_error``
+     - M4
+     - 110.316
+     - 6
+   * - east
+     - ``out_data`` (64)
+     - M4
+     - 110.412 to 116.460
+     - 7 to 70
 
-The north pins sit only in the gaps between the posterior macros, which
-stand flush with the north edge. The die extends 1.08 um beyond the core
-on each side.
-
-Signals and pins use M1 to M7, and M8 and M9 carry the block's power
-grid.
+The LLR port sits between the two staging macros on the west edge, and
+the output port near the middle of the east edge. The north pins
+are spread along the whole edge, because no macro stands flush with the
+north edge and the pin placer had the full width for each group. The write
+data bits 5 to 31 of the register port reach no register (the registers are
+at most five bits wide) and are spread along the north edge.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 66
+   :widths: 14 14 36 18 18
 
    * - clock
      - frequency
      - use
+     - insertion delay at SS
+     - insertion delay at FF
    * - ``clk``
      - 1.0 GHz
      - core, LLR port, output port
+     - 242.8 ps
+     - 159.2 ps
    * - ``cfg_clk``
      - 200 MHz
      - register port, asynchronous to ``clk``
+     - 91.9 ps
+     - 57.6 ps
    * - both
      - 100 MHz
      - scan shift
+     - as above
+     - as above
+
+The insertion delay is the mean clock arrival at the block's rising-edge
+registers, from the clock pin, with the routed parasitics of each corner
+(the ``.arrival`` files beside the timing models). The register files are
+clocked about 40 ps ahead of the registers that feed them, inside the
+block. The port registers of each clock lie within 15.2 ps of each other
+at SS (sign-off's port skew). The top's clock
+tree balances each copy's ``clk`` pin against the neighbours' registers with
+these figures.
 
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 30 ps of
-setup uncertainty and 10 ps of hold uncertainty on both clocks. The
-macros' clock pins are clocked about 40 ps ahead of the registers that
-drive them, inside the block's clock tree, so the SoC sees one clock input
-for each domain.
+setup uncertainty and 10 ps of hold uncertainty on both clocks.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and can be asserted and
 released at any time. Each is synchronized inside the block, and both
@@ -81,10 +226,14 @@ Resets). During scan shift both resets must be inactive.
 Constraints
 -----------
 
-The constraints are kept in ``constraints/``, one file a mode
-(``func.sdc`` and ``shift.sdc``), each arranged by clock and interface.
-The port budgets of the functional mode are the SoC's view of the block's
-neighbours.
+The integration constraints (``fec_decoder_func.sdc`` and
+``fec_decoder_shift.sdc``) are written from the block's own constraints of
+each mode and read on their own in any STA session. They give the clocks,
+the port budgets as plain numbers, the case analysis on ``scan_en`` and
+the exceptions, each with its reason. The budgets below count from the
+neighbours' clock, and the integration constraints count them from the
+block's clock pin by adding the insertion delay above (the slow figure for
+maximum delays, the fast one for minimum delays).
 
 .. list-table::
    :header-rows: 1
@@ -118,86 +267,110 @@ neighbours.
 
 The requirements give no budget for ``llr_ready`` and ``out_ready``.
 ``llr_ready`` takes the west output budget, and ``out_ready`` takes 0.5 ns
-because it comes from the east neighbour over a long wire. The constraints
-drive each input with a ``BUFx4_ASAP7_75t_R``. Inputs are registered next
-to their pins and outputs leave from registers, so the budgets hold for any
-neighbour that meets them.
+because it comes from the east neighbour over a long wire. Inputs are
+registered next to their pins and outputs leave from registers, so the
+budgets hold for any neighbour that meets them.
 
 The resets and the paths between ``clk`` and ``cfg_clk`` pass through
 synchronizers. Their setup is bounded by one core period (1.0 ns) and they
 have no hold check. In shift mode the functional ports carry no data, and
-they are not timed. ``scan_en`` is held at 0 in the functional sign-off
-and at 1 in the shift sign-off. Cells have a 5% derate for on-chip
-variation, and the SRAM macros, whose timing view is typical only, have
-10%.
+they are not timed. ``scan_en`` is held at 0 in the functional mode and at
+1 in shift mode. Cells have a 5% derate for on-chip variation, and the
+register files, whose timing view is typical only, have 10%.
 
 Scan
 ----
 
-The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``,
-whose lengths differ by at most one flop. ``scan_en`` is 1 in shift mode
-and 0 in functional mode, and it also opens all clock gates of the block.
-Chains that cross between the two clock domains have a lockup latch at the
-crossing, so both clocks can shift together at 100 MHz. ``scan_out`` is
-driven only in the layout, where the chains are stitched, and reads 0 in
-RTL simulation.
+The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, of
+1,844 and 1,845 flops, 29,512 in all. The chains are
+stitched after the clock tree in the order of a walk of the tree, so that
+neighbours in a chain share a leaf buffer. The 66 ``cfg_clk`` registers
+form one piece of chain 15, with a lockup latch at each change of clock
+(two in all, ``scan_lockup_*``), so both clocks can shift together at
+100 MHz. Every chain starts and ends on a ``clk`` register.
+
+``scan_en`` is 1 in shift mode and 0 in functional mode, and it also opens
+every clock gate of the block. It drives a buffer tree inside the block and
+is timed as an input of ``clk`` with the scan budget of 4.0 ns, so it must
+be settled 4.0 ns after the ``clk`` edge before the next edge at 100 MHz.
+``scan_out`` is driven only in the layout and reads 0 in RTL simulation.
 
 Power
 -----
 
-The supply pins are on M9, on the block's M8 and M9 mesh, which the core's
-M5 straps reach through stacked vias. The static IR drop inside the block
-stays at or under 3% of each rail at the power of the sustained workload
-run, with 3 mW taken for each of the 11 64x64 macros and 4 mW for each of
-the 12 128x64 macros (81 mW in all). The drop of the SoC grid adds to that
-of the block, so the SoC must keep its share of the rail's budget above
-the M9 pins.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.7 um wide
+at a 5.4 um pitch, on an M8 and M9 mesh that the core's M5 straps reach
+through stacked vias. The static drop analysis assumed bumps of 16 um over
+the block: each rail's bumps stand 43.2 um apart in rows 45 um apart, with
+the VSS rows halfway between the VDD rows, and each bump feeds every M9
+strap of its rail under it at three points. The SoC's bump plan must give
+each copy the same or denser feeds. With them the drop inside the block is
+1.78% of VDD and 2.08% of VSS, against the 3% limit. The drop of
+the SoC grid adds to that of the block, so the SoC must keep its share of
+each rail's budget above the M9 pins.
+
+The block draws 243.8 mW on the sustained workload run at 1.0 GHz and
+TT. The register files account for 208.5 mW of it: their Liberty
+power, plus the specification's 3 mW for each of the 11 64x64 macros and
+4 mW for each of the 12 128x64 macros (81 mW), which sign-off adds on top.
+The standard cells draw the rest, 35.3 mW.
 
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout and the installed
-tools. Each target runs the stages that it needs, from the cell list and
-synthesis through floorplan, placement, clock tree, routing and the repair
-on extracted wires.
+The Makefile builds every view from a clean checkout and the installed
+tools. ``make layout-views`` runs the stages that it needs, from the cell
+list and synthesis through floorplan, placement, clock tree, routing and
+the repair on extracted wires, and writes the views to
+``build/layout/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 20 30
+   :widths: 16 54 30
 
    * - view
      - content
-     - make target
      - file
    * - GDS
-     - routed layout with the macros merged
-     - ``layout-final``
-     - ``build/layout/final.gds``
+     - routed layout merged with the cells' GDS; the register files stay
+       empty cells, because the kit gives them no GDS
+     - ``fec_decoder.gds``
    * - LEF
-     - abstract with pins, obstructions and supply pins
-     - ``layout-views``
-     - ``build/layout/views/fec_decoder.lef``
+     - abstract: outline, signal pins on their edge and layer, ``VDD``
+       and ``VSS`` on M9, obstructions on M1 to M9
+     - ``fec_decoder.lef``
    * - Liberty
-     - timing models of the block at SS and FF
-     - ``layout-views``
-     - ``fec_decoder_slow.lib`` and ``fec_decoder_fast.lib`` beside it
+     - timing models at SS (0.63 V, 100 C) and FF, each written in a
+       session with only its corner loaded, with the arcs of every port
+       against its clock and the clock pins
+     - ``fec_decoder_slow.lib``, ``fec_decoder_fast.lib``
    * - netlist
-     - routed Verilog netlist, scan chains stitched
-     - ``layout-views``
-     - ``fec_decoder.v`` beside it
+     - routed Verilog netlist with supply pins, taps and decaps, fillers
+       left out, scan chains stitched
+     - ``fec_decoder.v``
    * - SPEF
-     - parasitics extracted from the routed layout
-     - ``layout-views``
-     - ``fec_decoder.spef`` beside it
+     - parasitics of the routed layout at the slow and fast corners
+     - ``fec_decoder_slow.spef``, ``fec_decoder_fast.spef``
    * - SDC
-     - functional constraints as the layout read them
-     - ``layout-views``
-     - ``fec_decoder.sdc`` beside it
+     - integration constraints of each mode
+     - ``fec_decoder_func.sdc``, ``fec_decoder_shift.sdc``
+   * - pin order
+     - one row a pin: edge, layer, position and order along the edge
+     - ``fec_decoder_pins.csv``
 
-The constraints of both modes are kept in ``constraints/``. The SRAM macros
-of the kit have a typical-only Liberty model. Figures that rest on it,
-macro paths in the block's Liberty views among them, are estimates and
-carry a 10% derate.
+ASAP7 has one set of extraction rules, so the two SPEF files differ only
+by rounding. The register files have a typical-only Liberty model, and
+figures that rest on it, macro paths in the block's timing models among
+them, are estimates. The timing models carry no derate, and the top
+applies its own. The models' input arcs are 12 to 28 ps more pessimistic
+than the routed block's own timing (views check of the release run).
+
+``make views-check`` checks that the views agree: the same ports in the
+netlist, LEF, both models, DEF and pin order, every LEF pin shape equal to
+the DEF's, each model's port arcs within 35 ps tighter and 3 ps looser
+than the flat routed block at its corner, and both integration
+constraints read on the final netlist without a warning. It first runs on
+a copy whose abstract has one pin moved, which must fail.
 
 Checks
 ------
@@ -219,19 +392,28 @@ Checks
      - the RTL from X through both resets, on the RTL and on two damaged
        copies that must fail
    * - ``scan-check``
-     - every scan chain of the placed netlist traced and shifted, with
-       ``cfg_clk`` 3 ns late and 3 ns early, after damaged copies that
-       must fail
+     - every scan chain of a netlist traced and shifted, with ``cfg_clk``
+       3 ns late and 3 ns early, after damaged copies that must fail
    * - ``targets-check``
      - approved cells, floorplan check, outline, start utilization, signal
        layers and the bench figures against the limits, after damaged
        cases that must fail
+   * - ``cell-count``
+     - the approved cell list built from the kit's Liberty, then the
+       off-list count and SLVT share of the final netlist, after damaged
+       netlists that must fail
+   * - ``hold-census``
+     - hold buffers of the final netlist by the kind of pin they delay
    * - ``checks``
      - ``scan-check``, ``four-state`` and ``targets-check``
    * - ``layout-timing``
      - sign-off's timing checks of the routed layout
+   * - ``views-check``
+     - agreement of the hand-off views
    * - ``signoff``
-     - the whole sign-off
+     - every stage to the GDS, the whole sign-off, then ``checks`` on the
+       final netlist and DEF, ``cell-count``, ``hold-census``, the views
+       and ``views-check``
    * - ``ci``
      - the steps of continuous integration, from the model self-test to
        ``targets-check``
