@@ -140,3 +140,13 @@ the stage did not produce the figure.
      - 0
      - 19,931
      - supply_mesh.rst
+   * - scan chains stitched again after the clock tree, hold repair only where needed; release run from a clean checkout
+     - a690511
+     - GDS, whole sign-off, views
+     - +44.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 19,171
+     - release_1_0.rst
