@@ -228,7 +228,8 @@ Constraints
 
 The integration constraints (``fec_decoder_func.sdc`` and
 ``fec_decoder_shift.sdc``) are written from the block's own constraints of
-each mode and read on their own in any STA session. They give the clocks,
+each mode and read on their own in any STA session. Like the kit's Liberty,
+they give times in ps and loads in fF. They give the clocks,
 the port budgets as plain numbers, the case analysis on ``scan_en`` and
 the exceptions, each with its reason. The budgets below count from the
 neighbours' clock, and the integration constraints count them from the
