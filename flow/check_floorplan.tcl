@@ -297,6 +297,42 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# north groups: each within its own free stretch, in the order register, clocks, scan
+set groups [north_groups]
+set spans [dict create]
+foreach bterm [$block getBTerms] {
+  set group [north_group_of [$bterm getName]]
+  if { $group == "" || [llength [$bterm getBPins]] == 0 } {
+    continue
+  }
+  set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+  set x0 [to_um [$box xMin]]
+  set x1 [to_um [$box xMax]]
+  lassign [dict get $groups $group] low high
+  if { $x0 < $low - 0.001 || $x1 > $high + 0.001 } {
+    miss "port [$bterm getName] at [format %.3f $x0] um is outside the $group stretch [format %.3f-%.3f $low $high]"
+  }
+  if { [dict exists $spans $group] } {
+    lassign [dict get $spans $group] first last
+    dict set spans $group [list [expr { min($first, $x0) }] [expr { max($last, $x1) }]]
+  } else {
+    dict set spans $group [list $x0 $x1]
+  }
+}
+set previous ""
+foreach group {register clock scan} {
+  if { ![dict exists $spans $group] } {
+    miss "north group $group has no pin"
+    continue
+  }
+  lassign [dict get $spans $group] first last
+  puts [format "north %s pins: %.3f-%.3f um, stretch %.3f-%.3f" $group $first $last {*}[dict get $groups $group]]
+  if { $previous != "" && $first <= [lindex [dict get $spans $previous] 1] } {
+    miss "north group $group overlaps the $previous group"
+  }
+  set previous $group
+}
+
 # power: supply pins on M9, rails on M1 and M2, straps on M5, M8 and M9 only, and every
 # supply pin reached
 foreach net_name {VDD VSS} {

@@ -56,6 +56,7 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export WEST_BAND ?= 24.0
 export EAST_BAND ?= 20.0
 export PIN_CHANNEL ?= 20.0
+export NORTH_STRETCH_MIN ?= 4.0
 export LANE_ORDER ?= straight
 export TAP_DISTANCE ?= 25
 export ROW_MIN_WIDTH ?= 14.0
@@ -92,8 +93,9 @@ export HOLD_SLACK_MARGIN ?= 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
-# repair on extracted wires after routing, where these margins are missed
+# repair on extracted wires after routing, where these margins are missed; sign-off read
+# hold at FF about 1 ps below the flow, so the hold margin keeps 2 ps above its +5 ps target
 export ECO_SETUP_MARGIN ?= 5
-export ECO_HOLD_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 7
 export ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 export ECO_HOLD_ROUNDS ?= 4

@@ -147,6 +147,71 @@ proc east_pin_span { } {
   return [list [expr { $centre - $half }] [expr { $centre + $half }]]
 }
 
+# free stretches of the north edge: the top edge less every macro whose halo reaches it
+proc north_stretches { } {
+  lassign [core_box] xl yl xh yh
+  set halo $::env(MACRO_HALO)
+  set covered {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] != "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [to_um [$box yMax]] + $halo >= $yh - 0.01 } {
+      lappend covered [list [expr { [to_um [$box xMin]] - $halo }] [expr { [to_um [$box xMax]] + $halo }]]
+    }
+  }
+  set free {}
+  set start 0.0
+  foreach interval [lsort -real -index 0 $covered] {
+    lassign $interval low high
+    if { $low - $start >= $::env(NORTH_STRETCH_MIN) } {
+      lappend free [list $start $low]
+    }
+    set start [expr { max($start, $high) }]
+  }
+  set east [to_um [[[ord::get_db_block] getDieArea] xMax]]
+  if { $east - $start >= $::env(NORTH_STRETCH_MIN) } {
+    lappend free [list $start $east]
+  }
+  return $free
+}
+
+# north pin groups and their stretches: the register port and its clock at the west end,
+# beside the register block; clk and rst_n in the stretch nearest the core's centre, above
+# the clock tree's root; scan at the east end
+proc north_groups { } {
+  lassign [core_box] xl yl xh yh
+  set free [north_stretches]
+  if { [llength $free] < 3 } {
+    utl::error FLW 931 "the north edge has [llength $free] free stretches, three needed"
+  }
+  set centre [expr { ($xl + $xh) / 2 }]
+  set inner [lrange $free 1 end-1]
+  set clock_span [lindex $inner 0]
+  foreach interval $inner {
+    set middle [expr { ([lindex $interval 0] + [lindex $interval 1]) / 2 }]
+    set best [expr { ([lindex $clock_span 0] + [lindex $clock_span 1]) / 2 }]
+    if { abs($middle - $centre) < abs($best - $centre) } {
+      set clock_span $interval
+    }
+  }
+  return [dict create register [lindex $free 0] clock $clock_span scan [lindex $free end]]
+}
+
+proc north_group_of { port } {
+  if { [string match reg_* $port] || $port in {cfg_clk cfg_rst_n} } {
+    return register
+  }
+  if { $port in {clk rst_n} } {
+    return clock
+  }
+  if { [string match scan_* $port] } {
+    return scan
+  }
+  return ""
+}
+
 # scan structure
 
 proc is_port { object } {
