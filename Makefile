@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/trial.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count
 
@@ -23,6 +24,7 @@ help:
 	@echo "make signoff       every stage to the GDS, the sign-off command, then the checks"
 	@echo "make layout-views  hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order"
 	@echo "make views-check   agreement of the hand-off views"
+	@echo "make integration-trial  one copy of the block's abstract routed and timed in a small top"
 	@echo "make cell-count    approved cell list and off-list and SLVT count of the final netlist"
 	@echo "make hold-census   hold buffers of the final netlist by kind"
 
@@ -52,7 +54,7 @@ ci:
 	bash tests/ci_steps.sh
 
 # the whole sign-off: every stage from the cell list to the GDS, the sign-off command,
-# then the project's own checks on the final netlist and layout
+# then the project's own checks on the final netlist and layout, the views and the integration trial
 # (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 	status=0; \
@@ -61,6 +63,7 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory cell-count hold-census || status=1; \
 	$(MAKE) --no-print-directory layout-views views-check || status=1; \
+	$(MAKE) --no-print-directory integration-trial || status=1; \
 	exit $$status
 
 # the approved cell list and the count of the final netlist: off-list cells and SLVT share

@@ -11,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_order import read_def_pins, pin_rows  # noqa: E402
+from abstract_lef import pin_openings  # noqa: E402
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
@@ -187,10 +188,17 @@ def parse_slack(value):
 
 
 def compare_sdc(path, out):
-    """The functional integration constraints without drivers and derates, for both timers alike."""
+    """The functional integration constraints without drivers, for both timers alike.
+
+    The derates stay on both sides. The model was written under them, and its setup and hold arcs
+    carry them already, which cell delay derates leave untouched; its clock-to-output arcs are plain
+    delays, which take the derate at the top as the block's own paths do.
+    """
     with open(path) as handle:
         lines = handle.readlines()
-    kept = [line for line in lines if not line.lstrip().startswith(("set_driving_cell", "set_timing_derate"))]
+    kept = [line for line in lines if not line.lstrip().startswith("set_driving_cell")]
+    if len(kept) == len(lines) or not any(line.lstrip().startswith("set_timing_derate") for line in kept):
+        raise ValueError(f"{path}: no set_driving_cell or no set_timing_derate line")
     with open(out, "w") as handle:
         handle.writelines(kept)
 
@@ -249,10 +257,13 @@ def main():
     parser.add_argument("--sta", required=True, help="OpenSTA")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
-    parser.add_argument("--tighter", type=float, default=35.0,
+    # with the same constraints on both sides only the table lookups of loads and slews differ
+    # (within 0.4 ps on the 1.0 views), so a port more than 1 ps off is the model's fault
+    parser.add_argument("--tighter", type=float, default=1.0,
                         help="ps by which a model's port slack may fall short of the block's")
-    parser.add_argument("--looser", type=float, default=3.0,
+    parser.add_argument("--looser", type=float, default=1.0,
                         help="ps by which a model's port slack may exceed the block's")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers' spacing")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -360,12 +371,25 @@ def main():
     metals = {f"M{level}" for level in range(1, 10)}
     if not metals <= obstructions:
         check.miss(f"LEF obstructions lack {' '.join(sorted(metals - obstructions))}")
+    try:
+        openings = pin_openings(files["lef"], args.tech_lef, args.design)
+    except (OSError, ValueError) as error:
+        openings = [f"unreadable: {error}"]
+    for text in openings:
+        check.miss(f"abstract opening: {text}")
+    if not openings:
+        print("abstract openings: every signal pin open on its own layer, supply pins open on M9")
     if gds_head != b"\x00\x06\x00\x02":
         check.miss(f"{files['gds']} does not begin with a GDS header")
 
     # block and model timed alike, one corner a session
     compare = os.path.join(args.work, "compare.sdc")
-    compare_sdc(files["sdc_func"], compare)
+    try:
+        compare_sdc(files["sdc_func"], compare)
+    except (OSError, ValueError) as error:
+        check.miss(f"integration SDC: {error}")
+        print("VIEWS CHECK FAIL")
+        return 1
     wrapper(args.design, netlist, os.path.join(args.work, "wrapper.v"))
     flat_logs = {}
     for corner in CORNERS:

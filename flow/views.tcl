@@ -71,8 +71,9 @@ foreach clock [all_clocks] {
 close $arrivals
 
 # abstract, and the netlist with supplies, once; fillers hold no devices
+# the abstract obstructs each layer over the whole die, and is cut open at the pins afterwards
 if { $view_corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/$name.lef
+  write_abstract_lef -bloat_occupied_layers $::env(OBJECTS_DIR)/${name}_bloated.lef
   set fillers {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
