@@ -148,8 +148,18 @@ $(LAYOUT_VIEW)_%.lib $(LAYOUT_VIEW)_%.spef $(LAYOUT_VIEW)_%.arrival: $(LAYOUT_FI
 		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS)
 	test -f $(LAYOUT_VIEW)_$*.lib && test -f $(LAYOUT_VIEW)_$*.spef && test -f $(LAYOUT_VIEW)_$*.arrival
 
-$(LAYOUT_VIEW).lef $(LAYOUT_VIEW).v: $(LAYOUT_VIEW)_slow.lib
+$(LAYOUT_VIEW).v: $(LAYOUT_VIEW)_slow.lib
 	test -f $@
+
+# the abstract, cut open at each signal pin and over the supply pins
+LAYOUT_OBJECTS = $(LAYOUT_DIR)/objects/asap7/$(LAYOUT_DESIGN)/$(LAYOUT_VARIANT)
+LAYOUT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+$(LAYOUT_OBJECTS)/$(LAYOUT_DESIGN)_bloated.lef: $(LAYOUT_VIEW)_slow.lib
+	test -f $@
+
+$(LAYOUT_VIEW).lef: $(LAYOUT_OBJECTS)/$(LAYOUT_DESIGN)_bloated.lef $(CURDIR)/flow/abstract_lef.py
+	python3 $(CURDIR)/flow/abstract_lef.py $< --tech $(LAYOUT_TECH_LEF) --design $(LAYOUT_DESIGN) --out $@
 
 $(LAYOUT_VIEW).gds: $(LAYOUT_FINAL_DB)
 	mkdir -p $(LAYOUT_VIEWS)
