@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Placement of the routed block coloured by unit, with the macros named and a legend."""
+"""Placement of the routed block coloured by unit, with the macros named, the pin groups and a legend."""
 
 # writes doc/layout_units.png through the layout-units-image target
 
 import argparse
+import os
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pin_order import read_def_pins  # noqa: E402
 
 # legend text, colour and instance-name prefixes, west to east
 UNITS = [
@@ -24,6 +29,15 @@ UNITS = [
 ]
 OTHER = ("clock tree, buffers, taps", 0xC8C8C8)
 SKIPPED = re.compile(r"^(FILLER|DECAP)")
+
+# pin groups drawn as bars outside the die edge, by port name
+PIN_GROUPS = [
+    ("LLR", re.compile(r"^llr_")),
+    ("OUT", re.compile(r"^out_")),
+    ("REGISTER", re.compile(r"^(reg_|cfg_)")),
+    ("CLOCK", re.compile(r"^(clk|rst_n)$")),
+    ("SCAN", re.compile(r"^scan_")),
+]
 
 MACRO_WORDS = {"u_posterior": "post", "u_check": "check", "u_staging": "stage",
                "u_survivor_memory": "surv"}
@@ -149,6 +163,28 @@ for text, box in macro_texts:
 
 die_box = db.Box(*die)
 top.shapes(outline).insert(die_box)
+
+# pin groups: a bar just outside the edge over each group's span, named beside it
+_, _, pins = read_def_pins(args.def_file)
+bar = round(1.2 * scale)
+for text, pattern in PIN_GROUPS:
+    shapes = [shape for name, pin in pins.items() if pattern.match(name) for shape in pin["shapes"]]
+    if not shapes:
+        raise SystemExit(f"no pins of group {text} in {args.def_file}")
+    low_x = min(shape[1] for shape in shapes)
+    low_y = min(shape[2] for shape in shapes)
+    high_x = max(shape[3] for shape in shapes)
+    high_y = max(shape[4] for shape in shapes)
+    gap = round(0.6 * scale)
+    if high_y >= die_box.top:
+        top.shapes(labels).insert(db.Box(low_x, die_box.top + gap, max(high_x, low_x + bar), die_box.top + gap + bar))
+        write(text, low_x, die_box.top + 2 * gap + bar, 3.5)
+    elif low_x <= die_box.left:
+        top.shapes(labels).insert(db.Box(die_box.left - gap - bar, low_y, die_box.left - gap, high_y))
+        write(text, die_box.left - 2 * gap - bar, low_y, 3.5, vertical=True)
+    else:
+        top.shapes(labels).insert(db.Box(die_box.right + gap, low_y, die_box.right + gap + bar, high_y))
+        write(text, die_box.right + 2 * gap + bar + round(3.5 * scale), low_y, 3.5, vertical=True)
 
 # legend in rows of three under the die
 entries = [(text, colour) for text, colour, _ in UNITS] + [OTHER]
