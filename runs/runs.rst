@@ -150,3 +150,13 @@ the stage did not produce the figure.
      - 0
      - 19,171
      - release_1_0.rst
+   * - north pin groups in stretches of their own, abstract cut open at the pins, models compared under the same constraints; release run from a clean checkout
+     - 74dd178
+     - GDS, whole sign-off, views, integration trial
+     - +52.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 19,294
+     - release_1_0_1.rst
