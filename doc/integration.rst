@@ -5,9 +5,9 @@ FEC decoder integration notes
 places sixteen of them, eight per radio. The MIMO demapper abuts the west
 edge and drives the LLR port, and the decoded bits leave on the east edge
 towards the MAC descrambler. Register access, clocks, resets and scan enter
-on the north edge. The figures below come from the release run, a whole
-sign-off of commit a690511 from a clean checkout (record
-``runs/release_1_0.rst``).
+on the north edge. The figures below come from the release run of 1.0.1,
+a whole sign-off of commit 74dd178 from a clean checkout (record
+``runs/release_1_0_1.rst``).
 
 Outline and placement
 ---------------------
@@ -18,11 +18,20 @@ die on each side. The die height is 650 rows of 0.27 um.
 
 Copies are placed with their origin on the 0.054 um grid in x and on a row
 boundary in y. Only orientations R0 and MX keep the LLR port on the west
-edge. MX moves the north pins to the south edge. The abstract obstructs
-every layer from M1 to M9 over the whole die, so the SoC routes no wire
-over the block and reaches each pin at the die edge. Keep a halo of at
-least 2 um between copies and around other blocks, except on the west edge,
+edge. MX moves the north pins to the south edge. Keep a halo of at least
+2 um between copies and around other blocks, except on the west edge,
 where the demapper abuts and its pins face the LLR pins.
+
+The abstract obstructs every layer from M1 to M9 over the die, so the SoC
+routes no wire over the block. The obstruction is cut back at each signal
+pin on the pin's own layer, by the pin's depth plus 0.072 um inward and by
+0.072 um on either side, which is the spacing of M4 and M5 next to a wide
+shape. A wire of the top therefore reaches each pin from outside the die
+on the pin's layer. Openings of pins at a 0.096 um pitch merge into one
+slot. On M9 the obstruction is cut back by 1.0 um around the supply
+straps, the spacing of M9 next to a strap of that width, so nothing is
+left of it between straps 1.0 um apart. The straps are fed from above with
+V9 vias from Pad.
 
 Pins
 ----
@@ -74,70 +83,70 @@ north edge.
      - 91.404 to 97.452
      - 30 to 93
    * - north
-     - ``scan_in`` (16)
+     - ``reg_wdata`` (32)
      - M5
-     - 0.780 to 3.756
-     - 1 to 32
+     - 0.780 to 27.660
+     - 1 to 79
    * - north
      - ``reg_rdata`` (32)
      - M5
      - 1.452 to 13.932
-     - 8 to 80
+     - 8 to 61
    * - north
      - ``reg_addr`` (10)
      - M5
      - 2.988 to 12.204
-     - 24 to 62
-   * - north
-     - ``reg_wdata`` (32)
-     - M5
-     - 3.852 to 277.068
-     - 33 to 114
+     - 24 to 43
    * - north
      - ``cfg_clk``
      - M5
      - 10.284
-     - 52
+     - 33
    * - north
      - ``cfg_rst_n``
      - M5
      - 11.340
-     - 53
+     - 34
    * - north
      - ``reg_ack``
      - M5
      - 11.724
-     - 57
+     - 38
    * - north
      - ``reg_req``
      - M5
      - 13.260
-     - 73
+     - 54
    * - north
      - ``reg_write``
      - M5
      - 13.452
-     - 75
+     - 56
    * - north
      - ``rst_n``
      - M5
-     - 86.508
-     - 81
+     - 132.300
+     - 80
    * - north
      - ``clk``
      - M5
-     - 89.580
-     - 82
-   * - north
-     - ``scan_en``
-     - M5
-     - 131.340
-     - 83
+     - 132.396
+     - 81
    * - north
      - ``scan_out`` (16)
      - M5
-     - 136.812 to 144.876
-     - 84 to 99
+     - 260.460 to 261.900
+     - 82 to 97
+   * - north
+     - ``scan_en``
+     - M5
+     - 261.996
+     - 98
+   * - north
+     - ``scan_in`` (16)
+     - M5
+     - 275.916 to 278.700
+     - 99 to 114
    * - east
      - ``out_valid``
      - M4
@@ -169,12 +178,17 @@ north edge.
      - 110.412 to 116.460
      - 7 to 70
 
+
 The LLR port sits between the two staging macros on the west edge, and
-the output port near the middle of the east edge. The north pins
-are spread along the whole edge, because no macro stands flush with the
-north edge and the pin placer had the full width for each group. The write
-data bits 5 to 31 of the register port reach no register (the registers are
-at most five bits wide) and are spread along the north edge.
+the output port near the middle of the east edge. The north pins stand in
+three groups, each in a stretch of the edge that no posterior macro's halo
+reaches. The register port with ``cfg_clk`` and ``cfg_rst_n`` takes the
+west stretch (0 to 27.752 um), beside the register block. ``clk`` and
+``rst_n`` take the stretch nearest the core's centre (132.272 to
+148.312 um), where the clock tree's root is fed from. Scan takes the east
+stretch (260.416 to 279.504 um). The write data bits 5 to 31 of the
+register port reach no register (the registers are at most five bits
+wide).
 
 Clocks and resets
 -----------------
@@ -191,13 +205,13 @@ Clocks and resets
    * - ``clk``
      - 1.0 GHz
      - core, LLR port, output port
-     - 242.8 ps
-     - 159.2 ps
+     - 239.1 ps
+     - 153.4 ps
    * - ``cfg_clk``
      - 200 MHz
      - register port, asynchronous to ``clk``
-     - 91.9 ps
-     - 57.6 ps
+     - 55.0 ps
+     - 34.6 ps
    * - both
      - 100 MHz
      - scan shift
@@ -208,7 +222,7 @@ The insertion delay is the mean clock arrival at the block's rising-edge
 registers, from the clock pin, with the routed parasitics of each corner
 (the ``.arrival`` files beside the timing models). The register files are
 clocked about 40 ps ahead of the registers that feed them, inside the
-block. The port registers of each clock lie within 15.2 ps of each other
+block. The port registers of each clock lie within 8.3 ps of each other
 at SS (sign-off's port skew). The top's clock
 tree balances each copy's ``clk`` pin against the neighbours' registers with
 these figures.
@@ -306,15 +320,15 @@ the block: each rail's bumps stand 43.2 um apart in rows 45 um apart, with
 the VSS rows halfway between the VDD rows, and each bump feeds every M9
 strap of its rail under it at three points. The SoC's bump plan must give
 each copy the same or denser feeds. With them the drop inside the block is
-1.78% of VDD and 2.08% of VSS, against the 3% limit. The drop of
+1.82% of VDD and 2.08% of VSS, against the 3% limit. The drop of
 the SoC grid adds to that of the block, so the SoC must keep its share of
 each rail's budget above the M9 pins.
 
-The block draws 243.8 mW on the sustained workload run at 1.0 GHz and
+The block draws 244.0 mW on the sustained workload run at 1.0 GHz and
 TT. The register files account for 208.5 mW of it: their Liberty
 power, plus the specification's 3 mW for each of the 11 64x64 macros and
 4 mW for each of the 12 128x64 macros (81 mW), which sign-off adds on top.
-The standard cells draw the rest, 35.3 mW.
+The standard cells draw the rest, 35.5 mW.
 
 Hand-off views
 --------------
@@ -338,7 +352,7 @@ the repair on extracted wires, and writes the views to
      - ``fec_decoder.gds``
    * - LEF
      - abstract: outline, signal pins on their edge and layer, ``VDD``
-       and ``VSS`` on M9, obstructions on M1 to M9
+       and ``VSS`` on M9, obstructions on M1 to M9 cut open at the pins
      - ``fec_decoder.lef``
    * - Liberty
      - timing models at SS (0.63 V, 100 C) and FF, each written in a
@@ -362,16 +376,58 @@ the repair on extracted wires, and writes the views to
 ASAP7 has one set of extraction rules, so the two SPEF files differ only
 by rounding. The register files have a typical-only Liberty model, and
 figures that rest on it, macro paths in the block's timing models among
-them, are estimates. The timing models carry no derate, and the top
-applies its own. The models' input arcs are 12 to 28 ps more pessimistic
-than the routed block's own timing (views check of the release run).
+them, are estimates.
+
+Timing models and derates
+-------------------------
+
+The timing models are written under the block's own derates, 5% on cells
+and wires and 10% on the register files. Their setup and hold arcs carry
+these derates inside, and STA's cell and net delay derates leave such
+check arcs alone. Their clock-to-output arcs are plain delays, which take
+the top's derate like any cell. The SoC therefore applies its usual
+derates (``set_timing_derate -early 0.95 -late 1.05``, without
+``-cell_check``), and nothing inside the block is derated twice. Under
+them the models' port slacks equal the routed block's own within
+0.5 ps at SS and FF. A SoC derate other than 5% moves only the output
+arcs, by the difference. A ``-cell_check`` derate at the top must exclude
+the model cells, because their input arcs already hold the block's
+variation.
+
+The derate lines of the integration constraints are the block's sign-off
+derates. With the models they cover the top's own cells and wires and the
+models' output arcs. With the block's netlist and SPEF timed flat they
+cover the block's inside as sign-off did.
+
+The integration constraints set minimum input and output delays from the
+insertion delay at FF and maximum ones from that at SS. At SS the clock
+reaches the registers 85.7 ps later than at FF, so hold at the ports
+reads that much pessimistic at SS. Judge port hold at FF with them.
 
 ``make views-check`` checks that the views agree: the same ports in the
 netlist, LEF, both models, DEF and pin order, every LEF pin shape equal to
-the DEF's, each model's port arcs within 35 ps tighter and 3 ps looser
-than the flat routed block at its corner, and both integration
-constraints read on the final netlist without a warning. It first runs on
-a copy whose abstract has one pin moved, which must fail.
+the DEF's, every signal pin open on its own layer and the supply straps
+open on M9, each model's port slacks within 1 ps of the flat routed block
+at its corner under the same integration constraints, and both
+integration constraints read on the final netlist without a warning. It
+first runs on a copy with one pin moved, one pin covered by the
+obstruction again and the fast model in place of the slow one, which must
+fail on all three.
+
+Integration trial
+-----------------
+
+``make integration-trial`` places one copy of the block, as its abstract
+and models, at R0 in a top of 331.344 x 227.340 um, with a top port
+opposite every signal pin on the same layer. Pad straps over the block
+feed its M9 straps through V9 vias, and the power grid check finds no
+unconnected shape. The router connects every port on M2 to M7, and the
+routed DEF is traced for opens. The top is then timed with the models and
+the integration constraints, one corner a session, on the extracted top
+wires. In the release run the router left no DRC marker and no unrouted
+or open net, and the worst port slacks were +136.2 ps setup at SS and
++17.7 ps hold at FF. Hold at SS reads -20.3 ps, for the reason given in
+the previous section.
 
 Checks
 ------
@@ -411,10 +467,12 @@ Checks
      - sign-off's timing checks of the routed layout
    * - ``views-check``
      - agreement of the hand-off views
+   * - ``integration-trial``
+     - one copy of the abstract routed and timed in a small top
    * - ``signoff``
      - every stage to the GDS, the whole sign-off, then ``checks`` on the
-       final netlist and DEF, ``cell-count``, ``hold-census``, the views
-       and ``views-check``
+       final netlist and DEF, ``cell-count``, ``hold-census``, the views,
+       ``views-check`` and ``integration-trial``
    * - ``ci``
      - the steps of continuous integration, from the model self-test to
        ``targets-check``

@@ -1,12 +1,102 @@
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of ``fec_decoder`` is commit 74dd178, tagged ``v1.0.1``. It
+keeps the RTL of the freeze (commit bcab5fe) and the frozen outline, and
+corrects three faults of the 1.0 views. The layout was rebuilt, because the
+north pins moved.
+
+- The north pins stand in three groups, each in a free stretch of the edge:
+  the register port with ``cfg_clk`` and ``cfg_rst_n`` at the west end,
+  ``clk`` and ``rst_n`` nearest the core's centre, scan at the east end.
+  The floorplan check holds each group to its stretch.
+- The abstract is cut open at each signal pin on its own layer and around
+  the M9 supply straps, so a top can reach every pin from outside the die.
+- The timing models were right. The 1.0 check compared them, written under
+  the block's derates, with the block timed without derates. Under the
+  same constraints they agree within 0.5 ps, and the check allows 1 ps.
+  The integration notes say where the derates live.
+- ``make integration-trial`` routes one copy of the abstract in a small top
+  and times it with the models at SS and FF.
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on a
+clean checkout of 74dd178 into an empty build folder, in 32 minutes. The
+record is ``runs/release_1_0_1.rst``, with the figures against 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - sign-off
+     - SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels,
+       faults and record not applicable
+   * - scan shift, every chain
+     - passed, 16 chains of 1,844 and 1,845 flops, ``cfg_clk`` 3 ns late
+       and early
+   * - four-state reset
+     - passed
+   * - targets, with the floorplan check
+     - passed
+   * - cell count
+     - 0 off-list instances, SLVT 7.5% of 108,400 cells
+   * - hold census
+     - 681 hold buffers, none before scan inputs
+   * - views check
+     - passed; models within 0.5 ps of the block; failed first on the
+       damaged copy, on all three faults
+   * - integration trial
+     - passed; 0 DRC markers, 0 unrouted and 0 open of 277 nets; worst
+       port setup +136.2 ps at SS, hold +17.7 ps at FF
+
+The main figures are setup +52.1 ps at SS and hold +6.9 ps at FF (+7.1 ps
+in shift mode), insertion delay 239.1 and 153.4 ps for ``clk`` and 55.0 and
+34.6 ps for ``cfg_clk`` at SS and FF, IR drop 1.82% on VDD and 2.08% on VSS,
+and 244.0 mW on the sustained workload. The views are those of 1.0, listed
+below, and the integration notes describe them.
+
+Open items of 1.0.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - figure
+   * - LDPC quantisation
+     - the specification's limits (channel +-15, messages at most 9) cost
+       about 0.2 dB at rate 1/2, with an error floor
+   * - instance count
+     - 96,909 after synthesis and 108,423 routed, against the
+       requirement's estimate of about 50,000
+   * - surviving mutants
+     - 2 of 30; one proved equivalent, one with identical port traces on
+       every bench run and no proof on the whole design
+   * - pin access
+     - the routers reach a pin under an obstruction without a marker, so
+       only the openings check catches such an abstract
+   * - port hold at SS
+     - the integration constraints carry FF's minimum delays and read
+       port hold 85.7 ps pessimistic at SS
+   * - views check
+     - functional mode only; the models have no arc on the scan ports
+   * - extraction corners
+     - one set of rules, so both SPEF files carry the same parasitics
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``fec_decoder`` is commit a690511, tagged ``v1.0``. The RTL
 is that of the freeze (commit bcab5fe), and the outline is the frozen one:
 a core of 277.344 x 173.340 um and a die of 279.504 x 175.500 um.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on a
 clean checkout of a690511 into an empty build folder, in 29 minutes. It
@@ -45,7 +135,7 @@ modes, LDPC latency 1,212 cycles and interval 866 cycles, BCC 485 cycles per
 sustained workload.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +176,7 @@ The integration notes describe each view, the pins, clocks, resets, scan
 and supply.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

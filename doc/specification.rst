@@ -885,8 +885,10 @@ does not move.
    * - east band
      - traceback unit, output packer, ``out_`` pins
    * - north edge
-     - register port, clocks, resets and scan pins, with
-       ``register_block`` below them
+     - three pin groups, each in a stretch that no posterior macro's halo
+       reaches: the register port with ``cfg_clk`` and ``cfg_rst_n`` at
+       the west end above ``register_block``, ``clk`` and ``rst_n`` in
+       the stretch nearest the core's centre, scan at the east end
 
 The placement of the frozen RTL (the layout picture by unit) keeps the
 macro rows, the west band and the lane pool as planned. The placer spreads

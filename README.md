@@ -9,7 +9,8 @@ ASAP7 at 1.0 GHz with 23 SRAM macros, built on the yield-approved cell list.
 
 ![placement by unit](doc/layout_units.png)
 
-The placement above is coloured by unit, with the register files named; the
+The placement above is coloured by unit, with the register files named and
+the pin groups drawn beside the edges; the
 routed layout is `doc/layout.png`. The specification is
 `doc/specification.rst`, the port and register behaviour `doc/interface.rst`,
 the review of the plan `doc/design_review.rst`, the notes for chip integration
@@ -17,15 +18,23 @@ the review of the plan `doc/design_review.rst`, the notes for chip integration
 
 ## Status
 
-Release 1.0 is signed off. The release run, `make signoff` on a clean checkout
-of commit a690511 into an empty build folder (`runs/release_1_0.rst`), rebuilt
-every stage from the cell list to the GDS and gave SIGNOFF PASS (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable).
-The project's own scan shift, four-state reset, target, cell count and views
-checks passed in the same run, and the hand-off views were built. The figures
-below come from that run. Later commits add the placement picture by unit
-and change documents and records only; none of them changes what `make
-signoff` builds.
+Release 1.0.1 is signed off. The release run, `make signoff` on a clean
+checkout of commit 74dd178 into an empty build folder (`runs/release_1_0_1.rst`),
+rebuilt every stage from the cell list to the GDS and gave SIGNOFF PASS (28
+checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable). The project's own scan shift, four-state reset, target, cell
+count and views checks passed in the same run, the hand-off views were built,
+and the integration trial routed one copy of the abstract in a small top with
+no DRC marker and timed it with the models. The figures below come from that
+run. Later commits change documents, records and the pictures only; none of
+them changes what `make signoff` builds.
+
+Release 1.0.1 keeps the RTL and outline of 1.0 and corrects three faults of
+its views. The north pins stand in three groups, each in a stretch of its own.
+The abstract is cut open at every pin. The timing models agree with the block
+within 0.5 ps once both are timed under the same constraints, derates
+included; the 12 to 28 ps that 1.0's check read came from comparing a model
+written under the derates with the block timed without them.
 
 RTL freeze is declared at commit bcab5fe, with a core of 277.344 x 173.340 um
 and a die of 279.504 x 175.500 um (the specification, section RTL freeze).
@@ -35,43 +44,48 @@ Open items of the project's own, in `signoff/pending`:
 - the specification's LDPC limits (channel +-15, messages at most 9) cost
   about 0.2 dB at rate 1/2 against the first plan's limits, with an error
   floor that grows with the LLR scale (`runs/model_quantization.rst`);
-- 96,909 cells after synthesis and 107,749 instances routed, under the
+- 96,909 cells after synthesis and 108,423 instances routed, under the
   specification's ceiling of 100,000 after synthesis but about twice the
   requirement's estimate of 50,000;
 - two surviving mutants, one proved equivalent and one with identical port
   traces on every bench run, but no formal proof on the whole design.
 
-Weaknesses found in the release run are listed in `runs/release_1_0.rst`: the
-timing models' input arcs are 12 to 28 ps more pessimistic than the block,
-the two SPEF corners share one set of extraction rules, and the north pin
-groups are interleaved along the edge. Figures that rest on the register
-files' typical-only timing views and on their Liberty power are estimates, as
+Weaknesses found in the release run are listed in `runs/release_1_0_1.rst`:
+the routers reach a pin under an obstruction without a marker, so only the
+openings check catches such an abstract; the integration constraints read port
+hold 85.7 ps pessimistic at SS, where one file carries FF's minimum delays; the
+views check compares the functional mode only; the two SPEF corners share one
+set of extraction rules. Figures that rest on the register files'
+typical-only timing views and on their Liberty power are estimates, as
 sign-off notes.
 
 ## Targets and measured results
 
-Figures from the release run on commit a690511.
+Figures from the release run on commit 74dd178.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +44.7 ps | sign-off slack, func SS |
-| hold at SS and FF | 10 ps uncertainty | +6.6 ps (FF), +31.1 ps (SS) | sign-off slack |
-| scan shift mode | 10 ns | setup +582 ps, hold +6.6 ps | sign-off slack, shift |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +52.1 ps | sign-off slack, func SS |
+| hold at SS and FF | 10 ps uncertainty | +6.9 ps (FF), +26.5 ps (SS) | sign-off slack |
+| scan shift mode | 10 ns | setup +566 ps, hold +7.1 ps | sign-off slack, shift |
 | 1944-bit rate-5/6 interval | 1,300 cycles | 866 | bench run test=workload |
 | LDPC latency at z = 81, every rate | 1,500 cycles | 1,212 (identical per rate) | bench run test=latency |
 | BCC throughput | 500 cycles per 1,000 bits | 485 | bench run test=bcc_long |
-| instances | about 50,000 (ceiling 100,000) | 96,909 after synthesis, 107,726 cells placed and routed | sign-off size, placement |
+| instances | about 50,000 (ceiling 100,000) | 96,909 after synthesis, 108,400 cells placed and routed | sign-off size, placement |
 | off-list instances | 0 | 0 | `make cell-count` on the final netlist |
-| SLVT share | at most 32% | 7.2% | `make cell-count` on the final netlist |
-| static IR drop | 3% a rail | 1.78% VDD, 2.08% VSS | sign-off ir |
+| SLVT share | at most 32% | 7.5% | `make cell-count` on the final netlist |
+| static IR drop | 3% a rail | 1.82% VDD, 2.08% VSS | sign-off ir |
 | DRC | no marker beyond a stock block's | 0 | sign-off drc |
 | LVS | clean | clean | sign-off lvs |
 | outline | about 1.6:1, west to east | core 277.344 x 173.340 um (1.600:1), die 49,053 um2 | sign-off placement, goals |
+| pins | LLR west, output east, the rest north | north groups each in a stretch of their own | `make layout-check` |
 | scan | 16 chains | 1,844 and 1,845 flops, shifted through every chain | `make scan-check` |
 | line and branch coverage | 90% | 99.9% and 99.9% | sign-off coverage |
 | mutants caught | 85% and 70% | 96.7% and 95% | sign-off mutants |
-| hold buffers | | 654, 4 of them before scan inputs | `make hold-census` |
-| power on the workload | | 243.8 mW (208.5 mW of it the register files) | sign-off power |
+| hold buffers | | 681, none before scan inputs | `make hold-census` |
+| power on the workload | | 244.0 mW (208.5 mW of it the register files) | sign-off power |
+| timing models against the block | | within 0.5 ps at SS and FF | `make views-check` |
+| top-level trial | | 0 DRC markers, 0 unrouted, timed at SS and FF | `make integration-trial` |
 
 ## Building and testing
 
@@ -88,10 +102,11 @@ counts the steps that passed and failed. Other targets are listed by
 `make help`.
 
 `make signoff` rebuilds everything and runs the whole sign-off and the
-project's own checks (29 minutes on 8 cores in the release run), and
+project's own checks (32 minutes on 8 cores in the release run), and
 `make layout-views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
 netlist, SPEF, SDC by mode and pin order) to `build/layout/views/`; the
-integration notes list them. `make cell-count` gives the approved cell list
+integration notes list them. `make integration-trial` routes and times one
+copy of the abstract in a small top. `make cell-count` gives the approved cell list
 and the off-list and SLVT count of the final netlist.
 
 Every result is rebuilt from the committed files into `build/`, which is
