@@ -951,6 +951,103 @@ next one up, and M6 and M8 are both horizontal, so M5 joins M8 through
 stacked vias, which keeps M6 and M7 free for signals. The macros' M4 supply
 stripes are joined by M5 straps over each macro. Signals use M1 to M7 only.
 
+Spare cells
+-----------
+
+Spare modules are laid into the base layers so that a later fix of a
+fault or a register can be made in metal only. Each module is 21 cells in
+two abutting rows, all RVT from the approved list, and the layout stage
+that inserts them names every cell ``spare_mNN_kind_index`` (NN the module
+number). The drives are those that the design's own cells use most, by
+the cell count of the final netlist of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - reason
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - the flop of 27,627 of the design's 29,512 registers; it has no
+       reset, like every flop of the design, whose resets are synchronous
+       through logic
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - the design's drive of both
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - ``OAI22x1`` is the design's only OAI22 (1,813), ``AOI22x1`` its
+       most used AOI22
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - the design's most used drives of both
+   * - ``AO22x1``
+     - 2
+     - the kit has no two-input multiplexer, and synthesis builds every
+       multiplexer from AND-OR cells and inverters; ``AO22x1`` with one
+       of the module's inverters on the select is the multiplexer
+   * - ``AO32x1``
+     - 1
+     - the design's most used logic cell (16,806), the form that its
+       multiplexers take
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - ``INVx1`` is the design's most used inverter (11,435)
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - ``BUFx2`` is the hold buffer of the repair after routing,
+       ``BUFx4`` the port buffer
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the low tie drives every input of the module; the high tie is left
+       open as a constant one for a later change
+
+RVT is the threshold of 79% of the design's standard cells, so a spare
+that replaces or joins a gate times like the logic around it. It also
+leaks least of the three, and the spares add nothing to the SLVT share.
+
+The modules are inserted after the first global placement and fixed, so
+that the full placement works round them and no dense cluster is pushed
+apart to make room. Four go into each unit where a change is likeliest,
+at the centres of four groups of the unit's cells as that placement
+found them by instance name (``u_registers``, ``u_ldpc.u_scheduler``,
+``u_packer`` and ``u_ingress``). The others are then added one at a time
+where each brings the most sites within 23 um, until every standard-cell
+site is within 23 um (Manhattan) of a module's outline, 2 um inside the
+25 um that the layout must keep. Modules stand only on free row spans
+clear of tap cells, on the site grid and in the rows' own orientation.
+
+Every input of a spare cell is tied to its module's ``TIELOx1``, the
+flops' ``D``, ``SE`` and ``SI`` included, and every output is left open.
+The tie nets are routed like any signal net.
+
+The spare flops are sinks of the clock tree. The flops of the register
+block's modules take ``cfg_clk``, ``cfg_clk`` and ``clk``, because that
+block holds both domains, and every other spare flop takes ``clk``. A
+flop added later in metal therefore has a clock that the tree already
+balances and sign-off already times, and the change draws only its data
+and output wires. A tied clock pin would save the spare flops' clock
+power, but a later change would then have to draw a clock wire from the
+nearest leaf buffer, which loads that leaf and moves the skew of every
+register on it. The spare flops add about 0.8% to the tree's sinks.
+
+The spares are on no scan chain, because their inputs are tied. A spare
+flop used by a later change is therefore not scanned. Its own stuck-at
+faults and the faults that only it observes are then untested, unless the
+change also takes the flop into a chain by joining its ``SI`` to a
+neighbour's ``QN`` and its ``SE`` to ``scan_en`` in metal, which moves one
+chain's length by one flop.
+
+The spares hold about 1% of the standard-cell area, against a budget of
+at most 2%. Placement, the clock tree, repair and the repair after
+routing neither move, size nor remove them: the cells are fixed and held
+from insertion on (the flops only once the tree is built, because the
+tree builder refuses to clock a cell that it may not touch), and the tie
+nets are held against buffering. ``make spare-check`` compares the final
+layout with the record that the insertion stage writes.
+
 Planned size
 ------------
 

@@ -379,7 +379,7 @@ foreach inst [$block getInsts] {
   if { [scan_twin $master] != "" } {
     miss "[$inst getName] is no scan flop ($master)"
   }
-  if { [string match SDF* $master] } {
+  if { [string match SDF* $master] && ![string match spare_* [$inst getName]] } {
     lappend flops $inst
     dict set domain_of $inst [clock_domain $inst]
   }

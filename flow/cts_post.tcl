@@ -152,6 +152,16 @@ foreach entry $results {
 source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
 estimate_parasitics -placement
 
+# the spare flops are sinks of the tree now, and nothing later may size or move them
+set held 0
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 955 "$held spare cells held"
+
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

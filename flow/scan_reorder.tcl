@@ -71,8 +71,9 @@ proc tree_order { net from } {
 
 # scan flops and their clock domains
 set domain_of {}
+# spares stand on no chain
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
+  if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     dict set domain_of $inst [lindex [clock_domain $inst] 0]
   }
 }
@@ -96,7 +97,8 @@ foreach domain [dict keys $census] {
   }
   set walk {}
   foreach inst [tree_order [$port getNet] [location [lindex [dict keys $domain_of] 0]]] {
-    if { [dict get $domain_of $inst] == $domain && ![dict exists $reached $inst] } {
+    if { [dict exists $domain_of $inst] && [dict get $domain_of $inst] == $domain &&
+         ![dict exists $reached $inst] } {
       lappend walk $inst
       dict set reached $inst 1
     }

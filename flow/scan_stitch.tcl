@@ -62,12 +62,12 @@ proc snake { items } {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 }
 
-# scan flops and their clock domains
+# scan flops and their clock domains, spares aside
 set items {}
 set domain_of {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { ![string match SDF* $master] } {
+  if { ![string match SDF* $master] || [string match spare_* [$inst getName]] } {
     continue
   }
   dict set domain_of $inst [clock_domain $inst]
@@ -185,9 +185,9 @@ foreach group [split_groups $items $chains] {
   incr chain
 }
 
-# constants left without loads
+# constants left without loads; a spare module's high tie stays open on purpose
 foreach inst [$block getInsts] {
-  if { [string match TIE* [[$inst getMaster] getName]] } {
+  if { [string match TIE* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     set net [[lindex [$inst getITerms] 0] getNet]
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] } {
