@@ -9,7 +9,8 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/trial.mk
 
-.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count
+.PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count \
+	spare-check
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -27,6 +28,7 @@ help:
 	@echo "make integration-trial  one copy of the block's abstract routed and timed in a small top"
 	@echo "make cell-count    approved cell list and off-list and SLVT count of the final netlist"
 	@echo "make hold-census   hold buffers of the final netlist by kind"
+	@echo "make spare-check   spare modules of the final layout against their record"
 
 # reference model
 model-test:
@@ -54,14 +56,14 @@ ci:
 	bash tests/ci_steps.sh
 
 # the whole sign-off: every stage from the cell list to the GDS, the sign-off command,
-# then the project's own checks on the final netlist and layout, the views and the integration trial
+# then the project's own checks on the final netlist and layout, the spares, the views and the integration trial
 # (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def || status=1; \
-	$(MAKE) --no-print-directory cell-count hold-census || status=1; \
+	$(MAKE) --no-print-directory cell-count hold-census spare-check || status=1; \
 	$(MAKE) --no-print-directory layout-views views-check || status=1; \
 	$(MAKE) --no-print-directory integration-trial || status=1; \
 	exit $$status
@@ -75,8 +77,47 @@ hold-census: $(LAYOUT_DIR)/final.v
 	python3 flow/hold_census.py $(LAYOUT_DIR)/final.v
 	! python3 flow/hold_census.py /dev/null 2> /dev/null
 
+# spare modules: record, tied inputs, open outputs, flop clocks and reach from every site,
+# first on a copy with the first spare flop removed and the first INVx1 spare made an INVx2
+# (SPARE_DEF=$(LAYOUT_RESULTS)/3_place.def SPARE_STAGE=placed checks the placement)
+SPARE_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_RECORD ?= $(LAYOUT_RESULTS)/spares.csv
+SPARE_STAGE ?= routed
+SPARE_DIR = $(CHECKS_DIR)/spares
+
+check_spares = python3 flow/check_spares.py --record $(SPARE_RECORD) --lef $(LAYOUT_UNITS_LEFS) --stage $(SPARE_STAGE)
+
+spare-check:
+	@for file in $(SPARE_DEF) $(SPARE_RECORD); do test -f $$file || { echo "spare-check: no $$file"; exit 1; }; done
+	mkdir -p $(SPARE_DIR)
+	removed=$$(awk -F, 'NR > 1 && $$2 ~ /^SDFH/ { print $$1; exit }' $(SPARE_RECORD)); \
+	resized=$$(awk -F, 'NR > 1 && $$2 == "INVx1_ASAP7_75t_R" { print $$1; exit }' $(SPARE_RECORD)); \
+	if [ -z "$$removed" ] || [ -z "$$resized" ]; then echo "spare-check: no spare flop or INVx1 in $(SPARE_RECORD)"; exit 1; fi; \
+	echo "spare-check: a copy without $$removed and with $$resized made INVx2 must fail"; \
+	awk -v removed="$$removed" -v resized="$$resized" ' \
+		$$1 == "END" { section = "" } \
+		$$1 == "COMPONENTS" { section = $$1; $$2 -= 1 } \
+		$$1 == "NETS" { section = $$1 } \
+		section == "COMPONENTS" && $$1 == "-" && $$2 == removed { next } \
+		section == "COMPONENTS" && $$1 == "-" && $$2 == resized { sub(/ INVx1_ASAP7_75t_R /, " INVx2_ASAP7_75t_R ") } \
+		section == "NETS" && index($$0, removed) { gsub("[(] " removed " [^ )]+ [)] ?", "") } \
+		{ print }' $(SPARE_DEF) > $(SPARE_DIR)/damaged.def; \
+	if $(check_spares) --def $(SPARE_DIR)/damaged.def > $(SPARE_DIR)/damaged.log 2>&1; then \
+		echo "spare-check passed the damaged copy"; exit 1; fi; \
+	for line in "MISS $$removed: in the record, missing from the DEF" \
+			"MISS $$resized: master INVx2_ASAP7_75t_R in the DEF, INVx1_ASAP7_75t_R in the record"; do \
+		grep -F "$$line" $(SPARE_DIR)/damaged.log | sed 's/^/    /' | grep . \
+			|| { echo "the damaged copy did not print: $$line"; cat $(SPARE_DIR)/damaged.log; exit 1; }; done; \
+	grep 'SPARE CHECK' $(SPARE_DIR)/damaged.log | sed 's/^/    /'
+	rm -f $(SPARE_DIR)/damaged.def
+	@echo "spare-check: $(SPARE_DEF)"
+	$(check_spares) --def $(SPARE_DEF)
+
 print-placed-netlist:
 	@echo $(LAYOUT_RESULTS)/3_place.v
+
+print-placed-def:
+	@echo $(LAYOUT_RESULTS)/3_place.def
 
 # the layout names its inputs by absolute paths
 $(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST) ;

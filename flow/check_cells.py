@@ -8,6 +8,7 @@ from pathlib import Path
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 STANDARD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|#|\(|\)|\[|\]|;|[^\sA-Za-z_\\#()\[\];]+")
+SPARE = re.compile(r"^spare_")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign", "parameter",
             "localparam", "defparam", "genvar", "integer", "always", "initial", "function", "task", "specify"}
 
@@ -19,7 +20,7 @@ def strip(text):
 
 
 def read_netlist(path):
-    """Return {module: Counter(cell or module: instances)}."""
+    """Return {module: Counter((cell or module, spare): instances)}."""
     modules = {}
     tokens = TOKEN.findall(strip(Path(path).read_text(errors="replace")))
     position = 0
@@ -56,7 +57,7 @@ def read_netlist(path):
                         rest = rest[index + 1:]
                         break
             if len(rest) >= 2 and rest[1] in ("(", "["):
-                modules[module][cell] += 1
+                modules[module][(cell, bool(SPARE.match(rest[0].lstrip("\\"))))] += 1
         statement = []
     return modules
 
@@ -66,11 +67,11 @@ def flatten(modules, top):
     stack = [(top, 1)]
     while stack:
         name, times = stack.pop()
-        for cell, count in modules[name].items():
+        for (cell, spare), count in modules[name].items():
             if cell in modules:
                 stack.append((cell, times * count))
             else:
-                counts[cell] += times * count
+                counts[(cell, spare)] += times * count
     return counts
 
 
@@ -95,11 +96,17 @@ def main():
     modules = read_netlist(options.netlist)
     if not modules:
         sys.exit(f"check_cells: no module in {options.netlist}")
-    instantiated = {cell for counts in modules.values() for cell in counts}
+    instantiated = {cell for counts in modules.values() for cell, _ in counts}
     tops = [options.top] if options.top else [name for name in modules if name not in instantiated]
     if len(tops) != 1 or tops[0] not in modules:
         sys.exit(f"check_cells: name the top module (--top); candidates: {' '.join(tops)}")
-    counts = flatten(modules, tops[0])
+    every = flatten(modules, tops[0])
+    counts = collections.Counter()
+    spares = collections.Counter()
+    for (cell, spare), count in every.items():
+        counts[cell] += count
+        if spare:
+            spares[cell] += count
 
     off = {cell: count for cell, count in counts.items() if cell not in approved}
     standard = {cell: count for cell, count in counts.items() if STANDARD.search(cell) and cell not in physical}
@@ -108,15 +115,24 @@ def main():
     share = slvt / total if total else 0.0
 
     if options.report:
-        lines = [f"{cell}\t{count}\t{'approved' if cell not in off else 'OFF LIST'}" for cell, count in sorted(counts.items())]
-        Path(options.report).write_text("cell\tinstances\tlist\n" + "\n".join(lines) + "\n")
+        lines = [f"{cell}\t{count}\t{'approved' if cell not in off else 'OFF LIST'}\t{spares[cell]}"
+                 for cell, count in sorted(counts.items())]
+        Path(options.report).write_text("cell\tinstances\tlist\tspares\n" + "\n".join(lines) + "\n")
 
     print(f"check_cells: {options.netlist}, top {tops[0]}")
     print(f"check_cells: {sum(counts.values())} instances, {total} standard cells, {len(counts)} cell types")
-    print(f"check_cells: off the approved list: {sum(off.values())} instances of {len(off)} cells (limit 0)")
+    spare_standard = sum(count for cell, count in spares.items() if cell in standard)
+    print(f"check_cells: spare cells (instances named spare_*): {sum(spares.values())} instances of "
+          f"{len(spares)} cells, the design's own {sum(counts.values()) - sum(spares.values())} instances "
+          f"and {total - spare_standard} standard cells")
+    for cell, count in sorted(spares.items(), key=lambda item: (-item[1], item[0])):
+        print(f"check_cells:   {count:8d}  {cell}")
+    print(f"check_cells: off the approved list: {sum(off.values())} instances of {len(off)} cells (limit 0), "
+          "spares included")
     for cell, count in sorted(off.items(), key=lambda item: -item[1])[:20]:
         print(f"check_cells:   {count:8d}  {cell}")
-    print(f"check_cells: SLVT {slvt} of {total} standard cells, {100 * share:.1f}% (limit {100 * options.max_slvt:g}%)")
+    print(f"check_cells: SLVT {slvt} of {total} standard cells, {100 * share:.1f}% (limit {100 * options.max_slvt:g}%), "
+          "spares included")
     failed = []
     if off:
         failed.append("instances off the approved list")

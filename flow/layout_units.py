@@ -30,6 +30,11 @@ UNITS = [
 OTHER = ("clock tree, buffers, taps", 0xC8C8C8)
 SKIPPED = re.compile(r"^(FILLER|DECAP)")
 
+# spare modules: cells in black, each module framed with a margin so that it shows at picture scale
+SPARE = re.compile(r"^spare_m(\d+)_")
+SPARE_COLOUR = 0x000000
+SPARE_MARGIN = 1.5
+
 # pin groups drawn as bars outside the die edge, by port name
 PIN_GROUPS = [
     ("LLR", re.compile(r"^llr_")),
@@ -125,10 +130,13 @@ cells = [layout.layer(index, 0) for index in range(len(UNITS) + 1)]
 macros = [layout.layer(100 + index, 0) for index in range(len(UNITS) + 1)]
 labels = layout.layer(200, 0)
 outline = layout.layer(201, 0)
+spare_cells = layout.layer(202, 0)
+spare_frames = layout.layer(203, 0)
 
 scale, die, components = read_components(args.def_file)
 layout.dbu = 1.0 / scale
 macro_texts = []
+modules = {}
 for name, master, x, y, orient in components:
     if SKIPPED.match(master):
         continue
@@ -137,7 +145,12 @@ for name, master, x, y, orient in components:
         width, height = height, width
     box = db.Box(x, y, x + round(width * scale), y + round(height * scale))
     unit = unit_of(name)
-    if master.startswith("fakeregfile"):
+    spare = SPARE.match(name)
+    if spare:
+        top.shapes(spare_cells).insert(box)
+        module = spare.group(1)
+        modules[module] = modules[module] + box if module in modules else box
+    elif master.startswith("fakeregfile"):
         top.shapes(macros[unit]).insert(box)
         macro_texts.append((macro_label(name), box))
     else:
@@ -160,6 +173,10 @@ for text, box in macro_texts:
     extent = font.text(text, layout.dbu, height).bbox()
     top_x = box.center().x + extent.height() // 2
     write(text, top_x, box.center().y - extent.width() // 2, height, vertical=True)
+
+margin = round(SPARE_MARGIN * scale)
+for box in modules.values():
+    top.shapes(spare_frames).insert(box.enlarged(margin, margin))
 
 die_box = db.Box(*die)
 top.shapes(outline).insert(die_box)
@@ -188,6 +205,8 @@ for text, pattern in PIN_GROUPS:
 
 # legend in rows of three under the die
 entries = [(text, colour) for text, colour, _ in UNITS] + [OTHER]
+if modules:
+    entries.append((f"spare modules ({len(modules)})", SPARE_COLOUR))
 text_height = 4.5
 row_pitch = round(8 * scale)
 column_pitch = die_box.width() // 3
@@ -196,7 +215,8 @@ for index, (text, colour) in enumerate(entries):
     x = die_box.left + (index % 3) * column_pitch
     y = legend_top - (index // 3 + 1) * row_pitch
     swatch = round(text_height * scale)
-    top.shapes(cells[index]).insert(db.Box(x, y, x + swatch, y + swatch))
+    layer = cells[index] if index < len(cells) else spare_frames
+    top.shapes(layer).insert(db.Box(x, y, x + swatch, y + swatch))
     write(text, x + swatch + round(2 * scale), y, text_height)
 
 view.set_config("background-color", "#ffffff")
@@ -207,6 +227,7 @@ view.set_config("cell-box-visible", "false")
 colours = [colour for _, colour, _ in UNITS] + [OTHER[1]]
 order = [(cells[i], c, c) for i, c in reversed(list(enumerate(colours)))]
 order += [(macros[i], mix(c, 0.6), c) for i, c in enumerate(colours)]
+order += [(spare_cells, SPARE_COLOUR, SPARE_COLOUR), (spare_frames, None, SPARE_COLOUR)]
 order += [(outline, None, 0x606060), (labels, 0x000000, 0x000000)]
 for layer, fill, frame in order:
     info = layout.get_info(layer)
@@ -216,7 +237,7 @@ for layer, fill, frame in order:
     if fill is not None:
         node.fill_color = fill
     node.frame_color = frame
-    node.width = 1
+    node.width = 2 if layer == spare_frames else 1
     view.insert_layer(view.end_layers(), node)
 
 view.select_cell(top.cell_index(), 0)

@@ -31,6 +31,8 @@ step cells-synth make --no-print-directory check-cells
 step place make --no-print-directory layout-place
 step cells-place make --no-print-directory check-cells CHECK_NETLIST=$(make --no-print-directory -s print-placed-netlist)
 step floorplan-check make --no-print-directory layout-check
+step spare-check make --no-print-directory spare-check SPARE_STAGE=placed \
+    SPARE_DEF=$(make --no-print-directory -s print-placed-def)
 step early-place make --no-print-directory early-place
 step equivalence-place make --no-print-directory equivalence-place
 step scan-check make --no-print-directory scan-check
