@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_order import read_def_pins, pin_rows  # noqa: E402
@@ -146,36 +147,31 @@ def run(command, log, timeout=SESSION_TIMEOUT):
     return result.returncode
 
 
-def start(command, log):
-    handle = open(log, "w")
-    try:
-        return subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT), handle
-    except OSError as error:
-        handle.write(f"{error}\n")
-        handle.close()
-        return None, None
+def run_all(sessions, parallel):
+    """Exit code of each session {name: (command, log)}, with at most parallel of them at once."""
+    with ThreadPoolExecutor(max_workers=parallel) as pool:
+        futures = {name: pool.submit(run, command, log) for name, (command, log) in sessions.items()}
+    return {name: future.result() for name, future in futures.items()}
 
 
-SLACK_DUMP = """
-foreach port [get_ports *] {
-  puts "SLACK [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
-}
-puts "SLACK DONE"
-"""
+def slack_dump(tag):
+    return (f'foreach port [get_ports *] {{\n'
+            f'  puts "SLACK {tag} [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"\n'
+            f'}}\nputs "SLACK {tag} DONE"\n')
 
 
-def read_slacks(log):
+def read_slacks(log, tag):
     slacks = {}
     done = False
     with open(log) as handle:
         for line in handle:
             words = line.split()
-            if words[:2] == ["SLACK", "DONE"]:
+            if words[:3] == ["SLACK", tag, "DONE"]:
                 done = True
-            elif len(words) == 4 and words[0] == "SLACK":
-                slacks[words[1]] = tuple(parse_slack(value) for value in words[2:])
+            elif len(words) == 5 and words[:2] == ["SLACK", tag]:
+                slacks[words[2]] = tuple(parse_slack(value) for value in words[3:])
     if not done:
-        raise ValueError(f"{log}: the session stopped before its slack list")
+        raise ValueError(f"{log}: the session stopped before its {tag} slack list")
     return slacks
 
 
@@ -187,8 +183,8 @@ def parse_slack(value):
     return None if math.isinf(number) or abs(number) > 1e20 else number
 
 
-def compare_sdc(path, out):
-    """The functional integration constraints without drivers, for both timers alike.
+def compare_sdc(path, out, drivers):
+    """An integration SDC split into its drivers and the rest, so that both timers can read it without them.
 
     The derates stay on both sides. The model was written under them, and its setup and hold arcs
     carry them already, which cell delay derates leave untouched; its clock-to-output arcs are plain
@@ -196,11 +192,43 @@ def compare_sdc(path, out):
     """
     with open(path) as handle:
         lines = handle.readlines()
+    driving = [line for line in lines if line.lstrip().startswith("set_driving_cell")]
     kept = [line for line in lines if not line.lstrip().startswith("set_driving_cell")]
-    if len(kept) == len(lines) or not any(line.lstrip().startswith("set_timing_derate") for line in kept):
+    if not driving or not any(line.lstrip().startswith("set_timing_derate") for line in kept):
         raise ValueError(f"{path}: no set_driving_cell or no set_timing_derate line")
     with open(out, "w") as handle:
         handle.writelines(kept)
+    with open(drivers, "w") as handle:
+        handle.writelines(driving)
+
+
+def compare_slacks(check, label, first, second, ports, tighter, looser, names):
+    """Per-port setup and hold slack of first against second; the gaps of each side, smallest and largest."""
+    ranges = {}
+    for index, side in enumerate(("setup", "hold")):
+        gaps = []
+        for port in ports:
+            value = first.get(port, (None, None))[index]
+            reference = second.get(port, (None, None))[index]
+            if value is None and reference is None:
+                continue
+            if value is None or reference is None:
+                check.miss(f"{label} {side} {port}: {names[0]} {value}, {names[1]} {reference}")
+                continue
+            gap = value - reference
+            gaps.append((gap, port))
+            if gap < -tighter or gap > looser:
+                check.miss(f"{label} {side} {port}: {names[0]} slack {value:.1f} ps, {names[1]} {reference:.1f} ps")
+        if not gaps:
+            check.miss(f"{label} {side}: no port timed")
+            continue
+        ranges[side] = (min(gaps), max(gaps), len(gaps))
+    return ranges
+
+
+def worst(slacks, ports, index):
+    timed = [(slacks[port][index], port) for port in ports if port in slacks and slacks[port][index] is not None]
+    return min(timed) if timed else None
 
 
 def held_ports(path):
@@ -263,28 +291,41 @@ def main():
                         help="ps by which a model's port slack may fall short of the block's")
     parser.add_argument("--looser", type=float, default=1.0,
                         help="ps by which a model's port slack may exceed the block's")
+    parser.add_argument("--block-sdc", nargs="+", required=True, metavar="MODE=SDC",
+                        help="the block's own constraints of each mode, read in their sign-off mode")
+    # the integration SDC takes the early and late arrival of the register that the block's own SDC
+    # counts from, rounded to 0.1 ps, so a port more than 1 ps off is the integration SDC's fault
+    parser.add_argument("--sdc-tolerance", type=float, default=1.0,
+                        help="ps by which a port slack under the integration SDC may differ from the block's own")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers' spacing")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="threads of each block timing session")
+    parser.add_argument("--jobs", type=int, default=2, help="block timing sessions at once")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     check = Check()
     os.makedirs(args.work, exist_ok=True)
+    block_sdc = dict(entry.split("=", 1) for entry in args.block_sdc if "=" in entry)
+    for mode in MODES:
+        if mode not in block_sdc:
+            check.miss(f"no own SDC of mode {mode} among {' '.join(args.block_sdc)}")
+    scenes = [(mode, corner) for mode in MODES for corner in CORNERS]
     view = os.path.join(args.views, args.design)
     files = {
         "netlist": f"{view}.v",
         "lef": f"{view}.lef",
         "gds": f"{view}.gds",
         "pins": f"{view}_pins.csv",
-        **{f"lib_{corner}": f"{view}_{corner}.lib" for corner in CORNERS},
+        **{f"lib_{mode}_{corner}": f"{view}_{corner}.lib" if mode == "func" else f"{view}_{mode}_{corner}.lib"
+           for mode, corner in scenes},
         **{f"spef_{corner}": f"{view}_{corner}.spef" for corner in CORNERS},
-        **{f"sdc_{mode}": f"{view}_{mode}.sdc" for mode in MODES},
+        **{f"sdc_{mode}_{corner}": f"{view}_{mode}_{corner}.sdc" for mode, corner in scenes},
     }
-    missing = [path for path in list(files.values()) + [args.def_file, args.odb] if not os.path.isfile(path)
-               or os.path.getsize(path) == 0]
+    missing = [path for path in list(files.values()) + list(block_sdc.values()) + [args.def_file, args.odb]
+               if not os.path.isfile(path) or os.path.getsize(path) == 0]
     for path in missing:
         check.miss(f"no view or input {path}")
-    if missing:
+    if check.misses:
         print("VIEWS CHECK FAIL")
         return 1
     libs = {"slow": args.slow_libs, "fast": args.fast_libs}
@@ -296,7 +337,7 @@ def main():
         rows = pin_rows(args.def_file)
         with open(files["pins"]) as handle:
             csv_rows = {row["pin"]: row for row in csv.DictReader(handle)}
-        models = {corner: read_liberty(files[f"lib_{corner}"]) for corner in CORNERS}
+        models = {scene: read_liberty(files["lib_{}_{}".format(*scene)]) for scene in scenes}
         with open(files["gds"], "rb") as handle:
             gds_head = handle.read(4)
     except (OSError, ValueError, KeyError, IndexError) as error:
@@ -312,11 +353,11 @@ def main():
                 if not pin["special"] and pin["use"] not in ("POWER", "GROUND")},
         "pin order": {name: row["direction"] for name, row in csv_rows.items()},
     }
-    for corner in CORNERS:
-        cell, pins = models[corner]
+    for mode, corner in scenes:
+        cell, pins = models[mode, corner]
         if cell != args.design:
-            check.miss(f"{corner} model: cell {cell}, not {args.design}")
-        signal[f"{corner} model"] = {name: pin["direction"] for name, pin in pins.items()}
+            check.miss(f"{mode} {corner} model: cell {cell}, not {args.design}")
+        signal[f"{mode} {corner} model"] = {name: pin["direction"] for name, pin in pins.items()}
     reference = signal["netlist"]
     before = len(check.misses)
     for view_name, ports in signal.items():
@@ -382,125 +423,142 @@ def main():
     if gds_head != b"\x00\x06\x00\x02":
         check.miss(f"{files['gds']} does not begin with a GDS header")
 
-    # block and model timed alike, one corner a session
-    compare = os.path.join(args.work, "compare.sdc")
-    try:
-        compare_sdc(files["sdc_func"], compare)
-    except (OSError, ValueError) as error:
-        check.miss(f"integration SDC: {error}")
-        print("VIEWS CHECK FAIL")
-        return 1
+    # each integration SDC split into its drivers and the rest
     wrapper(args.design, netlist, os.path.join(args.work, "wrapper.v"))
-    flat_logs = {}
-    for corner in CORNERS:
-        script = os.path.join(args.work, f"flat_{corner}.tcl")
+    compare = {}
+    unsplit = 0
+    for mode, corner in scenes:
+        name = f"{mode}_{corner}"
+        compare[mode, corner] = (os.path.join(args.work, f"compare_{name}.sdc"),
+                                 os.path.join(args.work, f"drivers_{name}.sdc"))
+        try:
+            compare_sdc(files[f"sdc_{name}"], *compare[mode, corner])
+        except (OSError, ValueError) as error:
+            check.miss(f"integration SDC: {error}")
+            unsplit += 1
+    if unsplit:
+        print(f"VIEWS CHECK FAIL ({len(check.misses)} misses)")
+        return 1
+
+    # the routed block at each mode and corner: under the integration SDC without and then with its
+    # drivers, and under its own SDC in the sign-off mode, which counts the port budgets from the tree.
+    # The own SDC's output budgets take the reconvergence credit between the launching register and
+    # the reference register, which no top can give, so it is also timed without that credit.
+    timer_sessions = {}
+    for mode, corner in scenes:
+        name = f"{mode}_{corner}"
+        reading = "".join(f"read_liberty {lib}\n" for lib in libs[corner]) + f"read_db {args.odb}\n"
+        script = os.path.join(args.work, f"flat_{name}.tcl")
+        with open(script, "w") as handle:
+            handle.write(reading + f"read_sdc {compare[mode, corner][0]}\nread_spef {files[f'spef_{corner}']}\n"
+                         "set_propagated_clock [all_clocks]\n" + slack_dump("bare")
+                         + f"source {compare[mode, corner][1]}\n" + slack_dump("driven"))
+        timer_sessions[f"flat_{name}"] = script
+        script = os.path.join(args.work, f"own_{name}.tcl")
+        with open(script, "w") as handle:
+            handle.write(reading + f"read_spef {files[f'spef_{corner}']}\nset ::env(SIGNOFF_MODE) {mode}\n"
+                         f"set ::clock_tree_built 1\nread_sdc {block_sdc[mode]}\n"
+                         "set_propagated_clock [all_clocks]\n" + slack_dump("own")
+                         + "set sta_crpr_enabled 0\n" + slack_dump("uncredited"))
+        timer_sessions[f"own_{name}"] = script
+
+    # the models under the same SDC as the block without drivers, and each integration SDC read on its own
+    sta_sessions = {}
+    for mode, corner in scenes:
+        name = f"{mode}_{corner}"
+        script = os.path.join(args.work, f"model_{name}.tcl")
+        with open(script, "w") as handle:
+            handle.write(f"read_liberty {files[f'lib_{name}']}\n")
+            handle.write(f"read_verilog {os.path.join(args.work, 'wrapper.v')}\n")
+            handle.write(f"link_design {args.design}_wrapper\nread_sdc {compare[mode, corner][0]}\n")
+            handle.write("set_propagated_clock [all_clocks]\n" + slack_dump("model"))
+        sta_sessions[f"model_{name}"] = script
+        script = os.path.join(args.work, f"sdc_{name}.tcl")
         with open(script, "w") as handle:
             for lib in libs[corner]:
                 handle.write(f"read_liberty {lib}\n")
-            handle.write(f"read_db {args.odb}\nread_sdc {compare}\nread_spef {files[f'spef_{corner}']}\n")
-            handle.write("set_propagated_clock [all_clocks]\n" + SLACK_DUMP)
-        flat_logs[corner] = os.path.join(args.work, f"flat_{corner}.log")
-        code = run([args.timer, "-exit", "-no_splash", "-threads", str(args.threads), script], flat_logs[corner])
-        if code != 0:
-            check.miss(f"block timing at {corner} ended with {code}: {flat_logs[corner]}")
-
-    sessions = {}
-    for corner in CORNERS:
-        script = os.path.join(args.work, f"model_{corner}.tcl")
-        with open(script, "w") as handle:
-            handle.write(f"read_liberty {files[f'lib_{corner}']}\n")
-            handle.write(f"read_verilog {os.path.join(args.work, 'wrapper.v')}\n")
-            handle.write(f"link_design {args.design}_wrapper\nread_sdc {compare}\n")
-            handle.write("set_propagated_clock [all_clocks]\n" + SLACK_DUMP)
-        sessions[f"model_{corner}"] = script
-    for mode in MODES:
-        script = os.path.join(args.work, f"sdc_{mode}.tcl")
-        with open(script, "w") as handle:
-            for lib in libs["slow"]:
-                handle.write(f"read_liberty {lib}\n")
             handle.write(f"read_verilog {files['netlist']}\nlink_design {args.design}\n")
-            handle.write(f'puts "SDC START"\nread_sdc {files[f"sdc_{mode}"]}\nputs "SDC END"\n')
-        sessions[f"sdc_{mode}"] = script
-    running = {}
-    for name, script in sessions.items():
-        process, handle = start([args.sta, "-no_splash", "-exit", script], os.path.join(args.work, f"{name}.log"))
-        running[name] = (process, handle)
-    codes = {}
-    for name, (process, handle) in running.items():
-        if process is None:
-            codes[name] = None
-            continue
-        try:
-            codes[name] = process.wait(timeout=SESSION_TIMEOUT)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            codes[name] = None
-        handle.close()
+            handle.write(f'puts "SDC START"\nread_sdc {files[f"sdc_{name}"]}\nputs "SDC END"\n')
+        sta_sessions[f"sdc_{name}"] = script
+
+    logs = {name: os.path.join(args.work, f"{name}.log") for name in list(timer_sessions) + list(sta_sessions)}
+    codes = run_all({name: ([args.timer, "-exit", "-no_splash", "-threads", str(args.threads), script], logs[name])
+                     for name, script in timer_sessions.items()}, args.jobs)
+    codes.update(run_all({name: ([args.sta, "-no_splash", "-exit", script], logs[name])
+                          for name, script in sta_sessions.items()}, args.jobs * args.threads))
     for name, code in codes.items():
         if code != 0:
-            check.miss(f"session {name} ended with {code}: {os.path.join(args.work, name + '.log')}")
+            check.miss(f"session {name} ended with {code}: {logs[name]}")
 
     # integration constraints: read without a warning or error
-    for mode in MODES:
-        log = os.path.join(args.work, f"sdc_{mode}.log")
+    for mode, corner in scenes:
+        log = logs[f"sdc_{mode}_{corner}"]
         with open(log) as handle:
             text = handle.read()
         if "SDC START" not in text or "SDC END" not in text:
-            check.miss(f"{mode} integration SDC was not read to its end: {log}")
+            check.miss(f"{mode} {corner} integration SDC was not read to its end: {log}")
             continue
         reading = text.split("SDC START", 1)[1].split("SDC END", 1)[0]
         complaints = [line for line in reading.splitlines() if re.search(r"warning|error", line, re.I)]
         for line in complaints[:5]:
-            check.miss(f"{mode} integration SDC: {line.strip()}")
+            check.miss(f"{mode} {corner} integration SDC: {line.strip()}")
         if not complaints:
-            print(f"integration SDC, {mode}: read on the final netlist without a warning")
+            print(f"integration SDC, {mode} {corner}: read on the final netlist without a warning")
 
-    # model arcs: clocks with their insertion delay, every port that the block times against its clock;
-    # then per-port slack of the model against the block, setup and hold
-    held = held_ports(compare)
-    print("left out of the slack comparison: " + ", ".join(
-        f"{port} ({reason})" for port, reason in sorted(held.items())))
-    for corner in CORNERS:
+    for mode, corner in scenes:
+        label = f"{mode} {corner}"
+        name = f"{mode}_{corner}"
         try:
-            flat = read_slacks(flat_logs[corner])
-            model = read_slacks(os.path.join(args.work, f"model_{corner}.log"))
+            bare = read_slacks(logs[f"flat_{name}"], "bare")
+            driven = read_slacks(logs[f"flat_{name}"], "driven")
+            own = read_slacks(logs[f"own_{name}"], "own")
+            uncredited = read_slacks(logs[f"own_{name}"], "uncredited")
+            model = read_slacks(logs[f"model_{name}"], "model")
         except (OSError, ValueError) as error:
             check.miss(str(error))
             continue
-        _, pins = models[corner]
-        for name, pin in pins.items():
+
+        # model arcs: clocks with their insertion delay, every port that the block times against its clock
+        _, pins = models[mode, corner]
+        for port, pin in pins.items():
             kinds = {kind for kind, _ in pin["arcs"]}
-            timed = flat.get(name, (None, None))[0] is not None
+            timed = bare.get(port, (None, None))[0] is not None
             if pin["clock"]:
                 if not {"max_clock_tree_path", "min_clock_tree_path"} <= kinds:
-                    check.miss(f"{corner} model: clock {name} without its insertion delay")
+                    check.miss(f"{label} model: clock {port} without its insertion delay")
             elif timed and pin["direction"] == "input" and not ({"setup_rising", "setup_falling"} & kinds):
-                check.miss(f"{corner} model: input {name} has no setup arc")
+                check.miss(f"{label} model: input {port} has no setup arc")
             elif timed and pin["direction"] == "output" and not ({"rising_edge", "falling_edge"} & kinds):
-                check.miss(f"{corner} model: output {name} has no clock-to-output arc")
-        gaps = {"setup": [], "hold": []}
-        for port in sorted(set(reference) - set(held)):
-            for index, side in enumerate(("setup", "hold")):
-                block_slack = flat.get(port, (None, None))[index]
-                model_slack = model.get(port, (None, None))[index]
-                if block_slack is None and model_slack is None:
-                    continue
-                if block_slack is None or model_slack is None:
-                    check.miss(f"{corner} {side} {port}: block {block_slack}, model {model_slack}")
-                    continue
-                gap = model_slack - block_slack
-                gaps[side].append((gap, port))
-                if gap < -args.tighter or gap > args.looser:
-                    check.miss(f"{corner} {side} {port}: model slack {model_slack:.1f} ps, "
-                               f"block {block_slack:.1f} ps")
-        for side in ("setup", "hold"):
-            if not gaps[side]:
-                check.miss(f"{corner} {side}: no port timed")
+                check.miss(f"{label} model: output {port} has no clock-to-output arc")
+
+        # per-port slack of the model against the block, setup and hold, under the same constraints
+        held = held_ports(compare[mode, corner][0])
+        print(f"left out of the {label} model comparison: " + ", ".join(
+            f"{port} ({reason})" for port, reason in sorted(held.items())))
+        ranges = compare_slacks(check, f"{label} model", model, bare, sorted(set(reference) - set(held)),
+                                args.tighter, args.looser, ("model", "block"))
+        for side, (low, high, count) in ranges.items():
+            print(f"model {label} {side}: {count} ports, model minus block from {low[0]:+.1f} ps ({low[1]}) "
+                  f"to {high[0]:+.1f} ps ({high[1]}), allowed -{args.tighter:g} to +{args.looser:g}")
+
+        # per-port slack of the block under the integration SDC against its own SDC without the credit
+        clocks = sorted(port for port, reason in held.items() if reason == "clock")
+        ports = sorted(set(reference) - set(clocks))
+        ranges = compare_slacks(check, f"{label} SDC", driven, uncredited, ports,
+                                args.sdc_tolerance, args.sdc_tolerance, ("integration SDC", "own SDC"))
+        credits = [own[port][index] - uncredited[port][index] for port in ports if port in own and port in uncredited
+                   for index in (0, 1) if own[port][index] is not None and uncredited[port][index] is not None]
+        for index, side in enumerate(("setup", "hold")):
+            if side not in ranges:
                 continue
-            low, high = min(gaps[side]), max(gaps[side])
-            print(f"model {corner} {side}: {len(gaps[side])} ports, model minus block from "
-                  f"{low[0]:+.1f} ps ({low[1]}) to {high[0]:+.1f} ps ({high[1]}), "
-                  f"allowed -{args.tighter:g} to +{args.looser:g}")
+            low, high, count = ranges[side]
+            file_worst = worst(driven, ports, index)
+            own_worst = worst(own, ports, index)
+            print(f"SDC {label} {side}: {count} ports, integration SDC minus own SDC from {low[0]:+.1f} ps ({low[1]}) "
+                  f"to {high[0]:+.1f} ps ({high[1]}), allowed -{args.sdc_tolerance:g} to +{args.sdc_tolerance:g}; "
+                  f"worst port {file_worst[0]:+.1f} ps ({file_worst[1]}), own SDC {own_worst[0]:+.1f} ps ({own_worst[1]})")
+        if credits:
+            print(f"SDC {label}: reconvergence credit of the own SDC, left out, {min(credits):.1f} to {max(credits):.1f} ps")
 
     if check.misses:
         print(f"VIEWS CHECK FAIL ({len(check.misses)} misses)")

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Integration constraints of one mode, with the port budgets as plain numbers."""
+"""Integration constraints of one mode at one corner, with the port budgets as plain numbers."""
 
 import argparse
 import re
 import sys
+import textwrap
 
 MODE_TEST = re.compile(r"^if \{\[info exists ::env\(SIGNOFF_MODE\)\]\} \{$")
 STITCH_TEST = re.compile(r"^if \{\$stitched\} \{$")
@@ -15,13 +16,14 @@ LEFTOVER = re.compile(r"at_mean_arrival|mean_clock_arrival|::env|\{\*\}|^\s*sour
 
 
 def read_arrivals(path):
+    """Each clock's mean arrival at the registers, and the early and late arrival at its reference register."""
     arrivals = {}
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if len(words) != 3:
+            if len(words) != 6:
                 raise ValueError(f"{path}: unread line: {line.strip()}")
-            arrivals[words[0]] = float(words[1])
+            arrivals[words[0]] = {"mean": float(words[1]), "early": float(words[3]), "late": float(words[4])}
     if not arrivals:
         raise ValueError(f"{path}: no clock")
     return arrivals
@@ -31,8 +33,8 @@ def number(value):
     return f"{value:.1f}".rstrip("0").rstrip(".")
 
 
-def convert(lines, slow, fast):
-    """The sign-off mode of an SDC, with each port delay counted from the clock port."""
+def convert(lines, arrivals, corner):
+    """The sign-off mode of an SDC, with each port delay counted from the clock port at one corner."""
     out = []
     depth = []
     references = {}
@@ -61,13 +63,17 @@ def convert(lines, slow, fast):
         match = ARRIVAL_SET.match(text)
         if match:
             variable, clock = match.groups()
-            if clock not in slow or clock not in fast:
-                raise ValueError(f"no mean arrival of {clock} at both corners")
+            if clock not in arrivals:
+                raise ValueError(f"no mean arrival of {clock} at the {corner} corner")
             references[variable] = clock
-            out.append(f"# budgets of {clock} count from its mean arrival at the registers, "
-                       f"{number(slow[clock])} ps after the port at the slow corner and "
-                       f"{number(fast[clock])} ps at the fast;")
-            out.append("# input delays add it and output delays take it off, max delays at the slow arrival and min at the fast")
+            times = arrivals[clock]
+            note = (f"budgets of {clock} count from its mean arrival at the registers, {number(times['mean'])} ps "
+                    f"after the port at the {corner} corner. The block was signed off against the register nearest "
+                    f"that mean, which the clock reaches {number(times['early'])} ps early and "
+                    f"{number(times['late'])} ps late under the derates. Input delays add the late arrival to max "
+                    f"budgets and the early one to min budgets, and output delays take the early arrival off max "
+                    f"budgets and the late one off min budgets.")
+            out += textwrap.wrap(note, 98, initial_indent="# ", subsequent_indent="# ")
             continue
 
         match = PORT_DELAY.match(text)
@@ -79,8 +85,10 @@ def convert(lines, slow, fast):
             budget = float(value)
             bounds = [bound.strip()] if bound else ["-max", "-min"]
             for side in bounds:
-                arrival = slow[clock] if side == "-max" else fast[clock]
-                delay = budget + arrival if command == "set_input_delay" else budget - arrival
+                if command == "set_input_delay":
+                    delay = budget + arrivals[clock]["late" if side == "-max" else "early"]
+                else:
+                    delay = budget - arrivals[clock]["early" if side == "-max" else "late"]
                 out.append(f"{command} -clock {clock} {side} {number(delay)} {targets}")
             continue
 
@@ -98,22 +106,22 @@ def convert(lines, slow, fast):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sdc")
-    parser.add_argument("--slow", required=True, help="mean clock arrivals at the slow corner")
-    parser.add_argument("--fast", required=True, help="mean clock arrivals at the fast corner")
+    parser.add_argument("--arrival", required=True, help="clock arrivals at the corner")
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
         with open(args.sdc) as handle:
             lines = handle.readlines()
-        out = convert(lines, read_arrivals(args.slow), read_arrivals(args.fast))
+        out = convert(lines, read_arrivals(args.arrival), args.corner)
     except (OSError, ValueError) as error:
         print(f"integration SDC: {args.sdc}: {error}", file=sys.stderr)
         return 1
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
-    print(f"integration SDC: {args.out} from {args.sdc}")
+    print(f"integration SDC: {args.out} from {args.sdc} at the {args.corner} corner")
     return 0
 
 
