@@ -142,38 +142,47 @@ targets-check:
 	exit $$status
 
 # agreement of the hand-off views: ports, pin shapes, supplies, the models' port timing
-# against the routed block at each corner, the abstract's openings at the pins, and the
+# against the routed block at each mode and corner, the integration SDC of each mode and
+# corner against the block's own SDC, the abstract's openings at the pins, and the
 # integration SDC read on the final netlist; first on a damaged copy
 VIEWS_CHECK_DIR ?= $(LAYOUT_VIEWS)_check
+VIEWS_CHECK_JOBS ?= 2
 VIEWS_SLOW_LIBS = $(SYNTH_LIBS)
 VIEWS_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 VIEWS_MOVED_PIN = llr_data[0]
 VIEWS_COVERED_PIN = clk
+VIEWS_DAMAGED = $(VIEWS_CHECK_DIR)/damaged/views/$(LAYOUT_DESIGN)
 
 check_views = python3 flow/check_views.py --design $(LAYOUT_DESIGN) --def $(LAYOUT_RESULTS)/6_final.def \
-	--odb $(LAYOUT_FINAL_DB) --timer $(LAYPNR) --sta sta --threads $(CHECKS_THREADS) \
-	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --tech-lef $(LAYOUT_TECH_LEF)
+	--odb $(LAYOUT_FINAL_DB) --timer $(LAYPNR) --sta sta --threads $(CHECKS_THREADS) --jobs $(VIEWS_CHECK_JOBS) \
+	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --tech-lef $(LAYOUT_TECH_LEF) \
+	--block-sdc func=$(CURDIR)/constraints/func.sdc shift=$(CURDIR)/constraints/shift.sdc
 
 .PHONY: views-check
 
-# the damaged copy has three faults, each of which must be reported: a pin moved by two
-# tracks, the obstruction drawn over another pin again, and the fast model in the slow one's place
+# the damaged copy has five faults, each of which must be reported: a pin moved by two tracks,
+# the obstruction drawn over another pin again, the fast functional and the fast shift model in
+# the slow ones' places, and the fast functional SDC in the slow one's place
 views-check: $(LAYOUT_VIEW_FILES)
 	rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)/damaged/views
-	@echo "views-check: a copy with $(VIEWS_MOVED_PIN) moved, $(VIEWS_COVERED_PIN) covered and the models swapped must fail"
+	@echo "views-check: a copy with $(VIEWS_MOVED_PIN) moved, $(VIEWS_COVERED_PIN) covered, the models and an SDC swapped must fail"
 	ln -s $(LAYOUT_VIEW_FILES) $(VIEWS_CHECK_DIR)/damaged/views/
-	rm $(VIEWS_CHECK_DIR)/damaged/views/$(LAYOUT_DESIGN).lef $(VIEWS_CHECK_DIR)/damaged/views/$(LAYOUT_DESIGN)_slow.lib
+	rm $(addprefix $(VIEWS_DAMAGED),.lef _slow.lib _shift_slow.lib _func_slow.sdc)
 	awk '$$1 == "PIN" { pin = $$2 } pin == "$(VIEWS_MOVED_PIN)" && $$1 == "RECT" { $$3 += 0.192; $$5 += 0.192 } \
 		pin == "$(VIEWS_COVERED_PIN)" && $$1 == "LAYER" { layer = $$2 } pin == "$(VIEWS_COVERED_PIN)" && $$1 == "RECT" { box = $$2 " " $$3 " " $$4 " " $$5 } \
 		$$1 == "END" && $$2 == pin { pin = "" } { print } \
 		$$1 == "OBS" { print "    LAYER " layer " ;"; print "      RECT " box " ;" }' \
-		$(LAYOUT_VIEW).lef > $(VIEWS_CHECK_DIR)/damaged/views/$(LAYOUT_DESIGN).lef
-	cp $(LAYOUT_VIEW)_fast.lib $(VIEWS_CHECK_DIR)/damaged/views/$(LAYOUT_DESIGN)_slow.lib
+		$(LAYOUT_VIEW).lef > $(VIEWS_DAMAGED).lef
+	cp $(LAYOUT_VIEW)_fast.lib $(VIEWS_DAMAGED)_slow.lib
+	cp $(LAYOUT_VIEW)_shift_fast.lib $(VIEWS_DAMAGED)_shift_slow.lib
+	cp $(LAYOUT_VIEW)_func_fast.sdc $(VIEWS_DAMAGED)_func_slow.sdc
 	if $(check_views) --views $(VIEWS_CHECK_DIR)/damaged/views --work $(VIEWS_CHECK_DIR)/damaged \
 		> $(VIEWS_CHECK_DIR)/damaged.log 2>&1; then echo "views-check passed the damaged copy"; exit 1; fi
 	grep -F 'MISS LEF pin $(VIEWS_MOVED_PIN)' $(VIEWS_CHECK_DIR)/damaged.log || { cat $(VIEWS_CHECK_DIR)/damaged.log; exit 1; }
 	grep -F 'MISS abstract opening: $(VIEWS_COVERED_PIN)' $(VIEWS_CHECK_DIR)/damaged.log || { cat $(VIEWS_CHECK_DIR)/damaged.log; exit 1; }
-	grep -m 3 -E '^MISS slow (setup|hold) ' $(VIEWS_CHECK_DIR)/damaged.log || { cat $(VIEWS_CHECK_DIR)/damaged.log; exit 1; }
+	grep -m 3 -E '^MISS func slow model (setup|hold) ' $(VIEWS_CHECK_DIR)/damaged.log || { cat $(VIEWS_CHECK_DIR)/damaged.log; exit 1; }
+	grep -m 3 -E '^MISS shift slow model (setup|hold) scan_' $(VIEWS_CHECK_DIR)/damaged.log || { cat $(VIEWS_CHECK_DIR)/damaged.log; exit 1; }
+	grep -m 3 -E '^MISS func slow SDC hold ' $(VIEWS_CHECK_DIR)/damaged.log || { cat $(VIEWS_CHECK_DIR)/damaged.log; exit 1; }
 	grep 'VIEWS CHECK' $(VIEWS_CHECK_DIR)/damaged.log
 	@echo "views-check: $(LAYOUT_VIEWS)"
 	$(check_views) --views $(LAYOUT_VIEWS) --work $(VIEWS_CHECK_DIR)/views

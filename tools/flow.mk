@@ -34,7 +34,8 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_PLACE_CONFIG = $(LAYOUT_DIR)/place_config.sha256
 LAYOUT_FLOOR_SCRIPTS = $(addprefix $(CURDIR)/flow/,plan.tcl outline.tcl scan_swap.tcl macros.tcl \
 	tapcell.tcl pdn.tcl layer_rc.tcl) $(LAYOUT_PLACE_CONFIG)
-LAYOUT_PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/,pins.tcl scan_stitch.tcl place_netlist.tcl)
+LAYOUT_PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/,pins.tcl after_global_place.tcl scan_stitch.tcl spares.tcl \
+	spare_plan.py place_netlist.tcl)
 
 .PHONY: layout-synth layout-floorplan layout-place layout-route layout-check layout-picture layout
 
@@ -129,15 +130,20 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
 	cp $< $@
 
 # hand-off views from the final database:
-# GDS, abstract, netlist with supplies, timing model and SPEF of each corner (one corner a
-# session), integration SDC of each mode and the pin order
+# GDS, abstract, netlist with supplies, timing model of each mode and corner (one corner a
+# session), SPEF and clock arrival of each corner, integration SDC of each mode and corner, and
+# the pin order
 LAYOUT_FINAL_DB = $(LAYOUT_RESULTS)/6_final.odb
 LAYOUT_VIEWS = $(LAYOUT_DIR)/views
 LAYOUT_VIEW = $(LAYOUT_VIEWS)/$(LAYOUT_DESIGN)
-LAYOUT_VIEW_FILES = $(addprefix $(LAYOUT_VIEW),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
-	_func.sdc _shift.sdc _pins.csv)
+LAYOUT_VIEW_FILES = $(addprefix $(LAYOUT_VIEW),.gds .lef .v _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib \
+	_slow.spef _fast.spef _slow.arrival _fast.arrival _func_slow.sdc _func_fast.sdc _shift_slow.sdc _shift_fast.sdc \
+	_pins.csv)
 
+# releases up to 1.0.1 wrote one integration SDC a mode for both corners, which must not be
+# handed off beside these
 layout-views: $(LAYOUT_VIEW_FILES)
+	rm -f $(LAYOUT_VIEW)_func.sdc $(LAYOUT_VIEW)_shift.sdc
 
 $(LAYOUT_FINAL_DB): $(LAYOUT_LOGS)/6_report.log
 	test -f $@
@@ -145,8 +151,15 @@ $(LAYOUT_FINAL_DB): $(LAYOUT_LOGS)/6_report.log
 $(LAYOUT_VIEW)_%.lib $(LAYOUT_VIEW)_%.spef $(LAYOUT_VIEW)_%.arrival: $(LAYOUT_FINAL_DB) $(CURDIR)/flow/views.tcl
 	mkdir -p $(LAYOUT_VIEWS)
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS)
+		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=func
 	test -f $(LAYOUT_VIEW)_$*.lib && test -f $(LAYOUT_VIEW)_$*.spef && test -f $(LAYOUT_VIEW)_$*.arrival
+
+# scan shift models, on the parasitics that the functional session of the corner wrote
+$(LAYOUT_VIEW)_shift_%.lib: $(LAYOUT_VIEW)_%.spef $(LAYOUT_FINAL_DB) $(CURDIR)/flow/views.tcl \
+		$(CURDIR)/constraints/shift.sdc
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$* \
+		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=shift VIEWS_SDC=$(CURDIR)/constraints/shift.sdc
+	test -f $@
 
 $(LAYOUT_VIEW).v: $(LAYOUT_VIEW)_slow.lib
 	test -f $@
@@ -169,10 +182,12 @@ $(LAYOUT_VIEW)_pins.csv: $(LAYOUT_FINAL_DB) $(CURDIR)/flow/pin_order.py
 	mkdir -p $(LAYOUT_VIEWS)
 	python3 $(CURDIR)/flow/pin_order.py $(LAYOUT_RESULTS)/6_final.def --out $@
 
-$(LAYOUT_VIEW)_%.sdc: $(CURDIR)/constraints/%.sdc $(LAYOUT_VIEW)_slow.arrival $(LAYOUT_VIEW)_fast.arrival \
-		$(CURDIR)/flow/integration_sdc.py
-	python3 $(CURDIR)/flow/integration_sdc.py $< --slow $(LAYOUT_VIEW)_slow.arrival \
-		--fast $(LAYOUT_VIEW)_fast.arrival --out $@
+# integration SDC of each mode and corner, with the budgets counted from the clock port at that corner
+$(LAYOUT_VIEW)_func_%.sdc: $(CURDIR)/constraints/func.sdc $(LAYOUT_VIEW)_%.arrival $(CURDIR)/flow/integration_sdc.py
+	python3 $(CURDIR)/flow/integration_sdc.py $< --arrival $(word 2,$^) --corner $* --out $@
+
+$(LAYOUT_VIEW)_shift_%.sdc: $(CURDIR)/constraints/shift.sdc $(LAYOUT_VIEW)_%.arrival $(CURDIR)/flow/integration_sdc.py
+	python3 $(CURDIR)/flow/integration_sdc.py $< --arrival $(word 2,$^) --corner $* --out $@
 
 # picture of the final layout, drawn by OpenROAD from the DEF
 layout-image: $(CURDIR)/doc/layout.png

@@ -1,5 +1,6 @@
 # integration trial: one copy of the block as its abstract in a small top, routed by laypnr
-# and timed with its models at both corners; include after flow.mk, whose LAYOUT_VIEWS it reads
+# and timed with its models in each mode at both corners; include after flow.mk, whose
+# LAYOUT_VIEWS it reads
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
@@ -30,13 +31,15 @@ TRIAL_LAYOUT = TRIAL_TOP=$(TRIAL_TOP) TRIAL_OUT=$(TRIAL_OUT) TRIAL_LEFS="$(TRIAL
 	TRIAL_TRACKS=$(TRIAL_PLATFORM)/openRoad/make_tracks.tcl \
 	$(LAYPNR) -threads $(TRIAL_THREADS) -exit $(CURDIR)/flow/trial/layout.tcl
 
-# $(1) corner
-trial_timing = TRIAL_TOP=$(TRIAL_TOP) TRIAL_OUT=$(TRIAL_OUT) TRIAL_CORNER=$(1) TRIAL_LEFS="$(TRIAL_LEFS)" \
-	TRIAL_LIBS="$(TRIAL_LIBS_$(1))" TRIAL_BLOCK_LIB=$(TRIAL_VIEW)_$(1).lib \
-	TRIAL_DEF=$(TRIAL_OUT)/$(TRIAL_TOP).def TRIAL_SDC=$(TRIAL_VIEW)_func.sdc \
+# $(1) mode, $(2) corner, optionally $(3) another SDC and $(4) the log's name
+TRIAL_MODEL_func = $(TRIAL_VIEW)_$(2).lib
+TRIAL_MODEL_shift = $(TRIAL_VIEW)_shift_$(2).lib
+trial_timing = TRIAL_TOP=$(TRIAL_TOP) TRIAL_OUT=$(TRIAL_OUT) TRIAL_MODE=$(1) TRIAL_CORNER=$(2) \
+	TRIAL_LEFS="$(TRIAL_LEFS)" TRIAL_LIBS="$(TRIAL_LIBS_$(2))" TRIAL_BLOCK_LIB=$(TRIAL_MODEL_$(1)) \
+	TRIAL_DEF=$(TRIAL_OUT)/$(TRIAL_TOP).def TRIAL_SDC=$(or $(3),$(TRIAL_VIEW)_$(1)_$(2).sdc) \
 	RCX_RULES=$(TRIAL_PLATFORM)/rcx_patterns.rules \
 	$(LAYPNR) -threads $(TRIAL_TIMING_THREADS) -exit $(CURDIR)/flow/trial/timing.tcl \
-	> $(TRIAL_OUT)/timing_$(1).log 2>&1
+	> $(TRIAL_OUT)/timing_$(or $(4),$(1)_$(2)).log 2>&1
 
 TRIAL_ROUTE_CHECK = python3 $(CURDIR)/flow/trial/route_check.py --tech $(TRIAL_TECH_LEF) --lef $(TRIAL_VIEW).lef
 
@@ -44,7 +47,8 @@ TRIAL_ROUTE_CHECK = python3 $(CURDIR)/flow/trial/route_check.py --tech $(TRIAL_T
 
 # every step runs in one shell, so that the last line sums up whatever failed. The router runs
 # even where the abstract's pin openings miss, to show whether it reaches the pins all the same.
-# Old results are removed first, so that none of them can pass a later run.
+# Old results are removed first, so that none of them can pass a later run. Shift mode timed
+# under the functional SDC, whose false paths leave the scan ports untimed, must fail.
 integration-trial:
 	@test -n "$(TRIAL_VIEWS)" || { echo "integration trial: FAIL, TRIAL_VIEWS is not set"; exit 1; }
 	@mkdir -p $(TRIAL_OUT)
@@ -71,19 +75,28 @@ integration-trial:
 		rm -f $(TRIAL_OUT)/moved.def; \
 	fi; \
 	if [ "$$step" = timing ]; then \
-		$(call trial_timing,slow) & slow=$$!; \
-		$(call trial_timing,fast) & fast=$$!; \
-		wait $$slow || failed="$${failed:+$$failed, }timing slow"; \
-		wait $$fast || failed="$${failed:+$$failed, }timing fast"; \
-		grep -h -E '^(trial timing|worst slack|Error)' $(TRIAL_OUT)/timing_slow.log $(TRIAL_OUT)/timing_fast.log; \
+		$(call trial_timing,func,slow) & slow=$$!; \
+		$(call trial_timing,func,fast) & fast=$$!; \
+		wait $$slow || failed="$${failed:+$$failed, }timing func slow"; \
+		wait $$fast || failed="$${failed:+$$failed, }timing func fast"; \
+		$(call trial_timing,shift,slow) & slow=$$!; \
+		$(call trial_timing,shift,fast) & fast=$$!; \
+		wait $$slow || failed="$${failed:+$$failed, }timing shift slow"; \
+		wait $$fast || failed="$${failed:+$$failed, }timing shift fast"; \
+		grep -h -E '^(trial timing|worst slack|Error)' $(TRIAL_OUT)/timing_func_slow.log \
+			$(TRIAL_OUT)/timing_func_fast.log $(TRIAL_OUT)/timing_shift_slow.log $(TRIAL_OUT)/timing_shift_fast.log; \
+		if $(call trial_timing,shift,slow,$(TRIAL_VIEW)_func_slow.sdc,shift_untimed) \
+			|| ! grep -q 'scan ports untimed' $(TRIAL_OUT)/timing_shift_untimed.log; then \
+			echo "trial timing passed shift mode with the scan ports untimed"; failed="$${failed:+$$failed, }scan timing"; \
+		else grep -h -o 'trial: .* scan ports untimed.*' $(TRIAL_OUT)/timing_shift_untimed.log | sed 's/^/functional SDC in shift mode: /'; fi; \
 	fi; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ -z "$$failed" ]; then \
 		figures=$$(sed -n 's/^trial: drc markers \(.*\)/\1 drc markers/p' $(TRIAL_OUT)/layout.log); \
 		figures="$$figures, $$(sed -n 's/^route_check: [0-9]* nets, //p' $(TRIAL_OUT)/route_check.log)"; \
-		for corner in slow fast; do \
-			figures="$$figures, $$corner worst setup $$(sed -n 's/^worst slack max //p' $(TRIAL_OUT)/timing_$$corner.log) ps"; \
-			figures="$$figures hold $$(sed -n 's/^worst slack min //p' $(TRIAL_OUT)/timing_$$corner.log) ps"; \
+		for scene in func_slow func_fast shift_slow shift_fast; do \
+			figures="$$figures, $${scene/_/ } worst setup $$(sed -n 's/^worst slack max //p' $(TRIAL_OUT)/timing_$$scene.log) ps"; \
+			figures="$$figures hold $$(sed -n 's/^worst slack min //p' $(TRIAL_OUT)/timing_$$scene.log) ps"; \
 		done; \
 		echo "integration trial: PASS in $$seconds s, $$figures ($(TRIAL_VIEWS))"; \
 	else \
