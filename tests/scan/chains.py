@@ -220,13 +220,19 @@ def main():
         lengths.append(result['length'])
         table.append((result['inversions'] % 2, result['length'] if result['ended'] else 0))
 
-    unchained = [name for name in flops if name not in owner]
+    # spare flops stand on no chain until a change takes them in
+    spares = [name for name in flops if name.startswith('spare_')]
+    design = [name for name in flops if not name.startswith('spare_')]
+    unchained = [name for name in design if name not in owner]
     if unchained:
-        misses.append(f'{len(unchained)} of {len(flops)} scan flops are on no chain, such as {unchained[0]}')
+        misses.append(f'{len(unchained)} of {len(design)} scan flops are on no chain, such as {unchained[0]}')
+    chained_spares = [name for name in spares if name in owner]
+    if chained_spares:
+        misses.append(f'{len(chained_spares)} spare flops are on a chain, such as {chained_spares[0]}')
     if lengths and max(lengths) - min(lengths) > 1:
         misses.append(f'chain lengths run from {min(lengths)} to {max(lengths)}')
     print(f'chains: {len(lengths)} of {min(lengths, default=0)} to {max(lengths, default=0)} flops, '
-          f'{len(owner)} of {len(flops)} scan flops chained')
+          f'{len(owner)} of {len(design)} scan flops chained, {len(spares)} spare flops on no chain')
 
     if args.table:
         with open(args.table, 'w') as handle:
