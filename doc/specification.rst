@@ -1008,16 +1008,23 @@ RVT is the threshold of 79% of the design's standard cells, so a spare
 that replaces or joins a gate times like the logic around it. It also
 leaks least of the three, and the spares add nothing to the SLVT share.
 
-The modules are inserted after the first global placement and fixed, so
-that the full placement works round them and no dense cluster is pushed
-apart to make room. Four go into each unit where a change is likeliest,
-at the centres of four groups of the unit's cells as that placement
-found them by instance name (``u_registers``, ``u_ldpc.u_scheduler``,
-``u_packer`` and ``u_ingress``). The others are then added one at a time
-where each brings the most sites within 23 um, until every standard-cell
-site is within 23 um (Manhattan) of a module's outline, 2 um inside the
-25 um that the layout must keep. Modules stand only on free row spans
-clear of tap cells, on the site grid and in the rows' own orientation.
+The modules are inserted after global placement and fixed. Four go into
+each unit where a change is likeliest, near the centres of four groups of
+the unit's cells as global placement left them, found by instance name
+(``u_registers``, ``u_ldpc.u_scheduler``, ``u_packer`` and
+``u_ingress``). The others are then added one at a time where each brings
+the most sites within 23 um, until every standard-cell site is within
+23 um (Manhattan) of a module's outline, 2 um inside the 25 um that the
+layout must keep. Modules stand only on free row spans clear of tap cells,
+on the site grid and in the rows' own orientation. Each takes the least
+crowded span within 15 um of its target, a full 10 um window round it
+costing as much as 20 um of distance, so that legalization moves few
+cells. Set down among the ACS nodes without that rule, ten modules pushed
+their cells apart and cost 26 ps of setup at SS. Spreading the whole
+placement again round the spares instead moved the register block's
+registers up to 18 um and 55 um apart and raised the insertion delay of
+``cfg_clk`` by 11.5 ps, so the placement is left as global placement made
+it.
 
 Every input of a spare cell is tied to its module's ``TIELOx1``, the
 flops' ``D``, ``SE`` and ``SI`` included, and every output is left open.
@@ -1025,13 +1032,19 @@ The tie nets are routed like any signal net.
 
 The spare flops are sinks of the clock tree. The flops of the register
 block's modules take ``cfg_clk``, ``cfg_clk`` and ``clk``, because that
-block holds both domains, and every other spare flop takes ``clk``. A
+block holds both domains, and every other spare flop takes ``clk``. They
+are left off while the tree is built and then hung on the nearest leaf
+buffer of their clock that drives registers without a clock gate, because
+a few more sinks reshape the small ``cfg_clk`` tree: with the eight spare
+flops among its sinks the tree builder made five leaves of up to 25
+registers, and the insertion delay of ``cfg_clk`` rose by 11.5 ps at SS. A
 flop added later in metal therefore has a clock that the tree already
-balances and sign-off already times, and the change draws only its data
+delivers and sign-off already times, and the change draws only its data
 and output wires. A tied clock pin would save the spare flops' clock
-power, but a later change would then have to draw a clock wire from the
-nearest leaf buffer, which loads that leaf and moves the skew of every
-register on it. The spare flops add about 0.8% to the tree's sinks.
+power, but a later change would then have to draw a clock wire to a leaf,
+which loads that leaf and moves the skew of every register on it then,
+untimed until the change is signed off. The spare flops add about 0.7% to
+the tree's sinks.
 
 The spares are on no scan chain, because their inputs are tied. A spare
 flop used by a later change is therefore not scanned. Its own stuck-at

@@ -70,9 +70,10 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/after_global_place.tcl
 export SCAN_CHAINS ?= 16
 export SCAN_ENABLE_FANOUT ?= 24
 
-# spare modules, placed fixed after the full global placement, which then spreads again
-# round them: four in each unit where a change is likeliest, and enough others that no
-# site lies farther than the plan distance from one
+# spare modules, placed fixed after the full global placement, each on the least crowded
+# free span near its target, so that legalization moves few cells: four in each unit where
+# a change is likeliest, and enough others that no site lies farther than the plan distance
+# from one
 export SPARE_CELLS ?= sdfh SDFHx1_ASAP7_75t_R 3 nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 2 \
 	aoi22 AOI22x1_ASAP7_75t_R 1 oai22 OAI22x1_ASAP7_75t_R 1 xor2 XOR2x2_ASAP7_75t_R 1 \
 	xnor2 XNOR2x2_ASAP7_75t_R 1 ao22 AO22x1_ASAP7_75t_R 2 ao32 AO32x1_ASAP7_75t_R 1 \
@@ -81,6 +82,9 @@ export SPARE_UNITS ?= registers u_registers.* 4 cfg_clk,cfg_clk,clk scheduler u_
 	packer u_packer.* 4 clk ingress u_ingress.* 4 clk
 export SPARE_CLOCK ?= clk
 export SPARE_PLAN_DISTANCE ?= 23.0
+# a module in a spot full of cells costs as much as one 20 um from its target: ten modules
+# set down among the ACS nodes pushed their cells apart and cost 26 ps of setup at SS
+export SPARE_CROWDING ?= 20.0
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_SCRIPTS)/place_netlist.tcl
 
 # routing

@@ -149,10 +149,64 @@ foreach entry $results {
     $name [arrival_at [get_pins $name/rclk] $slow] $feeders]
 }
 
+# each spare flop on the nearest leaf of its clock's tree that drives registers ungated
+proc leaf_nets { port } {
+  set leaves {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|CKBUF)} $master] } {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif { [string match SDF* $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        incr registers
+      }
+    }
+    set driver [driver_of $net]
+    if { $registers && $driver != "NULL" && ![is_port $driver] } {
+      set box [[$driver getInst] getBBox]
+      lappend leaves [list $net [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  return $leaves
+}
+
+set hung_spares 0
+set leaf_cache {}
+foreach entry $::spare_clock_pins {
+  lassign $entry name port
+  if { ![dict exists $leaf_cache $port] } {
+    dict set leaf_cache $port [leaf_nets $port]
+  }
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach leaf [dict get $leaf_cache $port] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $best == "" || $distance < [lindex $best 0] } {
+      set best [list $distance $net]
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 956 "no leaf of the $port tree for $name"
+  }
+  [$inst findITerm CLK] connect [lindex $best 1]
+  incr hung_spares
+}
+utl::info FLW 957 "$hung_spares spare flops hung on the nearest leaf of their clock"
+estimate_parasitics -placement
+
 source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
 estimate_parasitics -placement
 
-# the spare flops are sinks of the tree now, and nothing later may size or move them
+# nothing later may size or move the spares
 set held 0
 foreach inst [$block getInsts] {
   if { [string match spare_* [$inst getName]] } {

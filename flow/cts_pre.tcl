@@ -14,6 +14,22 @@ foreach inst [macro_cells] {
 }
 utl::info FLW 950 "[llength $::macro_clock_pins] register file clock pins left off the tree"
 
+# the spare flops join the tree only once it is built, each on the nearest leaf of its clock,
+# because a few more sinks reshape the small cfg_clk tree (75 sinks gave five leaves of up to
+# 25 registers and 13 ps more insertion delay than 67 gave)
+set ::spare_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if { ![string match spare_* [$inst getName]] || $clock_pin == "NULL" } {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set port [[lindex [$net getBTerms] 0] getName]
+  lappend ::spare_clock_pins [list [$inst getName] $port]
+  $clock_pin disconnect
+}
+utl::info FLW 954 "[llength $::spare_clock_pins] spare flop clock pins left off the tree"
+
 # every port that meets logic other than buffers gets a buffer of its own; the chain
 # ends share a register with functional logic, which the port buffering of placement passes by
 set block [ord::get_db_block]

@@ -15,6 +15,7 @@ class Plan:
         self.cells = {}
         self.widths = None
         self.dbu = None
+        self.loads = []
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
@@ -37,10 +38,43 @@ class Plan:
                     self.cells.setdefault(values[0], [])
                 elif kind == "cell" and len(values) == 3 and values[0] in self.cells:
                     self.cells[values[0]].append((int(values[1]), int(values[2])))
+                elif kind == "load" and len(values) == 3:
+                    self.loads.append(tuple(map(int, values)))
                 else:
                     raise ValueError(f"{path}:{number}: unread line: {line.strip()}")
-        if not self.rows or self.widths is None or self.dbu is None:
-            raise ValueError(f"{path}: no rows, module size or database units")
+        if not self.rows or self.widths is None or self.dbu is None or not self.loads:
+            raise ValueError(f"{path}: no rows, module size, database units or placed cells")
+        self.density = None
+
+    def crowding(self, window, weight):
+        """Cell area over row area in a square window round each micron, summed by prefix."""
+        um = self.dbu
+        x_high = max(high for segments in self.rows.values() for _, high, _ in segments) // um + 2
+        y_high = max(self.rows) // um + 2
+        cells = np.zeros((y_high, x_high))
+        rows = np.zeros((y_high, x_high))
+        for x, y, area in self.loads:
+            cells[min(y // um, y_high - 1), min(x // um, x_high - 1)] += area / um ** 2
+        for y, segments in self.rows.items():
+            for low, high, _ in segments:
+                rows[y // um, low // um:high // um] += self.height / um
+        half = int(window // 2)
+        self.density_half = half
+
+        def smooth(grid):
+            total = np.pad(grid, half).cumsum(0).cumsum(1)
+            total = np.pad(total, ((1, 0), (1, 0)))
+            size = 2 * half
+            return (total[size:, size:] - total[:-size, size:] - total[size:, :-size] + total[:-size, :-size])
+
+        area = smooth(rows)
+        self.density = np.where(area > 0, smooth(cells) / np.maximum(area, 1e-9), 1.0)
+        self.weight = weight * um
+
+    def crowd_at(self, x, y):
+        um = self.dbu
+        rows, columns = self.density.shape
+        return self.density[np.clip(y // um, 0, rows - 1), np.clip(x // um, 0, columns - 1)]
 
     def free(self, y, left, width):
         """Lefts among candidates whose span lies in one row segment of y and misses every block."""
@@ -68,7 +102,12 @@ class Plan:
                 good = self.free(row_y, left, lower) & self.free(row_y + self.height, left, upper)
                 if not good.any():
                     continue
-                cost = np.abs(left + width // 2 - x) + dy
+                # a crowded spot costs as much as a far one, so that the placer has room to give
+                centre = left + width // 2
+                cost = np.abs(centre - x) + dy
+                if self.density is not None:
+                    cost = cost + self.weight * self.crowd_at(centre, row_y + self.height)
+                cost = cost.astype(np.int64)
                 cost[~good] = np.iinfo(np.int64).max
                 pick = int(np.argmin(cost))
                 if best is None or cost[pick] < best[0]:
@@ -79,6 +118,12 @@ class Plan:
         lower, upper = self.widths
         self.blocked.setdefault(row_y, []).append((left, left + lower))
         self.blocked.setdefault(row_y + self.height, []).append((left, left + upper))
+        if self.density is not None:
+            um = self.dbu
+            half = self.density_half
+            x, y = (left + max(lower, upper) // 2) // um, (row_y + self.height) // um
+            self.density[max(y - half, 0):y + half, max(x - half, 0):x + half] += \
+                (lower + upper) * self.height / um ** 2 / (2 * half) ** 2
         return (left, row_y, left + max(lower, upper), row_y + 2 * self.height)
 
 
@@ -117,6 +162,9 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="largest distance from a site, um")
     parser.add_argument("--reach", type=float, default=15.0, help="largest move from a target, um")
     parser.add_argument("--most", type=int, default=300, help="modules at most")
+    parser.add_argument("--crowding", type=float, default=0.0,
+                        help="um of distance that a fully crowded spot costs, 0 for none")
+    parser.add_argument("--window", type=float, default=10.0, help="side of the crowding window, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -126,6 +174,8 @@ def main():
         print(f"spare plan: {error}", file=sys.stderr)
         return 1
     um = plan.dbu
+    if args.crowding:
+        plan.crowding(args.window, args.crowding)
     limit = args.distance * um
     reach = args.reach * um
 

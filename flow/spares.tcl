@@ -60,6 +60,13 @@ foreach inst [$block getInsts] {
     puts $plan "block $y [$box xMin] [$box xMax]"
   }
 }
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "CORE" && [$inst getPlacementStatus] == "PLACED" } {
+    set box [$inst getBBox]
+    puts $plan "load [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]\
+ [expr { [$box getDX] * [$box getDY] }]"
+  }
+}
 set unit_clocks {}
 foreach {unit pattern count clocks} $::env(SPARE_UNITS) {
   puts $plan "unit $unit $pattern $count"
@@ -75,7 +82,7 @@ dict set unit_clocks coverage [split $::env(SPARE_CLOCK) ,]
 close $plan
 
 exec python3 $::env(LAYOUT_SCRIPTS)/spare_plan.py $plan_file --distance $::env(SPARE_PLAN_DISTANCE) \
-  --out $module_file >@ stdout
+  --crowding $::env(SPARE_CROWDING) --out $module_file >@ stdout
 
 # each module from its lower-left corner: inputs on the module's low tie, outputs open,
 # flops on the clock of their unit
