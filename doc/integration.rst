@@ -5,9 +5,9 @@ FEC decoder integration notes
 places sixteen of them, eight per radio. The MIMO demapper abuts the west
 edge and drives the LLR port, and the decoded bits leave on the east edge
 towards the MAC descrambler. Register access, clocks, resets and scan enter
-on the north edge. The figures below come from the release run of 1.0.1,
-a whole sign-off of commit 74dd178 from a clean checkout (record
-``runs/release_1_0_1.rst``).
+on the north edge. The figures below come from the release run of 1.1,
+a whole sign-off of commit 6e56cbb from a clean checkout (record
+``runs/release_1_1.rst``).
 
 Outline and placement
 ---------------------
@@ -205,13 +205,13 @@ Clocks and resets
    * - ``clk``
      - 1.0 GHz
      - core, LLR port, output port
-     - 239.1 ps
-     - 153.4 ps
+     - 229.4 ps
+     - 148.2 ps
    * - ``cfg_clk``
      - 200 MHz
      - register port, asynchronous to ``clk``
-     - 55.0 ps
-     - 34.6 ps
+     - 52.1 ps
+     - 32.7 ps
    * - both
      - 100 MHz
      - scan shift
@@ -222,8 +222,9 @@ The insertion delay is the mean clock arrival at the block's rising-edge
 registers, from the clock pin, with the routed parasitics of each corner
 (the ``.arrival`` files beside the timing models). The register files are
 clocked about 40 ps ahead of the registers that feed them, inside the
-block. The port registers of each clock lie within 8.3 ps of each other
-at SS (sign-off's port skew). The top's clock
+block. The port registers of each clock lie within 5.8 ps of each other
+at SS in the functional mode, and the scan port registers within 15.0 ps
+in shift mode (sign-off's port skew). The top's clock
 tree balances each copy's ``clk`` pin against the neighbours' registers with
 these figures.
 
@@ -240,15 +241,40 @@ Resets). During scan shift both resets must be inactive.
 Constraints
 -----------
 
-The integration constraints (``fec_decoder_func.sdc`` and
-``fec_decoder_shift.sdc``) are written from the block's own constraints of
-each mode and read on their own in any STA session. Like the kit's Liberty,
-they give times in ps and loads in fF. They give the clocks,
-the port budgets as plain numbers, the case analysis on ``scan_en`` and
-the exceptions, each with its reason. The budgets below count from the
-neighbours' clock, and the integration constraints count them from the
-block's clock pin by adding the insertion delay above (the slow figure for
-maximum delays, the fast one for minimum delays).
+The integration constraints are written from the block's own constraints
+of each mode, one file for each mode and corner, and each is read on its
+own in any STA session with that corner's libraries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - file
+     - mode
+     - corner and use
+   * - ``fec_decoder_func_slow.sdc``
+     - functional
+     - SS, with ``fec_decoder_slow.lib``
+   * - ``fec_decoder_func_fast.sdc``
+     - functional
+     - FF, with ``fec_decoder_fast.lib``
+   * - ``fec_decoder_shift_slow.sdc``
+     - scan shift
+     - SS, with ``fec_decoder_shift_slow.lib``
+   * - ``fec_decoder_shift_fast.sdc``
+     - scan shift
+     - FF, with ``fec_decoder_shift_fast.lib``
+
+Like the kit's Liberty, they give times in ps and loads in fF. They give
+the clocks, the port budgets as plain numbers, the case analysis on
+``scan_en`` and the exceptions, each with its reason. The budgets below
+count from the neighbours' clock. The block's own constraints count them
+from the clock arrival at one register of each clock, the one whose
+arrival lies nearest the mean, and each integration file counts them from
+the block's clock pin by adding that register's arrival at its own corner,
+the late arrival to maximum input delays and the early one to minimum
+input delays (the other way round for outputs). Each corner's port slacks
+therefore read as the block's own, in setup and hold.
 
 .. list-table::
    :header-rows: 1
@@ -290,25 +316,61 @@ The resets and the paths between ``clk`` and ``cfg_clk`` pass through
 synchronizers. Their setup is bounded by one core period (1.0 ns) and they
 have no hold check. In shift mode the functional ports carry no data, and
 they are not timed. ``scan_en`` is held at 0 in the functional mode and at
-1 in shift mode. Cells have a 5% derate for on-chip variation, and the
+1 in shift mode, so neither mode times it (see Scan). Cells have a 5% derate for on-chip variation, and the
 register files, whose timing view is typical only, have 10%.
 
 Scan
 ----
 
 The block has 16 scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, of
-1,844 and 1,845 flops, 29,512 in all. The chains are
+1,844 and 1,845 flops, 29,512 in all, with the 231 spare flops on
+none. The chains are
 stitched after the clock tree in the order of a walk of the tree, so that
 neighbours in a chain share a leaf buffer. The 66 ``cfg_clk`` registers
-form one piece of chain 15, with a lockup latch at each change of clock
+form one piece of chain 6, with a lockup latch at each change of clock
 (two in all, ``scan_lockup_*``), so both clocks can shift together at
 100 MHz. Every chain starts and ends on a ``clk`` register.
 
 ``scan_en`` is 1 in shift mode and 0 in functional mode, and it also opens
-every clock gate of the block. It drives a buffer tree inside the block and
-is timed as an input of ``clk`` with the scan budget of 4.0 ns, so it must
-be settled 4.0 ns after the ``clk`` edge before the next edge at 100 MHz.
+every clock gate of the block. It drives a buffer tree inside the block.
+Sign-off and the integration constraints hold it constant in each mode,
+so neither times it. The layout's own constraints leave it free and time it
+as an input of ``clk`` with the scan port's functional budget of 0.4 ns,
+so the tree settles within the ``clk`` period in which the SoC changes it.
 ``scan_out`` is driven only in the layout and reads 0 in RTL simulation.
+
+Spare cells
+-----------
+
+The block carries 77 spare modules in its base layers for a later change
+in metal only. Each is 21 RVT cells in two abutting rows: three scan flops
+(``SDFHx1``), two each of ``NAND2x1``, ``NOR2x1``, ``AO22x1`` and
+``INVx1``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``,
+``AO32x1``, ``INVx2``, ``BUFx2`` and ``BUFx4``, and a ``TIELOx1`` and a
+``TIEHIx1``. Their cells are named ``spare_mNN_kind_index`` and are fixed
+in the DEF. Four modules stand in each of the register block, the layer
+scheduler, the output packer and the LLR ingress, and the rest are spread
+so that no standard-cell site is farther than 23.0 um from one. The
+record of the release run, ``spares.csv`` beside the placement, gives
+every cell with its module, master, place and orientation, and the
+placement picture by unit draws the modules.
+
+Every input of a spare cell is tied to its module's ``TIELOx1`` and every
+output is open. The flops are clocked by the clock tree (``clk``, and in
+the register block's modules two flops of each on ``cfg_clk``), so their
+clock arrival is balanced and timed like any register's. They are on no
+scan chain.
+
+A metal-only change uses spares as follows. It disconnects the spare's
+inputs from the tie net and connects them, and its output, to the nets of
+the change, on metal and vias only, and leaves every cell, well, implant
+and base-layer shape where it is. A spare flop keeps its clock pin where
+it is. A spare that the change does not use stays tied. The change must
+keep the tie net of every module whose cells stay unused, and must be
+timed, checked for equivalence with the changed RTL and signed off again
+like the block itself. A spare flop that a change takes into its logic is
+not scanned unless the change also joins it into a chain, and the test
+coverage drops by the faults that only that flop observes.
 
 Power
 -----
@@ -320,15 +382,15 @@ the block: each rail's bumps stand 43.2 um apart in rows 45 um apart, with
 the VSS rows halfway between the VDD rows, and each bump feeds every M9
 strap of its rail under it at three points. The SoC's bump plan must give
 each copy the same or denser feeds. With them the drop inside the block is
-1.82% of VDD and 2.08% of VSS, against the 3% limit. The drop of
+1.74% of VDD and 2.08% of VSS, against the 3% limit. The drop of
 the SoC grid adds to that of the block, so the SoC must keep its share of
 each rail's budget above the M9 pins.
 
-The block draws 244.0 mW on the sustained workload run at 1.0 GHz and
+The block draws 244.2 mW on the sustained workload run at 1.0 GHz and
 TT. The register files account for 208.5 mW of it: their Liberty
 power, plus the specification's 3 mW for each of the 11 64x64 macros and
 4 mW for each of the 12 128x64 macros (81 mW), which sign-off adds on top.
-The standard cells draw the rest, 35.5 mW.
+The standard cells draw the rest, 35.6 mW.
 
 Hand-off views
 --------------
@@ -355,10 +417,14 @@ the repair on extracted wires, and writes the views to
        and ``VSS`` on M9, obstructions on M1 to M9 cut open at the pins
      - ``fec_decoder.lef``
    * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a
-       session with only its corner loaded, with the arcs of every port
-       against its clock and the clock pins
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF,
+       each written in a session with only its corner loaded, with the
+       arcs of every port against its clock and the clock pins
      - ``fec_decoder_slow.lib``, ``fec_decoder_fast.lib``
+   * - Liberty
+     - timing models of the scan-shift mode at SS and FF, written in the
+       same way from the shift constraints
+     - ``fec_decoder_shift_slow.lib``, ``fec_decoder_shift_fast.lib``
    * - netlist
      - routed Verilog netlist with supply pins, taps and decaps, fillers
        left out, scan chains stitched
@@ -367,8 +433,9 @@ the repair on extracted wires, and writes the views to
      - parasitics of the routed layout at the slow and fast corners
      - ``fec_decoder_slow.spef``, ``fec_decoder_fast.spef``
    * - SDC
-     - integration constraints of each mode
-     - ``fec_decoder_func.sdc``, ``fec_decoder_shift.sdc``
+     - integration constraints of each mode and corner
+     - ``fec_decoder_func_slow.sdc``, ``fec_decoder_func_fast.sdc``,
+       ``fec_decoder_shift_slow.sdc``, ``fec_decoder_shift_fast.sdc``
    * - pin order
      - one row a pin: edge, layer, position and order along the edge
      - ``fec_decoder_pins.csv``
@@ -399,20 +466,36 @@ derates. With the models they cover the top's own cells and wires and the
 models' output arcs. With the block's netlist and SPEF timed flat they
 cover the block's inside as sign-off did.
 
-The integration constraints set minimum input and output delays from the
-insertion delay at FF and maximum ones from that at SS. At SS the clock
-reaches the registers 85.7 ps later than at FF, so hold at the ports
-reads that much pessimistic at SS. Judge port hold at FF with them.
+The functional models are written from the block's functional constraints
+and the shift models from its scan-shift constraints in their sign-off
+mode, each mode and corner in a session of its own, so that the fast
+models carry only the fast corner's delays. The shift models time
+``scan_in`` and ``scan_out`` against ``clk`` at 100 MHz. Their functional
+outputs keep clock-to-output arcs, which the shift constraints do not time.
+
+Releases up to 1.0.1 had one integration file for each mode, with minimum
+delays from the insertion delay at FF and maximum ones from that at SS,
+which made port hold read 85.7 ps pessimistic at SS. The file of each
+corner reads the block's own port hold at that corner.
+
+Against sign-off, output ports read up to 12.3 ps pessimistic in the
+functional mode at SS and up to 21.9 ps in shift mode (release run of
+1.1). The block's own
+constraints give an output path the clock reconvergence credit of its
+reference register's common clock path, which no top can give, so the
+views check compares the integration files with the block's constraints
+without that credit and prints its size. Input ports agree exactly.
 
 ``make views-check`` checks that the views agree: the same ports in the
-netlist, LEF, both models, DEF and pin order, every LEF pin shape equal to
-the DEF's, every signal pin open on its own layer and the supply straps
+netlist, LEF, all four models, DEF and pin order, every LEF pin shape equal
+to the DEF's, every signal pin open on its own layer and the supply straps
 open on M9, each model's port slacks within 1 ps of the flat routed block
-at its corner under the same integration constraints, and both
-integration constraints read on the final netlist without a warning. It
-first runs on a copy with one pin moved, one pin covered by the
-obstruction again and the fast model in place of the slow one, which must
-fail on all three.
+in its mode and at its corner under the same integration constraints, and
+each integration file, read on the final netlist at its corner, within
+1 ps of the block's own constraints. It first runs on a copy with one pin
+moved, one pin covered by the obstruction again, the fast functional and
+shift models in place of the slow ones and the fast functional file in
+place of the slow one, which must fail on all five.
 
 Integration trial
 -----------------
@@ -422,12 +505,14 @@ and models, at R0 in a top of 331.344 x 227.340 um, with a top port
 opposite every signal pin on the same layer. Pad straps over the block
 feed its M9 straps through V9 vias, and the power grid check finds no
 unconnected shape. The router connects every port on M2 to M7, and the
-routed DEF is traced for opens. The top is then timed with the models and
-the integration constraints, one corner a session, on the extracted top
-wires. In the release run the router left no DRC marker and no unrouted
-or open net, and the worst port slacks were +136.2 ps setup at SS and
-+17.7 ps hold at FF. Hold at SS reads -20.3 ps, for the reason given in
-the previous section.
+routed DEF is traced for opens. The top is then timed in each mode at
+each corner, a session each, with that mode's models and that corner's
+integration constraints, on the extracted top wires. In the release run
+the router left no DRC marker and no unrouted or open net. The worst
+functional port slacks were +126.0 ps setup and +47.5 ps hold at SS and
++290.6 ps setup and +7.3 ps hold at FF, and in shift mode +33.5 ps hold at
+SS and +15.1 ps at FF. The trial fails if a scan port is untimed in shift
+mode, and does so with the functional constraints in its place.
 
 Checks
 ------
@@ -461,6 +546,11 @@ Checks
        netlists that must fail
    * - ``hold-census``
      - hold buffers of the final netlist by the kind of pin they delay
+   * - ``spare-check``
+     - the spare modules of the final layout against the record of their
+       insertion: count by type, area, reach from every site, tied inputs,
+       open outputs, flop clocks and routed ties, after a damaged copy that
+       must fail
    * - ``checks``
      - ``scan-check``, ``four-state`` and ``targets-check``
    * - ``layout-timing``
@@ -471,7 +561,8 @@ Checks
      - one copy of the abstract routed and timed in a small top
    * - ``signoff``
      - every stage to the GDS, the whole sign-off, then ``checks`` on the
-       final netlist and DEF, ``cell-count``, ``hold-census``, the views,
+       final netlist and DEF, ``cell-count``, ``hold-census``,
+       ``spare-check``, the views,
        ``views-check`` and ``integration-trial``
    * - ``ci``
      - the steps of continuous integration, from the model self-test to

@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``fec_decoder`` is commit 6e56cbb, tagged ``v1.1``. It keeps
+the RTL of the freeze (commit bcab5fe), the frozen outline and the pin
+placement of 1.0.1, and adds spare cells to the base layers and two views.
+The layout was rebuilt.
+
+- 77 spare modules of 21 RVT cells each (three scan flops, NAND2, NOR2,
+  AOI22, OAI22, XOR2, XNOR2, AO22, AO32, inverters, buffers and ties),
+  1,617 cells and 218.9 um2 in all, 1.12% of the design's standard-cell
+  area. Four stand in each of the register block, the layer scheduler, the
+  output packer and the LLR ingress, and no site is farther than 23.0 um
+  from a module. Inputs are tied, outputs open, and the flops hang on the
+  clock tree. ``make spare-check`` holds the layout to the record of their
+  insertion.
+- Integration constraints for each mode and corner, which read each
+  corner's port hold as the block's own.
+- Timing models of the scan-shift mode at SS and FF, beside the functional
+  ones, compared with the block by the views check and timed in the
+  integration trial.
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on a
+clean checkout of 6e56cbb into an empty build folder, in 56 minutes. The
+record is ``runs/release_1_1.rst``, with the figures against 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - sign-off
+     - SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels,
+       faults and record not applicable; no entry for the spares
+   * - scan shift, every chain
+     - passed, 16 chains of 1,844 and 1,845 flops, the 231 spare flops on
+       none, ``cfg_clk`` 3 ns late and early
+   * - four-state reset
+     - passed
+   * - targets, with the floorplan check
+     - passed
+   * - cell count
+     - 0 off-list instances, SLVT 6.6% of 109,814 cells, spares included;
+       108,197 of the design's own and 1,617 spares
+   * - hold census
+     - 356 hold buffers, none before scan inputs
+   * - spare check
+     - passed; failed first on the damaged copy
+   * - views check
+     - passed; models within 0.7 ps of the block in both modes, every
+       integration file within 0.1 ps of the block's own constraints;
+       failed first on the damaged copy, on all five faults
+   * - integration trial
+     - passed; 0 DRC markers, 0 unrouted and 0 open of 277 nets; port
+       hold +47.5 ps at SS and +7.3 ps at FF in the functional mode,
+       +33.5 and +15.1 ps in shift mode
+
+The main figures are setup +42.7 ps at SS and hold +7.3 ps at FF (+7.1 ps
+in shift mode), insertion delay 229.4 and 148.2 ps for ``clk`` and 52.1
+and 32.7 ps for ``cfg_clk`` at SS and FF, IR drop 1.74% on VDD and 2.08% on
+VSS, and 244.2 mW on the sustained workload. Setup at SS is 9.4 ps below
+1.0.1's and shift setup 41.2 ps below, and both still meet their limits
+with room. The views are listed in the integration notes, whose
+constraint files replace the two of 1.0.1.
+
 Release 1.0.1
 -------------
 

@@ -1021,10 +1021,10 @@ crowded span within 15 um of its target, a full 10 um window round it
 costing as much as 20 um of distance, so that legalization moves few
 cells. Set down among the ACS nodes without that rule, ten modules pushed
 their cells apart and cost 26 ps of setup at SS. Spreading the whole
-placement again round the spares instead moved the register block's
-registers up to 18 um and 55 um apart and raised the insertion delay of
-``cfg_clk`` by 11.5 ps, so the placement is left as global placement made
-it.
+placement again round the spares instead scattered the register block's
+registers over 20 x 71 um, where they had stood in 11 x 14 um, and raised
+the insertion delay of ``cfg_clk`` by 11.5 ps at SS, so the placement is
+left as global placement made it.
 
 Every input of a spare cell is tied to its module's ``TIELOx1``, the
 flops' ``D``, ``SE`` and ``SI`` included, and every output is left open.
@@ -1036,14 +1036,14 @@ block holds both domains, and every other spare flop takes ``clk``. They
 are left off while the tree is built and then hung on the nearest leaf
 buffer of their clock that drives registers without a clock gate, because
 a few more sinks reshape the small ``cfg_clk`` tree: with the eight spare
-flops among its sinks the tree builder made five leaves of up to 25
-registers, and the insertion delay of ``cfg_clk`` rose by 11.5 ps at SS. A
+flops among its 75 sinks the tree builder made five leaves of up to 25
+registers, where it makes eight of up to 12 for the 67 registers alone. A
 flop added later in metal therefore has a clock that the tree already
 delivers and sign-off already times, and the change draws only its data
 and output wires. A tied clock pin would save the spare flops' clock
 power, but a later change would then have to draw a clock wire to a leaf,
 which loads that leaf and moves the skew of every register on it then,
-untimed until the change is signed off. The spare flops add about 0.7% to
+untimed until the change is signed off. The spare flops add about 0.8% to
 the tree's sinks.
 
 The spares are on no scan chain, because their inputs are tied. A spare

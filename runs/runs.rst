@@ -160,3 +160,43 @@ the stage did not produce the figure.
      - 0
      - 19,294
      - release_1_0_1.rst
+   * - spares after global placement, at their targets (routed in the flow only)
+     - uncommitted
+     - routed, flow timing
+     - +17.7 (flow)
+     - 0
+     - +7.3 (flow)
+     - 0
+     - -
+     - -
+     - release_1_1.rst
+   * - spares after the first placement without pins; whole sign-off
+     - uncommitted
+     - GDS, whole sign-off
+     - +44.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 19,382
+     - release_1_1.rst
+   * - spares, then global placement spread again round them
+     - e4564f3
+     - GDS, sign-off timing
+     - +49.6
+     - 0
+     - +7.1
+     - 0
+     - -
+     - -
+     - release_1_1.rst
+   * - 77 spare modules on the least crowded spans, spare flops hung after the tree, constraints for each corner, shift models; release run from a clean checkout
+     - 6e56cbb
+     - GDS, whole sign-off, views, integration trial
+     - +42.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 19,485
+     - release_1_1.rst

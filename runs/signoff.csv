@@ -5,16 +5,16 @@ fec_decoder,bench_ldpc_interval_cycles,866
 fec_decoder,bench_ldpc_latency_cycles,1212
 fec_decoder,bench_workload_end_ns,7310
 fec_decoder,bench_workload_start_ns,126
-fec_decoder,cell_area_um2,19293.8
+fec_decoder,cell_area_um2,19485.1
 fec_decoder,core_area_um2,48074.8
 fec_decoder,die_area_um2,49053
 fec_decoder,excepted_endpoints,421
 fec_decoder,exceptions,22
-fec_decoder,hold_slack_ns,0.006933
+fec_decoder,hold_slack_ns,0.00708
 fec_decoder,max_delays_ns,1
 fec_decoder,period_ns,1
-fec_decoder,power_mw,243.965
-fec_decoder,setup_slack_ns,0.052094
+fec_decoder,power_mw,244.155
+fec_decoder,setup_slack_ns,0.042735
 fec_decoder,synth_cells,96909
 fec_decoder,timed_endpoints,123419
-fec_decoder,wire_length_um,986616
+fec_decoder,wire_length_um,989869
