@@ -351,15 +351,16 @@ in metal only. Each is 21 RVT cells in two abutting rows: three scan flops
 in the DEF. Four modules stand in each of the register block, the layer
 scheduler, the output packer and the LLR ingress, and the rest are spread
 so that no standard-cell site is farther than 23.0 um from one. The
-record of the release run, ``spares.csv`` beside the placement, gives
-every cell with its module, master, place and orientation, and the
-placement picture by unit draws the modules.
+insertion stage writes a record of every spare cell with its module,
+master, place and orientation (``spares.csv`` beside the placement
+database in the build folder), and the placement picture by unit draws
+the modules.
 
 Every input of a spare cell is tied to its module's ``TIELOx1`` and every
-output is open. The flops are clocked by the clock tree (``clk``, and in
-the register block's modules two flops of each on ``cfg_clk``), so their
-clock arrival is balanced and timed like any register's. They are on no
-scan chain.
+output is open. Each flop hangs on the nearest leaf buffer of its clock
+(``clk``, and in the register block's modules two flops of each on
+``cfg_clk``), so its clock arrives with that of the registers on the same
+leaf, and sign-off times it like theirs. They are on no scan chain.
 
 A metal-only change uses spares as follows. It disconnects the spare's
 inputs from the tie net and connects them, and its output, to the nets of
