@@ -331,8 +331,9 @@ acknowledge comes later, after a crossing in each direction.
    * - 0x000
      - ID
      - RO
-     - 0x0FEC0100
-     - [31:0] block identity
+     - 0x0FEC0101
+     - [31:0] block identity. Bits [7:0] count the metal revisions of the
+       block: 0x00 for release 1.1, 0x01 for release 1.1.1.
    * - 0x001
      - CONTROL
      - RW
@@ -344,24 +345,51 @@ acknowledge comes later, after a crossing in each direction.
      - RO
      -
      - [0] core_in_reset, [1] config_pending (a configuration has not yet
-       reached the core), [2] core_busy (a codeword in flight). Other bits
-       read 0.
+       reached the core), [2] core_busy (a codeword in flight), [3]
+       drop_seen (at least one codeword was dropped after the previous
+       snapshot was taken). Other bits read 0.
    * - 0x003
      - DROPPED
      - RO
      - 0
-     - [15:0] dropped codewords, wraps, cleared by a core reset
+     - [15:0] dropped codewords; stops at 0xFFFF and holds there until a
+       core reset, which clears it
    * - 0x004
      - DECODED
      - RO
      - 0
      - [15:0] codewords and blocks ended by an ``out_last`` beat without
-       ``out_error``, wraps, cleared by a core reset
+       ``out_error``; stops at 0xFFFF and holds there until a core reset,
+       which clears it
    * - others
      -
      -
      -
      - read 0, writes ignored, acknowledged
+
+Snapshots, counters and drop_seen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of STATUS, DROPPED or DECODED is a snapshot: the core takes its
+status, both counts and the drop flag in one ``clk`` cycle, the capture
+cycle, and the read returns the register asked for from that capture.
+
+* DROPPED and DECODED count up by one for each dropped or decoded codeword.
+  A count that has reached 0xFFFF stops there and holds until a core reset,
+  so a reading of 0xFFFF means 65,535 or more. Firmware that reads at long
+  intervals learns from a held count that it has lost track, and from
+  ``drop_seen`` whether a new drop happened since its previous read.
+* ``drop_seen`` (STATUS bit 3) is set by each dropped codeword, also while
+  DROPPED holds at 0xFFFF. Each snapshot takes the flag and clears it:
+  the read returns 1 if at least one codeword was dropped after the
+  previous snapshot's capture cycle and up to the cycle before its own.
+* A drop in the capture cycle itself belongs to the next snapshot, as its
+  count does: this snapshot's DROPPED does not yet include it and its
+  ``drop_seen`` does not show it, and the next snapshot shows both.
+* A core reset clears the flag as it clears the counts. While the
+  register block sees the core in reset, STATUS reads 0x1 and DROPPED and
+  DECODED read 0, as section Resets gives; such a read takes no snapshot
+  and leaves the flag as it is.
 
 Configuration
 ~~~~~~~~~~~~~
