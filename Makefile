@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/trial.mk
+include tools/eco.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count \
 	spare-check
@@ -80,15 +81,19 @@ hold-census: $(LAYOUT_DIR)/final.v
 # spare modules: record, tied inputs, open outputs, flop clocks and reach from every site,
 # first on a copy with the first spare flop removed and the first INVx1 spare made an INVx2
 # (SPARE_DEF=$(LAYOUT_RESULTS)/3_place.def SPARE_STAGE=placed checks the placement)
+# SPARE_PATCH names a metal-only patch (instance,pin,net,function) that uses spares; a second copy
+# then puts the patch's first spare input back on its module's tie-low net and must fail too
 SPARE_DEF ?= $(LAYOUT_DIR)/final.def
 SPARE_RECORD ?= $(LAYOUT_RESULTS)/spares.csv
 SPARE_STAGE ?= routed
+SPARE_PATCH ?=
 SPARE_DIR = $(CHECKS_DIR)/spares
 
-check_spares = python3 flow/check_spares.py --record $(SPARE_RECORD) --lef $(LAYOUT_UNITS_LEFS) --stage $(SPARE_STAGE)
+check_spares = python3 flow/check_spares.py --record $(SPARE_RECORD) --lef $(LAYOUT_UNITS_LEFS) --stage $(SPARE_STAGE) \
+	$(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 
 spare-check:
-	@for file in $(SPARE_DEF) $(SPARE_RECORD); do test -f $$file || { echo "spare-check: no $$file"; exit 1; }; done
+	@for file in $(SPARE_DEF) $(SPARE_RECORD) $(SPARE_PATCH); do test -f $$file || { echo "spare-check: no $$file"; exit 1; }; done
 	mkdir -p $(SPARE_DIR)
 	removed=$$(awk -F, 'NR > 1 && $$2 ~ /^SDFH/ { print $$1; exit }' $(SPARE_RECORD)); \
 	resized=$$(awk -F, 'NR > 1 && $$2 == "INVx1_ASAP7_75t_R" { print $$1; exit }' $(SPARE_RECORD)); \
@@ -110,6 +115,34 @@ spare-check:
 			|| { echo "the damaged copy did not print: $$line"; cat $(SPARE_DIR)/damaged.log; exit 1; }; done; \
 	grep 'SPARE CHECK' $(SPARE_DIR)/damaged.log | sed 's/^/    /'
 	rm -f $(SPARE_DIR)/damaged.def
+ifneq ($(SPARE_PATCH),)
+	read instance pin net <<< "$$(awk -v record=$(SPARE_RECORD) -v patch=$(SPARE_PATCH) ' \
+		FILENAME == record { split($$0, field, ","); master[field[1]] = field[2]; next } \
+		FILENAME == patch { split($$0, field, ","); \
+			if (FNR > 1 && input[master[field[1]] " " field[2]]) { print field[1], field[2], field[3]; exit } next } \
+		$$1 == "MACRO" { macro = $$2 } \
+		$$1 == "PIN" { pin = $$2 } \
+		$$1 == "DIRECTION" && $$2 == "INPUT" { input[macro " " pin] = 1 }' \
+		$(SPARE_RECORD) $(LAYOUT_UNITS_LEFS) $(SPARE_PATCH))"; \
+	if [ -z "$$net" ]; then echo "spare-check: no spare input in $(SPARE_PATCH)"; exit 1; fi; \
+	tie=$$(sed 's/^\(spare_m[0-9]*\)_.*/\1/' <<< "$$instance")_tie_lo; \
+	echo "spare-check: a copy with $$instance $$pin back on $$tie, off $$net, must fail"; \
+	awk -v pin="( $$instance $$pin )" -v tie="$$tie" ' \
+		$$1 == "END" { section = "" } \
+		$$1 == "NETS" { section = $$1 } \
+		section == "NETS" && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)); moved++ } \
+		section == "NETS" && $$1 == "-" && $$2 == tie { $$2 = tie " " pin; added++ } \
+		{ print } \
+		END { exit !(moved == 1 && added == 1) }' $(SPARE_DEF) > $(SPARE_DIR)/tied.def \
+		|| { echo "spare-check: could not move $$instance $$pin onto $$tie"; exit 1; }; \
+	if $(check_spares) --def $(SPARE_DIR)/tied.def > $(SPARE_DIR)/tied.log 2>&1; then \
+		echo "spare-check passed the copy with a spare input left on its tie"; exit 1; fi; \
+	line="MISS $$instance: input $$pin still on its tie net $$tie, the patch names $$net"; \
+	grep -F "$$line" $(SPARE_DIR)/tied.log | sed 's/^/    /' | grep . \
+		|| { echo "the tied copy did not print: $$line"; cat $(SPARE_DIR)/tied.log; exit 1; }; \
+	grep 'SPARE CHECK' $(SPARE_DIR)/tied.log | sed 's/^/    /'
+	rm -f $(SPARE_DIR)/tied.def
+endif
 	@echo "spare-check: $(SPARE_DEF)"
 	$(check_spares) --def $(SPARE_DEF)
 

@@ -13,6 +13,7 @@ UNITS = ("coverage", "registers", "scheduler", "packer", "ingress")
 # the register block holds flops of both clocks, every other unit is clocked by clk alone
 UNIT_CLOCKS = {"registers": ("cfg_clk", "clk")}
 RECORD_HEADER = ["name", "master", "module", "unit", "x", "y", "orient"]
+PATCH_HEADER = ["instance", "pin", "net", "function"]
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SWAPPED = {"E", "W", "FE", "FW"}
 BUFFER = re.compile(r"^(BUF|INV|HB|CKBUF|CKINV)")
@@ -241,6 +242,32 @@ def read_record(path):
     return record
 
 
+def read_patch(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != PATCH_HEADER:
+        miss("patch", f"patch {path}: header is not {','.join(PATCH_HEADER)}")
+        return []
+    patch = []
+    seen = {}
+    for line, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        # the function column is free text, written with unquoted commas too, so only the first three fields count
+        if len(row) < len(PATCH_HEADER) or not all(field.strip() for field in row[:3]):
+            miss("patch", f"patch line {line} not understood: {','.join(row)}")
+            continue
+        instance, pin, net_name = (field.strip() for field in row[:3])
+        if (instance, pin) in seen:
+            miss("patch", f"patch line {line}: {instance} {pin} already moved on line {seen[(instance, pin)]}")
+            continue
+        seen[(instance, pin)] = line
+        patch.append((line, instance, pin, net_name))
+    if not patch:
+        miss("patch", f"patch {path} holds no row")
+    return patch
+
+
 def cell_box(component, macros, units):
     width, height = macros[component["master"]]["size"]
     if component["orient"] in SWAPPED:
@@ -284,12 +311,14 @@ parser.add_argument("--record", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--stage", choices=("placed", "routed"), default="routed")
 parser.add_argument("--max-distance", type=float, default=25.0, help="um from any site to a spare module")
+parser.add_argument("--patch", help="metal-only patch: instance,pin,net,function rows that use spares")
 args = parser.parse_args()
 
 try:
     macros, sites = read_lefs(args.lef)
     design = read_def(args.def_file)
     record = read_record(args.record)
+    patch = read_patch(args.patch) if args.patch else []
 except (OSError, UnicodeDecodeError, IndexError, ValueError) as error:
     print(f"MISS cannot read the inputs: {error}")
     print("SPARE CHECK FAIL: inputs not read")
@@ -349,12 +378,16 @@ for name in spares:
     else:
         miss("name", f"{name}: not named spare_mNN_<kind><index>")
 pin_net = {}
+pin_nets = defaultdict(list)
 for net_name, net in nets.items():
     for component, pin in net["pins"]:
         if component not in ("PIN", "*"):
             if component not in components:
                 miss("def", f"net {net_name}: pin {pin} of {component}, which is no component")
             pin_net[(component, pin)] = net_name
+            pin_nets[(component, pin)].append(net_name)
+moved = {(instance, pin): net_name for _, instance, pin, net_name in patch}
+used = {instance for instance, _ in moved if instance in spares}
 
 # spares by master, area and share
 own_area = 0.0
@@ -394,6 +427,22 @@ for module, cells in sorted(by_module.items()):
         if ties[kind] != 1:
             miss("module", f"module m{module:02d}: {ties[kind]} cells of class {kind}, one expected")
 
+# used spares
+if args.patch:
+    every = Counter(component["master"] for component in spares.values())
+    taken = Counter(spares[name]["master"] for name in used)
+    print(f"used spares by master (patch {args.patch}):")
+    print("    used    free  master")
+    for master in sorted(every):
+        print(f"  {taken[master]:6d}  {every[master] - taken[master]:6d}  {master}")
+    print(f"used spares by module: {len(used)} cells in {len({module_of.get(name) for name in used})} modules")
+    for module, cells in sorted(by_module.items()):
+        taken_here = sorted(name for name in cells if name in used)
+        if taken_here:
+            prefix = f"spare_m{module:02d}_"
+            print(f"  m{module:02d}  {len(taken_here):2d} of {len(cells)}: "
+                  + " ".join(name[len(prefix):] if name.startswith(prefix) else name for name in taken_here))
+
 # reach of the modules from every site
 farthest = None
 placed = defaultdict(list)
@@ -424,6 +473,22 @@ else:
         miss("reach", f"reach: {beyond} of {len(xs)} sites more than {args.max_distance:g} um from a spare "
              f"module, the farthest {farthest:.2f} um {where}")
 
+    # reach of the modules the patch leaves whole, for the next change
+    if args.patch:
+        whole = [index for index, module in enumerate(modules)
+                 if not any(name in used for name in by_module[module])]
+        if not whole:
+            print(f"reach of whole modules: none of the {len(modules)} modules has every cell free")
+        else:
+            distance, nearest = farthest_site(xs, ys, boxes[whole])
+            worst = int(distance.argmax())
+            print(f"reach of whole modules: {len(whole)} of {len(modules)} modules have every cell free, "
+                  f"the farthest site {distance[worst] / units:.2f} um from one, centred on "
+                  f"({xs[worst] / units:.3f}, {ys[worst] / units:.3f}) um in row "
+                  f"{design['rows'][row_index[worst]][0]}, nearest whole module m{modules[whole[nearest[worst]]]:02d}, "
+                  f"{int((distance / units > args.max_distance).sum())} sites beyond {args.max_distance:g} um "
+                  f"(reported, not a miss)")
+
 # record against the DEF
 for name, row in record.items():
     component = components.get(name)
@@ -449,7 +514,7 @@ for name in sorted(spares):
     macro = master_of(name)
     flop = is_flop(macro)
     for pin in signal_inputs(macro):
-        if flop and pin == "CLK":
+        if flop and pin == "CLK" or (name, pin) in moved:
             continue
         net_name = pin_net.get((name, pin))
         if net_name is None:
@@ -480,6 +545,8 @@ for name in sorted(spares):
                       or direction(component, other) != "INPUT"]
             if strays:
                 miss("tie", f"{name}: tie net {net_name} reaches {', '.join(strays[:4])}")
+        elif (name, pin) in moved:
+            continue
         elif others:
             miss("output", f"{name}: output {pin} on net {net_name} with "
                  f"{', '.join(f'{component} {other}' for component, other in others[:4])}")
@@ -492,6 +559,47 @@ if args.stage == "routed":
 print(f"ties: {tied} spare inputs on their module's tie cell, {len(tie_nets)} tie nets"
       + (", each routed" if args.stage == "routed" and not misses["tie"] else ""))
 print(f"outputs: {opened} spare outputs open")
+
+# patch rows against the DEF
+module_tie = {module_of.get(name): net_name for net_name, name in tie_nets.items()}
+held = 0
+for line, instance, pin, net_name in patch:
+    row = f"patch line {line} ({instance} {pin} to {net_name})"
+    if instance not in components:
+        miss("patch", f"{row}: no component {instance} in the DEF")
+        continue
+    if pin not in master_of(instance)["pins"]:
+        miss("patch", f"{row}: {components[instance]['master']} has no pin {pin}")
+        continue
+    if net_name not in nets:
+        miss("patch", f"{row}: no net {net_name} in the DEF")
+        continue
+    found = pin_nets.get((instance, pin), [])
+    if found == [net_name]:
+        held += 1
+        continue
+    tie = module_tie.get(module_of.get(instance))
+    if instance in spares and direction(instance, pin) == "INPUT" and tie in found:
+        miss("patch", f"{instance}: input {pin} still on its tie net {tie}, the patch names {net_name}")
+    else:
+        miss("patch", f"{row}: on {' and '.join(found) or 'no net'} in the DEF")
+routed = 0
+for net_name in sorted({net_name for _, _, _, net_name in patch if net_name in nets}):
+    net = nets[net_name]
+    drivers = [f"{component} {pin}" for component, pin in net["pins"]
+               if component in components and direction(component, pin) == "OUTPUT"]
+    ports = [pin for component, pin in net["pins"] if component == "PIN"]
+    if len(drivers) > 1 or not drivers and not ports:
+        miss("patch", f"patch net {net_name}: driven by {', '.join(drivers) or 'nothing'}")
+    if args.stage == "routed":
+        if net["routed"]:
+            routed += 1
+        else:
+            miss("patch", f"patch net {net_name}: no routing")
+if args.patch:
+    patch_nets = {net_name for _, _, _, net_name in patch}
+    print(f"patch: {held} of {len(patch)} rows hold, {len(patch_nets)} nets"
+          + (f", {routed} of them routed" if args.stage == "routed" else ""))
 
 
 def driver_of(net_name):
@@ -561,4 +669,5 @@ if total:
     print(f"SPARE CHECK FAIL: {total} misses")
     sys.exit(1)
 print(f"SPARE CHECK PASS: {len(spares)} spares in {len(by_module)} modules, {spare_area:.1f} um2, "
-      f"{share:.2f}% of the design's own cell area, every site within {farthest:.2f} um of a module")
+      f"{share:.2f}% of the design's own cell area, every site within {farthest:.2f} um of a module"
+      + (f", {len(used)} spares used by the patch" if args.patch else ""))
