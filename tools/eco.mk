@@ -10,7 +10,7 @@ BASE_SOURCE := $(BASE_DIR)/src
 BASE_RESULTS := $(BASE_SOURCE)/build/layout/results/asap7/$(LAYOUT_DESIGN)/base
 BASE_DONT_USE := $(BASE_SOURCE)/build/synth/cells/dont_use.txt
 
-.PHONY: base eco eco-timing eco-equivalence
+.PHONY: base eco eco-timing eco-equivalence eco-views-diff
 
 base: $(BASE_DIR)/final.def
 
@@ -121,5 +121,21 @@ $(ECO_TIMING)/timing.csv: $(ECO_LOGS)/6_report.log $(CURDIR)/flow/eco_timing.tcl
 	python3 $(CURDIR)/flow/eco_timing_table.py $(ECO_TIMING_TABLES) --out $@
 
 # the changed netlist against the synthesis of the new RTL
-eco-equivalence: $(ECO_ROUTE)/eco_scratch.def
-	$(MAKE) --no-print-directory eqcheck-later EQ_LATER=$(ECO_ROUTE)/eco_netlist.v EQ_LATER_NAME=eco
+eco-equivalence: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory eqcheck-later EQ_LATER=$(ECO_DIR)/final.v EQ_LATER_NAME=eco
+
+# the changed layout's abstract and pin order against release 1.1's, written the same way
+# from 1.1's own database by its own make, which names its files by their real paths; the
+# abstract is compared pin by pin, because the supply pins come out in another order from a
+# database read from DEF
+BASE_VIEWS = $(realpath $(BASE_SOURCE))/build/layout/views
+
+eco-views-diff: $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
+	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) -C $(BASE_SOURCE) $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef \
+		$(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv LAYOUT_THREADS=$(BASE_THREADS)
+	sed '0,/RECT  /s/RECT  \([0-9]*\)\./RECT  1\1./' $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef > $(ECO_DIR)/views/damaged.lef
+	! python3 $(CURDIR)/flow/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/damaged.lef
+	rm $(ECO_DIR)/views/damaged.lef
+	python3 $(CURDIR)/flow/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef
+	diff $(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv $(ECO_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
+	@echo "eco-views-diff: abstract and pin order as in release 1.1"
