@@ -23,7 +23,10 @@ help:
 	@echo "make early-place   sign-off's early checks on the placed design"
 	@echo "make equivalence-place  equivalence of the placed netlist with the RTL"
 	@echo "make checks        scan shift, four-state reset and target checks"
-	@echo "make signoff       every stage to the GDS, the sign-off command, then the checks"
+	@echo "make signoff       release 1.1.1: 1.1's base, the metal-only change, the sign-off command, then the checks"
+	@echo "make base          release 1.1's routed database, rebuilt from its commit (build/base)"
+	@echo "make eco           the metal-only change of release 1.1.1 on it (build/eco)"
+	@echo "make layout-final  the flow from the RTL to the GDS, for the next base-layer release (build/layout)"
 	@echo "make layout-views  hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order"
 	@echo "make views-check   agreement of the hand-off views"
 	@echo "make integration-trial  one copy of the block's abstract routed and timed in a small top"
@@ -56,17 +59,26 @@ early-place: $(LAYOUT_RESULTS)/3_place.def
 ci:
 	bash tests/ci_steps.sh
 
-# the whole sign-off: every stage from the cell list to the GDS, the sign-off command,
-# then the project's own checks on the final netlist and layout, the spares, the views and the integration trial
+# the whole sign-off of release 1.1.1: release 1.1's base rebuilt from its commit, the metal-only
+# change on its routed database and the synthesis of the new RTL, the sign-off command on the
+# changed layout, then the project's own checks on it: the changed netlist's equivalence, the
+# timing through the spares, the unit bench of the register block, scan, four-state and targets,
+# cells, hold census and spares against the patch, the hand-off views with the diff of the
+# abstract and pin order against 1.1's, the views check and the integration trial
 # (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
-signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) -o $(ECO_LOGS)/6_report.log
+
+signoff: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(BASE_DIR)/final.def $(SYNTH_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
-		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def || status=1; \
-	$(MAKE) --no-print-directory cell-count hold-census spare-check || status=1; \
-	$(MAKE) --no-print-directory layout-views views-check || status=1; \
-	$(MAKE) --no-print-directory integration-trial || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence eco-timing unit-registers || status=1; \
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(ECO_DIR)/final.v \
+		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def || status=1; \
+	$(ECO_MAKE) cell-count hold-census || status=1; \
+	$(ECO_MAKE) spare-check SPARE_RECORD=$(BASE_RESULTS)/spares.csv SPARE_PATCH=$(ECO_PATCH) || status=1; \
+	$(ECO_MAKE) layout-views views-check || status=1; \
+	$(MAKE) --no-print-directory eco-views-diff || status=1; \
+	$(ECO_MAKE) integration-trial || status=1; \
 	exit $$status
 
 # the approved cell list and the count of the final netlist: off-list cells and SLVT share
