@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/trial.mk
+include tools/units.mk
 include tools/eco.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count \

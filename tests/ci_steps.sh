@@ -25,6 +25,7 @@ make --no-print-directory function > build/ci/function.log 2>&1 &
 function_job=$!
 
 step model-test make --no-print-directory model-test
+step unit-registers make --no-print-directory unit-registers
 step cells make --no-print-directory cells
 step synth make --no-print-directory synth
 step cells-synth make --no-print-directory check-cells
