@@ -381,15 +381,15 @@ cycle, and the read returns the register asked for from that capture.
   ``drop_seen`` whether a new drop happened since its previous read.
 * ``drop_seen`` (STATUS bit 3) is set by each dropped codeword, also while
   DROPPED holds at 0xFFFF. Each snapshot takes the flag and clears it:
-  the read returns 1 if at least one codeword was dropped after the
-  previous snapshot's capture cycle and up to the cycle before its own.
+  the read returns 1 if at least one codeword was dropped from the
+  previous snapshot's capture cycle up to the cycle before its own.
 * A drop in the capture cycle itself belongs to the next snapshot, as its
   count does: this snapshot's DROPPED does not yet include it and its
   ``drop_seen`` does not show it, and the next snapshot shows both.
-* A core reset clears the flag as it clears the counts. While the
-  register block sees the core in reset, STATUS reads 0x1 and DROPPED and
-  DECODED read 0, as section Resets gives; such a read takes no snapshot
-  and leaves the flag as it is.
+* A core reset clears the flag as it clears the counts, and a register
+  reset alone leaves both. While the register block sees the core in
+  reset, STATUS reads 0x1 and DROPPED and DECODED read 0, as section Resets
+  gives; such a read takes no snapshot and leaves the flag as it is.
 
 Configuration
 ~~~~~~~~~~~~~

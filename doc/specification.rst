@@ -890,6 +890,20 @@ does not move.
        the west end above ``register_block``, ``clk`` and ``rst_n`` in
        the stretch nearest the core's centre, scan at the east end
 
+Release 1.1.1 changes the register block after the freeze, at the request
+of the SoC's firmware, which reads the counters at long intervals. A count
+that wraps cannot tell it how many codewords were lost, nor whether a new
+one was dropped once the count has stopped, so DROPPED and DECODED now stop
+at 0xFFFF, STATUS bit 3 (``drop_seen``) flags a drop since the previous
+snapshot, and ID bits [7:0] count the metal revisions (0x01). The change is
+made in metal only on the base layers of release 1.1, whose RTL stays at
+commit 6e56cbb, and the outline does not move. DROPPED stops through a
+register (``dropped_full``) that is set on the step to 0xFFFF, because the
+16-bit decode in front of the counter's carry chain missed setup at SS by
+71 ps in metal. DECODED stops through a decode of its count, which its
+slower pulse leaves time for. Section Spare cells gives how the change
+uses the spares.
+
 The placement of the frozen RTL (the layout picture by unit) keeps the
 macro rows, the west band and the lane pool as planned. The placer spreads
 the rest by its own wires: the branch metric unit stands in the west band
@@ -1052,6 +1066,31 @@ faults and the faults that only it observes are then untested, unless the
 change also takes the flop into a chain by joining its ``SI`` to a
 neighbour's ``QN`` and its ``SE`` to ``scan_en`` in metal, which moves one
 chain's length by one flop.
+
+A change picks its spares by function and place. Its logic is derived by
+hand from the new RTL and the base netlist, in the two-input and AND-OR
+forms that the modules hold, and each gate goes to the nearest module that
+still has a free cell of its kind, so that its wires stay within the
+unit. Where a gate needs a constant one, the change joins the inputs of an
+AND-OR cell in pairs (``A1`` with ``A2``) rather than connecting the
+module's ``TIEHIx1``, so that every cell that the change uses already had
+a connection in the base layers. The change then lists every pin that it
+moves in a patch table, which the layout stage applies by instance and pin
+name, and which ``make spare-check`` reads to hold the used spares to
+their new nets and every other spare to its tie.
+
+Release 1.1.1 uses 42 cells of the register block's four modules, three of
+them flops on ``clk``: ``drop_seen``, its snapshot (bit 33 of the RTL's
+``status_hold``) and ``dropped_full``. They stand on no scan chain, so
+their own stuck-at faults and the faults of the 19 gates that only they
+observe are not tested by scan: the 16 gates in front of
+``dropped_full`` (the decode of 0xFFFE and its merge), two in front of
+``drop_seen`` and the snapshot's multiplexer. Scan also cannot set these
+flops, so the gates that they drive (the increment gate of DROPPED and
+read-data bit 3) are tested only with the flops at their reset value. This
+is about 0.02% of the design's cells, and the unit bench of the register
+block and the top-level testbench test the function. The DECODED decode
+and the ID term feed scanned flops and stay testable.
 
 The spares hold about 1% of the standard-cell area, against a budget of
 at most 2%. Placement, the clock tree, repair and the repair after
