@@ -10,7 +10,7 @@ BASE_SOURCE := $(BASE_DIR)/src
 BASE_RESULTS := $(BASE_SOURCE)/build/layout/results/asap7/$(LAYOUT_DESIGN)/base
 BASE_DONT_USE := $(BASE_SOURCE)/build/synth/cells/dont_use.txt
 
-.PHONY: base eco eco-timing eco-equivalence eco-views-diff
+.PHONY: base eco eco-timing eco-equivalence eco-views-diff eco-image
 
 base: $(BASE_DIR)/final.def
 
@@ -139,3 +139,12 @@ eco-views-diff: $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_
 	python3 $(CURDIR)/flow/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef
 	diff $(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv $(ECO_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
 	@echo "eco-views-diff: abstract and pin order as in release 1.1"
+
+# the change's wires over the register block, drawn by OpenROAD from the changed DEF
+eco-image: $(CURDIR)/doc/eco_1_1_1.png
+
+$(CURDIR)/doc/eco_1_1_1.png: $(ECO_DIR)/final.def $(CURDIR)/flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=eco_picture PICTURE=$@ \
+		PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_NETS=$(ECO_ROUTE)/eco_changed_nets.txt \
+		PICTURE_AREA="9 153 26 176" PICTURE_WIDTH=900
