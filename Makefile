@@ -63,7 +63,8 @@ ci:
 # the whole sign-off of release 1.1.1: release 1.1's base rebuilt from its commit, the metal-only
 # change on its routed database and the synthesis of the new RTL, the sign-off command on the
 # changed layout, then the project's own checks on it: the changed netlist's equivalence, the
-# timing through the spares, the unit bench of the register block, scan, four-state and targets,
+# timing through the spares, the unit bench of the register block, scan, four-state and targets
+# (the floorplan and start figures from 1.1's placement and synthesis, which the base layers keep),
 # cells, hold census and spares against the patch, the hand-off views with the diff of the
 # abstract and pin order against 1.1's, the views check and the integration trial
 # (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
@@ -73,8 +74,9 @@ signoff: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(BASE_DIR
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence eco-timing unit-registers || status=1; \
-	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(ECO_DIR)/final.v \
-		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory checks LAYOUT_DIR=$(BASE_SOURCE)/build/layout SCAN_NETLIST=$(ECO_DIR)/final.v \
+		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def \
+		TARGETS_START_NETLIST=$(BASE_SOURCE)/build/synth/fec_decoder.v || status=1; \
 	$(ECO_MAKE) cell-count hold-census || status=1; \
 	$(ECO_MAKE) spare-check SPARE_RECORD=$(BASE_RESULTS)/spares.csv SPARE_PATCH=$(ECO_PATCH) || status=1; \
 	$(ECO_MAKE) layout-views views-check || status=1; \
