@@ -79,6 +79,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/eco.def $(CURDIR)/flow/eco_load.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=6_0_eco_load ECO_DEF=$<
 	test -f $@
 
+# a make that treats build/eco as its layout folder has the flow's own rules for these files
+ifneq ($(abspath $(LAYOUT_DIR)),$(ECO_DIR))
 $(ECO_LOGS)/6_report.log: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 
@@ -93,6 +95,7 @@ $(ECO_DIR)/final.v: $(ECO_LOGS)/6_report.log
 
 $(ECO_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
+endif
 
 # slack through every spare of the change at SS and FF in both modes, one session each; the
 # table must fail once when held to a setup target that no path meets
