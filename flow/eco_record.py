@@ -53,7 +53,10 @@ def read_def(path, wanted_nets):
                 text.append(line)
                 if line.rstrip().endswith(";"):
                     if name in wanted_nets:
-                        layers[name] = sorted(set(re.findall(r"\b(M\d|VIA\d\d)\b", "".join(text))))
+                        # a layer that only starts a via is left out: the via names its layers
+                        wiring = "".join(text)
+                        metal = re.findall(r"(?:ROUTED|NEW) (M\d) \( [^)]* \) (?:\(|RECT)", wiring)
+                        layers[name] = sorted(set(metal)) + sorted(set(re.findall(r"\b(VIA\d\d)\b", wiring)))
                     name = None
     return places, pins, layers
 
