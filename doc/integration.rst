@@ -5,9 +5,11 @@ FEC decoder integration notes
 places sixteen of them, eight per radio. The MIMO demapper abuts the west
 edge and drives the LLR port, and the decoded bits leave on the east edge
 towards the MAC descrambler. Register access, clocks, resets and scan enter
-on the north edge. The figures below come from the release run of 1.1,
-a whole sign-off of commit 6e56cbb from a clean checkout (record
-``runs/release_1_1.rst``).
+on the north edge. The figures below come from the release run of 1.1.1,
+a whole sign-off of commit 185bd30 from a clean checkout (record
+``runs/release_1_1_1.rst``). Release 1.1.1 is a metal-only change of
+release 1.1 (commit 6e56cbb), whose base layers it keeps (section Release
+1.1.1).
 
 Outline and placement
 ---------------------
@@ -373,6 +375,58 @@ like the block itself. A spare flop that a change takes into its logic is
 not scanned unless the change also joins it into a chain, and the test
 coverage drops by the faults that only that flop observes.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 is a metal-only change of release 1.1 for the register
+interface. ID reads 0x0FEC0101, DROPPED and DECODED stop at 0xFFFF instead
+of wrapping, and STATUS bit 3 (``drop_seen``) shows a drop since the
+previous snapshot (the interface description, section Snapshots, counters
+and drop_seen). Firmware that reads the counters at long intervals should
+read STATUS first and DROPPED after it, since each read takes and clears
+the flag.
+
+The base layers are those of 1.1: every cell, its master and place, the
+fill, the wells and implants, the pins, the pin order, the outline and
+the clock tree, which sign-off's frozen check proves against 1.1's DEF.
+The change uses 42 spare cells of the register block's four modules and
+reroutes 87 nets on M2 to M4. The masks that change are M1 (the lower
+enclosures of the new vias), M2, M3, M4 and the vias V1 to V3; V0, M5 to
+M9, V4 to V9 and Pad are unchanged. A SoC that takes 1.1.1 in place of 1.1
+needs new masks for those seven layers only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - against release 1.1
+   * - GDS, netlist, SPEF
+     - rewritten from the changed layout
+   * - LEF, pin order
+     - unchanged: the abstract equals 1.1's pin by pin and obstruction by
+       obstruction (the supply pins are written in the other order), and
+       the pin order file is the same byte for byte (``make
+       eco-views-diff``)
+   * - Liberty, SDC, clock arrival
+     - rewritten from the changed layout, one session a corner; the
+       views check holds the models within 0.7 ps of the changed block
+       in both modes and the integration constraints within 1.0 ps of
+       its own (0.1 ps in 1.1, because the reference register of the
+       arrival files changed)
+   * - spare record
+     - 1.1's ``spares.csv`` with the patch table ``flow/eco_1_1_1.csv``,
+       which gives each spare that the change uses and its new nets
+
+The used spares are no longer free for a later change. Every site is still
+within 23.0 um of a spare module, but the four modules of the register
+block are in use, so the farthest site from a module with every cell free
+is 43.6 um away, in the register block's corner of the core (module m59 the
+nearest). The three spare flops that the change uses (``drop_seen``, its
+snapshot and ``dropped_full``) are not on a scan chain, and the faults that
+only they observe are not covered by scan (the specification, section
+Spare cells).
+
 Power
 -----
 
@@ -397,10 +451,12 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout and the installed
-tools. ``make layout-views`` runs the stages that it needs, from the cell
-list and synthesis through floorplan, placement, clock tree, routing and
-the repair on extracted wires, and writes the views to
-``build/layout/views/``.
+tools. For release 1.1.1, ``make signoff`` writes them from the changed
+layout to ``build/eco/views/``, after it has rebuilt 1.1's base and
+applied the change. ``make layout-views`` builds the flow from the RTL,
+from the cell list and synthesis through floorplan, placement, clock tree,
+routing and the repair on extracted wires, and writes the views of that
+layout to ``build/layout/views/``, for the next base-layer release.
 
 .. list-table::
    :header-rows: 1
@@ -480,12 +536,13 @@ which made port hold read 85.7 ps pessimistic at SS. The file of each
 corner reads the block's own port hold at that corner.
 
 Against sign-off, output ports read up to 12.3 ps pessimistic in the
-functional mode at SS and up to 21.9 ps in shift mode (release run of
-1.1). The block's own
+functional mode at SS, 17.6 ps at FF, and up to 17.6 ps in shift mode at
+SS (release run of 1.1.1; 12.3 and 21.9 ps at SS in 1.1). The block's own
 constraints give an output path the clock reconvergence credit of its
 reference register's common clock path, which no top can give, so the
 views check compares the integration files with the block's constraints
-without that credit and prints its size. Input ports agree exactly.
+without that credit and prints its size. Apart from that credit, ports
+agree within 1.0 ps at FF and 0.0 ps at SS in 1.1.1.
 
 ``make views-check`` checks that the views agree: the same ports in the
 netlist, LEF, all four models, DEF and pin order, every LEF pin shape equal
@@ -510,9 +567,9 @@ routed DEF is traced for opens. The top is then timed in each mode at
 each corner, a session each, with that mode's models and that corner's
 integration constraints, on the extracted top wires. In the release run
 the router left no DRC marker and no unrouted or open net. The worst
-functional port slacks were +126.0 ps setup and +47.5 ps hold at SS and
-+290.6 ps setup and +7.3 ps hold at FF, and in shift mode +33.5 ps hold at
-SS and +15.1 ps at FF. The trial fails if a scan port is untimed in shift
+functional port slacks were +126.2 ps setup and +47.7 ps hold at SS and
++290.3 ps setup and +7.0 ps hold at FF, and in shift mode +33.7 ps hold at
+SS and +14.8 ps at FF. The trial fails if a scan port is untimed in shift
 mode, and does so with the functional constraints in its place.
 
 Checks

@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 of ``fec_decoder`` is commit 185bd30, tagged ``v1.1.1``. It
+is a metal-only change of release 1.1 (commit 6e56cbb) in the register
+block, for SoC firmware that reads the counters at long intervals:
+
+- ID reads 0x0FEC0101; bits [7:0] count the metal revisions.
+- DROPPED and DECODED stop at 0xFFFF and hold there until a core reset,
+  instead of wrapping.
+- STATUS bit 3, ``drop_seen``, is 1 when a codeword was dropped since the
+  previous snapshot; each snapshot takes and clears it.
+
+The base layers, pins and outline are those of 1.1. The change uses 42
+spare cells of the register block's four modules, three of them flops,
+moves five pins of the base logic and reroutes 87 nets on M2 to M4; the
+masks of M1 to M4 and V1 to V3 change (``runs/metal_change_1_1_1.rst``).
+The RTL at the release commit is the RTL of 1.1.1; the base layers are
+built from the RTL of 1.1, which stays at commit 6e56cbb.
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on a
+clean checkout of 185bd30 into an empty build folder, in 66 minutes.
+It rebuilt 1.1's routed database from 6e56cbb (its DEF and spare record
+matched 1.1's digests), applied the change, synthesized the new RTL, and
+ran the sign-off command on the changed layout and the project's checks.
+The record is ``runs/release_1_1_1.rst``, with the figures against 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - sign-off
+     - SIGNOFF PASS, 29 checks passed; antenna, rebuilt, levels, faults
+       and record not applicable
+   * - frozen, against 1.1's DEF
+     - base layers, pins, pin order, outline, ports and clock tree
+       unchanged; V0, M5 to M9, V4 to V9 and Pad unchanged
+   * - goals of the change
+     - cells added, removed, resized and moved 0; 87 nets rerouted
+   * - equivalence of the changed netlist with the new RTL
+     - proved (sign-off's equiv and rtl, and the project's proof)
+   * - timing through every spare
+     - setup +90.1 ps at SS, hold +39.9 ps at FF, both modes
+   * - register block's unit bench
+     - passed, five seeds, both counters past 0xFFFF
+   * - scan shift, every chain
+     - passed, 16 chains, the 231 spare flops (the three used ones among
+       them) on none
+   * - four-state reset, targets
+     - passed
+   * - cell count
+     - 0 off-list instances, SLVT 6.6% of 109,814 cells
+   * - hold census
+     - 356 hold buffers, as in 1.1
+   * - spare check against the patch
+     - passed; 42 spares used and held to their nets, the rest tied as
+       before; failed first on both damaged copies
+   * - abstract and pin order against 1.1's
+     - equal
+   * - views check
+     - passed; models within 0.7 ps of the changed block in both modes,
+       integration files within 1.0 ps of its own constraints (0.1 ps in 1.1)
+   * - integration trial
+     - passed; 0 DRC markers, 0 unrouted and 0 open nets; port hold
+       +47.7 ps at SS and +7.0 ps at FF in the functional mode, +33.7 and
+       +14.8 ps in shift mode
+
+Open and listed: the counters' stop at 0xFFFF is reached in the unit bench
+only; the three used spare flops are not scanned; the farthest site from a
+wholly free spare module is now 43.6 um; hold at FF is 0.4 to 0.5 ps below
+1.1's on port paths away from the change. The open items of 1.1 stand.
+
 Release 1.1
 -----------
 

@@ -200,3 +200,13 @@ the stage did not produce the figure.
      - 0
      - 19,485
      - release_1_1.rst
+   * - 1.1.1: metal-only register change on 1.1's rebuilt routed database, 42 spares, 87 nets rerouted on M2 to M4; release run from a clean checkout
+     - 185bd30
+     - GDS, whole sign-off with frozen, views, integration trial
+     - +42.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 19,485
+     - release_1_1_1.rst

@@ -10,11 +10,11 @@ fec_decoder,core_area_um2,48074.8
 fec_decoder,die_area_um2,49053
 fec_decoder,excepted_endpoints,421
 fec_decoder,exceptions,22
-fec_decoder,hold_slack_ns,0.00708
+fec_decoder,hold_slack_ns,0.006577
 fec_decoder,max_delays_ns,1
 fec_decoder,period_ns,1
-fec_decoder,power_mw,244.155
+fec_decoder,power_mw,244.156
 fec_decoder,setup_slack_ns,0.042735
-fec_decoder,synth_cells,96909
-fec_decoder,timed_endpoints,123419
-fec_decoder,wire_length_um,989869
+fec_decoder,synth_cells,97419
+fec_decoder,timed_endpoints,123425
+fec_decoder,wire_length_um,990299

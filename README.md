@@ -9,73 +9,84 @@ ASAP7 at 1.0 GHz with 23 SRAM macros, built on the yield-approved cell list.
 
 ![placement by unit](doc/layout_units.png)
 
-The placement above, from the release layout of 1.1, is coloured by unit,
+The placement above, from the release layout of 1.1, whose cells 1.1.1 keeps, is coloured by unit,
 with the register files named, the pin groups drawn beside the edges and
-each spare module framed in black; the routed layout is `doc/layout.png`. The specification is
+each spare module framed in black; the routed layout of 1.1.1 is `doc/layout.png`, and
+`doc/eco_1_1_1.png` draws the wires of its metal-only change over the register block. The specification is
 `doc/specification.rst`, the port and register behaviour `doc/interface.rst`,
 the review of the plan `doc/design_review.rst`, the notes for chip integration
 `doc/integration.rst` and the release note `doc/release.rst`.
 
 ## Status
 
-Release 1.1 is signed off. The release run, `make signoff` on a clean
-checkout of commit 6e56cbb into an empty build folder (`runs/release_1_1.rst`),
-rebuilt every stage from the cell list to the GDS and gave SIGNOFF PASS (28
-checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). The project's own scan shift, four-state reset, target, cell
-count, spare and views checks passed in the same run, the hand-off views
-were built, and the integration trial routed one copy of the abstract in a
-small top with no DRC marker and timed it in both modes at SS and FF. The
-figures below come from that run. Later commits change documents, records
-and the pictures only; none of them changes what `make signoff` builds.
+Release 1.1.1 is signed off. It is a metal-only change of release 1.1 in
+the register block: ID reads 0x0FEC0101, DROPPED and DECODED stop at
+0xFFFF, and STATUS bit 3 (`drop_seen`) shows a drop since the previous
+snapshot (`doc/interface.rst`). The base layers, pins and outline are
+those of 1.1, and the change uses 42 spare cells and reroutes 87 nets on
+M2 to M4 (`runs/metal_change_1_1_1.rst`, `doc/eco_1_1_1.png`).
 
-Release 1.1 keeps the RTL, outline and pins of 1.0.1. It lays 77 spare
-modules (1,617 cells, 1.12% of the standard-cell area) into the base
-layers for later changes in metal only, writes the integration constraints
-for each mode and corner, so that each corner's port hold reads the
-block's own figure, and adds timing models of scan shift at SS and FF. The
-specification's section Spare cells and the integration notes describe the
-spares.
+The release run, `make signoff` on a clean checkout of commit 185bd30 into
+an empty build folder (`runs/release_1_1_1.rst`), rebuilt release 1.1's
+routed database from commit 6e56cbb (its DEF matched 1.1's digest),
+applied the change, synthesized the new RTL and gave SIGNOFF PASS on the
+changed layout (29 checks passed; antenna, rebuilt, levels, faults and
+record not applicable), with the frozen check holding 1.1's base layers, pins, pin order, outline, ports,
+clock tree and the layers V0, M5 to M9, V4 to V9 and Pad, and the goals
+holding cells added, removed, resized and moved at 0. The project's own
+checks passed in the same run: the changed netlist's equivalence with
+the new RTL, the timing through every spare, the register block's unit
+bench, scan shift, four-state reset, targets, cell count, hold census, the
+spare check against the patch, the hand-off views, the abstract and pin
+order against 1.1's, the views check and the integration trial. The
+figures below come from that run. Later commits change documents, records,
+pictures and the record tables' generator only.
 
-RTL freeze is declared at commit bcab5fe, with a core of 277.344 x 173.340 um
-and a die of 279.504 x 175.500 um (the specification, section RTL freeze).
+`make signoff` builds release 1.1.1. `make base` rebuilds 1.1's routed
+database (`build/base/`) and `make eco` the change on it (`build/eco/`).
+The flow from the RTL stays runnable for the next base-layer release:
+`make layout-final` builds the new RTL from synthesis to the GDS in
+`build/layout/`, and continuous integration runs it through placement.
 
 Open items of the project's own, in `signoff/pending`:
 
 - the specification's LDPC limits (channel +-15, messages at most 9) cost
   about 0.2 dB at rate 1/2 against the first plan's limits, with an error
   floor that grows with the LLR scale (`runs/model_quantization.rst`);
-- 96,909 cells after synthesis and 109,814 cells routed (108,197 of the
-  design's own and 1,617 spares), under the specification's ceiling of
-  100,000 after synthesis but about twice the requirement's estimate of
-  50,000;
+- 97,419 cells after synthesis of the RTL of 1.1.1 and 109,814 cells
+  routed (108,197 of the design's own and 1,617 spares, 42 of them now in
+  use), under the specification's ceiling of 100,000 after synthesis but
+  about twice the requirement's estimate of 50,000;
 - two surviving mutants, one proved equivalent and one with identical port
   traces on every bench run, but no formal proof on the whole design.
 
-Weaknesses are listed in `runs/release_1_1.rst` and `runs/release_1_0_1.rst`:
-the routers reach a pin under an obstruction without a marker, so only the
-openings check catches such an abstract; output ports read up to 12.3 ps
-(functional) and 21.9 ps (shift) pessimistic in the integration constraints,
-which cannot give the block's clock reconvergence credit; no file times
-`scan_en`; no metal-only change has yet been tried on the spares; setup at SS
-(+42.7 ps) and shift setup are below 1.0.1's; the two SPEF corners share one
-set of extraction rules. Figures that rest on the register files'
-typical-only timing views and on their Liberty power are estimates, as
-sign-off notes.
+Weaknesses are listed in `runs/release_1_1_1.rst`, `runs/release_1_1.rst`
+and `runs/release_1_0_1.rst`. From 1.1.1: the counters' stop at 0xFFFF is
+reached only in the unit bench, not at top level (65,536 drops take 4.9 s
+of simulation); the three spare flops of the change are on no scan chain;
+the four register-block modules are used, so the farthest site from a
+module with every cell free is 43.6 um; hold at FF is 0.4 to 0.5 ps below
+1.1's on port paths far from the change, not traced to a wire. From
+earlier releases: the routers reach a pin under an obstruction without a
+marker; output ports read up to 12.3 ps (functional) and 21.9 ps (shift)
+pessimistic in the integration constraints; no file times `scan_en`; the
+two SPEF corners share one set of extraction rules. Figures that rest on
+the register files' typical-only timing views and on their Liberty power
+are estimates, as sign-off notes.
 
 ## Targets and measured results
 
-Figures from the release run on commit 6e56cbb (release 1.1).
+Figures from the release run on commit 185bd30 (release 1.1.1, the metal-only change on 1.1's base layers).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +42.7 ps | sign-off slack, func SS |
-| hold at SS and FF | 10 ps uncertainty | +7.3 ps (FF), +26.8 ps (SS) | sign-off slack |
-| scan shift mode | 10 ns | setup +525 ps, hold +7.1 ps | sign-off slack, shift |
+| hold at SS and FF | 10 ps uncertainty | +6.9 ps (FF), +26.8 ps (SS) | sign-off slack |
+| scan shift mode | 10 ns | setup +525 ps, hold +6.6 ps | sign-off slack, shift |
 | 1944-bit rate-5/6 interval | 1,300 cycles | 866 | bench run test=workload |
 | LDPC latency at z = 81, every rate | 1,500 cycles | 1,212 (identical per rate) | bench run test=latency |
 | BCC throughput | 500 cycles per 1,000 bits | 485 | bench run test=bcc_long |
-| instances | about 50,000 (ceiling 100,000) | 96,909 after synthesis, 109,814 cells placed and routed (1,617 of them spares) | sign-off size, placement |
+| instances | about 50,000 (ceiling 100,000) | 97,419 after synthesis of the RTL of 1.1.1, 109,814 cells placed and routed (1,617 of them spares, 42 used) | sign-off size, placement |
 | off-list instances | 0 | 0 | `make cell-count` on the final netlist |
 | SLVT share | at most 32% | 6.6%, spares included | `make cell-count` on the final netlist |
 | static IR drop | 3% a rail | 1.74% VDD, 2.08% VSS | sign-off ir |
@@ -89,10 +100,12 @@ Figures from the release run on commit 6e56cbb (release 1.1).
 | hold buffers | | 356, none before scan inputs | `make hold-census` |
 | power on the workload | | 244.2 mW (208.5 mW of it the register files) | sign-off power |
 | timing models against the block | | within 0.7 ps at SS and FF, functional and shift | `make views-check` |
-| integration constraints against the block | | within 0.1 ps, each mode and corner | `make views-check` |
-| spare cells | about 1%, at most 2% of the cell area; every site within 25 um | 77 modules, 218.9 um2 (1.12%), farthest site 23.0 um | `make spare-check` |
-| clock insertion delay | at most 5 ps above 1.0.1 | `clk` 229.4 / 148.2 ps, `cfg_clk` 52.1 / 32.7 ps at SS / FF | sign-off clocks |
-| top-level trial | | 0 DRC markers, 0 unrouted, timed in both modes at SS and FF, port hold +47.5 ps at SS | `make integration-trial` |
+| integration constraints against the block | | within 1.0 ps, each mode and corner | `make views-check` |
+| spare cells | about 1%, at most 2% of the cell area; every site within 25 um | 77 modules, 218.9 um2 (1.12%), farthest site 23.0 um; 42 cells used by 1.1.1, farthest site from a wholly free module 43.6 um | `make spare-check` |
+| clock insertion delay | within 2 ps of 1.1 | `clk` 229.4 / 148.2 ps, `cfg_clk` 52.2 / 32.7 ps at SS / FF | sign-off clocks |
+| top-level trial | | 0 DRC markers, 0 unrouted, timed in both modes at SS and FF, port hold +47.7 ps at SS | `make integration-trial` |
+| metal-only change | cells added, removed, resized, moved 0; base layers kept | 0, 0, 0, 0; 87 nets rerouted; masks M1 to M4 and V1 to V3 changed | sign-off frozen, goals |
+| new paths of the change | setup SS +25 ps, hold FF +5 ps | +90.1 ps, +39.9 ps, both modes | `make eco-timing` |
 
 ## Building and testing
 
@@ -100,7 +113,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the reference model's self-test, the approved cell list and its
+It runs the reference model's self-test, the register block's unit bench,
+the approved cell list and its
 checker, synthesis, the layout through global and detailed placement, the
 floorplan check, the spare check of the placement, sign-off's early checks
 on the placed design, the
@@ -109,11 +123,14 @@ lock, design, bench, coverage and mutant checks on the RTL. Its last line
 counts the steps that passed and failed. Other targets are listed by
 `make help`.
 
-`make signoff` rebuilds everything and runs the whole sign-off and the
-project's own checks (56 minutes on 8 cores in the release run), and
-`make layout-views` writes the hand-off views (GDS, LEF, Liberty of the
-functional and scan-shift modes at SS and FF, netlist, SPEF, SDC by mode and
-corner, and pin order) to `build/layout/views/`; the
+`make signoff` builds release 1.1.1 and runs the whole sign-off and the
+project's own checks on it (66 minutes on 8 cores in the release run):
+`make base` rebuilds release 1.1's routed database from commit 6e56cbb
+into `build/base/`, `make eco` applies the metal-only change into
+`build/eco/`, and the hand-off views (GDS, LEF, Liberty of the functional
+and scan-shift modes at SS and FF, netlist, SPEF, SDC by mode and corner,
+and pin order) are written to `build/eco/views/`. `make layout-final` and
+`make layout-views` run the flow from the RTL into `build/layout/`; the
 integration notes list them. `make integration-trial` routes and times one
 copy of the abstract in a small top. `make cell-count` gives the approved cell list
 and the off-list and SLVT count of the final netlist, with the spares apart,
