@@ -212,7 +212,7 @@ Clocks and resets
    * - ``cfg_clk``
      - 200 MHz
      - register port, asynchronous to ``clk``
-     - 52.1 ps
+     - 52.2 ps
      - 32.7 ps
    * - both
      - 100 MHz
