@@ -24,11 +24,14 @@ help:
 	@echo "make early-place   sign-off's early checks on the placed design"
 	@echo "make equivalence-place  equivalence of the placed netlist with the RTL"
 	@echo "make checks        scan shift, four-state reset and target checks"
-	@echo "make signoff       release 1.1.1: 1.1's base, the metal-only change, the sign-off command, then the checks"
-	@echo "make base          release 1.1's routed database, rebuilt from its commit (build/base)"
-	@echo "make eco           the metal-only change of release 1.1.1 on it (build/eco)"
-	@echo "make layout-final  the flow from the RTL to the GDS, for the next base-layer release (build/layout)"
-	@echo "make layout-views  hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order"
+	@echo "make signoff       release 1.1.1: the frozen design from RTL and the change of eco/, both signed off, then the checks"
+	@echo "make layout-final  the frozen design (release 1.1) from its RTL to the GDS (build/layout)"
+	@echo "make base          its routed database held to release 1.1's digests"
+	@echo "make eco-copy      the frozen RTL and benches with eco/'s patches, in build/eco/src"
+	@echo "make eco-bench     1.1.1's top-level bench on the patched copy (eco-function adds coverage and mutants)"
+	@echo "make eco-unit-registers  1.1.1's unit bench of the register block on the patched copy"
+	@echo "make eco           the metal-only change of release 1.1.1 on the frozen routed database (build/eco)"
+	@echo "make layout-views  hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order (LAYOUT_DIR=build/eco for 1.1.1)"
 	@echo "make views-check   agreement of the hand-off views"
 	@echo "make integration-trial  one copy of the block's abstract routed and timed in a small top"
 	@echo "make cell-count    approved cell list and off-list and SLVT count of the final netlist"
@@ -60,23 +63,33 @@ early-place: $(LAYOUT_RESULTS)/3_place.def
 ci:
 	bash tests/ci_steps.sh
 
-# the whole sign-off of release 1.1.1: release 1.1's base rebuilt from its commit, the metal-only
-# change on its routed database and the synthesis of the new RTL, the sign-off command on the
-# changed layout, then the project's own checks on it: the changed netlist's equivalence, the
-# timing through the spares, the unit bench of the register block, scan, four-state and targets
-# (the floorplan and start figures from 1.1's placement and synthesis, which the base layers keep),
-# cells, hold census and spares against the patch, the hand-off views with the diff of the
-# abstract and pin order against 1.1's, the views check and the integration trial
-# (SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv)
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) -o $(ECO_LOGS)/6_report.log
+# the whole sign-off of release 1.1.1. The frozen design (release 1.1) is built from its RTL to
+# the GDS, signed off by its own configuration and given its own checks: scan, four-state and
+# targets on the final netlist, cells, hold census, spares and the register block's unit bench.
+# The change of eco/ is then applied to its routed database and signed off by the change's
+# configuration, with the change's checks: the digests of both DEFs and the changed GDS against
+# the release run of 185bd30, the changed netlist's equivalence, the timing through
+# the spares, the unit bench of 1.1.1, scan, four-state (on 1.1.1's RTL) and targets on the
+# changed netlist, cells, hold census and spares against the patch table, the hand-off views with
+# the diff of abstract and pin order against the frozen design's, the views check and the
+# integration trial (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv)
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) CHECKS_DIR=build/eco/checks -o $(ECO_LOGS)/6_report.log
 
-signoff: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(BASE_DIR)/final.def $(SYNTH_NETLIST)
+signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST) \
+		$(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_SYNTH) $(ECO_DESIGN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence eco-timing unit-registers || status=1; \
-	$(MAKE) --no-print-directory checks LAYOUT_DIR=$(BASE_SOURCE)/build/layout SCAN_NETLIST=$(ECO_DIR)/final.v \
-		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def \
-		TARGETS_START_NETLIST=$(BASE_SOURCE)/build/synth/fec_decoder.v || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)/fec_decoder_eco $(SIGNOFF_ARGS) || status=1; \
+	echo "own checks of the frozen design"; \
+	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory cell-count hold-census spare-check unit-registers || status=1; \
+	echo "own checks of the change"; \
+	$(MAKE) --no-print-directory eco-digests || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence eco-timing eco-unit-registers || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_DIR=build/eco/checks SCAN_NETLIST=$(ECO_DIR)/final.v \
+		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_SIGNOFF_OUT) \
+		TARGETS_SOURCES=$(ECO_COPY) SYNTH_RTL="$(sort $(wildcard $(ECO_COPY)/rtl/*.v))" || status=1; \
 	$(ECO_MAKE) cell-count hold-census || status=1; \
 	$(ECO_MAKE) spare-check SPARE_RECORD=$(BASE_RESULTS)/spares.csv SPARE_PATCH=$(ECO_PATCH) || status=1; \
 	$(ECO_MAKE) layout-views views-check || status=1; \

@@ -415,7 +415,7 @@ needs new masks for those seven layers only.
        its own (0.1 ps in 1.1, because the reference register of the
        arrival files changed)
    * - spare record
-     - 1.1's ``spares.csv`` with the patch table ``flow/eco_1_1_1.csv``,
+     - 1.1's ``spares.csv`` with the patch table ``eco/patch_table.csv``,
        which gives each spare that the change uses and its new nets
 
 The used spares are no longer free for a later change. Every site is still

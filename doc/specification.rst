@@ -896,13 +896,27 @@ that wraps cannot tell it how many codewords were lost, nor whether a new
 one was dropped once the count has stopped, so DROPPED and DECODED now stop
 at 0xFFFF, STATUS bit 3 (``drop_seen``) flags a drop since the previous
 snapshot, and ID bits [7:0] count the metal revisions (0x01). The change is
-made in metal only on the base layers of release 1.1, whose RTL stays at
-commit 6e56cbb, and the outline does not move. DROPPED stops through a
+made in metal only on the base layers of release 1.1, and the outline does
+not move. DROPPED stops through a
 register (``dropped_full``) that is set on the step to 0xFFFF, because the
 16-bit decode in front of the counter's carry chain missed setup at SS by
 71 ps in metal. DECODED stops through a decode of its count, which its
 slower pulse leaves time for. Section Spare cells gives how the change
 uses the spares.
+
+The frozen design stays in place as the RTL, benches, constraints and flow
+of release 1.1 (``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
+``flow/``), so that ``make layout-final`` builds 1.1's routed database from
+them, and ``make base`` holds its DEF to 1.1's digest. The change lives in
+``eco/``: the RTL and bench change as patches (``rtl.patch``,
+``tests.patch``), the patch table of spare connections
+(``patch_table.csv``) and the change's own scripts. Make applies the
+patches to a copy in ``build/eco/src``, never to the checkout, and
+synthesizes, simulates and signs off 1.1.1 from that copy. The frozen
+design is signed off by ``signoff/fec_decoder.toml``, the change by
+``signoff/fec_decoder_eco.toml``, which has the same limits, a frozen table
+against the frozen design's DEF and goals of no cell added, removed,
+resized or moved.
 
 The placement of the frozen RTL (the layout picture by unit) keeps the
 macro rows, the west band and the lane pool as planned. The placer spreads

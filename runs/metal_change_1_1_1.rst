@@ -11,6 +11,14 @@ written by ``flow/eco_record.py`` from a working build whose changed DEF,
 list of rerouted nets and timing table are byte for byte those of the
 release run. Sign-off's figures are in ``runs/release_1_1_1.rst``.
 
+The names of files below are those of commit 185bd30. The change's files
+have since moved to ``eco/`` (record ``runs/release_1_1_1_eco.rst``): the
+patch table is ``eco/patch_table.csv``, and ``flow/eco_route.tcl``,
+``eco_splice.py``, ``eco_load.tcl``, ``eco_timing.tcl``,
+``eco_timing_table.py``, ``eco_record.py`` and ``base_1_1.sha256`` are
+``eco/route.tcl``, ``splice.py``, ``load.tcl``, ``timing.tcl``,
+``timing_table.py``, ``record.py`` and ``base_1_1.sha256``.
+
 Start database
 --------------
 

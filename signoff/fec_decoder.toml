@@ -2,39 +2,10 @@ include = "signoff/fec_decoder.limits.toml"
 design = "design.json"
 patience = 4
 
-# release 1.1.1 is signed off on the metal-only change of release 1.1 (build/eco); the flow
-# from RTL writes build/layout, which -D layout=build/layout selects
-[vars]
-layout = "build/eco"
-
 [files]
 synth = "build/synth/fec_decoder.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-# the base layers, pins, outline and clock tree of release 1.1, and every layer that the
-# change's wires leave alone
-[frozen]
-start = "build/base/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V0", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
-reason = "the patch's nets are routed on M2 to M4 and reach the cells' M1 pins through V1, so M1 (the vias' lower enclosures), M2, M3, M4 and the vias V1 to V3 change"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -256,9 +227,9 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.status_hold", "spare_m02_sdfh_1"]
+from = ["u_registers.status_hold"]
 to = ["u_registers.read_data"]
-reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it; from release 1.1.1 the spare flop spare_m02_sdfh_1 holds its drop_seen bit (status_hold bit 33 of the RTL)"
+reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it"
 
 [[crossing]]
 scheme = "qualified"

@@ -24,9 +24,8 @@ localparam [9:0] ADDRESS_CONTROL = 10'h001;
 localparam [9:0] ADDRESS_STATUS = 10'h002;
 localparam [9:0] ADDRESS_DROPPED = 10'h003;
 localparam [9:0] ADDRESS_DECODED = 10'h004;
-localparam [31:0] ID_VALUE = 32'h0FEC0101;
+localparam [31:0] ID_VALUE = 32'h0FEC0100;
 localparam [31:0] STATUS_IN_RESET = 32'h00000001;
-localparam [31:0] STATUS_DROP_SEEN = 32'h00000008;
 
 // storage
 localparam integer FILE_BEATS = 65536;
@@ -41,12 +40,6 @@ localparam integer MAX_CASES = 8;
 localparam integer PROGRESS_TIMEOUT = 8000;
 localparam integer WATCHDOG_CYCLES = 100000;
 localparam integer REGISTER_TIMEOUT = 400;
-
-// clk cycles after an error beat by which its drop has been counted
-localparam integer COUNT_SETTLE_CYCLES = 20;
-
-// clk cycles after rst_n was last low in which a status read may still meet the reset
-localparam integer RESET_REACH_CYCLES = 40;
 
 // ports
 reg clk = 1'b0;
@@ -135,7 +128,6 @@ reg engine_on = 1'b0;
 reg core_reset_acted = 1'b0;
 reg cfg_reset_acted = 1'b0;
 reg failed = 1'b0;
-integer core_reset_cycle = -1;
 
 // reset edge counts
 integer core_reset_edges = 0;
@@ -158,7 +150,6 @@ always @(posedge clk) begin
     if (core_reset_edges == 1) core_reset_age = 1;
     else if (core_reset_age < 1000000000) core_reset_age = core_reset_age + 1;
     if (core_reset_edges > 0) core_reset_length = core_reset_edges;
-    if (!rst_n) core_reset_cycle = cycle;
     core_port_closed = core_reset_age >= CORE_RESET_ENTRY_EDGES && (core_reset_age <= CORE_RESET_ENTRY_EDGES || core_reset_age <= core_reset_length + RESET_EXIT_EDGES);
     if (cfg_rst_n) cfg_reset_clk_edges = 0;
     else cfg_reset_clk_edges = cfg_reset_clk_edges + 1;
@@ -696,57 +687,6 @@ task register_idle_noise;
     end
 endtask
 
-// drop_seen model
-// a dropped codeword sets the flag in some cycle between its first input beat and
-// COUNT_SETTLE_CYCLES after its error beat; where that span meets the previous snapshot or
-// this one, the read may show either value and bit 3 is left unchecked
-integer snapshot_start = 0;
-integer snapshot_end = 0;
-integer drop_seen_checked = 0;
-integer drop_seen_open = 0;
-
-task drop_seen_snapshot(input [9:0] address, input integer start, input integer finish, input reg aborted, input [31:0] value);
-    integer position;
-    integer settled;
-    reg certain;
-    reg possible;
-    reg captured;
-    begin
-        certain = 1'b0;
-        possible = 1'b0;
-        for (position = 0; position < play_count; position = position + 1) begin
-            if (codeword_error[play[position]] && play_first_in[position] > core_reset_cycle) begin
-                settled = play_last_out[position] >= 0 ? play_last_out[position] + COUNT_SETTLE_CYCLES : 1000000000;
-                if (play_first_in[position] > snapshot_end && settled < start) certain = 1'b1;
-                if (settled >= snapshot_start && play_first_in[position] <= finish) possible = 1'b1;
-            end
-        end
-
-        // a STATUS read with bit 0 clear is a snapshot; one with bit 0 set met the core reset
-        if (address == ADDRESS_STATUS && !aborted) begin
-            if (value[0]) begin
-                if (value !== STATUS_IN_RESET) fail($sformatf("STATUS %h with core_in_reset set", value));
-            end else if (certain || !possible) begin
-                drop_seen_checked = drop_seen_checked + 1;
-                if (value[3] !== certain) fail($sformatf("STATUS %h: drop_seen should be %0d (cycles %0d to %0d, previous snapshot %0d to %0d)", value, certain, start, finish, snapshot_start, snapshot_end));
-            end else begin
-                drop_seen_open = drop_seen_open + 1;
-            end
-        end
-
-        // a read cut by a register reset or near a core reset may or may not have taken a snapshot
-        if (aborted) captured = 1'b0;
-        else if (address == ADDRESS_STATUS) captured = !value[0];
-        else captured = core_reset_cycle < start - RESET_REACH_CYCLES;
-        if (captured) begin
-            snapshot_start = start;
-            snapshot_end = finish;
-        end else if (!(address == ADDRESS_STATUS && value[0] && !aborted)) begin
-            snapshot_end = finish + RESET_REACH_CYCLES;
-        end
-    end
-endtask
-
 task register_access(input reg write, input [9:0] address, input [31:0] data, input reg at_once, output [31:0] result, output reg aborted);
     begin
         register_transfer(write, address, data, at_once, 1'b0, result, aborted);
@@ -756,8 +696,6 @@ endtask
 // with keep set, a register reset does not end the request, which the block must serve after the reset
 task register_transfer(input reg write, input [9:0] address, input [31:0] data, input reg at_once, input reg keep, output [31:0] result, output reg aborted);
     integer waited;
-    integer request_cycle;
-    integer ack_cycle;
     begin
         if (register_busy) fail("bench error: overlapping register accesses");
         register_busy = 1'b1;
@@ -768,7 +706,6 @@ task register_transfer(input reg write, input [9:0] address, input [31:0] data, 
         reg_addr = address;
         reg_wdata = data;
         reg_req = 1'b1;
-        request_cycle = cycle;
         waited = 0;
         access_cycles = 0;
         while (!aborted && (reg_ack !== 1'b1 || !cfg_rst_n)) begin
@@ -779,7 +716,6 @@ task register_transfer(input reg write, input [9:0] address, input [31:0] data, 
         end
         access_cycles = waited;
         progress_cycle = cycle;
-        ack_cycle = cycle;
         if (!aborted) begin
             result = reg_rdata;
             if (write && reg_rdata !== 32'd0) fail($sformatf("reg_rdata %h during the acknowledge of a write", reg_rdata));
@@ -795,8 +731,6 @@ task register_transfer(input reg write, input [9:0] address, input [31:0] data, 
         end
         access_cycles = access_cycles + waited;
         register_busy = 1'b0;
-        if (!write && (address == ADDRESS_STATUS || address == ADDRESS_DROPPED || address == ADDRESS_DECODED))
-            drop_seen_snapshot(address, request_cycle, ack_cycle, aborted, result);
     end
 endtask
 
@@ -854,7 +788,7 @@ task wait_idle_status;
         reads = 0;
         register_read(ADDRESS_STATUS, status);
         while (status !== 32'd0) begin
-            if (status[31:4] !== 28'd0) fail($sformatf("STATUS reserved bits set: %h", status));
+            if (status[31:3] !== 29'd0) fail($sformatf("STATUS reserved bits set: %h", status));
             reads = reads + 1;
             if (reads > 50) fail($sformatf("STATUS did not return to 0 after the traffic (%h)", status));
             register_read(ADDRESS_STATUS, status);
@@ -864,7 +798,7 @@ endtask
 
 task final_checks;
     begin
-        ticks(COUNT_SETTLE_CYCLES);
+        ticks(20);
         wait_idle_status;
         if (counters_known) begin
             expect_register(ADDRESS_DROPPED, drop_count & 32'hFFFF, "DROPPED after the traffic");
@@ -1093,64 +1027,14 @@ task test_stalls;
     end
 endtask
 
-task queue_dropped(input integer id, input integer count);
-    integer index;
-    integer queued;
-    begin
-        queued = 0;
-        for (index = 0; index < case_codewords[id]; index = index + 1) queued = queued + codeword_error[case_first[id] + index];
-        if (queued == 0) fail($sformatf("%s has no dropped codeword", case_name[id]));
-        queued = 0;
-        for (index = 0; queued < count; index = (index + 1) % case_codewords[id]) begin
-            if (codeword_error[case_first[id] + index]) begin
-                queue_codeword(id, index);
-                queued = queued + 1;
-            end
-        end
-    end
-endtask
-
 task test_framing;
-    integer id;
-    reg [31:0] status;
     begin
         gap_percent = 10;
         ready_low_percent = 10;
         codeword_stall = 150;
         run_case("framing", 1'b0);
-        id = case_count - 1;
         if (drop_count == 0) fail("framing: no codeword was dropped");
         $display("framing: %0d codewords dropped, %0d data beats of dropped blocks discarded", drop_count, discarded_total);
-
-        // drop_seen: the first snapshot after the drops takes it
-        ticks(COUNT_SETTLE_CYCLES + 1);
-        expect_register(ADDRESS_STATUS, STATUS_DROP_SEEN, "STATUS after the drops");
-        expect_register(ADDRESS_STATUS, 32'd0, "STATUS read again after the drops");
-        final_checks;
-
-        // a DROPPED read is a snapshot too, so it takes the flag
-        queue_dropped(id, 3);
-        run_through(play_count - 1);
-        ticks(COUNT_SETTLE_CYCLES + 1);
-        expect_register(ADDRESS_DROPPED, drop_count & 32'hFFFF, "DROPPED after three more drops");
-        expect_register(ADDRESS_STATUS, 32'd0, "STATUS after a DROPPED read");
-
-        // a core reset with the flag set clears it
-        queue_dropped(id, 2);
-        run_through(play_count - 1);
-        ticks(COUNT_SETTLE_CYCLES + 1);
-        $display("core reset with drop_seen set at cycle %0d", cycle);
-        rst_n = 1'b0;
-        while (core_reset_cfg_edges < 6) tick;
-        expect_register(ADDRESS_STATUS, STATUS_IN_RESET, "STATUS during a core reset with drop_seen set");
-        expect_register(ADDRESS_DROPPED, 32'd0, "DROPPED during a core reset");
-        hold_core_reset;
-        rst_n = 1'b1;
-        restart_traffic(play_count);
-        status = STATUS_IN_RESET;
-        while (status[0]) register_read(ADDRESS_STATUS, status);
-        if (status[3] !== 1'b0) fail($sformatf("STATUS %h after a core reset: drop_seen survived it", status));
-        wait_config;
         final_checks;
     end
 endtask
@@ -1191,7 +1075,7 @@ task status_poll(input integer until_position, inout reg seen_busy);
         previous = 0;
         while (check_position < until_position) begin
             register_read(ADDRESS_STATUS, status);
-            if (status[31:4] !== 28'd0 || status[0] !== 1'b0) fail($sformatf("STATUS %h during traffic", status));
+            if (status[31:3] !== 29'd0 || status[0] !== 1'b0) fail($sformatf("STATUS %h during traffic", status));
             if (status[2]) seen_busy = 1'b1;
             earlier = good_count;
             register_read(ADDRESS_DECODED, decoded);
@@ -1439,7 +1323,7 @@ task test_resets;
             fork
                 begin
                     register_read(ADDRESS_STATUS, status);
-                    if (status !== STATUS_IN_RESET && (status[31:4] !== 28'd0 || status[0] !== 1'b0)) fail($sformatf("STATUS %h around a core reset", status));
+                    if (status !== STATUS_IN_RESET && (status[31:3] !== 29'd0 || status[0] !== 1'b0)) fail($sformatf("STATUS %h around a core reset", status));
                 end
                 begin
                     ticks(offset);
@@ -1504,7 +1388,7 @@ task test_resets;
                         register_access(1'b1, ADDRESS_CONTROL, 32'd2, 1'b0, value, aborted);
                     end else begin
                         register_transfer(1'b0, ADDRESS_STATUS, 32'd0, 1'b0, 1'b1, value, aborted);
-                        if (value[31:4] !== 28'd0) fail($sformatf("STATUS %h around a register reset", value));
+                        if (value[31:3] !== 29'd0) fail($sformatf("STATUS %h around a register reset", value));
                     end
                 end
                 begin
@@ -1600,7 +1484,6 @@ initial begin
         default: fail("unknown +test");
     endcase
 
-    $display("drop_seen: %0d STATUS snapshots checked, %0d left open next to a drop", drop_seen_checked, drop_seen_open);
     print_figure("cycles", cycle);
     $display("BENCH PASS");
     $finish;

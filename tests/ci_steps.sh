@@ -26,6 +26,13 @@ function_job=$!
 
 step model-test make --no-print-directory model-test
 step unit-registers make --no-print-directory unit-registers
+
+# release 1.1.1 on the patched copy: the copy first, since a patch that no longer applies fails it
+step eco-copy make --no-print-directory eco-copy
+make --no-print-directory eco-bench > build/ci/eco-bench.log 2>&1 &
+eco_bench_job=$!
+step eco-unit-registers make --no-print-directory eco-unit-registers
+
 step cells make --no-print-directory cells
 step synth make --no-print-directory synth
 step cells-synth make --no-print-directory check-cells
@@ -49,6 +56,16 @@ else
     failed=$((failed + 1))
 fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/function.log | sed 's/^/    /'
+
+if wait $eco_bench_job; then
+    echo "PASS eco-bench (release 1.1.1's bench on the patched copy)"
+    passed=$((passed + 1))
+else
+    echo "FAIL eco-bench, last lines of build/ci/eco-bench.log:"
+    tail -25 build/ci/eco-bench.log | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/eco-bench.log | sed 's/^/    /'
 
 # the targets read the function run's bench figures
 step targets-check make --no-print-directory targets-check

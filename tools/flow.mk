@@ -209,7 +209,7 @@ $(CURDIR)/doc/layout_units.png: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/layout_un
 
 # sign-off's timing checks of the routed layout
 layout-timing: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-	signoff run signoff/fec_decoder.toml -D layout=$(patsubst $(CURDIR)/%,%,$(LAYOUT_DIR)) \
+	signoff run signoff/fec_decoder.toml \
 		--only slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics \
 		--out build/signoff/layout-timing
 

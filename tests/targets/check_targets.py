@@ -194,7 +194,7 @@ def latest_bench_report(folder):
     return max(found)[1] if found else None
 
 
-def check_bench(report, path, limits, root):
+def check_bench(report, path, limits, root, sources_root):
     if path is None or not os.path.exists(path):
         report.miss('no sign-off report of a bench run')
         return
@@ -207,8 +207,8 @@ def check_bench(report, path, limits, root):
 
     # the run must be of the sources in the tree now
     inputs = data.get('inputs', {})
-    sources = sorted(set(glob.glob(os.path.join(root, 'rtl', '**', '*.v'), recursive=True)) |
-                     set(glob.glob(os.path.join(root, 'tb', '*.v'))))
+    sources = sorted(set(glob.glob(os.path.join(sources_root, 'rtl', '**', '*.v'), recursive=True)) |
+                     set(glob.glob(os.path.join(sources_root, 'tb', '*.v'))))
     changed = []
     for source in sources:
         key = os.path.relpath(source, root)
@@ -253,6 +253,8 @@ def main():
     parser.add_argument('--reports', help='folder of sign-off runs, whose newest bench report is read')
     parser.add_argument('--limits', required=True, help='limits file with the goals')
     parser.add_argument('--root', default='.')
+    parser.add_argument('--sources', help='folder of the rtl/ and tb/ that the bench ran, under the root '
+                                          '(default: the root)')
     args = parser.parse_args()
 
     report = Report()
@@ -265,7 +267,7 @@ def main():
         check_layers(report, design, args.top_layer)
     if args.report or args.reports:
         path = args.report or latest_bench_report(args.reports)
-        check_bench(report, path, args.limits, args.root)
+        check_bench(report, path, args.limits, args.root, args.sources or args.root)
 
     if report.misses:
         print(f'TARGETS CHECK FAIL: {len(report.misses)} misses')

@@ -63,10 +63,10 @@ def read_def(path, wanted_nets):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--patch", required=True)
-parser.add_argument("--start", required=True, help="DEF of release 1.1")
+parser.add_argument("--start", required=True, help="DEF of the frozen design (release 1.1)")
 parser.add_argument("--final", required=True, help="DEF of the change")
 parser.add_argument("--changed", required=True, help="names of the rerouted nets")
-parser.add_argument("--timing", required=True, help="table of eco_timing_table.py")
+parser.add_argument("--timing", required=True, help="table of timing_table.py")
 parser.add_argument("--lef", nargs="+", required=True)
 args = parser.parse_args()
 

@@ -6,7 +6,7 @@ import csv
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("tables", nargs="+", help="eco_timing_MODE_CORNER.csv files")
+parser.add_argument("tables", nargs="+", help="MODE_CORNER.csv files of timing.tcl")
 parser.add_argument("--setup-ps", type=float, default=25.0, help="least setup slack at the slow corner")
 parser.add_argument("--hold-ps", type=float, default=5.0, help="least hold slack at the fast corner")
 parser.add_argument("--out", required=True)

@@ -39,14 +39,29 @@ the new RTL, the timing through every spare, the register block's unit
 bench, scan shift, four-state reset, targets, cell count, hold census, the
 spare check against the patch, the hand-off views, the abstract and pin
 order against 1.1's, the views check and the integration trial. The
-figures below come from that run. Later commits change documents, records,
-pictures and the record tables' generator only.
+figures below come from that run. Later commits move the repository into
+the form below, whose own release run must rebuild the same masks.
 
-`make signoff` builds release 1.1.1. `make base` rebuilds 1.1's routed
-database (`build/base/`) and `make eco` the change on it (`build/eco/`).
-The flow from the RTL stays runnable for the next base-layer release:
-`make layout-final` builds the new RTL from synthesis to the GDS in
-`build/layout/`, and continuous integration runs it through placement.
+The repository holds 1.1.1 as a change on a frozen design. The frozen
+design is release 1.1: its RTL, benches, constraints, design description
+and flow stand in `rtl/`, `tb/`, `constraints/`, `design.json` and `flow/`
+as at commit 6e56cbb, and `signoff/fec_decoder.toml` signs it off. The
+change stands in `eco/`: the RTL and bench change as patches
+(`eco/rtl.patch`, `eco/tests.patch`), the patch table of spare connections
+(`eco/patch_table.csv`), the change's scripts, the digests of 1.1's routed
+database (`eco/base_1_1.sha256`) and of 1.1.1's masks
+(`eco/release_1_1_1.sha256`). `signoff/fec_decoder_eco.toml` signs the
+change off, with the same limits, a frozen table against the frozen
+design's DEF and goals of no cell added, removed, resized or moved.
+
+`make signoff` builds and signs off both. `make layout-final` builds the
+frozen design from its RTL to the GDS in `build/layout/`, and `make base`
+holds its DEF and spare record to 1.1's digests. `make eco-copy` copies
+the frozen RTL and benches to `build/eco/src` and applies the patches
+there, never to the checkout; `make eco-synth`, `make eco-bench` and `make
+eco-unit-registers` synthesize and simulate 1.1.1 from that copy, and `make
+eco` applies the metal-only change to the frozen routed database in
+`build/eco/`.
 
 Open items of the project's own, in `signoff/pending`:
 
@@ -114,7 +129,8 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the reference model's self-test, the register block's unit bench,
-the approved cell list and its
+the patched copy of 1.1.1 with its top-level bench and unit bench (the
+patches must first fail on a damaged copy), the approved cell list and its
 checker, synthesis, the layout through global and detailed placement, the
 floorplan check, the spare check of the placement, sign-off's early checks
 on the placed design, the
@@ -123,19 +139,18 @@ lock, design, bench, coverage and mutant checks on the RTL. Its last line
 counts the steps that passed and failed. Other targets are listed by
 `make help`.
 
-`make signoff` builds release 1.1.1 and runs the whole sign-off and the
-project's own checks on it (66 minutes on 8 cores in the release run):
-`make base` rebuilds release 1.1's routed database from commit 6e56cbb
-into `build/base/`, `make eco` applies the metal-only change into
-`build/eco/`, and the hand-off views (GDS, LEF, Liberty of the functional
-and scan-shift modes at SS and FF, netlist, SPEF, SDC by mode and corner,
-and pin order) are written to `build/eco/views/`. `make layout-final` and
-`make layout-views` run the flow from the RTL into `build/layout/`; the
-integration notes list them. `make integration-trial` routes and times one
-copy of the abstract in a small top. `make cell-count` gives the approved cell list
-and the off-list and SLVT count of the final netlist, with the spares apart,
-and `make spare-check` holds the spare modules of the final layout to the
-record of their insertion.
+`make signoff` builds the frozen design from its RTL to the GDS and signs
+it off, applies the change and signs off 1.1.1, then runs the project's
+own checks on both and writes the hand-off views of the changed layout
+(GDS, LEF, Liberty of the functional and scan-shift modes at SS and FF,
+netlist, SPEF, SDC by mode and corner, and pin order) to
+`build/eco/views/`; the integration notes list them. `make
+integration-trial` routes and times one copy of the abstract in a small
+top. `make cell-count` gives the approved cell list and the off-list and
+SLVT count of the final netlist, with the spares apart, and `make
+spare-check` holds the spare modules of the final layout to the record of
+their insertion. Make variables select the changed layout for these
+(`tools/README.rst`).
 
 Every result is rebuilt from the committed files into `build/`, which is
 never committed. Make a link from `build` to a folder of your own (for
@@ -145,9 +160,10 @@ folder.
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (configured in
-`signoff/fec_decoder.toml`, with the specification's limits in
+`signoff/fec_decoder.toml` for the frozen design and
+`signoff/fec_decoder_eco.toml` for the change, with the specification's limits in
 `signoff/fec_decoder.limits.toml` and the open items in `signoff/pending`),
-Python 3 with NumPy, Verilator, OpenROAD, OpenROAD-flow-scripts and KLayout.
+Python 3 with NumPy, GNU patch, Verilator, OpenROAD, OpenROAD-flow-scripts and KLayout.
 The synthesis, place-and-route, simulation and equivalence tools, their
 versions and which of them runs each step are described in `tools/README.rst`.
 
@@ -161,6 +177,7 @@ versions and which of them runs each step are described in `tools/README.rst`.
 | `tb/` | self-checking top-level testbench and unit benches |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout settings and scripts, the cell-list script and checks |
+| `eco/` | release 1.1.1's change: patches of the RTL and benches, patch table, the change's scripts and digests |
 | `tools/` | make includes and scripts that name the tools |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, review and integration notes |
