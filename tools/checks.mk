@@ -99,6 +99,7 @@ TARGETS_NETLIST ?= $(SCAN_NETLIST)
 TARGETS_DEF ?= $(LAYOUT_RESULTS)/3_place.def
 TARGETS_START_NETLIST ?= $(SYNTH_NETLIST)
 TARGETS_REPORTS ?= build/signoff
+TARGETS_SOURCES ?= .
 TARGETS_LIMITS := signoff/fec_decoder.limits.toml
 TARGETS_LEFS = $(CELL_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 TARGETS_DIR := $(CHECKS_DIR)/targets
@@ -108,7 +109,7 @@ TARGETS_CASES := tests/cases/targets
 TARGETS_OUTLINE := --aspect 1.6 --utilization 0.50 --top-layer M7
 
 check_targets = python3 tests/targets/check_targets.py --lef $(TARGETS_LEFS) $(TARGETS_OUTLINE) \
-	--limits $(TARGETS_LIMITS) --root .
+	--limits $(TARGETS_LIMITS) --root . --sources $(TARGETS_SOURCES)
 
 # $(1) case name, with its .args and .expected files
 define targets_damaged

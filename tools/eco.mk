@@ -1,37 +1,94 @@
-# release 1.1.1: a metal-only change on the routed database of release 1.1; include after
-# synth.mk and flow.mk, whose variables it reads
+# release 1.1.1: a metal-only change on the routed database of the frozen design (release 1.1),
+# with its RTL and bench change kept as patches in eco/; include after synth.mk and flow.mk,
+# whose variables it reads
 
-# release 1.1's base layers, rebuilt from its commit at the thread count of its release run;
-# the DEF and the spare record must match the digests of 1.1's build
-BASE_COMMIT := 6e56cbb3b677a1ea9d6b3eb3e8bf643b5ee53e87
-BASE_THREADS := 8
-BASE_DIR := $(CURDIR)/build/base
-BASE_SOURCE := $(BASE_DIR)/src
-BASE_RESULTS := $(BASE_SOURCE)/build/layout/results/asap7/$(LAYOUT_DESIGN)/base
-BASE_DONT_USE := $(BASE_SOURCE)/build/synth/cells/dont_use.txt
+.PHONY: base eco-copy eco-synth eco eco-bench eco-function eco-unit-registers eco-timing \
+	eco-equivalence eco-views-diff eco-image eco-digests
 
-.PHONY: base eco eco-timing eco-equivalence eco-views-diff eco-image
+# the frozen design's routed database, built by the flow from RTL at its pinned thread count;
+# its DEF and spare record must match the digests of release 1.1's build
+BASE_DIR := $(CURDIR)/build/layout
+BASE_RESULTS := $(BASE_DIR)/results/asap7/$(LAYOUT_DESIGN)/base
+BASE_DIGESTS := $(CURDIR)/eco/base_1_1.sha256
+BASE_CHECKED := $(CURDIR)/build/eco/base_digests.ok
 
-base: $(BASE_DIR)/final.def
+base: $(BASE_CHECKED)
 
-$(BASE_DIR)/commit.txt: FORCE
+$(BASE_CHECKED): $(BASE_DIR)/final.def $(BASE_DIGESTS)
+	@test "$(LAYOUT_THREADS)" = 8 || echo "the base is built at $(LAYOUT_THREADS) threads, its digests at 8"
+	cd $(BASE_RESULTS) && sha256sum --check --strict $(BASE_DIGESTS)
 	@mkdir -p $(@D)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(BASE_SOURCE)/Makefile: $(BASE_DIR)/commit.txt
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)
-	git -C $(CURDIR) archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
 	touch $@
 
-# the base's own make, with none of this make's command-line settings
-$(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/spares.csv &: $(BASE_SOURCE)/Makefile
-	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) -C $(BASE_SOURCE) layout-final LAYOUT_THREADS=$(BASE_THREADS)
-	cd $(BASE_RESULTS) && sha256sum --check --strict $(CURDIR)/flow/base_1_1.sha256
+# the patched copy: the frozen RTL, benches and constraints with eco/'s patches applied, and a
+# design description that names the copy's files; the patches must first fail on a copy whose
+# register block no longer holds the ID line that they replace
+ECO_COPY := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_DESIGN := $(ECO_COPY)/design.json
+ECO_DAMAGED := build/eco/damaged
 
-$(BASE_DIR)/final.def: $(BASE_RESULTS)/6_final.def
-	cp $< $@
+# a content stamp as synth.mk writes it, safe for makes that run side by side
+define eco_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.$$$$$$$$ && { cmp -s $@.$$$$$$$$ $@ && rm $@.$$$$$$$$ || mv $@.$$$$$$$$ $@; }
+endef
+
+apply_patches = for patch in $(ECO_PATCHES); do \
+	patch -d $(1) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+
+eco-copy: $(ECO_DESIGN)
+
+build/eco/src.sha256: FORCE
+	$(call eco_stamp,$(ECO_PATCHES) design.json $(shell find rtl tb constraints -type f | sort))
+
+$(ECO_DESIGN): build/eco/src.sha256
+	rm -rf $(ECO_COPY) $(ECO_DAMAGED)
+	mkdir -p $(ECO_DAMAGED)
+	cp -r rtl tb $(ECO_DAMAGED)/
+	sed -i "s/32'h0FEC0100/32'h0FEC0200/" $(ECO_DAMAGED)/rtl/register_block.v
+	if ( $(call apply_patches,$(ECO_DAMAGED)) ) > $(ECO_DAMAGED).log 2>&1; then \
+		echo "the patches applied to a damaged copy"; exit 1; fi
+	grep -E 'FAILED|rejects' $(ECO_DAMAGED).log | sed 's/^/    damaged copy: /'
+	rm -rf $(ECO_DAMAGED)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb constraints $(ECO_COPY)/
+	$(call apply_patches,$(ECO_COPY))
+	sed -e 's|"rtl/|"$(ECO_COPY)/rtl/|' -e 's|"tb/|"$(ECO_COPY)/tb/|' design.json > $@.new
+	@if grep -q '"rtl/\|"tb/' $@.new; then echo "$@ still names a frozen file"; exit 1; fi
+	mv $@.new $@
+
+# the synthesis of 1.1.1's RTL, from the copy, by the frozen design's script and cell list
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/fec_decoder.v
+
+eco-synth: $(ECO_SYNTH)
+
+build/eco/synth.sha256: FORCE | $(ECO_DESIGN) $(CELLS_DIR)/dont_use.txt
+	$(call eco_stamp,$(ECO_COPY)/rtl/*.v constraints/func.sdc tools/synth.tcl $(CELLS_DIR)/dont_use.txt $(SYNTH_LIBS))
+
+$(ECO_SYNTH): build/eco/synth.sha256
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_COPY) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(ECO_SYNTH_DIR) $(SYNTH_THREADS) $(ASAP7_LIB) \
+		$(CURDIR)/$(CELLS_DIR) > $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(CURDIR)/$(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04|PROOF-001|ERROR' $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/units.tsv
+
+# 1.1.1's benches on the copy: the top level by the sign-off command's bench check (coverage and
+# mutants with eco-function), the register block's unit bench by the simulator
+ECO_CONFIG := signoff/fec_decoder_eco.toml
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/eco
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/bench
+
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_OUT)/function
+
+eco-unit-registers: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(ECO_COPY)/rtl UNIT_TB_DIR=$(ECO_COPY)/tb \
+		UNITS_DIR=build/eco/units
 
 # the change: the patch's spares connected and only the changed nets routed, on M2 to M4, in
 # a session of the router with every other net held; then the start DEF with those nets, the
@@ -41,7 +98,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/$(LAYOUT_DESIGN)/base
 ECO_LOGS := $(ECO_DIR)/logs/asap7/$(LAYOUT_DESIGN)/base
 ECO_ROUTE := $(ECO_DIR)/route
 ECO_TIMING := $(ECO_DIR)/timing
-ECO_PATCH := $(CURDIR)/flow/eco_1_1_1.csv
+ECO_PATCH := $(CURDIR)/eco/patch_table.csv
 ECO_LAYERS := M2-M4
 ECO_THREADS := 8
 
@@ -54,29 +111,29 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(ECO_THREADS) \
 	SYNTH_NETLIST_FILES=$(BASE_RESULTS)/1_2_yosys.v \
 	SDC_FILE=$(LAYOUT_SDC) \
-	DONT_USE_CELLS="$$(tr '\n' ' ' < $(BASE_DONT_USE))"
+	DONT_USE_CELLS="$$(tr '\n' ' ' < $(LAYOUT_DONT_USE))"
 
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v
 
-$(ECO_ROUTE)/eco_scratch.def: $(BASE_RESULTS)/6_final.odb $(CURDIR)/flow/eco_route.tcl $(ECO_PATCH)
+$(ECO_ROUTE)/eco_scratch.def: $(BASE_CHECKED) $(CURDIR)/eco/route.tcl $(ECO_PATCH)
 	rm -rf $(ECO_ROUTE)
 	mkdir -p $(ECO_ROUTE)
-	ECO_START_DB=$< ECO_OUT=$(ECO_ROUTE) ECO_THREADS=$(ECO_THREADS) ECO_LAYERS=$(ECO_LAYERS) ECO_PATCH=$(ECO_PATCH) \
-		$(LAYPNR) -exit -threads $(ECO_THREADS) $(CURDIR)/flow/eco_route.tcl > $(ECO_ROUTE)/eco_route.log 2>&1 \
+	ECO_START_DB=$(BASE_RESULTS)/6_final.odb ECO_OUT=$(ECO_ROUTE) ECO_THREADS=$(ECO_THREADS) ECO_LAYERS=$(ECO_LAYERS) \
+		ECO_PATCH=$(ECO_PATCH) $(LAYPNR) -exit -threads $(ECO_THREADS) $(CURDIR)/eco/route.tcl > $(ECO_ROUTE)/eco_route.log 2>&1 \
 		|| { tail -20 $(ECO_ROUTE)/eco_route.log; exit 1; }
 	grep -E '^ECO:' $(ECO_ROUTE)/eco_route.log
 	grep DRT-0199 $(ECO_ROUTE)/eco_route.log | tail -1
 	@if [ -s $(ECO_ROUTE)/eco_route_drc.rpt ]; then echo "the changed nets route with violations"; exit 1; fi
 
-$(ECO_DIR)/eco.def: $(ECO_ROUTE)/eco_scratch.def $(CURDIR)/flow/eco_splice.py
-	python3 $(CURDIR)/flow/eco_splice.py $(BASE_RESULTS)/6_final.def $< --changed $(ECO_ROUTE)/eco_changed_nets.txt \
+$(ECO_DIR)/eco.def: $(ECO_ROUTE)/eco_scratch.def $(CURDIR)/eco/splice.py
+	python3 $(CURDIR)/eco/splice.py $(BASE_RESULTS)/6_final.def $< --changed $(ECO_ROUTE)/eco_changed_nets.txt \
 		--out $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/eco.def $(CURDIR)/flow/eco_load.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/eco.def $(CURDIR)/eco/load.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=6_0_eco_load ECO_DEF=$<
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/load.tcl RUN_LOG_NAME_STEM=6_0_eco_load ECO_DEF=$<
 	test -f $@
 
 # a make that treats build/eco as its layout folder has the flow's own rules for these files
@@ -103,12 +160,12 @@ eco-timing: $(ECO_TIMING)/timing.csv
 
 ECO_TIMING_TABLES = $(addprefix $(ECO_TIMING)/,func_slow.csv shift_slow.csv func_fast.csv shift_fast.csv)
 
-eco_timing_session = $(ECO_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl \
+eco_timing_session = $(ECO_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/eco/timing.tcl \
 	RUN_LOG_NAME_STEM=eco_timing_$(1)_$(2) CORNERS=$(2) ECO_MODE=$(1) ECO_SDC=$(CURDIR)/constraints/$(1).sdc \
 	ECO_PATCH=$(ECO_PATCH) ECO_TABLE=$(ECO_TIMING)/$(1)_$(2).csv ECO_REPORT=$(ECO_TIMING)/$(1)_$(2).txt \
 	> $(ECO_TIMING)/$(1)_$(2).log 2>&1
 
-$(ECO_TIMING)/timing.csv: $(ECO_LOGS)/6_report.log $(CURDIR)/flow/eco_timing.tcl $(CURDIR)/flow/eco_timing_table.py \
+$(ECO_TIMING)/timing.csv: $(ECO_LOGS)/6_report.log $(CURDIR)/eco/timing.tcl $(CURDIR)/eco/timing_table.py \
 		$(CURDIR)/constraints/shift.sdc
 	rm -rf $(ECO_TIMING)
 	mkdir -p $(ECO_TIMING)
@@ -118,36 +175,55 @@ $(ECO_TIMING)/timing.csv: $(ECO_LOGS)/6_report.log $(CURDIR)/flow/eco_timing.tcl
 	for run in func_slow shift_slow func_fast shift_fast; do \
 		test -s $(ECO_TIMING)/$$run.csv || { tail -5 $(ECO_TIMING)/$$run.log; exit 1; }; \
 		head -1 $(ECO_TIMING)/$$run.txt; done
-	! python3 $(CURDIR)/flow/eco_timing_table.py $(ECO_TIMING_TABLES) --setup-ps 1000 --out $(ECO_TIMING)/damaged.table \
+	! python3 $(CURDIR)/eco/timing_table.py $(ECO_TIMING_TABLES) --setup-ps 1000 --out $(ECO_TIMING)/damaged.table \
 		> $(ECO_TIMING)/damaged.log
 	grep -q 'ECO TIMING FAIL' $(ECO_TIMING)/damaged.log
-	python3 $(CURDIR)/flow/eco_timing_table.py $(ECO_TIMING_TABLES) --out $@
+	python3 $(CURDIR)/eco/timing_table.py $(ECO_TIMING_TABLES) --out $@
 
-# the changed netlist against the synthesis of the new RTL
-eco-equivalence: $(ECO_DIR)/final.v
-	$(MAKE) --no-print-directory eqcheck-later EQ_LATER=$(ECO_DIR)/final.v EQ_LATER_NAME=eco
+# the changed netlist against the synthesis of 1.1.1's RTL, which the sign-off command proves
+# equal to that RTL; the synthesized netlist is taken as built, never remade from the frozen RTL
+eco-equivalence: $(ECO_DIR)/final.v $(ECO_SYNTH)
+	$(MAKE) --no-print-directory -o $(ECO_SYNTH) eqcheck-later SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		EQ_LATER=$(ECO_DIR)/final.v EQ_LATER_NAME=eco
 
-# the changed layout's abstract and pin order against release 1.1's, written the same way
-# from 1.1's own database by its own make, which names its files by their real paths; the
-# abstract is compared pin by pin, because the supply pins come out in another order from a
-# database read from DEF
-BASE_VIEWS = $(realpath $(BASE_SOURCE))/build/layout/views
+# the changed layout's abstract and pin order against the frozen design's, written the same
+# way from its own database; the abstract is compared pin by pin, because the supply pins come
+# out in another order from a database read from DEF
+BASE_VIEWS = $(BASE_DIR)/views
 
 eco-views-diff: $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
-	MAKEFLAGS= MAKEOVERRIDES= $(MAKE) -C $(BASE_SOURCE) $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef \
-		$(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv LAYOUT_THREADS=$(BASE_THREADS)
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(BASE_DIR) $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef \
+		$(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv
 	sed '0,/RECT  /s/RECT  \([0-9]*\)\./RECT  1\1./' $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef > $(ECO_DIR)/views/damaged.lef
-	! python3 $(CURDIR)/flow/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/damaged.lef
+	! python3 $(CURDIR)/eco/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/damaged.lef
 	rm $(ECO_DIR)/views/damaged.lef
-	python3 $(CURDIR)/flow/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef
+	python3 $(CURDIR)/eco/compare_abstract.py $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef
 	diff $(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv $(ECO_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
 	@echo "eco-views-diff: abstract and pin order as in release 1.1"
 
 # the change's wires over the register block, drawn by OpenROAD from the changed DEF
 eco-image: $(CURDIR)/doc/eco_1_1_1.png
 
-$(CURDIR)/doc/eco_1_1_1.png: $(ECO_DIR)/final.def $(CURDIR)/flow/eco_picture.tcl
+$(CURDIR)/doc/eco_1_1_1.png: $(ECO_DIR)/final.def $(CURDIR)/eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco_picture.tcl RUN_LOG_NAME_STEM=eco_picture PICTURE=$@ \
+		RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=eco_picture PICTURE=$@ \
 		PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_NETS=$(ECO_ROUTE)/eco_changed_nets.txt \
 		PICTURE_AREA="9 153 26 176" PICTURE_WIDTH=900
+
+# the masks of 1.1.1 against the release run of 185bd30: the frozen DEF, the changed DEF and the
+# changed GDS with its dates cleared; first on a copy of the GDS whose library name was changed
+ECO_DIGESTS := $(CURDIR)/eco/release_1_1_1.sha256
+ECO_DIGEST_DIR := $(ECO_DIR)/digests
+
+eco_digests = python3 $(CURDIR)/eco/digests.py --frozen-def $(BASE_DIR)/final.def --changed-def $(ECO_DIR)/final.def \
+	--expected $(ECO_DIGESTS) --changed-gds
+
+eco-digests: $(BASE_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+	mkdir -p $(ECO_DIGEST_DIR)
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[38] ^= 1; \
+		open(sys.argv[2], "wb").write(data)' $(ECO_DIR)/final.gds $(ECO_DIGEST_DIR)/damaged.gds
+	! $(eco_digests) $(ECO_DIGEST_DIR)/damaged.gds > $(ECO_DIGEST_DIR)/damaged.log
+	grep -q '^MISS changed.gds' $(ECO_DIGEST_DIR)/damaged.log
+	sed 's/^/    damaged GDS: /' $(ECO_DIGEST_DIR)/damaged.log | grep -E 'MISS|DIGESTS'
+	rm $(ECO_DIGEST_DIR)/damaged.gds
+	$(eco_digests) $(ECO_DIR)/final.gds

@@ -1,8 +1,9 @@
 # unit benches, each run by Poppy for a few seeds, and by Verilator on request
-# (UNIT_RTL_DIR=DIR runs them on another copy of the RTL)
+# (UNIT_RTL_DIR=DIR and UNIT_TB_DIR=DIR run them on another copy of the RTL and benches)
 
 UNITS_DIR ?= build/units
 UNIT_RTL_DIR ?= rtl
+UNIT_TB_DIR ?= tb
 UNIT_SEEDS ?= 1 2 3 4 5
 POPPY ?= poppy
 
@@ -10,7 +11,7 @@ POPPY ?= poppy
 
 REGISTER_UNIT_DIR = $(UNITS_DIR)/registers
 REGISTER_UNIT_FILES = $(UNIT_RTL_DIR)/sync_cell.v $(UNIT_RTL_DIR)/reset_sync.v $(UNIT_RTL_DIR)/register_block.v \
-	tb/unit/frontend/register_tb.sv
+	$(UNIT_TB_DIR)/unit/frontend/register_tb.sv
 
 # a seed passes only on exit 0 with BENCH PASS as the last verdict line of its log
 define unit_verdict
