@@ -9,7 +9,8 @@ on the north edge. The figures below come from the release run of 1.1.1,
 a whole sign-off of commit 185bd30 from a clean checkout (record
 ``runs/release_1_1_1.rst``). Release 1.1.1 is a metal-only change of
 release 1.1 (commit 6e56cbb), whose base layers it keeps (section Release
-1.1.1).
+1.1.1). Its hand-off commit is now 336f38b, whose release run built the
+same views (record ``runs/release_1_1_1_eco.rst``).
 
 Outline and placement
 ---------------------
@@ -417,6 +418,13 @@ needs new masks for those seven layers only.
    * - spare record
      - 1.1's ``spares.csv`` with the patch table ``eco/patch_table.csv``,
        which gives each spare that the change uses and its new nets
+
+Commit 336f38b holds 1.1.1 as a change on the frozen design of 1.1 and is
+the hand-off commit. No view changed. Each view of its release run was
+compared with the same view of the release run of 185bd30 by ``cmp``:
+LEF, netlist, Liberty, SPEF, clock arrival, integration SDC and pin order
+are equal byte for byte, and the GDS differs only in its dates, with equal
+digests once they are cleared.
 
 The used spares are no longer free for a later change. Every site is still
 within 23.0 um of a spare module, but the four modules of the register

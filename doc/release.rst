@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Release 1.1.1, hand-off as a change on the frozen design
+---------------------------------------------------------
+
+The masks of release 1.1.1 are unchanged. Its hand-off commit is now
+336f38b, which holds it as a change on a frozen design, where 185bd30 held
+1.1.1's RTL in place of 1.1's and rebuilt 1.1's base layers from 1.1's
+commit by git. The move follows the requirements for a change made as an
+ECO (section Verification and sign-off). The frozen design is release 1.1: its RTL,
+benches, constraints, design description and flow are again those of
+commit 6e56cbb, so that make builds 1.1's routed database from the checkout
+itself, and a copy of the release without its history can rebuild it. The
+change lives in ``eco/``: the RTL and bench change as patches, which make
+applies to a copy in ``build/eco/src``, the patch table of spare
+connections and the change's scripts. The frozen design is signed off by
+``signoff/fec_decoder.toml`` and the change by
+``signoff/fec_decoder_eco.toml``.
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on
+``git archive 336f38b`` in an empty folder with an empty build folder, in
+115 minutes. The frozen design and the change each gave SIGNOFF PASS (28
+and 29 checks passed), and the project's checks passed on both. The frozen
+DEF, the changed DEF and the changed GDS (its dates cleared) equal those of
+the release run of 185bd30, and so does every other hand-off view, byte for
+byte. The record is ``runs/release_1_1_1_eco.rst``.
+
 Release 1.1.1
 -------------
 

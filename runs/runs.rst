@@ -210,3 +210,13 @@ the stage did not produce the figure.
      - 0
      - 19,485
      - release_1_1_1.rst
+   * - 1.1.1 as a change on the frozen design: frozen design from RTL and the change, each signed off by its own configuration; release run from git archive
+     - 336f38b
+     - GDS, two whole sign-offs, digests, views, integration trial
+     - +42.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 19,485
+     - release_1_1_1_eco.rst

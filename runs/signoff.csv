@@ -10,11 +10,30 @@ fec_decoder,core_area_um2,48074.8
 fec_decoder,die_area_um2,49053
 fec_decoder,excepted_endpoints,421
 fec_decoder,exceptions,22
-fec_decoder,hold_slack_ns,0.006577
+fec_decoder,hold_slack_ns,0.00708
 fec_decoder,max_delays_ns,1
 fec_decoder,period_ns,1
-fec_decoder,power_mw,244.156
+fec_decoder,power_mw,244.155
 fec_decoder,setup_slack_ns,0.042735
-fec_decoder,synth_cells,97419
-fec_decoder,timed_endpoints,123425
-fec_decoder,wire_length_um,990299
+fec_decoder,synth_cells,96909
+fec_decoder,timed_endpoints,123419
+fec_decoder,wire_length_um,989869
+fec_decoder_eco,bench_bcc_cycles_per_kbit,485
+fec_decoder_eco,bench_cycles,7471
+fec_decoder_eco,bench_ldpc_interval_cycles,866
+fec_decoder_eco,bench_ldpc_latency_cycles,1212
+fec_decoder_eco,bench_workload_end_ns,7310
+fec_decoder_eco,bench_workload_start_ns,126
+fec_decoder_eco,cell_area_um2,19485.1
+fec_decoder_eco,core_area_um2,48074.8
+fec_decoder_eco,die_area_um2,49053
+fec_decoder_eco,excepted_endpoints,421
+fec_decoder_eco,exceptions,22
+fec_decoder_eco,hold_slack_ns,0.006577
+fec_decoder_eco,max_delays_ns,1
+fec_decoder_eco,period_ns,1
+fec_decoder_eco,power_mw,244.156
+fec_decoder_eco,setup_slack_ns,0.042735
+fec_decoder_eco,synth_cells,97419
+fec_decoder_eco,timed_endpoints,123425
+fec_decoder_eco,wire_length_um,990299

@@ -26,21 +26,27 @@ snapshot (`doc/interface.rst`). The base layers, pins and outline are
 those of 1.1, and the change uses 42 spare cells and reroutes 87 nets on
 M2 to M4 (`runs/metal_change_1_1_1.rst`, `doc/eco_1_1_1.png`).
 
-The release run, `make signoff` on a clean checkout of commit 185bd30 into
-an empty build folder (`runs/release_1_1_1.rst`), rebuilt release 1.1's
-routed database from commit 6e56cbb (its DEF matched 1.1's digest),
-applied the change, synthesized the new RTL and gave SIGNOFF PASS on the
-changed layout (29 checks passed; antenna, rebuilt, levels, faults and
-record not applicable), with the frozen check holding 1.1's base layers, pins, pin order, outline, ports,
-clock tree and the layers V0, M5 to M9, V4 to V9 and Pad, and the goals
-holding cells added, removed, resized and moved at 0. The project's own
-checks passed in the same run: the changed netlist's equivalence with
-the new RTL, the timing through every spare, the register block's unit
-bench, scan shift, four-state reset, targets, cell count, hold census, the
-spare check against the patch, the hand-off views, the abstract and pin
-order against 1.1's, the views check and the integration trial. The
-figures below come from that run. Later commits move the repository into
-the form below, whose own release run must rebuild the same masks.
+The release run, `make signoff` on `git archive 336f38b` in an empty
+folder with an empty build folder (`runs/release_1_1_1_eco.rst`, 115
+minutes), built the frozen design from its RTL to the GDS (its DEF matched
+1.1's digest) and gave SIGNOFF PASS on it (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable). It applied
+the change and gave SIGNOFF PASS on the changed layout by the change's
+configuration (29 checks passed; antenna, rebuilt, levels, faults and
+record not applicable), with the frozen check holding the frozen design's
+base layers, pins, pin order, outline, ports, clock tree and the layers
+V0, M5 to M9, V4 to V9 and Pad, and the goals holding cells added,
+removed, resized and moved at 0. The project's own checks passed in the
+same run on both designs: scan shift, four-state reset, targets, cell
+count, hold census, spare check and the register block's unit bench, and
+for the change also the digests of its masks, the changed netlist's
+equivalence with the synthesis of 1.1.1's RTL, the timing through every
+spare, the hand-off views, the abstract and pin order against the frozen
+design's, the views check and the integration trial. Both DEFs, the
+changed GDS (dates cleared) and every other view equal those of the
+release run of 185bd30 (`runs/release_1_1_1.rst`), so the masks are those
+of 1.1.1. The figures below come from the run of 336f38b. Later commits
+change documents and records only.
 
 The repository holds 1.1.1 as a change on a frozen design. The frozen
 design is release 1.1: its RTL, benches, constraints, design description
@@ -75,8 +81,11 @@ Open items of the project's own, in `signoff/pending`:
 - two surviving mutants, one proved equivalent and one with identical port
   traces on every bench run, but no formal proof on the whole design.
 
-Weaknesses are listed in `runs/release_1_1_1.rst`, `runs/release_1_1.rst`
-and `runs/release_1_0_1.rst`. From 1.1.1: the counters' stop at 0xFFFF is
+Weaknesses are listed in `runs/release_1_1_1_eco.rst`, `runs/release_1_1_1.rst`,
+`runs/release_1_1.rst` and `runs/release_1_0_1.rst`. From the move to the
+frozen design: the digest check of the masks names the release run of
+185bd30, so a later change to the masks needs a new digest file, and the
+change's sign-off names its RTL by the real path of the build folder. From 1.1.1: the counters' stop at 0xFFFF is
 reached only in the unit bench, not at top level (65,536 drops take 4.9 s
 of simulation); the three spare flops of the change are on no scan chain;
 the four register-block modules are used, so the farthest site from a
@@ -91,7 +100,7 @@ are estimates, as sign-off notes.
 
 ## Targets and measured results
 
-Figures from the release run on commit 185bd30 (release 1.1.1, the metal-only change on 1.1's base layers).
+Figures from the release run on commit 336f38b (release 1.1.1, the metal-only change on the frozen design's base layers); the change's sign-off figures equal those of the run of 185bd30.
 
 | target | limit | measured | source |
 |---|---|---|---|
