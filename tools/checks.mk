@@ -157,7 +157,7 @@ VIEWS_DAMAGED = $(VIEWS_CHECK_DIR)/damaged/views/$(LAYOUT_DESIGN)
 check_views = python3 flow/check_views.py --design $(LAYOUT_DESIGN) --def $(LAYOUT_RESULTS)/6_final.def \
 	--odb $(LAYOUT_FINAL_DB) --timer $(LAYPNR) --sta sta --threads $(CHECKS_THREADS) --jobs $(VIEWS_CHECK_JOBS) \
 	--slow-libs $(VIEWS_SLOW_LIBS) --fast-libs $(VIEWS_FAST_LIBS) --tech-lef $(LAYOUT_TECH_LEF) \
-	--block-sdc func=$(CURDIR)/constraints/func.sdc shift=$(CURDIR)/constraints/shift.sdc
+	--block-sdc func=$(LAYOUT_SDC) shift=$(LAYOUT_SHIFT_SDC)
 
 .PHONY: views-check
 

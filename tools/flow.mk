@@ -15,6 +15,7 @@ LAYOUT_REPORTS = $(LAYOUT_DIR)/reports/asap7/$(LAYOUT_DESIGN)/$(LAYOUT_VARIANT)
 
 LAYOUT_NETLIST ?= $(CURDIR)/build/synth/fec_decoder.v
 LAYOUT_SDC ?= $(CURDIR)/constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
 LAYOUT_DONT_USE ?= $(CURDIR)/build/synth/cells/dont_use.txt
 LAYOUT_CONFIG ?= $(CURDIR)/flow/config.mk
 
@@ -156,9 +157,9 @@ $(LAYOUT_VIEW)_%.lib $(LAYOUT_VIEW)_%.spef $(LAYOUT_VIEW)_%.arrival: $(LAYOUT_FI
 
 # scan shift models, on the parasitics that the functional session of the corner wrote
 $(LAYOUT_VIEW)_shift_%.lib: $(LAYOUT_VIEW)_%.spef $(LAYOUT_FINAL_DB) $(CURDIR)/flow/views.tcl \
-		$(CURDIR)/constraints/shift.sdc
+		$(LAYOUT_SHIFT_SDC)
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$* \
-		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=shift VIEWS_SDC=$(CURDIR)/constraints/shift.sdc
+		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=shift VIEWS_SDC=$(LAYOUT_SHIFT_SDC)
 	test -f $@
 
 $(LAYOUT_VIEW).v: $(LAYOUT_VIEW)_slow.lib
@@ -183,10 +184,10 @@ $(LAYOUT_VIEW)_pins.csv: $(LAYOUT_FINAL_DB) $(CURDIR)/flow/pin_order.py
 	python3 $(CURDIR)/flow/pin_order.py $(LAYOUT_RESULTS)/6_final.def --out $@
 
 # integration SDC of each mode and corner, with the budgets counted from the clock port at that corner
-$(LAYOUT_VIEW)_func_%.sdc: $(CURDIR)/constraints/func.sdc $(LAYOUT_VIEW)_%.arrival $(CURDIR)/flow/integration_sdc.py
+$(LAYOUT_VIEW)_func_%.sdc: $(LAYOUT_SDC) $(LAYOUT_VIEW)_%.arrival $(CURDIR)/flow/integration_sdc.py
 	python3 $(CURDIR)/flow/integration_sdc.py $< --arrival $(word 2,$^) --corner $* --out $@
 
-$(LAYOUT_VIEW)_shift_%.sdc: $(CURDIR)/constraints/shift.sdc $(LAYOUT_VIEW)_%.arrival $(CURDIR)/flow/integration_sdc.py
+$(LAYOUT_VIEW)_shift_%.sdc: $(LAYOUT_SHIFT_SDC) $(LAYOUT_VIEW)_%.arrival $(CURDIR)/flow/integration_sdc.py
 	python3 $(CURDIR)/flow/integration_sdc.py $< --arrival $(word 2,$^) --corner $* --out $@
 
 # picture of the final layout, drawn by OpenROAD from the DEF

@@ -1,0 +1,190 @@
+# release 1.2, the 1.1 GHz grade: release 1.1.1's function laid out anew at 0.909 ns on the
+# frozen outline and pins, from a copy of its own; include after synth.mk, flow.mk and eco.mk,
+# whose variables it reads
+
+.PHONY: fast-copy fast-synth
+
+# the grade's copy: the frozen RTL and benches with 1.1.1's patches and the grade's own, the
+# grade's constraints as constraints/func.sdc and constraints/shift.sdc, and a design
+# description with the 0.909 ns clock that names the copy's files
+FAST_PERIOD_NS := 0.909
+FAST_COPY := build/fast/src
+FAST_OWN_PATCHES := $(sort $(wildcard fast/*.patch))
+FAST_PATCHES := $(ECO_PATCHES) $(FAST_OWN_PATCHES)
+FAST_DESIGN := $(FAST_COPY)/design.json
+FAST_CONSTRAINTS := constraints/fast/func.sdc constraints/fast/shift.sdc
+FAST_CONFIG_MK := flow/fast/config.mk
+
+fast-copy: $(FAST_DESIGN)
+
+build/fast/src.sha256: FORCE
+	$(call eco_stamp,$(FAST_PATCHES) design.json fast/design.py $(FAST_CONSTRAINTS) $(shell find rtl tb -type f | sort))
+
+$(FAST_DESIGN): build/fast/src.sha256
+	rm -rf $(FAST_COPY)
+	mkdir -p $(FAST_COPY)/constraints
+	cp -r rtl tb $(FAST_COPY)/
+	cp $(FAST_CONSTRAINTS) $(FAST_COPY)/constraints/
+	for patch in $(FAST_PATCHES); do \
+		patch -d $(FAST_COPY) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 fast/design.py design.json --copy $(FAST_COPY) --period-ns $(FAST_PERIOD_NS) \
+		--sdc constraints/fast/func.sdc --config $(FAST_CONFIG_MK) --out $@
+
+# the grade's synthesis, from the copy, by the frozen design's script and cell list at the
+# grade's period
+FAST_SYNTH_DIR := build/fast/synth
+FAST_SYNTH := $(FAST_SYNTH_DIR)/fec_decoder.v
+
+fast-synth: $(FAST_SYNTH)
+
+build/fast/synth.sha256: FORCE | $(FAST_DESIGN) $(CELLS_DIR)/dont_use.txt
+	$(call eco_stamp,$(FAST_COPY)/rtl/*.v $(FAST_COPY)/constraints/func.sdc tools/synth.tcl $(CELLS_DIR)/dont_use.txt $(SYNTH_LIBS))
+
+$(FAST_SYNTH): build/fast/synth.sha256
+	rm -rf $(FAST_SYNTH_DIR)
+	mkdir -p $(FAST_SYNTH_DIR)
+	cd $(FAST_COPY) && gatesyn $(CURDIR)/tools/synth.tcl $(CURDIR)/$(FAST_SYNTH_DIR) $(SYNTH_THREADS) $(ASAP7_LIB) \
+		$(CURDIR)/$(CELLS_DIR) > $(CURDIR)/$(FAST_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(CURDIR)/$(FAST_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04|PROOF-001|ERROR' $(FAST_SYNTH_DIR)/synth.log
+	cat $(FAST_SYNTH_DIR)/units.tsv
+
+# the grade's layout: the frozen design's flow rules with the grade's netlist, constraints,
+# settings and build folder
+FAST_DIR := $(CURDIR)/build/fast
+FAST_SIGNOFF_CONFIG := signoff/fec_decoder_fast.toml
+FAST_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(FAST_DIR) LAYOUT_CONFIG=$(CURDIR)/$(FAST_CONFIG_MK) \
+	LAYOUT_NETLIST=$(CURDIR)/$(FAST_SYNTH) LAYOUT_SDC=$(CURDIR)/constraints/fast/func.sdc \
+	LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/fast/shift.sdc CHECKS_DIR=build/fast/checks \
+	SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) SIGNOFF_OUT=build/signoff/fast
+
+$(CURDIR)/$(FAST_SYNTH): $(FAST_SYNTH) ;
+
+.PHONY: fast-place fast-route fast-final
+
+fast-place: $(FAST_SYNTH)
+	$(FAST_MAKE) layout-place
+
+fast-route: $(FAST_SYNTH)
+	$(FAST_MAKE) layout-route
+
+fast-final: $(FAST_SYNTH)
+	$(FAST_MAKE) layout-final
+
+# failing setup paths of a stage of the grade by class: CLASS_DB (3_place.odb, 4_cts.odb,
+# 6_final.odb) and the slack under which a path is counted
+CLASS_DB ?= 3_place.odb
+CLASS_SLACK_PS ?= 0
+CLASS_NAME = $(basename $(CLASS_DB))
+
+.PHONY: fast-classes
+
+fast-classes:
+	$(FAST_MAKE) -o $(FAST_DIR)/results/asap7/$(LAYOUT_DESIGN)/base/1_2_yosys.v layout-classes \
+		CLASS_DB=$(CLASS_DB) CLASS_SLACK_PS=$(CLASS_SLACK_PS)
+
+.PHONY: layout-classes
+
+layout-classes:
+	$(LAYOUT_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/fast/path_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_NAME) \
+		CLASS_DB=$(CLASS_DB) CLASS_SDC=$(CLASS_NAME).sdc CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
+		CLASS_REPORT=$(LAYOUT_REPORTS)/classes_$(CLASS_NAME).txt \
+		$(if $(filter 3_place,$(CLASS_NAME)),,CLASS_PROPAGATED=1)
+
+# the grade's benches on its copy: the top level by the sign-off command's bench check at the
+# grade's period, the register block's unit bench by the simulator
+FAST_SIGNOFF_OUT := $(SIGNOFF_OUT)/fast
+FAST_RESULTS = $(FAST_DIR)/results/asap7/$(LAYOUT_DESIGN)/base
+
+.PHONY: fast-bench fast-function fast-unit-registers fast-early-place fast-equivalence-synth \
+	fast-equivalence-place fast-equivalence-final fast-views-diff fast-image
+
+fast-bench: $(FAST_DESIGN)
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out $(FAST_SIGNOFF_OUT)/bench
+
+fast-function: $(FAST_DESIGN)
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FAST_SIGNOFF_OUT)/function
+
+fast-unit-registers: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(FAST_COPY)/rtl UNIT_TB_DIR=$(FAST_COPY)/tb \
+		UNITS_DIR=build/fast/units
+
+# sign-off's early checks of the grade's constraints and taps on its placement
+fast-early-place: fast-place
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_RESULTS)/3_place.def --out $(FAST_SIGNOFF_OUT)/early-place
+
+# equivalence: the copy's RTL against the grade's synthesis, then a later netlist of the grade
+# against that synthesis; the synthesized netlist is taken as built
+FAST_EQ = $(MAKE) --no-print-directory -o $(FAST_SYNTH) SYNTH_DIR=$(FAST_SYNTH_DIR) \
+	SYNTH_RTL="$$(ls $(FAST_COPY)/rtl/*.v | sort | tr '\n' ' ')"
+
+fast-equivalence-synth: $(FAST_SYNTH)
+	$(FAST_EQ) eqcheck
+
+fast-equivalence-place: fast-place
+	$(FAST_EQ) eqcheck
+	$(FAST_EQ) eqcheck-later EQ_LATER=$(FAST_RESULTS)/3_place.v EQ_LATER_NAME=placed
+
+fast-equivalence-final: $(FAST_SYNTH)
+	$(FAST_EQ) eqcheck-later EQ_LATER=$(FAST_DIR)/final.v EQ_LATER_NAME=final
+
+# the grade's abstract and pin order against the frozen design's, written the same way from
+# each database: the pins must be equal, the obstructions may differ
+fast-views-diff: $(FAST_DIR)/views/$(LAYOUT_DESIGN).lef $(FAST_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(BASE_DIR) $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef \
+		$(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv
+	sed '0,/RECT  /s/RECT  \([0-9]*\)\./RECT  1\1./' $(FAST_DIR)/views/$(LAYOUT_DESIGN).lef > $(FAST_DIR)/views/damaged.lef
+	! python3 $(CURDIR)/eco/compare_abstract.py --pins-only $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(FAST_DIR)/views/damaged.lef
+	rm $(FAST_DIR)/views/damaged.lef
+	python3 $(CURDIR)/eco/compare_abstract.py --pins-only $(BASE_VIEWS)/$(LAYOUT_DESIGN).lef $(FAST_DIR)/views/$(LAYOUT_DESIGN).lef
+	diff $(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv $(FAST_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
+	@echo "fast-views-diff: pins and pin order as in release 1.1"
+
+$(FAST_DIR)/views/$(LAYOUT_DESIGN).lef $(FAST_DIR)/views/$(LAYOUT_DESIGN)_pins.csv: FORCE
+	$(FAST_MAKE) $@
+
+# pictures of the grade's routed layout
+fast-image: $(FAST_DIR)/final.def
+	$(FAST_MAKE) layout-image layout-units-image
+
+# the project's own checks on the grade: cells, floorplan, spares and scan on its placement
+# (CI) or its routed layout (make signoff), the targets with the grade's limits and bench run
+FAST_TARGETS = TARGETS_START_NETLIST=$(CURDIR)/$(FAST_SYNTH) TARGETS_LIMITS=signoff/fec_decoder_fast.limits.toml \
+	TARGETS_SOURCES=$(FAST_COPY)
+
+.PHONY: fast-cells-synth fast-cells-place fast-floorplan-check fast-spare-check-placed fast-scan-check-placed \
+	fast-targets-check-placed fast-checks
+
+fast-cells-synth: $(FAST_SYNTH)
+	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(FAST_SYNTH)
+
+fast-cells-place: fast-place
+	$(MAKE) --no-print-directory check-cells CHECK_NETLIST=$(FAST_RESULTS)/3_place.v
+
+fast-floorplan-check: fast-place
+	$(FAST_MAKE) layout-check
+
+fast-spare-check-placed: fast-place
+	$(FAST_MAKE) spare-check SPARE_STAGE=placed SPARE_DEF=$(FAST_RESULTS)/3_place.def
+
+fast-scan-check-placed: fast-place
+	$(FAST_MAKE) scan-check SCAN_NETLIST=$(FAST_RESULTS)/3_place.v
+
+fast-targets-check-placed: fast-place
+	$(FAST_MAKE) targets-check $(FAST_TARGETS) TARGETS_NETLIST=$(FAST_RESULTS)/3_place.v \
+		TARGETS_DEF=$(FAST_RESULTS)/3_place.def TARGETS_REPORTS=$(FAST_SIGNOFF_OUT)
+
+# every own check of the routed grade, after its sign-off run: scan, four-state (on the copy's
+# RTL) and targets on the final netlist, cells, hold census, spares, the unit bench, the final
+# netlist's equivalence, the hand-off views with the views check, the diff of pins and pin
+# order against release 1.1, and the integration trial at 0.909 ns
+fast-checks: fast-final
+	status=0; \
+	$(FAST_MAKE) checks SCAN_NETLIST=$(FAST_DIR)/final.v TARGETS_NETLIST=$(FAST_DIR)/final.v \
+		TARGETS_DEF=$(FAST_DIR)/final.def TARGETS_REPORTS=$(FAST_SIGNOFF_OUT) $(FAST_TARGETS) \
+		SYNTH_RTL="$$(ls $(FAST_COPY)/rtl/*.v | sort | tr '\n' ' ')" || status=1; \
+	$(FAST_MAKE) cell-count hold-census spare-check || status=1; \
+	$(MAKE) --no-print-directory fast-unit-registers fast-equivalence-final || status=1; \
+	$(FAST_MAKE) layout-views views-check || status=1; \
+	$(MAKE) --no-print-directory fast-views-diff || status=1; \
+	$(FAST_MAKE) integration-trial TRIAL_DIR=build/fast/trial || status=1; \
+	exit $$status
