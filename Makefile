@@ -10,6 +10,7 @@ include tools/checks.mk
 include tools/trial.mk
 include tools/units.mk
 include tools/eco.mk
+include tools/fast.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count \
 	spare-check
@@ -63,23 +64,40 @@ early-place: $(LAYOUT_RESULTS)/3_place.def
 ci:
 	bash tests/ci_steps.sh
 
-# the whole sign-off of release 1.1.1. The frozen design (release 1.1) is built from its RTL to
-# the GDS, signed off by its own configuration and given its own checks: scan, four-state and
-# targets on the final netlist, cells, hold census, spares and the register block's unit bench.
-# The change of eco/ is then applied to its routed database and signed off by the change's
-# configuration, with the change's checks: the digests of both DEFs and the changed GDS against
-# the release run of 185bd30, the changed netlist's equivalence, the timing through
-# the spares, the unit bench of 1.1.1, scan, four-state (on 1.1.1's RTL) and targets on the
-# changed netlist, cells, hold census and spares against the patch table, the hand-off views with
-# the diff of abstract and pin order against the frozen design's, the views check and the
-# integration trial (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv)
+# the whole sign-off of releases 1.1.1 and 1.2. The frozen design (release 1.1) is built from
+# its RTL to the GDS and signed off by its own configuration; the change of eco/ is applied to
+# its routed database and signed off by the change's configuration (release 1.1.1); the 1.1 GHz
+# grade (release 1.2) is built from its own copy of 1.1.1's RTL and signed off by its own.
+# The own checks of 1.1 and 1.1.1 run beside the grade's sign-off run, in a log of their own,
+# and the grade's own checks run last (SIGNOFF_ARGS=--record writes every run's figures to
+# runs/signoff.csv)
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) CHECKS_DIR=build/eco/checks -o $(ECO_LOGS)/6_report.log
+CHECKS_1_1_1_LOG = $(SIGNOFF_OUT)/checks_1_1_1.log
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST) \
-		$(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_SYNTH) $(ECO_DESIGN)
+		$(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_SYNTH) $(ECO_DESIGN) fast-final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fec_decoder $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT)/fec_decoder_eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks-1-1-1 > $(CHECKS_1_1_1_LOG) 2>&1 & checks=$$!; \
+	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT)/fec_decoder_fast $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECKS_1_1_1_LOG); \
+	echo "own checks of the 1.1 GHz grade"; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	exit $$status
+
+# the own checks of the frozen design and of the change: scan, four-state and targets on the
+# final netlist, cells, hold census, spares and the register block's unit bench; then the
+# digests of both DEFs and the changed GDS against the release run of 185bd30, the changed
+# netlist's equivalence, the timing through the spares, the unit bench of 1.1.1, scan,
+# four-state (on 1.1.1's RTL) and targets on the changed netlist, cells, hold census and spares
+# against the patch table, the hand-off views with the diff of abstract and pin order against
+# the frozen design's, the views check and the integration trial
+.PHONY: checks-1-1-1
+
+checks-1-1-1:
+	status=0; \
 	echo "own checks of the frozen design"; \
 	$(MAKE) --no-print-directory checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
 		TARGETS_NETLIST=$(LAYOUT_DIR)/final.v TARGETS_DEF=$(LAYOUT_DIR)/final.def || status=1; \
@@ -96,6 +114,23 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $
 	$(MAKE) --no-print-directory eco-views-diff || status=1; \
 	$(ECO_MAKE) integration-trial || status=1; \
 	exit $$status
+
+# the frozen design's build inputs against release 1.1's commit, which stands in for its
+# placement in CI; first on a copy whose clock-tree hook has one line more
+FROZEN_INPUTS = python3 fast/frozen_inputs.py --digests fast/frozen_inputs_1_1.sha256 --allowed fast/frozen_inputs_allowed.csv
+FROZEN_INPUTS_DIR = build/frozen_inputs
+
+.PHONY: frozen-inputs
+
+frozen-inputs:
+	rm -rf $(FROZEN_INPUTS_DIR) && mkdir -p $(FROZEN_INPUTS_DIR)/damaged/tools
+	cp -r rtl constraints design.json flow $(FROZEN_INPUTS_DIR)/damaged/
+	cp tools/flow.mk tools/synth.mk tools/synth.tcl $(FROZEN_INPUTS_DIR)/damaged/tools/
+	echo 'set_max_fanout 16 [current_design]' >> $(FROZEN_INPUTS_DIR)/damaged/flow/cts_pre.tcl
+	! $(FROZEN_INPUTS) --root $(FROZEN_INPUTS_DIR)/damaged > $(FROZEN_INPUTS_DIR)/damaged.log
+	grep -F 'MISS flow/cts_pre.tcl' $(FROZEN_INPUTS_DIR)/damaged.log | sed 's/^/    damaged copy: /'
+	rm -rf $(FROZEN_INPUTS_DIR)/damaged
+	$(FROZEN_INPUTS)
 
 # the approved cell list and the count of the final netlist: off-list cells and SLVT share
 cell-count: $(LAYOUT_DIR)/final.v

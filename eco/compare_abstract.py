@@ -24,10 +24,16 @@ def blocks(path):
     return found
 
 
-before, after = blocks(sys.argv[1]), blocks(sys.argv[2])
-differ = sorted(name for name in set(before) | set(after) if sorted(before.get(name, [])) != sorted(after.get(name, [])))
+# --pins-only leaves the obstructions out, for a layout of its own on the same pins
+paths = [arg for arg in sys.argv[1:] if arg != "--pins-only"]
+before, after = blocks(paths[0]), blocks(paths[1])
+names = set(before) | set(after)
+if "--pins-only" in sys.argv:
+    names.discard("OBS")
+differ = sorted(name for name in names if sorted(before.get(name, [])) != sorted(after.get(name, [])))
 for name in differ:
     print(f"abstract: {name} differs")
 pins = sum(1 for name in before if name.startswith("PIN"))
-print(f"abstract: {pins} pins and the obstructions compared, {len(differ)} differ")
+compared = "the header" if "--pins-only" in sys.argv else "the obstructions"
+print(f"abstract: {pins} pins and {compared} compared, {len(differ)} differ")
 sys.exit(1 if differ else 0)

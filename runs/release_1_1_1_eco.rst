@@ -88,7 +88,7 @@ The frozen design against 6e56cbb
 
 ``git diff --stat 6e56cbb 336f38b`` over ``rtl``, ``tb``, ``constraints``,
 ``design.json``, ``flow``, ``tools/flow.mk``, ``tools/synth.mk``,
-``tools/synth.tcl`` and ``tools/eqcheck`` names one file::
+``tools/synth.tcl`` and the equivalence job in ``tools/`` names one file::
 
     flow/check_spares.py | 113 ++++++++++++++++++++++++++++++++++++++++++-
 
@@ -140,7 +140,7 @@ Own checks
      - failed as they must (hunk 1 of the RTL patch)
    * - equivalence of the changed netlist
      - not run (change only)
-     - ``eqcheck exit 0`` against the copy's synthesis
+     - proved equal to the copy's synthesis (exit 0)
    * - timing through the spares
      - not run (change only)
      - setup +90.1 ps at SS, hold +39.9 ps at FF

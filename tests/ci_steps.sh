@@ -33,17 +33,24 @@ make --no-print-directory eco-bench > build/ci/eco-bench.log 2>&1 &
 eco_bench_job=$!
 step eco-unit-registers make --no-print-directory eco-unit-registers
 
+# the frozen design's placement leaves CI: its build inputs are held to release 1.1's commit
+step frozen-inputs make --no-print-directory frozen-inputs
+
+# release 1.2, the 1.1 GHz grade, from its own copy: bench at its period, then its flow
+# through global placement
+step fast-copy make --no-print-directory fast-copy
+make --no-print-directory fast-bench > build/ci/fast-bench.log 2>&1 &
+fast_bench_job=$!
 step cells make --no-print-directory cells
-step synth make --no-print-directory synth
-step cells-synth make --no-print-directory check-cells
-step place make --no-print-directory layout-place
-step cells-place make --no-print-directory check-cells CHECK_NETLIST=$(make --no-print-directory -s print-placed-netlist)
-step floorplan-check make --no-print-directory layout-check
-step spare-check make --no-print-directory spare-check SPARE_STAGE=placed \
-    SPARE_DEF=$(make --no-print-directory -s print-placed-def)
-step early-place make --no-print-directory early-place
-step equivalence-place make --no-print-directory equivalence-place
-step scan-check make --no-print-directory scan-check
+step fast-synth make --no-print-directory fast-synth
+step fast-cells-synth make --no-print-directory fast-cells-synth
+step fast-place make --no-print-directory fast-place
+step fast-cells-place make --no-print-directory fast-cells-place
+step fast-floorplan-check make --no-print-directory fast-floorplan-check
+step fast-spare-check make --no-print-directory fast-spare-check-placed
+step fast-early-place make --no-print-directory fast-early-place
+step fast-equivalence-place make --no-print-directory fast-equivalence-place
+step fast-scan-check make --no-print-directory fast-scan-check-placed
 step four-state make --no-print-directory four-state
 
 started=$SECONDS
@@ -67,8 +74,18 @@ else
 fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/eco-bench.log | sed 's/^/    /'
 
-# the targets read the function run's bench figures
-step targets-check make --no-print-directory targets-check
+if wait $fast_bench_job; then
+    echo "PASS fast-bench (release 1.1.1's bench on the 1.1 GHz grade's copy, at 0.909 ns)"
+    passed=$((passed + 1))
+else
+    echo "FAIL fast-bench, last lines of build/ci/fast-bench.log:"
+    tail -25 build/ci/fast-bench.log | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/fast-bench.log | sed 's/^/    /'
+
+# the targets read the grade's bench figures and placement
+step fast-targets-check make --no-print-directory fast-targets-check-placed
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
