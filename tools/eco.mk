@@ -2,7 +2,7 @@
 # with its RTL and bench change kept as patches in eco/; include after synth.mk and flow.mk,
 # whose variables it reads
 
-.PHONY: base eco-copy eco-synth eco eco-bench eco-function eco-unit-registers eco-timing \
+.PHONY: base eco-copy eco-synth eco eco-bench eco-function eco-unit-registers eco-unit-capture eco-timing \
 	eco-equivalence eco-views-diff eco-image eco-digests
 
 # the frozen design's routed database, built by the flow from RTL at its pinned thread count;
@@ -24,7 +24,7 @@ $(BASE_CHECKED): $(BASE_DIR)/final.def $(BASE_DIGESTS)
 # design description that names the copy's files; the patches must first fail on a copy whose
 # register block no longer holds the ID line that they replace
 ECO_COPY := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/tests_capture.patch
 ECO_DESIGN := $(ECO_COPY)/design.json
 ECO_DAMAGED := build/eco/damaged
 
@@ -89,6 +89,33 @@ eco-function: $(ECO_DESIGN)
 eco-unit-registers: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(ECO_COPY)/rtl UNIT_TB_DIR=$(ECO_COPY)/tb \
 		UNITS_DIR=build/eco/units
+	$(MAKE) --no-print-directory eco-unit-capture
+
+# the unit bench's snapshot check must fail on a copy of the register block that loses a drop
+# pulse arriving in the capture cycle, from the count and from drop_seen, and pass on the copy
+ECO_CAPTURE_DIR := build/eco/capture
+ECO_CAPTURE_SEEDS := 1 2
+ECO_CAPTURE_MESSAGE := ERROR: DROPPED fits no capture cycle in the window
+
+eco-unit-capture: $(ECO_DESIGN)
+	rm -rf $(ECO_CAPTURE_DIR)
+	mkdir -p $(ECO_CAPTURE_DIR)/rtl
+	cp $(ECO_COPY)/rtl/*.v $(ECO_CAPTURE_DIR)/rtl/
+	sed -e 's/^\(    reg dropped_full;\)$$/\1\n    wire drop_kept;/' \
+		-e 's/^\(    assign status_capture = .*\)$$/\1\n    assign drop_kept = drop_pulse \& ~status_capture;/' \
+		-e '/<=/s/drop_pulse/drop_kept/' $(ECO_COPY)/rtl/register_block.v > $(ECO_CAPTURE_DIR)/rtl/register_block.v
+	@test "$$(grep -c drop_kept $(ECO_CAPTURE_DIR)/rtl/register_block.v)" = 5 \
+		|| { echo "the lossy copy of register_block.v was not made"; exit 1; }
+	diff $(ECO_COPY)/rtl/register_block.v $(ECO_CAPTURE_DIR)/rtl/register_block.v | grep '^>'
+	! $(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(ECO_CAPTURE_DIR)/rtl UNIT_TB_DIR=$(ECO_COPY)/tb \
+		UNITS_DIR=$(ECO_CAPTURE_DIR)/lossy UNIT_SEEDS="$(ECO_CAPTURE_SEEDS)" > $(ECO_CAPTURE_DIR)/lossy.log 2>&1
+	@for seed in $(ECO_CAPTURE_SEEDS); do \
+		log=$(ECO_CAPTURE_DIR)/lossy/registers/seed_$$seed.log; \
+		grep -q '^$(ECO_CAPTURE_MESSAGE)' $$log || { echo "$$log: no '$(ECO_CAPTURE_MESSAGE)'"; exit 1; }; \
+		echo "    lossy copy, seed $$seed: $$(grep -m 1 '^$(ECO_CAPTURE_MESSAGE)' $$log)"; \
+	done
+	$(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(ECO_COPY)/rtl UNIT_TB_DIR=$(ECO_COPY)/tb \
+		UNITS_DIR=$(ECO_CAPTURE_DIR)/good UNIT_SEEDS="$(ECO_CAPTURE_SEEDS)"
 
 # the change: the patch's spares connected and only the changed nets routed, on M2 to M4, in
 # a session of the router with every other net held; then the start DEF with those nets, the

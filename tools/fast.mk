@@ -59,6 +59,19 @@ FAST_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(FAST_DIR) LAYOUT_CONFIG=$(
 
 $(CURDIR)/$(FAST_SYNTH): $(FAST_SYNTH) ;
 
+# the grade's own placement hooks and the pin table of release 1.1
+ifeq ($(abspath $(LAYOUT_DIR)),$(FAST_DIR))
+$(LAYOUT_RESULTS)/3_place.odb: $(CURDIR)/flow/fast/pins.tcl $(CURDIR)/fast/pins_1_1.csv
+$(LAYOUT_RESULTS)/4_cts.odb: $(CURDIR)/flow/fast/cts_pre.tcl
+endif
+
+# the pin table, from the frozen design's pin order view; it must equal the committed one
+.PHONY: fast-pin-table
+
+fast-pin-table: $(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv
+	{ head -1 fast/pins_1_1.csv; cat $<; } | diff - fast/pins_1_1.csv
+	@echo "fast-pin-table: fast/pins_1_1.csv is release 1.1's pin order view"
+
 .PHONY: fast-place fast-route fast-final
 
 fast-place: $(FAST_SYNTH)
@@ -139,8 +152,11 @@ fast-views-diff: $(FAST_DIR)/views/$(LAYOUT_DESIGN).lef $(FAST_DIR)/views/$(LAYO
 	diff $(BASE_VIEWS)/$(LAYOUT_DESIGN)_pins.csv $(FAST_DIR)/views/$(LAYOUT_DESIGN)_pins.csv
 	@echo "fast-views-diff: pins and pin order as in release 1.1"
 
+# a make that treats build/fast as its layout folder has the flow's own rules for these files
+ifneq ($(abspath $(LAYOUT_DIR)),$(FAST_DIR))
 $(FAST_DIR)/views/$(LAYOUT_DESIGN).lef $(FAST_DIR)/views/$(LAYOUT_DESIGN)_pins.csv: FORCE
 	$(FAST_MAKE) $@
+endif
 
 # pictures of the grade's routed layout
 fast-image: $(FAST_DIR)/final.def
