@@ -333,7 +333,10 @@ acknowledge comes later, after a crossing in each direction.
      - RO
      - 0x0FEC0101
      - [31:0] block identity. Bits [7:0] count the metal revisions of the
-       block: 0x00 for release 1.1, 0x01 for release 1.1.1.
+       block: 0x00 for release 1.1, 0x01 for release 1.1.1. The 1.1 GHz
+       grade (release 1.2) has 1.1.1's registers and reads the same value.
+       The SoC instantiates one grade or the other, so the grade is fixed
+       by the netlist and views that the SoC takes, not by this register.
    * - 0x001
      - CONTROL
      - RW

@@ -1114,6 +1114,91 @@ tree builder refuses to clock a cell that it may not touch), and the tie
 nets are held against buffering. ``make spare-check`` compares the final
 layout with the record that the insertion stage writes.
 
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, registers,
+outline and pins, so that the SoC can place either in the same slot. The
+SoC instantiates one grade or the other, and both read ID 0x0FEC0101, so
+the grade is fixed by the views that the SoC takes, never by a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - release
+     - 1.1.1
+     - 1.2
+   * - core period at SS
+     - 1.0 ns
+     - 0.909 ns
+   * - RTL
+     - 1.1's, with the patches of ``eco/`` on a copy
+     - the same patches on a copy of its own
+   * - layout
+     - 1.1's base layers with the metal change of 1.1.1
+     - laid out anew from the synthesis of that RTL at 0.909 ns
+   * - constraints
+     - ``constraints/func.sdc``, ``shift.sdc``
+     - ``constraints/fast/func.sdc``, ``shift.sdc``
+   * - flow settings
+     - ``flow/config.mk``
+     - ``flow/fast/config.mk``, with the hooks of ``flow/fast/``
+   * - sign-off
+     - ``signoff/fec_decoder_eco.toml``
+     - ``signoff/fec_decoder_fast.toml``
+
+The port delays stay the same in picoseconds at 1.1 GHz, because the
+neighbours' clock-to-output and wire delays do not shrink with the
+block's clock. The crossings and the asynchronous inputs are bounded by
+one core period, 909 ps. The register clock, the scan shift clock, the
+uncertainties and the derates are those of the 1.0 GHz grade.
+
+Period budget
+~~~~~~~~~~~~~
+
+At 0.909 ns a one-cycle path has 879 ps after the 30 ps of setup
+uncertainty, for the clock-to-output delay, logic, wire and setup time
+under the 5% derates, plus whatever the capture clock arrives later than
+the launch clock. The ACS loop is budgeted at zero skew. Many of its paths
+start and end in the same node (in the first placement at 0.909 ns
+``metric_state[3]`` to ``metric_state[12]`` of one node was within
+10.3 ps of the worst path), and around a loop of the trellis the skew that
+one path gains is taken from the next, so skew is no lever for the loop.
+In release 1.1 the worst ACS path used 927 ps of its 970 ps (setup
++42.7 ps at 1.0 ns), so at 0.909 ns it is 48 ps short at sign-off and
+about 58 ps in the flow, which reads 9 to 10 ps lower. Only 24 ps of that
+path is wire, so the 48 ps must come from its cells: threshold flavour
+and size. SLVT stands at 6.6% of the 32% allowance in the 1.0 GHz
+grade.
+
+The shift network and the lanes' update loop keep their structure. The
+shift network is one cycle of 7 to 10 gate levels and 400 um or more of
+wire, and the layered update loop stays at seven cycles. At 0.909 ns
+neither had a failing endpoint at placement, so neither needed more than
+the repair (``runs/fast_trial.rst``).
+
+Layout of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan, macros, power grid, spare modules and their plan, scan
+stitching, clock-tree settings and the repair after routing are the
+frozen design's. Three things differ, each for a reason of its own.
+
+- Synthesis maps the RTL at 0.909 ns, which costs 821 cells (98,240
+  standard cells against 97,419 for 1.1.1).
+- Every signal pin is placed where release 1.1 has it, from release 1.1's
+  pin order view (``fast/pins_1_1.csv``), ahead of the pin placer. The
+  placer alone follows the placement and put 249 of 277 pins elsewhere in
+  their groups in the first trial.
+- The repair after the clock tree works to a setup margin of 10 ps at SS
+  instead of 0, because sign-off reads setup about 7 ps above the flow and
+  the repair is the ACS loop's only lever. It moves the loop's cells to
+  LVT and SLVT and up in size.
+
 Planned size
 ------------
 
@@ -1246,7 +1331,8 @@ Timing
 ~~~~~~
 
 The corner is SS at 0.63 V and 100 C with a 1.0 ns period, 30 ps of setup
-uncertainty and 5% OCV. Three one-cycle paths set the clock.
+uncertainty and 5% OCV (0.909 ns for the 1.1 GHz grade, section Speed
+grades). Three one-cycle paths set the clock.
 
 .. list-table::
    :header-rows: 1

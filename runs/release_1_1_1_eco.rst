@@ -204,6 +204,58 @@ Figures
 The change's figures equal those of the release run of 185bd30, and the
 frozen design's those of the release run of 1.1.
 
+Hold at FF on the far port paths
+--------------------------------
+
+Hold at FF reads 0.5 ps lower in the change than in the frozen design on
+port paths far from the register block, such as ``llr_desc[7]`` into
+``u_ingress.beat_desc[7]`` (functional mode) and ``scan_in[14]`` into a
+register of the lane pool (shift mode). Both paths were timed again at FF
+by OpenSTA with sign-off's own database, Liberty, SPEF and constraints of
+each design, and the reports equal sign-off's slacks. Every stage from the
+port to the register and every stage of the capture clock are the same in
+both designs to 0.001 ps. Only the reference of the input delay moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - frozen design
+     - change
+   * - reference register of the port delays
+     - ``u_ingress.queue_flags[2][9]``
+     - ``u_ldpc.u_lanes.lane_group[3].lane[0].u_lane.layer_first[3]``
+   * - its early clock arrival (ps)
+     - 137.584
+     - 137.081
+   * - ``llr_desc[7]``: data arrival, required, slack (ps)
+     - 187.031, 179.611, +7.420
+     - 186.528, 179.611, +6.917
+   * - ``scan_in[14]``: data arrival, required, slack (ps)
+     - 184.783, 177.703, +7.080
+     - 184.280, 177.703, +6.577
+
+The constraints of both modes set the core-clock port delays against the
+clock pin of the register whose latency lies nearest the mean of all
+29,670 ``clk`` sinks (``at_mean_arrival``). The change's new wires on M2 to
+M4 add coupling to three leaf nets of the ``clk`` tree in the register
+block's corner (``clknet_leaf_171_clk`` +0.732 fF, ``clknet_leaf_170_clk``
++0.357 fF, ``clknet_leaf_172_clk`` +0.200 fF). That delays 202 sinks by at
+most 0.277 ps and moves the mean by 0.3 fs, enough for another register to
+become the nearest. Twelve registers lie within 1 fs of the mean, with
+early arrivals 1.3 ps apart, and the new reference sits behind a clock
+gate with a wider spread between early and late arrival. Timed against the
+other design's reference register, each design gives the other's slacks
+exactly. Every core-clock port path moves alike (hold of inputs 0.503 ps
+lower, of outputs as much higher, setup by 0.557 ps), and the
+register-to-register paths do not move. The spliced DEF differs from the
+frozen one only in the 87 changed nets, and the 32 nets of the four timed
+paths have the same SPEF entries in both designs, so neither the
+extraction nor the database read from DEF is the cause. The weakness is
+in how the port budgets are referenced: a sub-femtosecond move of the mean
+can move every port budget by up to about 1 ps.
+
 Not rerun and weaknesses
 ------------------------
 

@@ -62,8 +62,9 @@ export LANE_ORDER ?= straight
 export TAP_DISTANCE ?= 25
 export ROW_MIN_WIDTH ?= 14.0
 
-# pins
-export PRE_IO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS)/pins.tcl
+# pins: every signal pin where release 1.1 has it
+export PRE_IO_PLACEMENT_TCL = $(GRADE_SCRIPTS)/pins.tcl
+export GRADE_PIN_TABLE = $(PROJECT_ROOT)/fast/pins_1_1.csv
 
 # placement, scan stitching after the first full placement
 export PLACE_DENSITY ?= 0.60
@@ -96,7 +97,7 @@ export MAX_ROUTING_LAYER = M7
 # clock tree of approved buffers, skew bounded for the port registers; the register
 # files are hung on it afterwards, ahead of the registers that feed them
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40
-export PRE_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_pre.tcl
+export PRE_CTS_TCL = $(GRADE_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_LEAD ?= 40
@@ -107,6 +108,10 @@ export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 # it pads hundreds of ends that meet hold to mend a few, and the repair on extracted wires
 # after routing mends those few one buffer at a time
 export HOLD_SLACK_MARGIN ?= 5
+# sign-off reads setup at SS about 7 ps above the flow at this period, so the repair after
+# the tree works to 10 ps, where the frozen design's works to 0 (set by the grade's tree hook,
+# so that the floorplan's repair stays as the frozen design's)
+export GRADE_SETUP_MARGIN ?= 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 

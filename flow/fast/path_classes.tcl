@@ -76,6 +76,7 @@ foreach path $paths {
   }
 }
 set out [open $::env(CLASS_REPORT) w]
+file delete $::env(CLASS_REPORT).paths
 puts $out [format "endpoints with setup slack under %s ps at the slow corner: %d" $::env(CLASS_SLACK_PS) [llength $paths]]
 foreach class [lsort [dict keys $count]] {
   puts $out [format "%-28s %6d  worst %7.1f ps  %s" $class [dict get $count $class] [dict get $worst $class] \
@@ -83,3 +84,14 @@ foreach class [lsort [dict keys $count]] {
 }
 close $out
 puts [exec cat $::env(CLASS_REPORT)]
+
+# the worst path of each class in full
+foreach class [lsort [dict keys $example]] {
+  lassign [split [dict get $example $class] " "] start arrow end
+  set start_pin [get_pins -quiet $start]
+  set from [expr { [llength $start_pin] ? $start_pin : [get_ports $start] }]
+  set end_pin [get_pins -quiet $end]
+  set to [expr { [llength $end_pin] ? $end_pin : [get_ports $end] }]
+  report_checks -path_delay max -corner slow -from $from -to $to -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $::env(CLASS_REPORT).paths
+}
