@@ -37,3 +37,22 @@ fec_decoder_eco,setup_slack_ns,0.042735
 fec_decoder_eco,synth_cells,97419
 fec_decoder_eco,timed_endpoints,123425
 fec_decoder_eco,wire_length_um,990299
+fec_decoder_fast,bench_bcc_cycles_per_kbit,485
+fec_decoder_fast,bench_cycles,7501
+fec_decoder_fast,bench_ldpc_interval_cycles,866
+fec_decoder_fast,bench_ldpc_latency_cycles,1212
+fec_decoder_fast,bench_workload_end_ns,6664
+fec_decoder_fast,bench_workload_start_ns,126
+fec_decoder_fast,cell_area_um2,19672.3
+fec_decoder_fast,core_area_um2,48074.8
+fec_decoder_fast,die_area_um2,49053
+fec_decoder_fast,excepted_endpoints,421
+fec_decoder_fast,exceptions,22
+fec_decoder_fast,hold_slack_ns,0.006675
+fec_decoder_fast,max_delays_ns,0.909
+fec_decoder_fast,period_ns,0.909
+fec_decoder_fast,power_mw,268.007
+fec_decoder_fast,setup_slack_ns,0.022428
+fec_decoder_fast,synth_cells,98240
+fec_decoder_fast,timed_endpoints,123431
+fec_decoder_fast,wire_length_um,987534
