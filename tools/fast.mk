@@ -160,7 +160,8 @@ endif
 
 # pictures of the grade's routed layout
 fast-image: $(FAST_DIR)/final.def
-	$(FAST_MAKE) layout-image layout-units-image
+	$(FAST_MAKE) -o $(FAST_DIR)/final.def layout-image layout-units-image \
+		LAYOUT_IMAGE=$(CURDIR)/doc/layout_fast.png LAYOUT_UNITS_IMAGE=$(CURDIR)/doc/layout_units_fast.png
 
 # the project's own checks on the grade: cells, floorplan, spares and scan on its placement
 # (CI) or its routed layout (make signoff), the targets with the grade's limits and bench run

@@ -191,9 +191,12 @@ $(LAYOUT_VIEW)_shift_%.sdc: $(LAYOUT_SHIFT_SDC) $(LAYOUT_VIEW)_%.arrival $(CURDI
 	python3 $(CURDIR)/flow/integration_sdc.py $< --arrival $(word 2,$^) --corner $* --out $@
 
 # picture of the final layout, drawn by OpenROAD from the DEF
-layout-image: $(CURDIR)/doc/layout.png
+LAYOUT_IMAGE ?= $(CURDIR)/doc/layout.png
+LAYOUT_UNITS_IMAGE ?= $(CURDIR)/doc/layout_units.png
 
-$(CURDIR)/doc/layout.png: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/picture.tcl
+layout-image: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(LAYOUT_DIR)/final.def $(CURDIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
 		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final PICTURE=$@ \
 		PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_WIDTH=640
@@ -203,9 +206,9 @@ LAYOUT_UNITS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeregfile_64x64.lef fakeregfile_128x64.lef)
 
-layout-units-image: $(CURDIR)/doc/layout_units.png
+layout-units-image: $(LAYOUT_UNITS_IMAGE)
 
-$(CURDIR)/doc/layout_units.png: $(LAYOUT_DIR)/final.def $(CURDIR)/flow/layout_units.py
+$(LAYOUT_UNITS_IMAGE): $(LAYOUT_DIR)/final.def $(CURDIR)/flow/layout_units.py
 	python3 $(CURDIR)/flow/layout_units.py $< --lef $(LAYOUT_UNITS_LEFS) --out $@ --width 1000
 
 # sign-off's timing checks of the routed layout
