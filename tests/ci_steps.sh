@@ -48,10 +48,23 @@ step fast-place make --no-print-directory fast-place
 step fast-cells-place make --no-print-directory fast-cells-place
 step fast-floorplan-check make --no-print-directory fast-floorplan-check
 step fast-spare-check make --no-print-directory fast-spare-check-placed
-step fast-early-place make --no-print-directory fast-early-place
+# sign-off's early checks take longest, so they run beside the equivalence and the scan check,
+# straight on the placed DEF, since two makes side by side race on the layout's stamps
+signoff run signoff/fec_decoder_fast.toml --early build/fast/results/asap7/fec_decoder/base/3_place.def \
+    --out build/signoff/fast/early-place > build/ci/fast-early-place.log 2>&1 &
+early_job=$!
+early_started=$SECONDS
 step fast-equivalence-place make --no-print-directory fast-equivalence-place
 step fast-scan-check make --no-print-directory fast-scan-check-placed
 step four-state make --no-print-directory four-state
+if wait $early_job; then
+    echo "PASS fast-early-place ($((SECONDS - early_started)) s)"
+    passed=$((passed + 1))
+else
+    echo "FAIL fast-early-place, last lines of build/ci/fast-early-place.log:"
+    tail -25 build/ci/fast-early-place.log | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
 
 started=$SECONDS
 if wait $function_job; then
