@@ -435,6 +435,69 @@ snapshot and ``dropped_full``) are not on a scan chain, and the faults that
 only they observe are not covered by scan (the specification, section
 Spare cells).
 
+Speed grades
+------------
+
+Release 1.2 is a 1.1 GHz grade of release 1.1.1, laid out anew on the same
+outline and pins. The SoC places one grade or the other in the same slot,
+and both read ID 0x0FEC0101 (the specification, section Speed grades). The
+1.0 GHz grade's views come from the changed layout of 1.1.1
+(``build/eco/views/``), the 1.1 GHz grade's from its own layout
+(``build/fast/views/``), with the same file names.
+
+The abstract of the 1.1 GHz grade is the same file as release 1.1's,
+byte for byte, and so is the pin order::
+
+    $ cmp build/layout/views/fec_decoder.lef build/fast/views/fec_decoder.lef
+    $ diff build/layout/views/fec_decoder_pins.csv build/fast/views/fec_decoder_pins.csv
+    $ python3 eco/compare_abstract.py build/eco/views/fec_decoder.lef build/fast/views/fec_decoder.lef
+    abstract: 279 pins and the obstructions compared, 0 differ
+
+1.1.1's abstract holds the same pins and obstructions with the supply pins
+in the other order, because its database was read from DEF. ``make
+fast-views-diff`` holds the pins and the pin order to release 1.1's in
+every release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - view
+     - 1.0 GHz grade (1.1.1)
+     - 1.1 GHz grade (1.2)
+   * - LEF, pin order
+     - 1.1's
+     - 1.1's
+   * - GDS, netlist, SPEF
+     - 1.1's base layers with 1.1.1's metal
+     - a layout of its own
+   * - integration SDC
+     - ``clk`` at 1,000 ps, crossings and resets bounded at 1,000 ps
+     - ``clk`` at 909 ps, crossings and resets bounded at 909 ps
+   * - port budgets in the SDC
+     - counted from this grade's arrival at the port registers
+     - the same budgets in picoseconds, counted from this grade's arrival
+   * - Liberty, minimum period of ``clk`` at SS
+     - 964.4 ps
+     - 896.4 ps
+   * - ``clk`` insertion, SS (FF)
+     - 229.8 ps (148.0 ps)
+     - 232.4 ps (149.7 ps)
+   * - ``cfg_clk`` insertion, SS (FF)
+     - 52.0 ps (32.6 ps)
+     - 60.6 ps (35.5 ps)
+
+The Liberty models have the same pins and arcs in both grades, but the
+values differ, because the port registers, their buffers and the scan
+chains' order are the grades' own. At SS the clock-to-output delay of
+``out_valid`` is 463.6 ps in the 1.0 GHz grade and 409.3 ps in the 1.1 GHz
+grade, ``llr_ready`` 482.2 ps and 434.7 ps, and the setup of
+``llr_valid`` 114.2 ps and 103.6 ps. A SoC that moves from one grade to
+the other must take all of that grade's views together, never the LEF of
+one with the Liberty of the other, even though the abstracts are equal.
+The integration trial routes and times each grade's views in the small
+top at its own period.
+
 Power
 -----
 
@@ -444,16 +507,44 @@ through stacked vias. The static drop analysis assumed bumps of 16 um over
 the block: each rail's bumps stand 43.2 um apart in rows 45 um apart, with
 the VSS rows halfway between the VDD rows, and each bump feeds every M9
 strap of its rail under it at three points. The SoC's bump plan must give
-each copy the same or denser feeds. With them the drop inside the block is
-1.74% of VDD and 2.08% of VSS, against the 3% limit. The drop of
-the SoC grid adds to that of the block, so the SoC must keep its share of
-each rail's budget above the M9 pins.
+each copy the same or denser feeds. The drop of the SoC grid adds to that
+of the block, so the SoC's grid above the M9 pins may take only what the
+block leaves of each rail's 3%. At 1.1 GHz about 10% more current flows,
+so the 1.1 GHz grade leaves the SoC less. Drops are given in percent of
+the 0.7 V supply.
 
-The block draws 244.2 mW on the sustained workload run at 1.0 GHz and
-TT. The register files account for 208.5 mW of it: their Liberty
-power, plus the specification's 3 mW for each of the 11 64x64 macros and
-4 mW for each of the 12 128x64 macros (81 mW), which sign-off adds on top.
-The standard cells draw the rest, 35.6 mW.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - 1.0 GHz grade (1.1.1)
+     - 1.1 GHz grade (1.2)
+   * - power on the workload, TT
+     - 244.2 mW
+     - 268.0 mW
+   * - of it the register files
+     - 208.5 mW
+     - 228.9 mW
+   * - static drop in the block, VDD
+     - 1.74%
+     - 1.92%
+   * - static drop in the block, VSS
+     - 2.08%
+     - 2.29%
+   * - left to the SoC's grid, VDD
+     - 1.26%
+     - 1.08%
+   * - left to the SoC's grid, VSS
+     - 0.92%
+     - 0.71%
+
+The register files' power is their Liberty power plus the specification's
+figure for each macro, which sign-off adds on top: 3 mW for each of the 11
+64x64 macros and 4 mW for each of the 12 128x64 macros at 1.0 GHz (81 mW),
+and 3.3 mW and 4.4 mW at 1.1 GHz (89.1 mW). The standard cells draw the
+rest. The 1.0 GHz figures come from the release run of 336f38b, the 1.1 GHz
+figures from the release run of 1.2 (``runs/release_1_2.rst``).
 
 Hand-off views
 --------------

@@ -1,6 +1,26 @@
 Release notes
 =============
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is a second implementation of release 1.1.1 for the SoC's
+faster variant: the same function, registers and ID (0x0FEC0101), laid out
+anew at 0.909 ns (1.1 GHz at SS) on the outline and pins of release 1.1.
+Its abstract and pin order are release 1.1's, byte for byte, so the SoC
+can place either grade in the same slot. The 1.0 GHz product stays
+release 1.1's frozen design with the metal change of 1.1.1, and its masks
+are unchanged.
+
+The grade is built from a copy of its own (``build/fast/src``): the frozen
+RTL with 1.1.1's patches, constraints at 909 ps (``constraints/fast/``),
+flow settings of its own (``flow/fast/config.mk``) and the sign-off
+configuration ``signoff/fec_decoder_fast.toml`` with the specification's
+limits of the grade. No RTL changed. Synthesis maps at the grade's period,
+every pin is placed from release 1.1's pin order view, and the repair
+after the tree works to a 10 ps setup margin (the specification, section
+Speed grades). The release run's record is ``runs/release_1_2.rst``.
+
 Release 1.1.1, hand-off as a change on the frozen design
 ---------------------------------------------------------
 

@@ -1197,7 +1197,15 @@ frozen design's. Three things differ, each for a reason of its own.
 - The repair after the clock tree works to a setup margin of 10 ps at SS
   instead of 0, because sign-off reads setup about 7 ps above the flow and
   the repair is the ACS loop's only lever. It moves the loop's cells to
-  LVT and SLVT and up in size.
+  LVT and SLVT and up in size, and the SLVT share rises from 6.6% to 9.5%
+  of the routed cells.
+
+The worst path at sign-off (setup +22.4 ps at SS in the release run of
+1.2) still runs between ACS nodes, from a node behind the clock gate of
+one trellis quarter into a node behind another's, where the capture clock
+arrives earlier than the launch clock. Balancing the quarters' gated trees
+is the next lever for the paths between nodes, and SLVT for the loop
+itself, with most of the allowance left.
 
 Planned size
 ------------

@@ -75,9 +75,11 @@ Sign-off of the trial
 
 The sign-off command on the trial layout (``build/signoff/fast``) read
 setup +12.1 ps at SS, +143.9 ps at TT and +198.2 ps at FF, hold +9.4 ps at
-FF in both modes, and shift setup +477.0 ps. Every check that finished
-passed except routing, whose router was stopped from outside during the
-run (exit -15), so it is no finding of the layout. The worst path runs
+FF in both modes, shift setup +477.0 ps and 267.4 mW on the workload. It
+ended SIGNOFF FAIL with 27 checks passed and two failed: routing, whose
+router was stopped from outside during the run (exit -15), which is no
+finding of the layout, and record, because ``runs/signoff.csv`` had no row
+for the grade yet. The worst path runs
 from ``lane_group[1].lane[4]`` into ``lane_group[2].lane[1]``: 804 ps of
 data path, 24 cell levels mostly of LVT, and a capture clock 49 ps earlier
 than the launch clock, because the two nodes sit behind the clock gates of

@@ -19,80 +19,72 @@ the review of the plan `doc/design_review.rst`, the notes for chip integration
 
 ## Status
 
-Release 1.1.1 is signed off. It is a metal-only change of release 1.1 in
-the register block: ID reads 0x0FEC0101, DROPPED and DECODED stop at
-0xFFFF, and STATUS bit 3 (`drop_seen`) shows a drop since the previous
-snapshot (`doc/interface.rst`). The base layers, pins and outline are
-those of 1.1, and the change uses 42 spare cells and reroutes 87 nets on
-M2 to M4 (`runs/metal_change_1_1_1.rst`, `doc/eco_1_1_1.png`).
+The block comes in two speed grades with the same function, registers,
+ID (0x0FEC0101), outline and pins (the specification, section Speed grades):
 
-The release run, `make signoff` on `git archive 336f38b` in an empty
-folder with an empty build folder (`runs/release_1_1_1_eco.rst`, 115
-minutes), built the frozen design from its RTL to the GDS (its DEF matched
-1.1's digest) and gave SIGNOFF PASS on it (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable). It applied
-the change and gave SIGNOFF PASS on the changed layout by the change's
-configuration (29 checks passed; antenna, rebuilt, levels, faults and
-record not applicable), with the frozen check holding the frozen design's
-base layers, pins, pin order, outline, ports, clock tree and the layers
-V0, M5 to M9, V4 to V9 and Pad, and the goals holding cells added,
-removed, resized and moved at 0. The project's own checks passed in the
-same run on both designs: scan shift, four-state reset, targets, cell
-count, hold census, spare check and the register block's unit bench, and
-for the change also the digests of its masks, the changed netlist's
-equivalence with the synthesis of 1.1.1's RTL, the timing through every
-spare, the hand-off views, the abstract and pin order against the frozen
-design's, the views check and the integration trial. Both DEFs, the
-changed GDS (dates cleared) and every other view equal those of the
-release run of 185bd30 (`runs/release_1_1_1.rst`), so the masks are those
-of 1.1.1. The figures below come from the run of 336f38b. Later commits
-change documents and records only.
+- the 1.0 GHz grade, release 1.1.1: the frozen design of release 1.1 with
+  a metal-only change of the register block (DROPPED and DECODED stop at
+  0xFFFF, STATUS bit 3 `drop_seen`), 42 spare cells used and 87 nets
+  rerouted on M2 to M4 (`runs/metal_change_1_1_1.rst`);
+- the 1.1 GHz grade, release 1.2: 1.1.1's RTL laid out anew at 0.909 ns
+  on 1.1's outline and pins, whose abstract and pin order are release
+  1.1's byte for byte (`runs/release_1_2.rst`).
 
-The repository holds 1.1.1 as a change on a frozen design. The frozen
-design is release 1.1: its RTL, benches, constraints, design description
-and flow stand in `rtl/`, `tb/`, `constraints/`, `design.json` and `flow/`
-as at commit 6e56cbb, and `signoff/fec_decoder.toml` signs it off. The
-change stands in `eco/`: the RTL and bench change as patches
-(`eco/rtl.patch`, `eco/tests.patch`), the patch table of spare connections
-(`eco/patch_table.csv`), the change's scripts, the digests of 1.1's routed
-database (`eco/base_1_1.sha256`) and of 1.1.1's masks
-(`eco/release_1_1_1.sha256`). `signoff/fec_decoder_eco.toml` signs the
-change off, with the same limits, a frozen table against the frozen
-design's DEF and goals of no cell added, removed, resized or moved.
+RELEASE_STATUS
 
-`make signoff` builds and signs off both. `make layout-final` builds the
-frozen design from its RTL to the GDS in `build/layout/`, and `make base`
-holds its DEF and spare record to 1.1's digests. `make eco-copy` copies
-the frozen RTL and benches to `build/eco/src` and applies the patches
-there, never to the checkout; `make eco-synth`, `make eco-bench` and `make
-eco-unit-registers` synthesize and simulate 1.1.1 from that copy, and `make
-eco` applies the metal-only change to the frozen routed database in
-`build/eco/`.
+The repository holds 1.1.1 as a change on a frozen design, and 1.2 as a
+build of its own. The frozen design is release 1.1: its RTL, benches,
+constraints, design description and flow stand in `rtl/`, `tb/`,
+`constraints/`, `design.json` and `flow/` as at commit 6e56cbb, and
+`signoff/fec_decoder.toml` signs it off. The change stands in `eco/`: the
+RTL and bench change as patches (`eco/rtl.patch`, `eco/tests.patch`, and
+`eco/tests_capture.patch`, which makes the register block's unit bench
+take the capture window from the interface description), the patch table
+of spare connections, the change's scripts and the digests of 1.1's routed
+database and of 1.1.1's masks; `signoff/fec_decoder_eco.toml` signs it off
+with a frozen table and goals of no cell added, removed, resized or moved.
+The 1.1 GHz grade applies the same patches to a copy of its own
+(`build/fast/src`), with its constraints in `constraints/fast/`, its flow
+settings and hooks in `flow/fast/`, release 1.1's pin table and the
+frozen-input digests in `fast/`, and `signoff/fec_decoder_fast.toml` with
+the grade's limits (`signoff/fec_decoder_fast.limits.toml`).
+
+`make signoff` builds and signs off all three. `make layout-final` builds
+the frozen design from its RTL to the GDS in `build/layout/`, and `make
+base` holds its DEF and spare record to 1.1's digests. `make eco-copy`
+and `make eco` make 1.1.1's copy and its metal-only change in
+`build/eco/`; `make fast-copy`, `make fast-synth` and `make fast-final`
+make the 1.1 GHz grade in `build/fast/`, and `make fast-checks` runs its
+own checks and views.
 
 Open items of the project's own, in `signoff/pending`:
 
 - the specification's LDPC limits (channel +-15, messages at most 9) cost
   about 0.2 dB at rate 1/2 against the first plan's limits, with an error
   floor that grows with the LLR scale (`runs/model_quantization.rst`);
-- 97,419 cells after synthesis of the RTL of 1.1.1 and 109,814 cells
-  routed (108,197 of the design's own and 1,617 spares, 42 of them now in
-  use), under the specification's ceiling of 100,000 after synthesis but
-  about twice the requirement's estimate of 50,000;
+- 97,419 cells after synthesis of 1.1.1's RTL at 1.0 ns (98,240 at
+  0.909 ns) and 109,814 cells routed in 1.1.1 (113,252 in 1.2), under the
+  specification's ceiling of 100,000 after synthesis but about twice the
+  requirement's estimate of 50,000;
 - two surviving mutants, one proved equivalent and one with identical port
   traces on every bench run, but no formal proof on the whole design.
 
-Weaknesses are listed in `runs/release_1_1_1_eco.rst`, `runs/release_1_1_1.rst`,
-`runs/release_1_1.rst` and `runs/release_1_0_1.rst`. From the move to the
-frozen design: the digest check of the masks names the release run of
-185bd30, so a later change to the masks needs a new digest file, and the
-change's sign-off names its RTL by the real path of the build folder. From 1.1.1: the counters' stop at 0xFFFF is
-reached only in the unit bench, not at top level (65,536 drops take 4.9 s
-of simulation); the three spare flops of the change are on no scan chain;
-the four register-block modules are used, so the farthest site from a
-module with every cell free is 43.6 um; hold at FF is 0.4 to 0.5 ps below
-1.1's on port paths far from the change, not traced to a wire. From
-earlier releases: the routers reach a pin under an obstruction without a
-marker; output ports read up to 12.3 ps (functional) and 21.9 ps (shift)
+Weaknesses are listed in `runs/release_1_2.rst`, `runs/release_1_1_1_eco.rst`,
+`runs/release_1_1_1.rst`, `runs/release_1_1.rst` and `runs/release_1_0_1.rst`.
+From 1.2: the port budgets of both grades count from the register nearest
+the mean clock arrival, and a sub-femtosecond move of that mean moves
+every port budget by up to about 1 ps (the cause of 1.1.1's 0.5 ps of
+hold at FF on far port paths); the register block's unit bench accepts a
+capture anywhere in the 24 to 26 cycles between request and acknowledge,
+so it checks the snapshots' consistency, not the exact capture cycle; the
+frozen design's placement left CI, where the frozen-input digests stand
+in for it. From 1.1.1: the digest check of the masks names the release
+run of 185bd30; the change's sign-off names its RTL by the real path of the
+build folder; the counters' stop at 0xFFFF is reached only in the unit
+bench; the three spare flops of the change are on no scan chain; the
+farthest site from a wholly free spare module is 43.6 um. From earlier
+releases: the routers reach a pin under an obstruction without a marker;
+output ports read up to 12.3 ps (functional) and 21.9 ps (shift)
 pessimistic in the integration constraints; no file times `scan_en`; the
 two SPEF corners share one set of extraction rules. Figures that rest on
 the register files' typical-only timing views and on their Liberty power
@@ -100,36 +92,36 @@ are estimates, as sign-off notes.
 
 ## Targets and measured results
 
-Figures from the release run on commit 336f38b (release 1.1.1, the metal-only change on the frozen design's base layers); the change's sign-off figures equal those of the run of 185bd30.
+FIGURES_LINE
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps setup uncertainty | setup slack +42.7 ps | sign-off slack, func SS |
-| hold at SS and FF | 10 ps uncertainty | +6.9 ps (FF), +26.8 ps (SS) | sign-off slack |
-| scan shift mode | 10 ns | setup +525 ps, hold +6.6 ps | sign-off slack, shift |
-| 1944-bit rate-5/6 interval | 1,300 cycles | 866 | bench run test=workload |
-| LDPC latency at z = 81, every rate | 1,500 cycles | 1,212 (identical per rate) | bench run test=latency |
-| BCC throughput | 500 cycles per 1,000 bits | 485 | bench run test=bcc_long |
-| instances | about 50,000 (ceiling 100,000) | 97,419 after synthesis of the RTL of 1.1.1, 109,814 cells placed and routed (1,617 of them spares, 42 used) | sign-off size, placement |
-| off-list instances | 0 | 0 | `make cell-count` on the final netlist |
-| SLVT share | at most 32% | 6.6%, spares included | `make cell-count` on the final netlist |
-| static IR drop | 3% a rail | 1.74% VDD, 2.08% VSS | sign-off ir |
-| DRC | no marker beyond a stock block's | 0 | sign-off drc |
-| LVS | clean | clean | sign-off lvs |
-| outline | about 1.6:1, west to east | core 277.344 x 173.340 um (1.600:1), die 49,053 um2 | sign-off placement, goals |
-| pins | LLR west, output east, the rest north | north groups each in a stretch of their own | `make layout-check` |
-| scan | 16 chains | 1,844 and 1,845 flops, shifted through every chain | `make scan-check` |
-| line and branch coverage | 90% | 99.9% and 99.9% | sign-off coverage |
-| mutants caught | 85% and 70% | 96.7% and 95% | sign-off mutants |
-| hold buffers | | 356, none before scan inputs | `make hold-census` |
-| power on the workload | | 244.2 mW (208.5 mW of it the register files) | sign-off power |
-| timing models against the block | | within 0.7 ps at SS and FF, functional and shift | `make views-check` |
-| integration constraints against the block | | within 1.0 ps, each mode and corner | `make views-check` |
-| spare cells | about 1%, at most 2% of the cell area; every site within 25 um | 77 modules, 218.9 um2 (1.12%), farthest site 23.0 um; 42 cells used by 1.1.1, farthest site from a wholly free module 43.6 um | `make spare-check` |
-| clock insertion delay | within 2 ps of 1.1 | `clk` 229.4 / 148.2 ps, `cfg_clk` 52.2 / 32.7 ps at SS / FF | sign-off clocks |
-| top-level trial | | 0 DRC markers, 0 unrouted, timed in both modes at SS and FF, port hold +47.7 ps at SS | `make integration-trial` |
-| metal-only change | cells added, removed, resized, moved 0; base layers kept | 0, 0, 0, 0; 87 nets rerouted; masks M1 to M4 and V1 to V3 changed | sign-off frozen, goals |
-| new paths of the change | setup SS +25 ps, hold FF +5 ps | +90.1 ps, +39.9 ps, both modes | `make eco-timing` |
+| target | limit (1.0 / 1.1 GHz) | 1.0 GHz grade (1.1.1) | 1.1 GHz grade (1.2) | source |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.0 / 0.909 ns, 30 ps setup uncertainty | setup +42.7 ps | setup +22.4 ps | sign-off slack, func SS |
+| hold at SS and FF | 10 ps uncertainty | +6.9 ps (FF), +26.8 ps (SS) | +6.7 ps (FF), +30.3 ps (SS) | sign-off slack |
+| scan shift mode | 10 ns | setup +525 ps, hold +6.6 ps | setup +552 ps, hold +7.0 ps | sign-off slack, shift |
+| 1944-bit rate-5/6 interval | 1,300 cycles | 866 | 866 | bench run test=workload |
+| LDPC latency at z = 81, every rate | 1,500 cycles | 1,212 | 1,212 | bench run test=latency |
+| BCC throughput | 500 cycles per 1,000 bits | 485 | 485 | bench run test=bcc_long |
+| instances | about 50,000 (ceiling 100,000 after synthesis) | 97,419 after synthesis, 109,814 routed (1,617 spares, 42 used) | 98,240 after synthesis, 113,252 routed (1,491 spares) | sign-off size, placement |
+| off-list instances | 0 | 0 | 0 | `make cell-count` |
+| SLVT share | at most 32% | 6.6% | 9.5% | `make cell-count` |
+| static IR drop | 3% a rail | 1.74% VDD, 2.08% VSS | 1.92% VDD, 2.29% VSS | sign-off ir |
+| share of the 3% left to the SoC's grid | | 1.26% VDD, 0.92% VSS | 1.08% VDD, 0.71% VSS | 3% less the block's drop |
+| power on the workload, TT | | 244.2 mW (208.5 mW register files) | 268.0 mW (228.9 mW register files) | sign-off power |
+| DRC | no marker beyond a stock block's | 0 | 0 | sign-off drc |
+| LVS | clean | clean | clean | sign-off lvs |
+| outline | about 1.6:1, west to east | core 277.344 x 173.340 um, die 49,053 um2 | the same | sign-off placement, goals |
+| pins | LLR west, output east, the rest north; 1.2 as 1.1 | 1.1's | 1.1's, abstract and pin order equal byte for byte | `make layout-check`, `make fast-views-diff` |
+| scan | 16 chains | shifted through every chain | shifted through every chain | `make scan-check` |
+| line and branch coverage | 90% | 99.9% and 99.9% | 99.9% and 99.9% | sign-off coverage |
+| mutants caught | 85% and 70% | 96.7% and 95% | 96.7% and 95% | sign-off mutants |
+| hold buffers | | 356 | 611 (by kind: 275 data input, 290 logic, 44 macro input, 2 scan input) | `make hold-census` |
+| clock insertion delay, SS / FF | | `clk` 229.4 / 148.2 ps, `cfg_clk` 52.2 / 32.7 ps | `clk` 233.8 / 151.4 ps, `cfg_clk` 60.7 / 35.6 ps | sign-off clocks |
+| timing models and integration constraints against the block | | within 0.7 ps and 1.0 ps | within 0.6 ps and 0.1 ps | `make views-check` |
+| spare cells | about 1%, at most 2% of the cell area; every site within 25 um | 77 modules, 1.12%, 23.0 um | 71 modules, 1.03%, 23.2 um | `make spare-check` |
+| top-level trial | | 0 DRC markers, 0 unrouted, port hold +47.7 ps at SS | 0 DRC markers, 0 unrouted, setup +91.4 ps at SS, hold +6.5 ps at FF | `make integration-trial` |
+| metal-only change | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; 87 nets rerouted | not a change | sign-off frozen, goals |
+| new paths of the change | setup SS +25 ps, hold FF +5 ps | +90.1 ps, +39.9 ps | not a change | `make eco-timing` |
 
 ## Building and testing
 
