@@ -552,7 +552,8 @@ Hand-off views
 The Makefile builds every view from a clean checkout and the installed
 tools. For release 1.1.1, ``make signoff`` writes them from the changed
 layout to ``build/eco/views/``, after it has rebuilt 1.1's base and
-applied the change. ``make layout-views`` builds the flow from the RTL,
+applied the change. For release 1.2 it writes the 1.1 GHz grade's views,
+with the same file names, to ``build/fast/views/``. ``make layout-views`` builds the flow from the RTL,
 from the cell list and synthesis through floorplan, placement, clock tree,
 routing and the repair on extracted wires, and writes the views of that
 layout to ``build/layout/views/``, for the next base-layer release.
@@ -716,14 +717,23 @@ Checks
      - agreement of the hand-off views
    * - ``integration-trial``
      - one copy of the abstract routed and timed in a small top
+   * - ``fast-checks``
+     - the same checks on the 1.1 GHz grade, with its unit bench, the
+       final netlist's equivalence, its views, ``views-check``, the diff of
+       pins and pin order against release 1.1 (``fast-views-diff``) and
+       ``integration-trial`` at 0.909 ns
+   * - ``frozen-inputs``
+     - the frozen design's build inputs against release 1.1's digests,
+       after a copy with a changed hook that must fail
    * - ``signoff``
-     - every stage to the GDS, the whole sign-off, then ``checks`` on the
+     - every stage to the GDS of the frozen design, 1.1.1's change and the
+       1.1 GHz grade, the whole sign-off of each, then ``checks`` on each
        final netlist and DEF, ``cell-count``, ``hold-census``,
-       ``spare-check``, the views,
-       ``views-check`` and ``integration-trial``
+       ``spare-check``, the views, ``views-check`` and
+       ``integration-trial`` of both grades
    * - ``ci``
      - the steps of continuous integration, from the model self-test to
-       ``targets-check``
+       the grade's ``targets-check``
 
 The equivalence checks, which prove the synthesized netlist equal to the
 RTL and the placed netlist equal to the synthesized one, are run from

@@ -220,3 +220,33 @@ the stage did not produce the figure.
      - 0
      - 19,485
      - release_1_1_1_eco.rst
+   * - 1.1 GHz grade, first trial: 1.1.1's RTL synthesized at 0.909 ns, the frozen design's flow unchanged; whole sign-off (routing stopped from outside, no record row yet)
+     - c87a27e
+     - GDS, whole sign-off
+     - +12.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 19,553
+     - fast_trial.rst
+   * - 1.1 GHz grade with release 1.1's pins from its pin order view and a 10 ps setup margin after the tree; whole sign-off with --record
+     - 81970a3
+     - GDS, whole sign-off, own checks, views, integration trial
+     - +22.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 19,672
+     - release_1_2.rst
+   * - release 1.2: frozen design, 1.1.1's change and the 1.1 GHz grade, each signed off by its own configuration; release run from git archive
+     - 78a6cc3
+     - GDS, three whole sign-offs, digests, views of both grades, integration trials
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - 19,672 (1.1 GHz)
+     - release_1_2.rst

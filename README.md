@@ -5,14 +5,17 @@ access-point SoC. It decodes IEEE 802.11 LDPC codewords (n = 648, 1296 and
 1944, rates 1/2 to 5/6) by layered offset min-sum with eight fixed iterations,
 and 802.11 BCC blocks (K = 7, rates 1/2 to 5/6) by a radix-4 Viterbi decoder.
 One pool of 81 processing lanes does both. The block is one flat level in
-ASAP7 at 1.0 GHz with 23 SRAM macros, built on the yield-approved cell list.
+ASAP7 with 23 SRAM macros, built on the yield-approved cell list, in two
+speed grades: 1.0 GHz and 1.1 GHz.
 
 ![placement by unit](doc/layout_units.png)
 
 The placement above, from the release layout of 1.1, whose cells 1.1.1 keeps, is coloured by unit,
 with the register files named, the pin groups drawn beside the edges and
 each spare module framed in black; the routed layout of 1.1.1 is `doc/layout.png`, and
-`doc/eco_1_1_1.png` draws the wires of its metal-only change over the register block. The specification is
+`doc/eco_1_1_1.png` draws the wires of its metal-only change over the register block.
+The 1.1 GHz grade's routed layout and placement by unit are
+`doc/layout_fast.png` and `doc/layout_units_fast.png`. The specification is
 `doc/specification.rst`, the port and register behaviour `doc/interface.rst`,
 the review of the plan `doc/design_review.rst`, the notes for chip integration
 `doc/integration.rst` and the release note `doc/release.rst`.
@@ -30,7 +33,25 @@ ID (0x0FEC0101), outline and pins (the specification, section Speed grades):
   on 1.1's outline and pins, whose abstract and pin order are release
   1.1's byte for byte (`runs/release_1_2.rst`).
 
-RELEASE_STATUS
+The release run of 1.2, `make signoff` on `git archive 78a6cc3` in an
+empty folder with an empty build folder (`runs/release_1_2.rst`,
+RUN_MINUTES minutes), built the frozen design from its RTL to the GDS, applied
+1.1.1's change and built the 1.1 GHz grade from its own copy, and gave
+SIGNOFF PASS on all three: `fec_decoder` (the frozen design, release 1.1),
+`fec_decoder_eco` (1.1.1, with the frozen check holding 1.1's base layers,
+pins, pin order, outline, ports and clock tree and the goals holding cells
+added, removed, resized and moved at 0) and `fec_decoder_fast` (1.2 at
+0.909 ns). The project's own checks passed in the same run on all three:
+scan shift, four-state reset, targets, cell count, hold census, spare
+check and the register block's unit bench (with its capture check on a
+copy that loses a drop); for 1.1.1 also the digests of its masks, which
+are unchanged, the changed netlist's equivalence, the timing through every
+spare, the abstract and pin order against the frozen design's; for 1.2 the
+final netlist's equivalence with its synthesis and the pins and pin order
+against 1.1's; and for both grades the hand-off views, the views check
+and the integration trial at each grade's period. The figures below come
+from the run of 78a6cc3. Later commits change documents, records,
+pictures, the picture rules and the order of the CI steps only.
 
 The repository holds 1.1.1 as a change on a frozen design, and 1.2 as a
 build of its own. The frozen design is release 1.1: its RTL, benches,
@@ -92,7 +113,7 @@ are estimates, as sign-off notes.
 
 ## Targets and measured results
 
-FIGURES_LINE
+Figures from the release run on commit 78a6cc3: the 1.0 GHz grade is release 1.1.1 (the metal-only change on the frozen design), whose figures equal those of the runs of 336f38b and 185bd30, and the 1.1 GHz grade is release 1.2.
 
 | target | limit (1.0 / 1.1 GHz) | 1.0 GHz grade (1.1.1) | 1.1 GHz grade (1.2) | source |
 |---|---|---|---|---|
@@ -131,21 +152,30 @@ The test command, which continuous integration runs, is:
 
 It runs the reference model's self-test, the register block's unit bench,
 the patched copy of 1.1.1 with its top-level bench and unit bench (the
-patches must first fail on a damaged copy), the approved cell list and its
-checker, synthesis, the layout through global and detailed placement, the
-floorplan check, the spare check of the placement, sign-off's early checks
-on the placed design, the
-equivalence of the placed netlist with the RTL, and the sign-off command's
-lock, design, bench, coverage and mutant checks on the RTL. Its last line
-counts the steps that passed and failed. Other targets are listed by
-`make help`.
+patches must first fail on a damaged copy, the unit bench on a copy that
+loses a drop), the frozen design's build inputs against release 1.1's
+digests, the 1.1 GHz grade's copy with 1.1.1's bench at 0.909 ns, the
+approved cell list and its checker, the grade's synthesis, its layout
+through global and detailed placement, the floorplan check, the spare
+check of the placement, sign-off's early checks on the placed design, the
+equivalence of the placed netlist with the RTL of the copy, the scan check
+of the placed netlist, the four-state reset, and the sign-off command's
+lock, design, bench, coverage and mutant checks on the frozen RTL. The
+frozen design's own placement left CI with release 1.2, where the grade's
+flow took its place: CI passed 21 steps in 981 s on a clean clone of
+bcb88e6, run beside the release run, and the frozen-input check
+(`make frozen-inputs`, which fails on a copy with a changed clock-tree
+hook) stands in for it, while every `make signoff` rebuilds it and holds
+its DEF to 1.1's digest. Its last line counts the steps that passed and
+failed. Other targets are listed by `make help`.
 
 `make signoff` builds the frozen design from its RTL to the GDS and signs
-it off, applies the change and signs off 1.1.1, then runs the project's
-own checks on both and writes the hand-off views of the changed layout
-(GDS, LEF, Liberty of the functional and scan-shift modes at SS and FF,
-netlist, SPEF, SDC by mode and corner, and pin order) to
-`build/eco/views/`; the integration notes list them. `make
+it off, applies the change and signs off 1.1.1, builds and signs off the
+1.1 GHz grade, then runs the project's own checks on all three and writes
+the hand-off views of each grade (GDS, LEF, Liberty of the functional and
+scan-shift modes at SS and FF, netlist, SPEF, SDC by mode and corner, and
+pin order) to `build/eco/views/` (1.0 GHz) and `build/fast/views/`
+(1.1 GHz); the integration notes list them. `make
 integration-trial` routes and times one copy of the abstract in a small
 top. `make cell-count` gives the approved cell list and the off-list and
 SLVT count of the final netlist, with the spares apart, and `make
@@ -161,9 +191,12 @@ folder.
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (configured in
-`signoff/fec_decoder.toml` for the frozen design and
-`signoff/fec_decoder_eco.toml` for the change, with the specification's limits in
-`signoff/fec_decoder.limits.toml` and the open items in `signoff/pending`),
+`signoff/fec_decoder.toml` for the frozen design,
+`signoff/fec_decoder_eco.toml` for the change and
+`signoff/fec_decoder_fast.toml` for the 1.1 GHz grade, with the
+specification's limits in `signoff/fec_decoder.limits.toml` and
+`signoff/fec_decoder_fast.limits.toml` and the open items in
+`signoff/pending`),
 Python 3 with NumPy, GNU patch, Verilator, OpenROAD, OpenROAD-flow-scripts and KLayout.
 The synthesis, place-and-route, simulation and equivalence tools, their
 versions and which of them runs each step are described in `tools/README.rst`.
@@ -176,9 +209,10 @@ versions and which of them runs each step are described in `tools/README.rst`.
 | `model/` | bit-exact Python reference model, base matrices, column-order and case generators |
 | `tests/cases/` | test inputs and expected outputs made by `model/gen_cases.py` |
 | `tb/` | self-checking top-level testbench and unit benches |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout settings and scripts, the cell-list script and checks |
+| `constraints/` | SDC by mode (`func`, `shift`); the 1.1 GHz grade's in `constraints/fast/` |
+| `flow/` | layout settings and scripts, the cell-list script and checks; the 1.1 GHz grade's settings and hooks in `flow/fast/` |
 | `eco/` | release 1.1.1's change: patches of the RTL and benches, patch table, the change's scripts and digests |
+| `fast/` | release 1.2: the grade's design description script, release 1.1's pin table, the frozen-input digests and their allowances |
 | `tools/` | make includes and scripts that name the tools |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, review and integration notes |
