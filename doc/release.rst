@@ -19,7 +19,16 @@ configuration ``signoff/fec_decoder_fast.toml`` with the specification's
 limits of the grade. No RTL changed. Synthesis maps at the grade's period,
 every pin is placed from release 1.1's pin order view, and the repair
 after the tree works to a 10 ps setup margin (the specification, section
-Speed grades). The release run's record is ``runs/release_1_2.rst``.
+Speed grades). The release commit is 78a6cc3, tagged ``v1.2``.
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on
+``git archive 78a6cc3`` in an empty folder with an empty build folder, in
+185 minutes. The frozen design, 1.1.1's change and the 1.1 GHz grade each
+gave SIGNOFF PASS (28, 29 and 28 checks passed), the project's own checks
+passed on all three, and the masks of 1.1.1 matched their digests. The
+1.1 GHz grade reads setup +22.4 ps at SS and hold +6.7 ps at FF, draws
+268.0 mW on the workload and drops 2.29% on VSS. The record is
+``runs/release_1_2.rst``.
 
 Release 1.1.1, hand-off as a change on the frozen design
 ---------------------------------------------------------

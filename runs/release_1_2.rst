@@ -5,12 +5,14 @@ Release 1.2 is 1.1.1's function laid out anew at 0.909 ns on release 1.1's
 outline and pins. Its release commit is 78a6cc3. ``make signoff
 SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on ``git archive
 78a6cc3`` unpacked into an empty folder, with an empty build folder, in
-RUN_MINUTES minutes, and exited with RUN_EXIT. It built the frozen design
+185 minutes, and exited with 0. It built the frozen design
 (release 1.1) from its RTL to the GDS, applied 1.1.1's change to its routed
 database, built the 1.1 GHz grade from its own copy, signed off all three
 and ran the project's own checks on each::
 
-VERDICT_LINES
+    SIGNOFF PASS fec_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fec_decoder_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fec_decoder_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Runs that led here
 ------------------
@@ -32,7 +34,7 @@ Runs that led here
      - SIGNOFF PASS, 28 checks passed; setup +22.4 ps at SS
    * - release run
      - 78a6cc3
-     - RELEASE_RESULT
+     - SIGNOFF PASS on all three, every own check passed, exit 0
 
 The second run's layout was built in the working tree at the flow inputs
 of 78a6cc3 on 8 threads, and its own checks (``make fast-checks``) passed
@@ -147,7 +149,48 @@ cells that the repair chose at 0.909 ns shorten the short paths too.
 Own checks
 ----------
 
-OWN_CHECKS
+Every own check passed in the run. The frozen design's DEF matched 1.1's
+digest (``6_final.def: OK``), and the masks of 1.1.1 matched their digests
+(``DIGESTS PASS``: frozen DEF af8da043..., changed DEF 04f83e09..., changed
+GDS with its dates cleared), so the 1.0 GHz product's masks did not move
+and the shared files' new variables left the frozen build as it was. The
+1.1 GHz grade's DEF (76575516...) equals the one of the second run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - 1.0 GHz grade (1.1.1)
+     - 1.1 GHz grade (1.2)
+   * - scan shift, four-state, targets
+     - passed
+     - passed
+   * - cells, SLVT
+     - 0 off-list, 6.6%
+     - 0 off-list, 9.5%
+   * - spare check
+     - 77 modules, 42 spares used by the patch
+     - 71 modules, every site within 23.17 um
+   * - register block's unit bench, capture check
+     - passed on five seeds; the lossy copy failed on seeds 1 and 2
+       (``ERROR: DROPPED fits no capture cycle in the window``)
+     - passed on five seeds
+   * - equivalence of the final netlist with its synthesis
+     - proved (exit 0)
+     - proved (exit 0)
+   * - timing through the spares
+     - ``ECO TIMING PASS: 42 spare outputs at 2 corners in 2 modes``
+     - not a change
+   * - views check
+     - passed
+     - passed (models within 0.6 ps of the block)
+   * - abstract and pin order
+     - as the frozen design's
+     - as release 1.1's
+   * - integration trial
+     - 0 DRC markers, setup +126.2 ps at SS, hold +7.0 ps at FF
+     - 0 DRC markers, setup +91.4 ps at SS, hold +6.5 ps at FF
 
 Not run and weaknesses
 ----------------------

@@ -243,9 +243,9 @@ the stage did not produce the figure.
    * - release 1.2: frozen design, 1.1.1's change and the 1.1 GHz grade, each signed off by its own configuration; release run from git archive
      - 78a6cc3
      - GDS, three whole sign-offs, digests, views of both grades, integration trials
-     - RELEASE_WNS
+     - +22.4 (1.1 GHz), +42.7 (1.0 GHz)
      - 0
-     - RELEASE_HOLD
+     - +6.7 (1.1 GHz), +6.9 (1.0 GHz)
      - 0
      - 0
      - 19,672 (1.1 GHz)

@@ -35,7 +35,7 @@ ID (0x0FEC0101), outline and pins (the specification, section Speed grades):
 
 The release run of 1.2, `make signoff` on `git archive 78a6cc3` in an
 empty folder with an empty build folder (`runs/release_1_2.rst`,
-RUN_MINUTES minutes), built the frozen design from its RTL to the GDS, applied
+185 minutes), built the frozen design from its RTL to the GDS, applied
 1.1.1's change and built the 1.1 GHz grade from its own copy, and gave
 SIGNOFF PASS on all three: `fec_decoder` (the frozen design, release 1.1),
 `fec_decoder_eco` (1.1.1, with the frozen check holding 1.1's base layers,
