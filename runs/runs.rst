@@ -250,3 +250,13 @@ the stage did not produce the figure.
      - 0
      - 19,672 (1.1 GHz)
      - release_1_2.rst
+   * - 1.1 GHz grade's power split by kind and unit, and register-file port duty on the workload (saving of gated macro clocks estimated at 74.3 mW)
+     - 78a6cc3
+     - release run's power table, workload on the copy's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_1_2.rst
