@@ -6,7 +6,10 @@ it and who worked concrete cases through it. Rows O (ordinary operation),
 L (limits, errors and mode changes) and B (budgets) come from that review.
 A second review of the fixed plan added rows S1 to S6, and where one of them
 changed an earlier fix the earlier row says so. The fixes are part of the FEC
-decoder specification or the FEC decoder interface.
+decoder specification or the FEC decoder interface. Rows R1 to R6 come from
+a review of the release 1.3 plan for the 1.1 GHz grade, which clocks each
+register-file port through a clock gate of its own, and row R7 from the
+first synthesis of that plan. Their fixes apply to that grade only.
 
 Each row names what covers it: bench runs of the testbench (test=NAME), run
 records, and the checks beside sign-off. The four-state check
@@ -149,6 +152,43 @@ Serious faults
      - After a register reset the register block sends its reset values to
        the core, which applies them at the next codeword's start.
      - bench run test=resets with a nonzero ``llr_shift``
+   * - R2
+     - An ICGx1 gate driving a macro clock pin (about 25 fF) gives a rise
+       time of about 200 ps at TT and 330 ps at SS. That is beyond the
+       60 ps allowed at a clock pin and beyond the 227 ps maximum of the
+       macros' Liberty, so the macros' timing would be read off the end of
+       their tables.
+     - A clock buffer is inserted between each gate and its pin after the
+       tree, and gate and buffer are placed beside the pin.
+     - transition check at sign-off on the grade's routed layout, clock
+       report of the tree stage
+   * - R3
+     - The frozen clock-tree hooks undo the gating. Before the tree they
+       disconnect every ``rclk`` and ``wclk`` pin, and after it they hang
+       both pins of a macro on one ungated buffer, so the 46 gates drive
+       nothing and every port is clocked every cycle. Only the power of the
+       release run would show it.
+     - The grade has its own hooks. They take each gate's ``CLK`` off
+       before the tree and hang it on a branch after, and leave the path
+       from gate to pin whole.
+     - check of the grade's netlist that each ``rclk`` and ``wclk`` pin is
+       driven by a gate of its own through at most one buffer, power on
+       the workload at sign-off
+   * - R4
+     - The planned equivalence treats the wrappers, where the whole change
+       lies, as black boxes and leaves their new inputs unmatched. A
+       wrapper with the read and write enables swapped, a gate whose enable
+       is tied on, or the floating test enable of R5 would all pass.
+     - The proof outside the wrappers stays as planned, and what it leaves
+       to the wrappers is held by tests. The locked bench must fail on a
+       copy whose gate enable is one cycle late on one port, the four-state
+       check holds every gate on during core reset, the synthesized netlist
+       is proved equal to the grade's RTL with the wrappers in, and a check
+       of the netlist holds each clock pin to a gate of its own.
+     - equivalence outside the wrappers (``make fast-equivalence-wrappers``),
+       late-enable run (``make fast-late-enable``), four-state check,
+       equivalence of the synthesized netlist (``make
+       fast-equivalence-synth``), clock-pin check (``make fast-macro-clocks``)
 
 Minor faults
 ------------
@@ -220,6 +260,55 @@ Minor faults
      - The LLR polarity was not defined.
      - A positive LLR means bit 0 is more likely, stated in the port table.
      - all bench runs (the model uses the same convention)
+   * - R1
+     - A register-file gate enabled by ``read_enable`` or ``write_enable``
+       alone is off during core reset whenever its port has no access
+       pending. That breaks the rule that every gate is on while
+       ``core_reset`` is high. The macros hold no reset state, so nothing
+       is lost, but the four-state check fails it.
+     - Each gate's enable is its port's enable ORed with ``core_reset``.
+     - four-state check (``make four-state``) on the grade's copy
+   * - R5
+     - The plan's port list is wrong. ``survivor_memory`` and
+       ``llr_staging`` already have ``core_reset``, and ``bcc_engine`` has
+       no ``scan_en`` to pass on. Connected as listed,
+       ``.scan_en(scan_en)`` inside ``bcc_engine`` becomes an implicit
+       undriven net, and both survivor gates get a floating test enable.
+       The simulator takes this without a warning, the four-state check
+       passes on such a copy and R4's equivalence does not compare the pin.
+     - ``bcc_engine`` gets a ``scan_en`` input from ``fec_decoder``. No
+       lint for implicit nets is run on the grade's copy, which is listed
+       as a weakness.
+     - clock-pin check of the synthesized and routed netlists, equivalence
+       of the synthesized netlist with the grade's RTL
+   * - R6
+     - The 40 ps lead cannot be had at every macro. A gate and a buffer
+       now lie between branch and pin, about 80 ps at SS against 38 ps for
+       the frozen hooks' one buffer, so each gate needs a branch about
+       120 ps ahead of the registers that feed the port, and branches that
+       early are few and far from some macros. A trial of the grade's
+       hooks got leads of -2.7 to 42.5 ps at SS, and none at posterior
+       banks 2 and 3 (clock pins at 244.1 ps against their feeders at
+       242.6 ps). Those macros' inputs then need the hold buffers that B3
+       avoided.
+     - The hook reports each port's lead and fails below a set floor, and
+       the hold buffers before the inputs of any macro under 40 ps are
+       counted against the 611 of release 1.2.
+     - clock tree summary of the grade (lead of each port), hold census
+       (``make hold-census``) of the grade's routed netlist
+   * - R7
+     - With ``core_reset`` itself in the 46 gate enables, synthesis of the
+       grade gave 100,187 cells, over the specification's ceiling of
+       100,000. The gate enables' early required time on ``core_reset``
+       made synthesis rebuild the lane pool's ACS logic for speed (1,844
+       cells more there), where the same RTL without ``core_reset`` in the
+       enables gave 98,559.
+     - The gates take ``gate_reset``, a register in the top level loaded
+       from ``port_reset`` as ``core_reset`` is, so it equals ``core_reset``
+       in every cycle and ``core_reset`` keeps its loads of release 1.2.
+       Synthesis then gave 98,445 cells.
+     - cell count of the grade's synthesis, four-state check (each gate on
+       in every cycle in which ``core_reset`` is high)
 
 Open weaknesses
 ---------------
@@ -240,3 +329,20 @@ L10 reported that one shift delta per edge cannot serve both the first
 iteration and the later ones. The design keeps one offset register per
 column, reset to zero for each codeword, and computes the delta from it at
 each read, so the first iteration is correct.
+
+The release 1.3 review found no fault in the cases below. Gating changes no
+edge at which a macro acts, because the model reads only when ``ren_in`` is
+1 and writes only when ``wen_in`` is 1, and exactly those edges pass the
+gates. A read and a write of one address in the same cycle therefore still
+return unknown data, and only then. No user relies on read data beyond the
+cycle after its read (``read_done`` in the posterior memory, ``capture`` in
+the loader, ``in_flight`` in the branch metric unit, ``data_valid`` in the
+traceback unit, the load controls of the lane groups), and the model holds
+``rdata_out`` without an edge anyway. Every enable comes from registers
+through logic, never from a port or a clock. The deepest is the traceback
+unit's ``read_enable`` into the survivor memory, with 266 ps of setup slack
+at SS at the macro pin in the routed layout of release 1.2. The least slack
+of any ``ren_in`` or ``wen_in`` pin there is 242 ps (posterior write), which
+leaves room for the gate and buffer delay, the gate's setup and the OR with
+``core_reset``. While ``scan_en`` is 1 every gate is open, so the macros
+see every shift edge as in release 1.1.1.
