@@ -195,6 +195,12 @@ sources.VSS = [
     ["M9", 246.68, 160.0], ["M9", 246.68, 166.0], ["M9", 246.68, 172.0],
 ]
 
+# release 1.3: 20% below release 1.2's 268.0 mW on the workload at TT, by register-file
+# port clocks stopped in idle cycles
+[[goal]]
+figure = "power_mw"
+max = 214
+
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata"]

@@ -1,8 +1,10 @@
-source /opt/signoff/sdc.tcl
+# 1.1 GHz grade
+# These are the 1.0 GHz constraints with the core clock at 909 ps. The crossings and the
+# asynchronous inputs are bounded by that period. The port delays stay at their 1.0 GHz values
+# in picoseconds, because the neighbouring blocks do not speed up with this one, and the
+# register clock, the scan shift clock, the uncertainties and the derates stay as they are.
 
-# release 1.2, the 1.1 GHz grade: the frozen design's constraints with the core clock at 909 ps and
-# the crossings and asynchronous inputs bounded by that period; the port delays, the register
-# clock, the scan shift clock, the uncertainties and the derates stay as at 1.0 GHz
+source /opt/signoff/sdc.tcl
 
 set west_inputs [get_ports {llr_valid llr_data[*] llr_last llr_stream[*] llr_desc[*]}]
 set west_outputs [get_ports llr_ready]

@@ -95,13 +95,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # clock tree of approved buffers, skew bounded for the port registers; the register
-# files are hung on it afterwards, ahead of the registers that feed them
+# files' port gates are hung on it afterwards, ahead of the registers that feed the ports
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40
 export PRE_CTS_TCL = $(GRADE_SCRIPTS)/cts_pre.tcl
-export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL = $(GRADE_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MACRO_CLOCK_LEAD ?= 40
-export MACRO_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_SL
+export MACRO_GATE_CELL ?= ICGx8DC_ASAP7_75t_L
 export PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 
 # repair after the tree, both corners; the repair at global route is left out, because
