@@ -36,7 +36,7 @@ step eco-unit-registers make --no-print-directory eco-unit-registers
 # the frozen design's placement leaves CI: its build inputs are held to release 1.1's commit
 step frozen-inputs make --no-print-directory frozen-inputs
 
-# release 1.2, the 1.1 GHz grade, from its own copy: bench at its period, then its flow
+# the 1.1 GHz grade (release 1.3), from its own copy: bench at its period, then its flow
 # through global placement
 step fast-copy make --no-print-directory fast-copy
 make --no-print-directory fast-bench > build/ci/fast-bench.log 2>&1 &
@@ -48,6 +48,7 @@ step fast-place make --no-print-directory fast-place
 step fast-cells-place make --no-print-directory fast-cells-place
 step fast-floorplan-check make --no-print-directory fast-floorplan-check
 step fast-spare-check make --no-print-directory fast-spare-check-placed
+step fast-macro-clocks make --no-print-directory fast-macro-clocks-placed
 # sign-off's early checks take longest, so they run beside the equivalence and the scan check,
 # straight on the placed DEF, since two makes side by side race on the layout's stamps
 signoff run signoff/fec_decoder_fast.toml --early build/fast/results/asap7/fec_decoder/base/3_place.def \
@@ -57,6 +58,8 @@ early_started=$SECONDS
 step fast-equivalence-place make --no-print-directory fast-equivalence-place
 step fast-scan-check make --no-print-directory fast-scan-check-placed
 step four-state make --no-print-directory four-state
+step fast-four-state make --no-print-directory fast-four-state
+step fast-late-enable make --no-print-directory fast-late-enable
 if wait $early_job; then
     echo "PASS fast-early-place ($((SECONDS - early_started)) s)"
     passed=$((passed + 1))

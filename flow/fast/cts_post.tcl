@@ -207,7 +207,7 @@ foreach entry $::spare_clock_pins {
 utl::info FLW 957 "$hung_spares spare flops hung on the nearest leaf of their clock"
 estimate_parasitics -placement
 
-source $::env(LAYOUT_SCRIPTS)/scan_reorder.tcl
+source $::env(GRADE_SCRIPTS)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # nothing later may size or move the spares
