@@ -62,7 +62,7 @@ $(CURDIR)/$(FAST_SYNTH): $(FAST_SYNTH) ;
 # the grade's own placement hooks and the pin table of release 1.1
 ifeq ($(abspath $(LAYOUT_DIR)),$(FAST_DIR))
 $(LAYOUT_RESULTS)/3_place.odb: $(CURDIR)/flow/fast/pins.tcl $(CURDIR)/fast/pins_1_1.csv
-$(LAYOUT_RESULTS)/4_cts.odb: $(CURDIR)/flow/fast/cts_pre.tcl
+$(LAYOUT_RESULTS)/4_cts.odb: $(CURDIR)/flow/fast/cts_pre.tcl $(CURDIR)/flow/fast/cts_post.tcl $(CURDIR)/flow/fast/scan_reorder.tcl
 endif
 
 # the pin table, from the frozen design's pin order view; it must equal the committed one
@@ -201,7 +201,97 @@ fast-checks: fast-final
 		SYNTH_RTL="$$(ls $(FAST_COPY)/rtl/*.v | sort | tr '\n' ' ')" || status=1; \
 	$(FAST_MAKE) cell-count hold-census spare-check || status=1; \
 	$(MAKE) --no-print-directory fast-unit-registers fast-equivalence-final || status=1; \
+	$(MAKE) --no-print-directory fast-macro-clocks fast-late-enable fast-equivalence-wrappers || status=1; \
 	$(FAST_MAKE) layout-views views-check || status=1; \
 	$(MAKE) --no-print-directory fast-views-diff || status=1; \
 	$(FAST_MAKE) integration-trial TRIAL_DIR=build/fast/trial || status=1; \
 	exit $$status
+
+# duty of every register-file port on the workload, from the copy's RTL, against a power run
+FAST_POWER_RUN ?= $(FAST_SIGNOFF_OUT)/fec_decoder_fast
+FAST_DUTY_DIR := build/fast/port_duty
+FAST_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: fast-port-duty
+fast-port-duty: $(FAST_DESIGN) $(CHECK_CELL_MODELS)
+	mkdir -p $(FAST_DUTY_DIR)
+	$(CHECK_SIM) -v $(CHECK_CELL_MODELS) $(FAST_COPY)/rtl/*.v $(FAST_COPY)/rtl/macro_models/*.v \
+		$(FAST_COPY)/tb/fec_decoder_tb.v fast/port_probe.v --seed 1 +test=workload \
+		+period_ns=$(FAST_PERIOD_NS) +port_dump=$(FAST_DUTY_DIR)/enables.vcd > $(FAST_DUTY_DIR)/sim.log 2>&1 \
+		|| { tail -20 $(FAST_DUTY_DIR)/sim.log; exit 1; }
+	grep -q '^BENCH PASS' $(FAST_DUTY_DIR)/sim.log
+	python3 fast/port_duty.py $(FAST_DUTY_DIR)/enables.vcd --report $(FAST_POWER_RUN)/report.json \
+		--liberty $(FAST_MACRO_LIBS) --log $(FAST_DUTY_DIR)/sim.log --out $(FAST_DUTY_DIR)/duty.json \
+		> $(FAST_DUTY_DIR)/duty.txt; status=$$?; cat $(FAST_DUTY_DIR)/duty.txt; exit $$status
+
+# the top-level bench must fail with bank 0's posterior read gate enabled a cycle late, and pass on the copy
+FAST_LATE_DIR := build/fast/late_enable
+FAST_LATE_TESTS := workload ldpc_rates
+FAST_LATE_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top fec_decoder_tb --seed 1 \
+	$(1)/*.v $(1)/macro_models/*.v $(FAST_COPY)/tb/models/ICGx1_ASAP7_75t_R.v $(FAST_COPY)/tb/fec_decoder_tb.v \
+	+period_ns=$(FAST_PERIOD_NS)
+
+.PHONY: fast-late-enable
+
+fast-late-enable: $(FAST_DESIGN)
+	rm -rf $(FAST_LATE_DIR)
+	mkdir -p $(FAST_LATE_DIR)
+	python3 fast/late_enable.py --rtl $(FAST_COPY)/rtl --out $(FAST_LATE_DIR)/rtl
+	diff -r $(FAST_COPY)/rtl $(FAST_LATE_DIR)/rtl | grep '^>'
+	@failed=0; \
+	for test in $(FAST_LATE_TESTS); do \
+		log=$(FAST_LATE_DIR)/late_$$test.log; \
+		$(call FAST_LATE_SIM,$(FAST_LATE_DIR)/rtl) +test=$$test > $$log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^BENCH FAIL test $$test:" $$log && ! grep -q '^BENCH PASS' $$log; then \
+			echo "late copy, $$test: failed, exit $$status"; grep -m 3 -E '^(BENCH|ERROR)' $$log | sed 's/^/    /'; \
+		else \
+			echo "late copy, $$test: not failed, exit $$status, log $$log"; failed=1; \
+		fi; \
+		log=$(FAST_LATE_DIR)/good_$$test.log; \
+		$(call FAST_LATE_SIM,$(FAST_COPY)/rtl) +test=$$test > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			echo "grade's copy, $$test: BENCH PASS, $$(grep 'FIGURE cycles' $$log)"; \
+		else \
+			grep -m 3 -E '^(BENCH|ERROR)' $$log | sed 's/^/    /'; \
+			echo "grade's copy, $$test: not passed, exit $$status, log $$log"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# every register-file clock pin on a gate of its own, first on a copy with one pin moved to clk
+.PHONY: fast-macro-clocks fast-macro-clocks-placed
+
+FAST_MACRO_CLOCKS_DIR := build/fast/checks/macro_clocks
+fast_macro_clocks = mkdir -p $(FAST_MACRO_CLOCKS_DIR); \
+	sed '0,/\.rclk(/s/\.rclk([^)]*)/.rclk(clk)/' $(1) > $(FAST_MACRO_CLOCKS_DIR)/damaged.v; \
+	if python3 fast/check_macro_clocks.py $(FAST_MACRO_CLOCKS_DIR)/damaged.v > $(FAST_MACRO_CLOCKS_DIR)/damaged.log 2>&1; then \
+		echo "fast-macro-clocks: a copy with one rclk pin on clk passed"; exit 1; fi; \
+	tail -n 1 $(FAST_MACRO_CLOCKS_DIR)/damaged.log; rm $(FAST_MACRO_CLOCKS_DIR)/damaged.v; \
+	python3 fast/check_macro_clocks.py $(1) --report $(FAST_MACRO_CLOCKS_DIR)/$(2).tsv
+
+fast-macro-clocks: fast-final
+	$(call fast_macro_clocks,$(FAST_DIR)/final.v,final)
+
+fast-macro-clocks-placed: fast-place
+	$(call fast_macro_clocks,$(FAST_RESULTS)/3_place.v,placed)
+
+# four-state reset simulation of the grade's copy, every clock gate held on in core reset
+.PHONY: fast-four-state
+
+fast-four-state: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory four-state CHECKS_DIR=build/fast/checks \
+		SYNTH_RTL="$$(ls $(FAST_COPY)/rtl/*.v | sort | tr '\n' ' ')"
+
+# the grade's rtl outside the register-file wrappers against release 1.1.1's, then a damaged copy that must differ
+FAST_WRAPPERS_DIR := build/fast/equiv_wrappers
+FAST_WRAPPERS_EQ = python3 fast/wrapper_equivalence.py --old-patch eco/rtl.patch \
+	$(addprefix --new-patch ,$(FAST_OWN_PATCHES))
+
+.PHONY: fast-equivalence-wrappers
+fast-equivalence-wrappers:
+	$(FAST_WRAPPERS_EQ) --build $(FAST_WRAPPERS_DIR)/damaged --damage > $(FAST_WRAPPERS_DIR).damaged.log 2>&1 & damaged=$$!; \
+	$(FAST_WRAPPERS_EQ) --build $(FAST_WRAPPERS_DIR)/proof; proof=$$?; \
+	wait $$damaged; status=$$?; tail -n 3 $(FAST_WRAPPERS_DIR).damaged.log; \
+	if [ $$status -ne 1 ]; then echo "fast-equivalence-wrappers: the damaged copy gave exit $$status, not a difference"; exit 1; fi; \
+	exit $$proof
