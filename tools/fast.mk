@@ -295,3 +295,13 @@ fast-equivalence-wrappers:
 	wait $$damaged; status=$$?; tail -n 3 $(FAST_WRAPPERS_DIR).damaged.log; \
 	if [ $$status -ne 1 ]; then echo "fast-equivalence-wrappers: the damaged copy gave exit $$status, not a difference"; exit 1; fi; \
 	exit $$proof
+
+# slew and lead at every register-file clock pin of the routed grade, at SS and FF
+.PHONY: fast-gate-report layout-gate-report
+
+fast-gate-report:
+	$(FAST_MAKE) -o $(FAST_DIR)/results/asap7/$(LAYOUT_DESIGN)/base/1_2_yosys.v layout-gate-report
+
+layout-gate-report:
+	$(LAYOUT_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/fast/gate_report.tcl RUN_LOG_NAME_STEM=gate_report \
+		GATE_REPORT=$(LAYOUT_REPORTS)/gate_report.tsv
