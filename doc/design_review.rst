@@ -158,8 +158,13 @@ Serious faults
        60 ps allowed at a clock pin and beyond the 227 ps maximum of the
        macros' Liberty, so the macros' timing would be read off the end of
        their tables.
-     - A clock buffer is inserted between each gate and its pin after the
-       tree, and gate and buffer are placed beside the pin.
+     - After the tree each gate is sized up to ICGx8DC (LVT, on the
+       approved list), which drives the pin alone with a rise of about
+       40 ps at SS, and is placed beside the pin. A buffer after an ICGx1
+       was tried first and dropped, because the gate and buffer took about
+       80 ps, no branch near some macros was early enough to keep the
+       lead, and the far branches gave the gates' clock pins 137 ps of
+       slew.
      - transition check at sign-off on the grade's routed layout, clock
        report of the tree stage
    * - R3
@@ -291,11 +296,14 @@ Minor faults
        banks 2 and 3 (clock pins at 244.1 ps against their feeders at
        242.6 ps). Those macros' inputs then need the hold buffers that B3
        avoided.
-     - The hook reports each port's lead and fails below a set floor, and
-       the hold buffers before the inputs of any macro under 40 ps are
-       counted against the 611 of release 1.2.
-     - clock tree summary of the grade (lead of each port), hold census
-       (``make hold-census``) of the grade's routed netlist
+     - Each gate is sized up to ICGx8DC (row R2), so that gate and pin
+       take about 30 ps and the branches within 80 um give the lead, as
+       the frozen hook's buffer does. No floor fails the hook. The lead of
+       every pin is reported, and the hold buffers before macro inputs
+       are counted against release 1.2's 44.
+     - tree stage summary and ``make fast-gate-report`` (lead of each pin
+       at SS and FF), hold census of the routed netlist (``make
+       hold-census``)
    * - R7
      - With ``core_reset`` itself in the 46 gate enables, synthesis of the
        grade gave 100,187 cells, over the specification's ceiling of

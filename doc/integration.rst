@@ -438,15 +438,17 @@ Spare cells).
 Speed grades
 ------------
 
-Release 1.2 is a 1.1 GHz grade of release 1.1.1, laid out anew on the same
-outline and pins. The SoC places one grade or the other in the same slot,
-and both read ID 0x0FEC0101 (the specification, section Speed grades). The
-1.0 GHz grade's views come from the changed layout of 1.1.1
+The 1.1 GHz grade is release 1.1.1's function laid out anew on the same
+outline and pins, first in release 1.2 and, with every register-file port
+clocked through a gate of its own, in release 1.3, whose masks replace
+1.2's. The SoC places one grade or the other in the same slot, and both
+read ID 0x0FEC0101 (the specification, section Speed grades). The 1.0 GHz
+grade's views come from the changed layout of 1.1.1
 (``build/eco/views/``), the 1.1 GHz grade's from its own layout
 (``build/fast/views/``), with the same file names.
 
 The abstract of the 1.1 GHz grade is the same file as release 1.1's,
-byte for byte, and so is the pin order::
+byte for byte, and so is the pin order. Release 1.3 did not change either::
 
     $ cmp build/layout/views/fec_decoder.lef build/fast/views/fec_decoder.lef
     $ diff build/layout/views/fec_decoder_pins.csv build/fast/views/fec_decoder_pins.csv
@@ -460,43 +462,63 @@ every release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 28 24 24 24
 
    * - view
      - 1.0 GHz grade (1.1.1)
      - 1.1 GHz grade (1.2)
+     - 1.1 GHz grade (1.3)
    * - LEF, pin order
+     - 1.1's
      - 1.1's
      - 1.1's
    * - GDS, netlist, SPEF
      - 1.1's base layers with 1.1.1's metal
      - a layout of its own
+     - a layout of its own
    * - integration SDC
      - ``clk`` at 1,000 ps, crossings and resets bounded at 1,000 ps
      - ``clk`` at 909 ps, crossings and resets bounded at 909 ps
+     - as 1.2
    * - port budgets in the SDC
      - counted from this grade's arrival at the port registers
      - the same budgets in picoseconds, counted from this grade's arrival
+     - as 1.2
    * - Liberty, minimum period of ``clk`` at SS
      - 964.4 ps
      - 896.4 ps
+     - 890.1 ps
    * - ``clk`` insertion, SS (FF)
      - 229.8 ps (148.0 ps)
      - 232.4 ps (149.7 ps)
+     - 232.9 ps (149.4 ps)
    * - ``cfg_clk`` insertion, SS (FF)
      - 52.0 ps (32.6 ps)
      - 60.6 ps (35.5 ps)
+     - 55.7 ps (34.1 ps)
 
-The Liberty models have the same pins and arcs in both grades, but the
-values differ, because the port registers, their buffers and the scan
-chains' order are the grades' own. At SS the clock-to-output delay of
-``out_valid`` is 463.6 ps in the 1.0 GHz grade and 409.3 ps in the 1.1 GHz
-grade, ``llr_ready`` 482.2 ps and 434.7 ps, and the setup of
-``llr_valid`` 114.2 ps and 103.6 ps. A SoC that moves from one grade to
-the other must take all of that grade's views together, never the LEF of
-one with the Liberty of the other, even though the abstracts are equal.
-The integration trial routes and times each grade's views in the small
-top at its own period.
+The Liberty models have the same pins and arcs in every grade and release,
+but the values differ, because the port registers, their buffers and the
+scan chains' order are each layout's own. At SS the clock-to-output delay
+of ``out_valid`` is 463.6 ps in the 1.0 GHz grade and 409.3 ps in the
+1.1 GHz grade of release 1.2, ``llr_ready`` 482.2 ps and 434.7 ps, and the
+setup of ``llr_valid`` 114.2 ps and 103.6 ps. A SoC that moves from one
+grade or release to another must take all of its views together, never
+the LEF of one with the Liberty of the other, even though the abstracts
+are equal. The integration trial routes and times each grade's views in
+the small top at its own period.
+
+Between releases 1.2 and 1.3 of the 1.1 GHz grade, ``fast/compare_liberty.py``
+reduced every arc to the largest value of its tables and compared the
+views written from the two layouts (release 1.2's release run and the
+layout of release 1.3 in ``build/fast/views/``). Both have 277 signal pins
+and the same 377 arcs. Apart from the scan ports, whose arcs follow the
+chains' new order, the arcs that moved most at SS are the setup of
+``out_ready`` (50.5 ps, now 112.2 ps), the clock-to-output of the
+``reg_rdata`` bits (up to 467.4 ps, now 527.6 ps) and of ``llr_ready``
+(694.5 ps, now 752.2 ps), all at the largest load and slew of their
+tables. The register files' clock gates change no pin and no arc of the
+views.
 
 Power
 -----
@@ -515,36 +537,48 @@ the 0.7 V supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - figure
      - 1.0 GHz grade (1.1.1)
      - 1.1 GHz grade (1.2)
+     - 1.1 GHz grade (1.3)
    * - power on the workload, TT
      - 244.2 mW
      - 268.0 mW
+     - 193.8 mW
    * - of it the register files
      - 208.5 mW
      - 228.9 mW
+     - 155.2 mW
    * - static drop in the block, VDD
      - 1.74%
      - 1.92%
+     - 1.57%
    * - static drop in the block, VSS
      - 2.08%
      - 2.29%
+     - 1.06%
    * - left to the SoC's grid, VDD
      - 1.26%
      - 1.08%
+     - 1.43%
    * - left to the SoC's grid, VSS
      - 0.92%
      - 0.71%
+     - 1.94%
 
 The register files' power is their Liberty power plus the specification's
 figure for each macro, which sign-off adds on top: 3 mW for each of the 11
 64x64 macros and 4 mW for each of the 12 128x64 macros at 1.0 GHz (81 mW),
 and 3.3 mW and 4.4 mW at 1.1 GHz (89.1 mW). The standard cells draw the
 rest. The 1.0 GHz figures come from the release run of 336f38b, the 1.1 GHz
-figures from the release run of 1.2 (``runs/release_1_2.rst``).
+figures from the release runs of 1.2 (``runs/release_1_2.rst``) and 1.3
+(``runs/release_1_3.rst``). In release 1.3 each register-file port is
+clocked only in the cycles in which it reads or writes, which saved 73.7 mW
+of the macros' clock-pin power on the workload (the specification, section
+Register-file clocks of the 1.1 GHz grade). Power in BCC mode is not
+measured by sign-off, whose workload is LDPC only.
 
 Hand-off views
 --------------

@@ -1,6 +1,112 @@
 Release notes
 =============
 
+Release 1.3, the 1.1 GHz grade with gated register-file clocks
+---------------------------------------------------------------
+
+Release 1.3 is the 1.1 GHz grade of release 1.2 with every register-file
+port clocked through a clock gate of its own, to save the power of the
+macros' clock edges in the cycles in which a port neither reads nor
+writes. Function, registers, ID (0x0FEC0101), outline, pins and period
+(0.909 ns) are those of release 1.2, and its masks replace 1.2's. The
+1.0 GHz grade, release 1.1.1, does not change.
+
+Three things changed, all in the grade's own files.
+
+- The patch ``fast/register_file_clocks.patch``, which make applies to the
+  grade's copy after 1.1.1's patches, gives each of the 46 ports of the 23
+  register files a ``clock_gate`` in its wrapper. A gate is enabled by its
+  port's read or write enable or by ``gate_reset``, a register copy of
+  ``core_reset`` in the top level, and its test enable is ``scan_en``.
+- The grade's clock-tree hooks (``flow/fast/cts_pre.tcl`` and
+  ``flow/fast/cts_post.tcl``) take the gates off ``clk`` before the tree
+  is built, size each gate up to ``ICGx8DC_ASAP7_75t_L`` and place it
+  beside its macro's clock pin, and hang the gate on the branch that
+  brings the pin nearest to 40 ps ahead of the registers that feed the
+  port.
+- A check of the grade's netlist (``fast/check_macro_clocks.py``) holds
+  every ``rclk`` and ``wclk`` pin to a gate of its own, through at most one
+  buffer, and fails on any of the 46 pins that is not.
+
+The specification gives the rule and the expected saving (section
+Register-file clocks of the 1.1 GHz grade), which is 74.3 mW of release
+1.2's 268.0 mW, estimated from the duty of each port on the workload. The
+grade's sign-off configuration sets a goal of at most 214 mW on the
+workload at TT. The release commit is 150c202.
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on
+``git archive 150c202`` in an empty folder with an empty build folder, in
+191 minutes, and exited with 2. It gave SIGNOFF PASS for the frozen
+design, 1.1.1's change and the grade (with its power goal), and DIGESTS
+PASS, so 1.1.1's masks did not move. Every own check passed but one, the
+views check of the grade, which failed on one item: the shift-mode hold
+model of ``scan_out[9]`` at SS gives 1.0 ps less slack than the block's
+own timing, where the check allows 1 ps. That failure set the exit
+status. The record is ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup at SS, hold at FF
+     - +22.4 ps, +6.7 ps
+     - +28.3 ps, +6.5 ps
+   * - shift hold at FF
+     - +7.0 ps
+     - +5.7 ps
+   * - cells after synthesis, routed
+     - 98,240, 113,252
+     - 98,422, 111,816
+   * - SLVT share, off-list cells
+     - 9.5%, 0
+     - 9.2%, 0
+   * - hold buffers, of them before macro inputs
+     - 611, 44
+     - 849, 54
+   * - power on the workload at TT (register files)
+     - 268.0 mW (228.9 mW)
+     - 193.8 mW (155.2 mW)
+   * - static drop, VDD and VSS
+     - 1.92%, 2.29%
+     - 1.57%, 1.06%
+   * - register-file clock pins on a gate of their own
+     - none
+     - all 46, each on its own ICGx8DC
+   * - abstract and pin order against release 1.1's
+     - equal
+     - equal
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+Sign-off's workload is LDPC only, so the grade's power in BCC mode is not
+measured.
+
+Open in release 1.3, and weaknesses found:
+
+- The views check of the grade fails on ``scan_out[9]`` (shift mode, SS,
+  hold model 1.0 ps below the block), so ``make signoff`` exits with 2.
+  Not yet traced.
+- The routed grade has 849 hold buffers against 611 in release 1.2, 54 of
+  them before register-file inputs (44), because the lead of some macro
+  clock pins falls short of 40 ps (7.7 ps at least at SS, 1.8 ps at FF).
+- The wrappers themselves are not proved against 1.1.1's. The proof
+  outside them treats them as black boxes, and the late-enable bench run,
+  the four-state check, the clock-pin check and the equivalence of the
+  netlist with the grade's RTL stand for them.
+- The proof outside the wrappers cuts every register, so it proves more
+  than reachable equality and could fail after an unrelated change.
+- The unit benches of the BCC engine and the staging memory leave the new
+  ``gate_reset`` and ``scan_en`` inputs open and are not run on the
+  grade's copy. No lint for implicit nets runs on it.
+- Commits after 150c202 add the pin report (``flow/fast/gate_report.tcl``,
+  its rule and its entry among the frozen inputs), the Liberty comparison
+  script, documents and records. No build step of ``make signoff`` runs
+  them.
+
 Release 1.2, the 1.1 GHz grade
 ------------------------------
 
@@ -29,6 +135,27 @@ passed on all three, and the masks of 1.1.1 matched their digests. The
 1.1 GHz grade reads setup +22.4 ps at SS and hold +6.7 ps at FF, draws
 268.0 mW on the workload and drops 2.29% on VSS. The record is
 ``runs/release_1_2.rst``.
+
+The grade's DEF and GDS written by the release run of 78a6cc3
+(``build/fast/final.def`` and ``build/fast/final.gds``, the GDS equal to the
+hand-off view ``fec_decoder.gds``) have the sha256 digests below, so that a
+rebuild at 78a6cc3 (tag ``v1.2``) can be compared with them. The GDS holds
+the date of its writing in its library and structure records, so a rebuild
+is compared by the digest with those dates cleared, as the digest check of
+1.1.1's masks clears them (``eco/digests.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - sha256
+   * - DEF
+     - ``76575516903fdeb98d041a0e71936d28933ce1c2977822e26af736dd2d0a4574``
+   * - GDS
+     - ``4a86caecc314e29df5ff69cc55d3dd97c56dc0b2d46270223e4c5bc409870251``
+   * - GDS, dates cleared
+     - ``d10a865bcf8907eec1db2fda241795ba442aa03dc2dc790d17d3bd6473849784``
 
 Release 1.1.1, hand-off as a change on the frozen design
 ---------------------------------------------------------

@@ -812,7 +812,9 @@ layer result and written signs) sit behind the gates of their control.
 
 Each gate's enable is ORed with ``core_reset``, so a synchronous reset
 reaches the flops behind a closed gate. The test enable of each gate is
-``scan_en``.
+``scan_en``. The register files of the 1.1 GHz grade have gates of their
+own from release 1.3, which take a register copy of ``core_reset``
+(section Register-file clocks of the 1.1 GHz grade).
 
 Resets
 ------
@@ -1131,13 +1133,14 @@ the grade is fixed by the views that the SoC takes, never by a register.
      - 1.1 GHz grade
    * - release
      - 1.1.1
-     - 1.2
+     - 1.3, which replaces 1.2
    * - core period at SS
      - 1.0 ns
      - 0.909 ns
    * - RTL
      - 1.1's, with the patches of ``eco/`` on a copy
-     - the same patches on a copy of its own
+     - the same patches and the register-file clock gates on a copy of
+       its own
    * - layout
      - 1.1's base layers with the metal change of 1.1.1
      - laid out anew from the synthesis of that RTL at 0.909 ns
@@ -1186,7 +1189,8 @@ Layout of the 1.1 GHz grade
 
 The floorplan, macros, power grid, spare modules and their plan, scan
 stitching, clock-tree settings and the repair after routing are the
-frozen design's. Three things differ, each for a reason of its own.
+frozen design's. In release 1.2 three things differ, each for a reason
+of its own, and release 1.3 adds a fourth.
 
 - Synthesis maps the RTL at 0.909 ns, which costs 821 cells (98,240
   standard cells against 97,419 for 1.1.1).
@@ -1199,6 +1203,9 @@ frozen design's. Three things differ, each for a reason of its own.
   the repair is the ACS loop's only lever. It moves the loop's cells to
   LVT and SLVT and up in size, and the SLVT share rises from 6.6% to 9.5%
   of the routed cells.
+- From release 1.3 the clock-tree hooks are the grade's own, because they
+  hang the register files' port gates on the tree (section Register-file
+  clocks of the 1.1 GHz grade).
 
 The worst path at sign-off (setup +22.4 ps at SS in the release run of
 1.2) still runs between ACS nodes, from a node behind the clock gate of
@@ -1206,6 +1213,163 @@ one trellis quarter into a node behind another's, where the capture clock
 arrives earlier than the launch clock. Balancing the quarters' gated trees
 is the next lever for the paths between nodes, and SLVT for the loop
 itself, with most of the allowance left.
+
+Register-file clocks of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the 1.1 GHz grade clocks each port of each register file
+through a clock gate of its own, because the macros' clock pins draw
+power on every edge whether the port acts or not. In release 1.2 the 46
+``rclk`` and ``wclk`` pins took 136.0 mW of the grade's 268.0 mW on the
+workload at TT (run record Power of the 1.1 GHz grade, release 1.2). The
+1.0 GHz grade keeps its ungated macro clocks.
+
+Each wrapper (``ram_1r1w_128x64``, ``ram_1r1w_64x64``) holds two
+``clock_gate`` instances on the kit's ICGx1 cell, one for each port, so
+the 23 register files (2 staging, 8 check and 2 survivor of 128x64, 11
+posterior of 64x64) have 46 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - gate pin
+     - connection
+   * - clock
+     - ``clk``
+   * - enable
+     - the port's ``read_enable`` (read gate) or ``write_enable`` (write
+       gate), ORed with ``gate_reset``
+   * - test enable
+     - ``scan_en``
+   * - gated clock
+     - the macro's ``rclk`` or ``wclk``, through one clock buffer in the
+       layout
+
+A macro reads only when ``ren_in`` is 1 and writes only when ``wen_in``
+is 1, so the gates remove only edges at which it does nothing, and the
+rule of section Memory layouts on a read and a write of one address in a
+cycle still holds. While ``scan_en`` is 1 every gate is open, and the
+macros see every shift edge as in the 1.0 GHz grade. Every gate is open
+throughout core reset, as section Clock gating requires.
+
+The reset term is ``gate_reset``, a register of the top level that loads
+the port reset of the core's ``reset_sync`` on ``clk``. It is a second
+copy of that synchronizer's logic stage, with the same input and clock,
+so it equals ``core_reset`` in every cycle. The copy is used because
+the 46 gates' loads on ``core_reset`` itself made synthesis rebuild the
+lane pool for speed. The grade's copy then gave 100,187 cells after
+synthesis, above the ceiling of 100,000, and 98,445 with ``gate_reset``
+(syntheses of the grade's copy before commit ead95eb, ``runs/fast_gating.rst``).
+
+Clocked cycles and expected saving
+''''''''''''''''''''''''''''''''''
+
+The enables were measured on the RTL of release 1.2 while the testbench
+ran the sign-off workload at 0.909 ns. A port is clocked at an edge when
+its enable was 1 before that edge. The table gives the share of the 7,185
+edges in the bench's workload window (126 to 6,664 ns) and the saving
+expected over the whole run. Every port of a memory has the same counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - memory
+     - ports
+     - read clocked
+     - write clocked
+     - saving
+   * - posterior, 11 x 64x64
+     - 22
+     - 72.6%
+     - 86.4%
+     - 15.5 mW
+   * - check, 8 x 128x64
+     - 16
+     - 22.2%
+     - 24.9%
+     - 36.6 mW
+   * - staging, 2 x 128x64
+     - 4
+     - 13.6%
+     - 13.6%
+     - 10.3 mW
+   * - survivor, 2 x 128x64
+     - 4
+     - 0%
+     - 0%
+     - 11.8 mW
+   * - all
+     - 46
+     -
+     -
+     - 74.3 mW
+
+The macros' Liberty gives ``rclk`` and ``wclk`` 1.345 pJ on every rising
+and every falling edge, for both sizes. A port whose gate stays closed for
+a cycle saves both edges, 2.69 pJ. Sign-off averages power over the whole
+bench run (7,501 cycles in 6,825.7 ns), in which the duties are up to
+4 points below the window's, and the saved edges of the 46 ports over that
+time come to 74.3 mW. Release 1.2's 268.0 mW would then fall to about
+193.8 mW. This is an estimate from the measured duty, not a measurement.
+It leaves out the power of the gates themselves, and the 26
+cycles of core reset in the run, in which the gates are open, take about
+0.5 mW from it. The figure per macro that sign-off adds whatever the
+activity (89.1 mW in all at 1.1 GHz) does not change.
+
+Sign-off's workload is LDPC only, so the survivor memories are idle in it
+and power in BCC mode is not measured by sign-off.
+
+Gates in the layout
+'''''''''''''''''''
+
+The grade's clock-tree hooks take every gate's clock input off ``clk``
+before the tree is built and hang the gates on the finished tree. Each
+gate stands beside its macro's clock pin, just outside the macro's halo,
+and is sized up to ``ICGx8DC_ASAP7_75t_L`` (on the approved list), which
+drives the pin's 25 fF alone with a rise of about 40 ps at SS. The
+``ICGx1`` of the RTL would give about 330 ps, beyond the 60 ps allowed at
+a clock pin and the 227 ps that the macros' Liberty covers. A clock buffer
+after an ``ICGx1`` was tried first. Gate and buffer took about 80 ps, so
+the gates needed branches that no macro had near it, and the far branches
+gave the gates' clock pins 137 ps of slew.
+
+Each gate is first fed from the nearest branch of the tree, then from the
+branch that puts the macro's clock pin ``MACRO_CLOCK_LEAD`` (40 ps) ahead
+of the mean arrival, at SS, of the registers that drive the port's
+inputs. The gate's delay counts in the pin's arrival. The branches tried
+are the four, among the upright tree nets within 80 um of the gate, whose
+arrival comes nearest that target. The lead covers the macros' 50 ps hold
+time without delay cells on their inputs (section Clocks). Where no branch
+within reach gives it, the repair puts hold buffers before that macro's
+inputs. The tree stage reports each pin's arrival against its feeders'
+mean, and a check of the grade's netlist holds every ``rclk`` and ``wclk``
+pin to a gate of its own, through at most one buffer that drives nothing
+else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - power on the workload at TT
+     - 268.0 mW
+     - 193.8 mW
+   * - of it the register files
+     - 228.9 mW
+     - 155.2 mW
+   * - lead of the macro clock pins over their feeders at SS
+     - not recorded
+     - 7.7 to 70.5 ps
+   * - slew at the macro clock pins at SS
+     - not recorded
+     - 32.9 to 37.9 ps
+   * - hold buffers, of them before macro inputs
+     - 611, 44
+     - 849, 54
 
 Planned size
 ------------

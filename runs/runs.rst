@@ -260,3 +260,73 @@ the stage did not produce the figure.
      - -
      - -
      - power_1_2.rst
+   * - 1.1 GHz grade, gated register-file clocks with core_reset in the gate enables: synthesis (and three variants of the copy to find the cause)
+     - ead95eb (working tree before it)
+     - synthesis
+     - -5 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 22,028 (100,187 cells, over the ceiling)
+     - fast_gating.rst
+   * - gate enables with gate_reset, a register copy of core_reset
+     - ead95eb
+     - synthesis, bench
+     - -2 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 21,892 (98,445 cells)
+     - fast_gating.rst
+   * - first layout: ICGx1 and a clock buffer beside each pin, branches within 80 um (core_reset netlist)
+     - working tree before 32ddfb8
+     - tree
+     - +5.2 (least lead -2.7 ps)
+     - 0
+     - +5.1
+     - -
+     - -
+     - -
+     - fast_gating.rst
+   * - second layout: buffer, branches within 160 um (gate_reset netlist); stopped after the tree
+     - working tree before 32ddfb8
+     - tree
+     - -49.9 (functional classes)
+     - -
+     - +5.3
+     - -
+     - -
+     - -
+     - fast_gating.rst
+   * - third layout: each gate sized up to ICGx8DC beside its pin, branches within 80 um; whole sign-off stopped once crossings had failed (lockup latch after a synchronizer's first stage) and power had read 193.9 mW
+     - 32ddfb8
+     - GDS, sign-off to power, IR and gatesim
+     - +10.1 (flow)
+     - 0
+     - +7.0 (flow)
+     - 0
+     - 0
+     - -
+     - fast_gating.rst
+   * - third layout with the grade's own chain order after the tree; sign-off's crossings, structure and design checks, views, gate report
+     - 59b3b7b
+     - GDS, partial sign-off
+     - +18.9 (flow)
+     - 0
+     - +7.2 (flow)
+     - 0
+     - 0
+     - -
+     - fast_gating.rst
+   * - release 1.3: frozen design, 1.1.1's change and the 1.1 GHz grade with gated register-file clocks, each signed off by its own configuration; release run from git archive
+     - 150c202
+     - GDS, three whole sign-offs, digests, views of both grades, integration trials
+     - +28.3 (1.1 GHz), +42.7 (1.0 GHz)
+     - 0
+     - +5.7 (1.1 GHz, shift), +6.9 (1.0 GHz)
+     - 0
+     - 0
+     - 19,654 (1.1 GHz)
+     - release_1_3.rst

@@ -43,16 +43,16 @@ fec_decoder_fast,bench_ldpc_interval_cycles,866
 fec_decoder_fast,bench_ldpc_latency_cycles,1212
 fec_decoder_fast,bench_workload_end_ns,6664
 fec_decoder_fast,bench_workload_start_ns,126
-fec_decoder_fast,cell_area_um2,19672.3
+fec_decoder_fast,cell_area_um2,19654.2
 fec_decoder_fast,core_area_um2,48074.8
 fec_decoder_fast,die_area_um2,49053
 fec_decoder_fast,excepted_endpoints,421
 fec_decoder_fast,exceptions,22
-fec_decoder_fast,hold_slack_ns,0.006675
+fec_decoder_fast,hold_slack_ns,0.0057
 fec_decoder_fast,max_delays_ns,0.909
 fec_decoder_fast,period_ns,0.909
-fec_decoder_fast,power_mw,268.007
-fec_decoder_fast,setup_slack_ns,0.022428
-fec_decoder_fast,synth_cells,98240
-fec_decoder_fast,timed_endpoints,123431
-fec_decoder_fast,wire_length_um,987534
+fec_decoder_fast,power_mw,193.849
+fec_decoder_fast,setup_slack_ns,0.028295
+fec_decoder_fast,synth_cells,98422
+fec_decoder_fast,timed_endpoints,123527
+fec_decoder_fast,wire_length_um,977928
