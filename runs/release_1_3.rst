@@ -166,7 +166,9 @@ integration trial). On the grade:
 The views check's miss is a timing model 1.0 ps more pessimistic than the
 block on one scan output's hold in shift mode at SS, which harms no SoC
 timing but breaks the check's own bar. It was not traced in this release,
-and it stays listed in the release notes.
+and it stays listed in the release notes. ``make views-check`` on the same
+layout in the working tree (the grade's DEF equal to the release run's)
+gave the same miss with the same figures, so it is no accident of the run.
 
 Not checked
 -----------
