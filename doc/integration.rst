@@ -664,6 +664,21 @@ models carry only the fast corner's delays. The shift models time
 ``scan_in`` and ``scan_out`` against ``clk`` at 100 MHz. Their functional
 outputs keep clock-to-output arcs, which the shift constraints do not time.
 
+The model writer tables each output at the pin's own wire capacitance and
+at the load points of its driving cell (such as 11.0, 23.04, 46.08 and
+92.16 fF), and equals the block at those points. Between them a top
+interpolates linearly, where the block's delay bends. In release 1.3 this
+put ``scan_out[9]``, an inverter into 11 fF of its own wire, 1.0 ps off
+at the integration load of 5 fF. The models of the 1.1 GHz grade from
+release 1.3 on therefore carry the midpoint of every load interval of their
+clock-to-output delay and slew tables, timed on the routed block
+(``flow/fast/model_points.tcl`` and ``flow/fast/model_points.py``). The
+writer's early arcs equal the block without derates, and its late arcs
+stand a constant 0.2 to 0.6 ps above it. Each midpoint is the block's
+value plus that difference taken from its two neighbours. The models keep
+every pin, arc and value of the written ones, and only the tables gain
+columns. The 1.0 GHz grade's models are written as before.
+
 Releases up to 1.0.1 had one integration file for each mode, with minimum
 delays from the insertion delay at FF and maximum ones from that at SS,
 which made port hold read 85.7 ps pessimistic at SS. The file of each
