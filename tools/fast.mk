@@ -63,6 +63,26 @@ $(CURDIR)/$(FAST_SYNTH): $(FAST_SYNTH) ;
 ifeq ($(abspath $(LAYOUT_DIR)),$(FAST_DIR))
 $(LAYOUT_RESULTS)/3_place.odb: $(CURDIR)/flow/fast/pins.tcl $(CURDIR)/fast/pins_1_1.csv
 $(LAYOUT_RESULTS)/4_cts.odb: $(CURDIR)/flow/fast/cts_pre.tcl $(CURDIR)/flow/fast/cts_post.tcl $(CURDIR)/flow/fast/scan_reorder.tcl
+
+# the grade's timing models get the midpoint of each load interval of their clock-to-output
+# tables (flow/fast/model_points.py): the model as written is kept in the objects folder, the
+# block is timed at the model's points and the midpoints (flow/fast/model_points.tcl), and the
+# model is written again; first a measurement with one of the model's points 1 ps off must be
+# refused
+FAST_MODEL_FILES = $(CURDIR)/flow/fast/model_points.tcl $(CURDIR)/flow/fast/model_points.py
+$(addprefix $(LAYOUT_VIEW),_slow.lib _fast.lib _shift_slow.lib _shift_fast.lib): $(FAST_MODEL_FILES)
+fast_model = $(LAYOUT_VIEW)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+fast_points = $(LAYOUT_OBJECTS)/model_points_$(1)_$(2)
+LAYOUT_MODEL_POST = mkdir -p $(LAYOUT_OBJECTS) && cp $(fast_model) $(fast_points)_written.lib && \
+	python3 $(CURDIR)/flow/fast/model_points.py plan --lib $(fast_points)_written.lib --out $(fast_points)_request.txt && \
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fast/model_points.tcl RUN_LOG_NAME_STEM=model_points_$(1)_$(2) \
+		CORNERS=$(2) VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=$(1) MODEL_POINTS_REQUEST=$(fast_points)_request.txt \
+		MODEL_POINTS_OUT=$(fast_points)_measured.txt && \
+	awk '!done && $$1 == "POINT" { $$5 += 1; done = 1 } { print }' $(fast_points)_measured.txt > $(fast_points)_damaged.txt && \
+	! python3 $(CURDIR)/flow/fast/model_points.py apply --lib $(fast_points)_written.lib \
+		--measured $(fast_points)_damaged.txt --out $(fast_points)_damaged.lib && \
+	python3 $(CURDIR)/flow/fast/model_points.py apply --lib $(fast_points)_written.lib \
+		--measured $(fast_points)_measured.txt --out $(fast_model)
 endif
 
 # the pin table, from the frozen design's pin order view; it must equal the committed one

@@ -149,11 +149,16 @@ layout-views: $(LAYOUT_VIEW_FILES)
 $(LAYOUT_FINAL_DB): $(LAYOUT_LOGS)/6_report.log
 	test -f $@
 
+# a build may refine each model after its session: LAYOUT_MODEL_POST is then a command called
+# with the mode and the corner (empty, the default, leaves the model as written)
+LAYOUT_MODEL_POST ?=
+
 $(LAYOUT_VIEW)_%.lib $(LAYOUT_VIEW)_%.spef $(LAYOUT_VIEW)_%.arrival: $(LAYOUT_FINAL_DB) $(CURDIR)/flow/views.tcl
 	mkdir -p $(LAYOUT_VIEWS)
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=func
 	test -f $(LAYOUT_VIEW)_$*.lib && test -f $(LAYOUT_VIEW)_$*.spef && test -f $(LAYOUT_VIEW)_$*.arrival
+	$(if $(LAYOUT_MODEL_POST),$(call LAYOUT_MODEL_POST,func,$*) || { rm -f $(LAYOUT_VIEW)_$*.lib; exit 1; })
 
 # scan shift models, on the parasitics that the functional session of the corner wrote
 $(LAYOUT_VIEW)_shift_%.lib: $(LAYOUT_VIEW)_%.spef $(LAYOUT_FINAL_DB) $(CURDIR)/flow/views.tcl \
@@ -161,6 +166,7 @@ $(LAYOUT_VIEW)_shift_%.lib: $(LAYOUT_VIEW)_%.spef $(LAYOUT_FINAL_DB) $(CURDIR)/f
 	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$* \
 		CORNERS=$* VIEWS_DIR=$(LAYOUT_VIEWS) VIEWS_MODE=shift VIEWS_SDC=$(LAYOUT_SHIFT_SDC)
 	test -f $@
+	$(if $(LAYOUT_MODEL_POST),$(call LAYOUT_MODEL_POST,shift,$*) || { rm -f $@; exit 1; })
 
 $(LAYOUT_VIEW).v: $(LAYOUT_VIEW)_slow.lib
 	test -f $@
