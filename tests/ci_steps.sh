@@ -60,6 +60,8 @@ step fast-scan-check make --no-print-directory fast-scan-check-placed
 step four-state make --no-print-directory four-state
 step fast-four-state make --no-print-directory fast-four-state
 step fast-late-enable make --no-print-directory fast-late-enable
+step fast-lint make --no-print-directory fast-lint
+step fast-unit-benches make --no-print-directory fast-unit-benches
 if wait $early_job; then
     echo "PASS fast-early-place ($((SECONDS - early_started)) s)"
     passed=$((passed + 1))
