@@ -211,9 +211,10 @@ fast-targets-check-placed: fast-place
 		TARGETS_DEF=$(FAST_RESULTS)/3_place.def TARGETS_REPORTS=$(FAST_SIGNOFF_OUT)
 
 # every own check of the routed grade, after its sign-off run: scan, four-state (on the copy's
-# RTL) and targets on the final netlist, cells, hold census, spares, the unit bench, the final
-# netlist's equivalence, the hand-off views with the views check, the diff of pins and pin
-# order against release 1.1, and the integration trial at 0.909 ns
+# RTL) and targets on the final netlist, cells, hold census, spares, the unit benches, the final
+# netlist's equivalence, the register-file clock checks, the lint of the copy, the hand-off views
+# with the views check, the diff of pins and pin order against release 1.1, and the integration
+# trial at 0.909 ns
 fast-checks: fast-final
 	status=0; \
 	$(FAST_MAKE) checks SCAN_NETLIST=$(FAST_DIR)/final.v TARGETS_NETLIST=$(FAST_DIR)/final.v \
@@ -222,6 +223,7 @@ fast-checks: fast-final
 	$(FAST_MAKE) cell-count hold-census spare-check || status=1; \
 	$(MAKE) --no-print-directory fast-unit-registers fast-equivalence-final || status=1; \
 	$(MAKE) --no-print-directory fast-macro-clocks fast-late-enable fast-equivalence-wrappers || status=1; \
+	$(MAKE) --no-print-directory fast-lint fast-unit-benches || status=1; \
 	$(FAST_MAKE) layout-views views-check || status=1; \
 	$(MAKE) --no-print-directory fast-views-diff || status=1; \
 	$(FAST_MAKE) integration-trial TRIAL_DIR=build/fast/trial || status=1; \
@@ -325,3 +327,188 @@ fast-gate-report:
 layout-gate-report:
 	$(LAYOUT_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/fast/gate_report.tcl RUN_LOG_NAME_STEM=gate_report \
 		GATE_REPORT=$(LAYOUT_REPORTS)/gate_report.tsv
+
+# lint of the grade's copy: an implicit net, an open or empty port connection or an error fails
+# unless the allow file names it, one a line as kind, file:line and reason (IMPLICIT
+# build/fast/src/rtl/x.v:12 why); first a copy with one gate_reset connection misspelt must
+# fail, and the frozen rtl is linted by the same rule for comparison
+.PHONY: fast-lint
+
+FAST_LINT_DIR := build/fast/lint
+FAST_LINT_ALLOWED := fast/lint_allowed.txt
+FAST_LINT_JUDGED := IMPLICIT|PINMISSING|PINCONNECTEMPTY|Error
+FAST_LINT_VERILATOR ?= verilator
+FAST_LINT_FLAGS := --lint-only -Wall -Wno-fatal $(addprefix -Wwarn-,$(filter-out Error,$(subst |, ,$(FAST_LINT_JUDGED))))
+FAST_LINT_DAMAGED := $(FAST_LINT_DIR)/damaged/rtl/fec_decoder.v
+
+# top, include folders and files of a design description, one a line
+fast_lint_list = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print("\n".join(["--top-module " + d["top"]] + ["+incdir+" + i for i in d["inc"]] + d["files"]))' $(1)
+
+# $(1) name of the file list in FAST_LINT_DIR; exits 0 when clean, 1 on a judged message that
+# the allow file does not name, 2 when the tool gave no closing report or a message did not parse
+fast_lint = ( \
+	dir=$(FAST_LINT_DIR); \
+	$(FAST_LINT_VERILATOR) $(FAST_LINT_FLAGS) -f $$dir/$(1).f > $$dir/$(1).log 2>&1; status=$$?; \
+	grep '^%' $$dir/$(1).log | grep -v '^%Error: Exiting due to' > $$dir/$(1).messages; \
+	sed -nE 's/^%(Warning-([A-Z0-9_]+)|(Error)(-[A-Z0-9_]+)?): ([^ :]+):([0-9]+):[0-9]+: .*/\2\3 \5:\6/p' \
+		$$dir/$(1).messages > $$dir/$(1).warnings; \
+	grep -E '^($(FAST_LINT_JUDGED)) ' $$dir/$(1).warnings > $$dir/$(1).judged; \
+	{ test -f $(FAST_LINT_ALLOWED) && grep -v '^\s*$$' $(FAST_LINT_ALLOWED) | cut -d ' ' -f 1,2; } > $$dir/$(1).allowed; \
+	grep -vxF -f $$dir/$(1).allowed $$dir/$(1).judged > $$dir/$(1).failed; \
+	echo "$(1): exit $$status, $$(wc -l < $$dir/$(1).warnings) messages"; \
+	cut -d ' ' -f 1 $$dir/$(1).warnings | sort | uniq -c | sed 's/^ */    /'; \
+	grep -xF -f $$dir/$(1).allowed $$dir/$(1).judged | sed 's/^/    allowed: /'; \
+	sed 's/^/    failed: /' $$dir/$(1).failed; \
+	if ! grep -q '^- V e r i l a t i o n   R e p o r t' $$dir/$(1).log; then \
+		echo "$(1): no closing report from the lint, see $$dir/$(1).log"; tail -n 5 $$dir/$(1).log; exit 2; fi; \
+	if [ $$(wc -l < $$dir/$(1).messages) -ne $$(wc -l < $$dir/$(1).warnings) ]; then \
+		echo "$(1): messages that did not parse, see $$dir/$(1).log"; \
+		grep -vE '^%(Warning-[A-Z0-9_]+|Error(-[A-Z0-9_]+)?): [^ :]+:[0-9]+:[0-9]+: ' $$dir/$(1).messages; exit 2; fi; \
+	if [ -s $$dir/$(1).failed ] || [ $$status -ne 0 ]; then exit 1; fi )
+
+fast-lint: $(FAST_DESIGN)
+	rm -rf $(FAST_LINT_DIR)
+	mkdir -p $(FAST_LINT_DIR)/damaged
+	$(call fast_lint_list,$(FAST_DESIGN)) > $(FAST_LINT_DIR)/grade.f
+	ls $(FAST_COPY)/rtl/macro_models/*.v $(FAST_COPY)/tb/models/ICGx1_ASAP7_75t_R.v >> $(FAST_LINT_DIR)/grade.f
+	$(call fast_lint_list,design.json) > $(FAST_LINT_DIR)/frozen.f
+	ls rtl/macro_models/*.v tb/models/ICGx1_ASAP7_75t_R.v >> $(FAST_LINT_DIR)/frozen.f
+	sed 's|^$(FAST_COPY)/rtl/|$(dir $(FAST_LINT_DAMAGED))|' $(FAST_LINT_DIR)/grade.f > $(FAST_LINT_DIR)/damaged.f
+	cp -r $(FAST_COPY)/rtl $(FAST_LINT_DIR)/damaged/
+	sed '0,/\.gate_reset(gate_reset)/s//.gate_reset(gate_rset)/' $(FAST_COPY)/rtl/fec_decoder.v > $(FAST_LINT_DAMAGED)
+	diff $(FAST_COPY)/rtl/fec_decoder.v $(FAST_LINT_DAMAGED) | grep -c '^>' | grep -qx 1
+	@$(call fast_lint,damaged); status=$$?; \
+	line=$$(grep -n 'gate_rset' $(FAST_LINT_DAMAGED) | cut -d : -f 1); \
+	if [ $$status -eq 0 ]; then echo "fast-lint: the damaged copy passed"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then exit $$status; fi; \
+	grep -qxE '(IMPLICIT|PINMISSING) $(FAST_LINT_DAMAGED):'$$line $(FAST_LINT_DIR)/damaged.failed || \
+		{ echo "fast-lint: the damaged copy failed, but not on line $$line"; exit 1; }; \
+	echo "damaged: failed on line $$line, as it must"
+	@$(call fast_lint,frozen); status=$$?; \
+	if [ $$status -eq 2 ]; then exit 2; fi; \
+	echo "frozen: $$([ $$status -eq 0 ] && echo passed || echo failed) by the same rule, not judged"
+	@$(call fast_lint,grade); status=$$?; \
+	printf '%-16s %8s %8s\n' kind frozen grade; \
+	awk '{ count[$$1 " " FILENAME]++; kinds[$$1] } \
+		END { for (kind in kinds) printf "%-16s %8d %8d\n", kind, count[kind " " ARGV[1]], count[kind " " ARGV[2]] }' \
+		$(FAST_LINT_DIR)/frozen.warnings $(FAST_LINT_DIR)/grade.warnings | sort; \
+	if [ $$status -eq 0 ]; then echo "grade: passed"; fi; \
+	exit $$status
+
+# the BCC engine and ingress unit benches on a copy of the grade's copy, with fast/benches/unit_benches.patch
+# driving the register-file clock gates' gate_reset and scan_en; first a copy in which one write
+# gate that each bench uses is held off must fail both benches
+FAST_UNIT_DIR := build/fast/unit_benches
+FAST_UNIT_COPY := $(FAST_UNIT_DIR)/src
+FAST_UNIT_DAMAGED := $(FAST_UNIT_DIR)/damaged
+FAST_UNIT_PATCH := fast/benches/unit_benches.patch
+FAST_UNIT_SEEDS ?= 1 2 3
+
+fast_bcc_files = $(addprefix $(CURDIR)/$(1)/,rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v \
+	rtl/macro_models/fakeregfile_128x64.v rtl/ram_1r1w_128x64.v rtl/survivor_memory.v rtl/branch_metric_unit.v \
+	rtl/traceback_unit.v rtl/bcc_engine.v rtl/acs_node.v rtl/processing_lane.v rtl/lane_pool.v \
+	tb/unit/bcc/bcc_engine_tb.v)
+fast_ingress_files = $(addprefix $(CURDIR)/$(1)/,rtl/clock_gate.v tb/models/ICGx1_ASAP7_75t_R.v \
+	rtl/macro_models/fakeregfile_128x64.v rtl/ram_1r1w_128x64.v rtl/sync_cell.v rtl/reset_sync.v \
+	rtl/llr_ingress.v rtl/llr_staging.v tb/unit/frontend/ingress_tb.sv)
+
+# runs of each seed as name:plusargs, the BCC bench's names being its case files
+FAST_UNIT_BCC_RUNS := rates:+ready_percent=20,+ldpc_percent=10 b2b:+feed_gap=1 \
+	stall:+stall_chunk=5,+stall_length=300 framing: random:+ready_percent=30,+ldpc_percent=20,+feed_gap=3 \
+	long:+reset_at=1000
+FAST_UNIT_BCC_CASES := $(foreach run,$(FAST_UNIT_BCC_RUNS),$(firstword $(subst :, ,$(run))))
+FAST_UNIT_INGRESS_RUNS := base: full:+pop=15,+valid=100 ldpc:+ldpc=90,+admit=30
+
+# neither bench sets the exit code, so a run is judged by its last verdict line: the BCC bench's
+# must also count every beat of its case, because a case file it can't read leaves its
+# counts unknown
+fast_unit_sim = $(POPPY) sim -f $(CURDIR)/$(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	--seed $$seed +seed=$$seed
+
+define fast_bcc_run
+	cases=$(FAST_UNIT_DIR)/cases/seed_$$seed; \
+	beats=$$((16#$$(head -n 1 $$cases/$$name.expect.hex))); \
+	( cd $$cases && $(call fast_unit_sim,$(1),bcc_engine_tb) +case=$$name $$plusargs ) > $(2) 2>&1; status=$$?; \
+	verdict=$$(grep -E '^UNIT (PASS|FAIL)' $(2) | tail -n 1); \
+	pass="UNIT PASS $$name: $$beats beats,"; fail="UNIT FAIL $$name:"
+endef
+
+define fast_ingress_run
+	$(call fast_unit_sim,$(1),ingress_tb) $$plusargs > $(2) 2>&1; status=$$?; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -n 1); \
+	pass="BENCH PASS "; fail="BENCH FAIL "
+endef
+
+fast_unit_split = name=$${run%%:*}; plusargs=$${run\#*:}; plusargs=$${plusargs//,/ }
+
+.PHONY: fast-unit-benches
+
+fast-unit-benches: $(FAST_DESIGN)
+	rm -rf $(FAST_UNIT_DIR)
+	mkdir -p $(FAST_UNIT_DIR)/cases $(FAST_UNIT_DIR)/runs
+	cp -r $(FAST_COPY) $(FAST_UNIT_COPY)
+	patch -d $(FAST_UNIT_COPY) -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch < $(FAST_UNIT_PATCH)
+
+# damaged copy: the even staging macro and the lower survivor macro take a module whose write gate is held off
+	cp -r $(FAST_UNIT_COPY) $(FAST_UNIT_DAMAGED)
+	sed -e 's/^module ram_1r1w_128x64 (/module ram_1r1w_128x64_write_off (/' \
+		-e "s/\.enable(write_enable | gate_reset)/.enable(1'b0)/" $(FAST_UNIT_COPY)/rtl/ram_1r1w_128x64.v \
+		>> $(FAST_UNIT_DAMAGED)/rtl/ram_1r1w_128x64.v
+	sed -i 's/ram_1r1w_128x64 u_even (/ram_1r1w_128x64_write_off u_even (/' $(FAST_UNIT_DAMAGED)/rtl/llr_staging.v
+	sed -i 's/ram_1r1w_128x64 u_lower (/ram_1r1w_128x64_write_off u_lower (/' $(FAST_UNIT_DAMAGED)/rtl/survivor_memory.v
+	grep -q "\.enable(1'b0)" $(FAST_UNIT_DAMAGED)/rtl/ram_1r1w_128x64.v
+	grep -q 'ram_1r1w_128x64_write_off u_even (' $(FAST_UNIT_DAMAGED)/rtl/llr_staging.v
+	grep -q 'ram_1r1w_128x64_write_off u_lower (' $(FAST_UNIT_DAMAGED)/rtl/survivor_memory.v
+
+	printf '%s\n' $(call fast_bcc_files,$(FAST_UNIT_COPY)) > $(FAST_UNIT_DIR)/bcc.f
+	printf '%s\n' $(call fast_ingress_files,$(FAST_UNIT_COPY)) > $(FAST_UNIT_DIR)/ingress.f
+	printf '%s\n' $(call fast_bcc_files,$(FAST_UNIT_DAMAGED)) > $(FAST_UNIT_DIR)/bcc_damaged.f
+	printf '%s\n' $(call fast_ingress_files,$(FAST_UNIT_DAMAGED)) > $(FAST_UNIT_DIR)/ingress_damaged.f
+
+# BCC cases, drawn anew for each seed
+	for seed in $(FAST_UNIT_SEEDS); do \
+		mkdir -p $(FAST_UNIT_DIR)/cases/seed_$$seed && \
+		python3 $(FAST_UNIT_COPY)/tb/unit/bcc/bcc_cases.py --out $(FAST_UNIT_DIR)/cases/seed_$$seed --seed $$seed \
+			$(FAST_UNIT_BCC_CASES) > $(FAST_UNIT_DIR)/cases/seed_$$seed.log || exit 1; done
+
+# the damaged copy must fail both benches by their own verdict
+	@seed=$(firstword $(FAST_UNIT_SEEDS)); run=$(firstword $(FAST_UNIT_BCC_RUNS)); $(fast_unit_split); \
+	log=$(FAST_UNIT_DIR)/runs/damaged_bcc.log; \
+	$(call fast_bcc_run,$(FAST_UNIT_DIR)/bcc_damaged.f,$$log); \
+	if [ $$status -ne 0 ] || [[ "$$verdict" != "$$fail"* ]]; then \
+		echo "fast-unit-benches: the BCC bench did not fail on the damaged copy (exit $$status, '$$verdict'), log $$log"; \
+		exit 1; fi; \
+	echo "fast-unit-benches: damaged copy, BCC seed $$seed $$name failed as it must: $$verdict"; \
+	run=$(firstword $(FAST_UNIT_INGRESS_RUNS)); $(fast_unit_split); log=$(FAST_UNIT_DIR)/runs/damaged_ingress.log; \
+	$(call fast_ingress_run,$(FAST_UNIT_DIR)/ingress_damaged.f,$$log); \
+	if [ $$status -ne 0 ] || [[ "$$verdict" != "$$fail"* ]]; then \
+		echo "fast-unit-benches: the ingress bench did not fail on the damaged copy (exit $$status, '$$verdict'), log $$log"; \
+		exit 1; fi; \
+	echo "fast-unit-benches: damaged copy, ingress seed $$seed $$name failed as it must: $$verdict"
+
+# every run of both benches
+	@failed=0; \
+	for seed in $(FAST_UNIT_SEEDS); do \
+		for run in $(FAST_UNIT_BCC_RUNS); do \
+			$(fast_unit_split); log=$(FAST_UNIT_DIR)/runs/bcc_seed_$${seed}_$$name.log; \
+			$(call fast_bcc_run,$(FAST_UNIT_DIR)/bcc.f,$$log); \
+			if [ $$status -eq 0 ] && [[ "$$verdict" == "$$pass"* ]]; then \
+				echo "fast-unit-benches: BCC seed $$seed $$name passed: $$verdict"; \
+			else \
+				grep -m 20 -E '^(FAIL|UNIT|.*(Error|Fatal|error))' $$log | sed 's/^/    /'; \
+				echo "fast-unit-benches: BCC seed $$seed $$name failed, exit $$status, log $$log"; failed=1; \
+			fi; \
+		done; \
+		for run in $(FAST_UNIT_INGRESS_RUNS); do \
+			$(fast_unit_split); log=$(FAST_UNIT_DIR)/runs/ingress_seed_$${seed}_$$name.log; \
+			$(call fast_ingress_run,$(FAST_UNIT_DIR)/ingress.f,$$log); \
+			if [ $$status -eq 0 ] && [[ "$$verdict" == "$$pass"* ]]; then \
+				echo "fast-unit-benches: ingress seed $$seed $$name passed: $$verdict"; \
+			else \
+				grep -m 20 -E '^(ERROR|BENCH|.*(Error|Fatal|error))' $$log | sed 's/^/    /'; \
+				echo "fast-unit-benches: ingress seed $$seed $$name failed, exit $$status, log $$log"; failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
