@@ -518,7 +518,9 @@ chains' new order, the arcs that moved most at SS are the setup of
 ``reg_rdata`` bits (up to 467.4 ps, now 527.6 ps) and of ``llr_ready``
 (694.5 ps, now 752.2 ps), all at the largest load and slew of their
 tables. The register files' clock gates change no pin and no arc of the
-views.
+views. The models of the release run of cf7a33a, which carry the
+midpoints, gave the same comparison at SS, because the largest value of
+each table stands at one of the written points.
 
 Power
 -----

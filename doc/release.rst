@@ -11,7 +11,7 @@ writes. Function, registers, ID (0x0FEC0101), outline, pins and period
 (0.909 ns) are those of release 1.2, and its masks replace 1.2's. The
 1.0 GHz grade, release 1.1.1, does not change.
 
-Three things changed, all in the grade's own files.
+Four things changed, all in the grade's own files.
 
 - The patch ``fast/register_file_clocks.patch``, which make applies to the
   grade's copy after 1.1.1's patches, gives each of the 46 ports of the 23
@@ -27,22 +27,28 @@ Three things changed, all in the grade's own files.
 - A check of the grade's netlist (``fast/check_macro_clocks.py``) holds
   every ``rclk`` and ``wclk`` pin to a gate of its own, through at most one
   buffer, and fails on any of the 46 pins that is not.
+- The grade's timing models carry the midpoint of every load interval of
+  their clock-to-output tables, timed on the routed block
+  (``flow/fast/model_points.tcl`` and ``flow/fast/model_points.py``),
+  because the models as written were up to 1.0 ps off between their own
+  points (the integration notes, section Timing models and derates).
 
 The specification gives the rule and the expected saving (section
 Register-file clocks of the 1.1 GHz grade), which is 74.3 mW of release
 1.2's 268.0 mW, estimated from the duty of each port on the workload. The
 grade's sign-off configuration sets a goal of at most 214 mW on the
-workload at TT. The release commit is 150c202.
+workload at TT. The release commit is cf7a33a.
 
 ``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on
-``git archive 150c202`` in an empty folder with an empty build folder, in
-191 minutes, and exited with 2. It gave SIGNOFF PASS for the frozen
-design, 1.1.1's change and the grade (with its power goal), and DIGESTS
-PASS, so 1.1.1's masks did not move. Every own check passed but one, the
-views check of the grade, which failed on one item: the shift-mode hold
-model of ``scan_out[9]`` at SS gives 1.0 ps less slack than the block's
-own timing, where the check allows 1 ps. That failure set the exit
-status. The record is ``runs/release_1_3.rst``.
+``git archive cf7a33a`` in an empty folder with an empty build folder, in
+178 minutes, and exited with 0. It gave SIGNOFF PASS for the frozen
+design, 1.1.1's change and the grade (with its power goal), DIGESTS PASS,
+so 1.1.1's masks did not move, and every own check passed, the views
+checks and integration trials of both grades among them. A first release
+run, of 150c202, had failed the grade's views check on one item
+(``scan_out[9]``, shift hold model at SS 1.0 ps below the block) and led
+to the models' midpoints. Both runs built the same layouts and gave the
+same sign-off figures. The record is ``runs/release_1_3.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -87,25 +93,27 @@ measured.
 
 Open in release 1.3, and weaknesses found:
 
-- The views check of the grade fails on ``scan_out[9]`` (shift mode, SS,
-  hold model 1.0 ps below the block), so ``make signoff`` exits with 2.
-  Not yet traced.
 - The routed grade has 849 hold buffers against 611 in release 1.2, 54 of
   them before register-file inputs (44), because the lead of some macro
   clock pins falls short of 40 ps (7.7 ps at least at SS, 1.8 ps at FF).
 - The wrappers themselves are not proved against 1.1.1's. The proof
   outside them treats them as black boxes, and the late-enable bench run,
-  the four-state check, the clock-pin check and the equivalence of the
-  netlist with the grade's RTL stand for them.
+  the four-state check, the clock-pin check, the unit benches and the
+  equivalence of the netlist with the grade's RTL stand for them.
 - The proof outside the wrappers cuts every register, so it proves more
   than reachable equality and could fail after an unrelated change.
-- The unit benches of the BCC engine and the staging memory leave the new
-  ``gate_reset`` and ``scan_en`` inputs open and are not run on the
-  grade's copy. No lint for implicit nets runs on it.
-- Commits after 150c202 add the pin report (``flow/fast/gate_report.tcl``,
-  its rule and its entry among the frozen inputs), the Liberty comparison
-  script, documents and records. No build step of ``make signoff`` runs
-  them.
+- The unit benches of the BCC engine and ingress run on the grade's copy
+  with a patch that drives ``gate_reset`` and ``scan_en``, but they do not
+  exercise ``gate_reset``, since the register-file models do nothing in
+  core reset. Without the patch they had passed even with two write gates
+  held off, because the clock gate's simulation model passes an x enable
+  as clock edges, so an open test enable goes unseen in simulation.
+- The timing models equal the block at their load points and midpoints,
+  and a top still interpolates between them. At the integration loads the
+  models read within 0.6 ps of the block in the release run, the largest
+  gaps on setup, where the writer's late arcs stand 0.2 to 0.6 ps above
+  the block.
+- Commits after cf7a33a add records and documents only.
 
 Release 1.2, the 1.1 GHz grade
 ------------------------------

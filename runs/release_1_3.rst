@@ -3,18 +3,27 @@ Release 1.3, the 1.1 GHz grade with gated register-file clocks
 
 Release 1.3 is the 1.1 GHz grade of release 1.2 with each of the 46
 register-file ports clocked through a clock gate of its own. Its release
-commit is 150c202. ``make signoff SIGNOFF_ARGS="--record -j 8"
-LAYOUT_THREADS=8`` ran on ``git archive 150c202`` unpacked into an empty
-folder, with an empty build folder, in 191 minutes, and exited with
-2, set by one own check (below). It built the frozen design (release 1.1) from its RTL to the GDS,
-applied 1.1.1's change to its routed database, built the 1.1 GHz grade
-from its own copy with the patches of 1.1.1 and 1.3, signed off all three
-and ran the project's own checks on each::
+commit is cf7a33a. ``make signoff SIGNOFF_ARGS="--record -j 8"
+LAYOUT_THREADS=8`` ran on ``git archive cf7a33a`` unpacked into an empty
+folder, with an empty build folder, in 178 minutes, and exited with 0. It
+built the frozen design (release 1.1) from its RTL to the GDS, applied
+1.1.1's change to its routed database, built the 1.1 GHz grade from its
+own copy with the patches of 1.1.1 and 1.3, signed off all three and ran
+the project's own checks on each::
 
     SIGNOFF PASS fec_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fec_decoder_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fec_decoder_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     DIGESTS PASS
+
+The first release run, of 150c202, had given the same verdicts in 191
+minutes but exited with 2, because the grade's views check failed on one
+item (section First run). The commits between the two add the timing
+models' midpoints (``runs/views_model_points.rst``), the lint of the
+grade's copy, the BCC engine and ingress unit benches on it, records and
+documents. No input of the layouts changed: every DEF, GDS and netlist of
+the second run equals the first's, and so does every sign-off figure
+(``runs/signoff.csv`` was written again without a change).
 
 The grade's sign-off includes the goal of at most 214 mW on the workload
 at TT. Release 1.1.1's masks did not move: the frozen DEF and the changed
@@ -33,7 +42,7 @@ Before and after
 
    * - 1.1 GHz grade, sign-off figure
      - release 1.2 (78a6cc3)
-     - release 1.3 (150c202)
+     - release 1.3 (cf7a33a)
    * - power on the workload at TT
      - 268.0 mW
      - 193.8 mW
@@ -152,30 +161,57 @@ integration trial). On the grade:
        ``ldpc_rates``, x on the first output beat) and passed on the grade
        (7,501 and 26,188 cycles)
    * - outside the wrappers against 1.1.1
-     - EQUAL in 442 s; the damaged copy DIFFERENT in 423 s
+     - EQUAL in 359 s; the damaged copy DIFFERENT in 351 s
+   * - lint of the grade's copy
+     - no implicit net, open or empty input connection or error (2
+       unused-signal warnings, as in the frozen RTL); the copy with one
+       ``gate_reset`` connection misspelt failed on that line
+   * - BCC engine and ingress unit benches on the grade's copy
+     - 27 runs passed (6 BCC cases and 3 ingress runs, 3 seeds); the copy
+       with the staging and survivor write gates held off failed both
+       (``UNIT FAIL rates: 140 failures``, ``BENCH FAIL 12895 errors``)
+   * - timing models' midpoints
+     - each of the four models: 952 tables of 119 outputs written again;
+       model minus block at the model's own points within 0.147 ps (SS)
+       and 0.010 ps (FF); the measurement with one point moved by 1 ps
+       refused
    * - views check
-     - **failed**, 1 miss: ``MISS shift slow model hold scan_out[9]: model
-       slack 227.8 ps, block 228.8 ps`` (allowed -1 to +1 ps); every other
-       item of the four models and four SDCs within it
+     - VIEWS CHECK PASS; models against the block from -0.6 to +0.1 ps
+       (``scan_out[9]`` shift hold at SS -0.3 ps), every integration SDC
+       within 0.1 ps of the own SDC without its credit; the damaged copy
+       failed on all five faults
    * - abstract and pin order
      - ``fast-views-diff: pins and pin order as in release 1.1``
    * - integration trial at 0.909 ns
      - PASS, func slow worst setup 51.7 ps, hold 25.2 ps; func fast hold
        5.1 ps
 
-The views check's miss is a timing model 1.0 ps more pessimistic than the
-block on one scan output's hold in shift mode at SS, which harms no SoC
-timing but breaks the check's own bar. It was not traced in this release,
-and it stays listed in the release notes. ``make views-check`` on the same
-layout in the working tree (the grade's DEF equal to the release run's)
-gave the same miss with the same figures, so it is no accident of the run.
+The grade's figures in the tables above are those of both runs. The
+equivalence times are the second run's.
+
+First run
+---------
+
+The release run of 150c202 gave the same sign-off verdicts and the same
+layouts, and every own check passed but the views check of the grade::
+
+    MISS shift slow model hold scan_out[9]: model slack 227.8 ps, block 228.8 ps
+
+``make views-check`` on the same layout in the working tree gave the same
+miss. The model was found to equal the block at its own load points and
+to be off between them, where the block's delay bends
+(``runs/views_model_points.rst``). The grade's models now carry the
+midpoint of each load interval, timed on the routed block, and the check's
+bar of 1 ps is unchanged.
 
 Not checked
 -----------
 
 Power in BCC mode is not measured, since the sign-off workload is LDPC
-only; no figure is given for it. The unit benches of the BCC engine and of
-the staging memory, which no target runs, leave the new ``gate_reset`` and
-``scan_en`` inputs open and were not run on the grade's copy. No lint for
-implicit nets runs on the grade's copy. The leads at the macro clock pins
-are the flow's, not sign-off's.
+only; no figure is given for it. The leads at the macro clock pins are the
+flow's, not sign-off's. The unit benches do not exercise ``gate_reset``,
+because the register-file models do nothing in core reset (they pass with
+it tied to 0). Before their patch they passed with the new inputs open,
+even on the copy with two write gates held off, because the clock gate's
+model lets an x enable through as clock edges, so a floating test enable
+goes unseen in simulation.

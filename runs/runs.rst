@@ -320,8 +320,28 @@ the stage did not produce the figure.
      - 0
      - -
      - fast_gating.rst
-   * - release 1.3: frozen design, 1.1.1's change and the 1.1 GHz grade with gated register-file clocks, each signed off by its own configuration; release run from git archive
+   * - release 1.3, first release run: frozen design, 1.1.1's change and the 1.1 GHz grade with gated register-file clocks, each signed off by its own configuration, from git archive; the grade's views check failed on one item (exit 2)
      - 150c202
+     - GDS, three whole sign-offs, digests, views of both grades, integration trials
+     - +28.3 (1.1 GHz), +42.7 (1.0 GHz)
+     - 0
+     - +5.7 (1.1 GHz, shift), +6.9 (1.0 GHz)
+     - 0
+     - 0
+     - 19,654 (1.1 GHz)
+     - release_1_3.rst
+   * - views check of the grade traced: scan_out[9]'s shift hold model 1.0 ps off between its load points 11.0 and 23.04 fF; models written again with the midpoint of each load interval timed on the routed block, on 150c202's layout
+     - 1830685
+     - views and views check of the routed grade
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_model_points.rst
+   * - release 1.3, release run of the release commit: the same three sign-offs and every own check passed (exit 0), grade's models with their midpoints, lint and unit benches of the grade's copy; layouts and figures equal to the first run's
+     - cf7a33a
      - GDS, three whole sign-offs, digests, views of both grades, integration trials
      - +28.3 (1.1 GHz), +42.7 (1.0 GHz)
      - 0

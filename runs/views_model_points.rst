@@ -126,5 +126,5 @@ Input ports' setup and hold arcs were not refined, since they depend on
 the slews at the port and the clock, not on a load, and every input stayed
 within the check's bar. A top whose load lies far from every table point of an output can
 still see an interpolation error, now at about a quarter of the former
-size. The release run of the commit that carries this step stands in
-``runs/release_1_3.rst`` once it has run.
+size. The release run of cf7a33a, which carries this step, gave the same
+model figures and passed the views check (``runs/release_1_3.rst``).

@@ -22,17 +22,20 @@ notes (`doc/integration.rst`).
   release 1.1 (commit 6e56cbb) with a metal-only change of the register
   block. Every release run rebuilds it and holds its masks to their
   digests.
-- 1.1 GHz grade, release 1.3 (commit 150c202). It is release 1.2's grade
+- 1.1 GHz grade, release 1.3 (commit cf7a33a). It is release 1.2's grade
   (commit 78a6cc3, tag `v1.2`) with every register-file port clocked
   through a clock gate of its own, which takes its power on the workload
   from 268.0 mW to 193.8 mW. Its masks replace those of release 1.2. Its
-  sign-off passed, and one own check of its views is open.
+  sign-off and every own check passed.
 
 ## Targets
 
 The 1.0 GHz figures come from the release run of 78a6cc3
-(`runs/release_1_2.rst`), which repeats those of 336f38b and 185bd30. The
-1.1 GHz figures come from the release run of release 1.3, commit 150c202 (`runs/release_1_3.rst`). That run gave SIGNOFF PASS for all three designs, but one own check of the 1.1 GHz grade's views failed by 1.0 ps (listed in `doc/release.rst`).
+(`runs/release_1_2.rst`), which repeats those of 336f38b and 185bd30, as
+both release runs of release 1.3 do. The
+1.1 GHz figures come from the release run of release 1.3, commit cf7a33a
+(`runs/release_1_3.rst`), which gave SIGNOFF PASS for all three designs
+and passed every own check.
 
 | target | limit | 1.0 GHz, release 1.1.1 | 1.1 GHz, release 1.3 | report |
 |---|---|---|---|---|
