@@ -47,8 +47,8 @@ so 1.1.1's masks did not move, and every own check passed, the views
 checks and integration trials of both grades among them. A first release
 run, of 150c202, had failed the grade's views check on one item
 (``scan_out[9]``, shift hold model at SS 1.0 ps below the block) and led
-to the models' midpoints. Both runs built the same layouts and gave the
-same sign-off figures. The record is ``runs/release_1_3.rst``.
+to the models' midpoints. Both runs built the grade's DEF with the same
+digest and gave the same sign-off figures. The record is ``runs/release_1_3.rst``.
 
 .. list-table::
    :header-rows: 1

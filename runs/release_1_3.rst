@@ -21,9 +21,12 @@ minutes but exited with 2, because the grade's views check failed on one
 item (section First run). The commits between the two add the timing
 models' midpoints (``runs/views_model_points.rst``), the lint of the
 grade's copy, the BCC engine and ingress unit benches on it, records and
-documents. No input of the layouts changed: every DEF, GDS and netlist of
-the second run equals the first's, and so does every sign-off figure
-(``runs/signoff.csv`` was written again without a change).
+documents. No input of the layouts changed. The grade's DEF of the second
+run has the first run's digest (c46ea6d5...), the 1.0 GHz DEFs and GDS
+passed their digests in both, and every sign-off figure is the same
+(``runs/signoff.csv`` was written again without a change). The grade's GDS
+and netlist were not compared with the first run's, whose files were not
+kept.
 
 The grade's sign-off includes the goal of at most 214 mW on the workload
 at TT. Release 1.1.1's masks did not move: the frozen DEF and the changed
