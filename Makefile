@@ -11,6 +11,7 @@ include tools/trial.mk
 include tools/units.mk
 include tools/eco.mk
 include tools/fast.mk
+include tools/gated.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count \
 	spare-check
@@ -25,7 +26,7 @@ help:
 	@echo "make early-place   sign-off's early checks on the placed design"
 	@echo "make equivalence-place  equivalence of the placed netlist with the RTL"
 	@echo "make checks        scan shift, four-state reset and target checks"
-	@echo "make signoff       releases 1.1.1 and 1.2: the frozen design, the change of eco/ and the 1.1 GHz grade, each signed off, then the checks"
+	@echo "make signoff       releases 1.1.1, 1.3 and 1.4: the frozen design, the change of eco/, the 1.1 GHz grade and its die at 1.0 GHz, each signed off, then the checks"
 	@echo "make layout-final  the frozen design (release 1.1) from its RTL to the GDS (build/layout)"
 	@echo "make base          its routed database held to release 1.1's digests"
 	@echo "make eco-copy      the frozen RTL and benches with eco/'s patches, in build/eco/src"
@@ -38,6 +39,8 @@ help:
 	@echo "make fast-place    the grade's floorplan and placement (fast-final to the GDS, in build/fast)"
 	@echo "make fast-classes  the grade's failing paths by class (CLASS_DB=3_place.odb, 4_cts.odb or 6_final.odb)"
 	@echo "make fast-checks   the grade's own checks, views, views check, pin diff against 1.1 and integration trial"
+	@echo "make gated-design  the grade's copy described at 1.0 ns, for the die's sign-off at 1.0 GHz (gated-bench runs its bench)"
+	@echo "make gated-checks  the die's own checks at 1.0 GHz: mask digests, targets, views, views check and integration trial"
 	@echo "make frozen-inputs the frozen design's build inputs against release 1.1's digests"
 	@echo "make layout-views  hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC, pin order (LAYOUT_DIR=build/eco for 1.1.1)"
 	@echo "make views-check   agreement of the hand-off views"
@@ -71,15 +74,17 @@ early-place: $(LAYOUT_RESULTS)/3_place.def
 ci:
 	bash tests/ci_steps.sh
 
-# the whole sign-off of releases 1.1.1 and 1.2. The frozen design (release 1.1) is built from
-# its RTL to the GDS and signed off by its own configuration; the change of eco/ is applied to
-# its routed database and signed off by the change's configuration (release 1.1.1); the 1.1 GHz
-# grade (release 1.2) is built from its own copy of 1.1.1's RTL and signed off by its own.
-# The own checks of 1.1 and 1.1.1 run beside the grade's sign-off run, in a log of their own,
-# and the grade's own checks run last (SIGNOFF_ARGS=--record writes every run's figures to
-# runs/signoff.csv)
+# the whole sign-off of releases 1.1.1, 1.3 and 1.4. The frozen design (release 1.1) is built
+# from its RTL to the GDS and signed off by its own configuration; the change of eco/ is applied
+# to its routed database and signed off by the change's configuration (release 1.1.1); the
+# 1.1 GHz grade (release 1.3) is built from its own copy of 1.1.1's RTL and signed off by its
+# own, and the same die is signed off again at the product's 1.0 GHz limits (release 1.4).
+# The own checks of 1.1 and 1.1.1 run beside the grade's sign-off run, the 1.0 GHz sign-off of
+# the die beside the grade's own checks, each in a log of its own, and the die's own checks at
+# 1.0 GHz run last (SIGNOFF_ARGS=--record writes every run's figures to runs/signoff.csv)
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) CHECKS_DIR=build/eco/checks -o $(ECO_LOGS)/6_report.log
 CHECKS_1_1_1_LOG = $(SIGNOFF_OUT)/checks_1_1_1.log
+GATED_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff_gated.log
 
 signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST) \
 		$(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_SYNTH) $(ECO_DESIGN) fast-final
@@ -90,8 +95,15 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $
 	signoff run $(FAST_SIGNOFF_CONFIG) --out $(FAST_SIGNOFF_OUT)/fec_decoder_fast $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(CHECKS_1_1_1_LOG); \
+	$(MAKE) --no-print-directory gated-design || status=1; \
+	signoff run $(GATED_SIGNOFF_CONFIG) --out $(GATED_SIGNOFF_OUT)/fec_decoder_gated $(SIGNOFF_ARGS) \
+		> $(GATED_SIGNOFF_LOG) 2>&1 & gated=$$!; \
 	echo "own checks of the 1.1 GHz grade"; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
+	wait $$gated || status=1; \
+	cat $(GATED_SIGNOFF_LOG); \
+	echo "own checks of the die at 1.0 GHz"; \
+	$(MAKE) --no-print-directory gated-checks || status=1; \
 	exit $$status
 
 # the own checks of the frozen design and of the change: scan, four-state and targets on the

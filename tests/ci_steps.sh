@@ -41,6 +41,11 @@ step frozen-inputs make --no-print-directory frozen-inputs
 step fast-copy make --no-print-directory fast-copy
 make --no-print-directory fast-bench > build/ci/fast-bench.log 2>&1 &
 fast_bench_job=$!
+
+# the same copy described at 1.0 ns, the die of release 1.3 as the 1.0 GHz product (release 1.4)
+step gated-design make --no-print-directory gated-design
+make --no-print-directory gated-bench > build/ci/gated-bench.log 2>&1 &
+gated_bench_job=$!
 step cells make --no-print-directory cells
 step fast-synth make --no-print-directory fast-synth
 step fast-cells-synth make --no-print-directory fast-cells-synth
@@ -54,6 +59,9 @@ step fast-macro-clocks make --no-print-directory fast-macro-clocks-placed
 signoff run signoff/fec_decoder_fast.toml --early build/fast/results/asap7/fec_decoder/base/3_place.def \
     --out build/signoff/fast/early-place > build/ci/fast-early-place.log 2>&1 &
 early_job=$!
+signoff run signoff/fec_decoder_gated.toml --early build/fast/results/asap7/fec_decoder/base/3_place.def \
+    --out build/signoff/gated/early-place > build/ci/gated-early-place.log 2>&1 &
+gated_early_job=$!
 early_started=$SECONDS
 step fast-equivalence-place make --no-print-directory fast-equivalence-place
 step fast-scan-check make --no-print-directory fast-scan-check-placed
@@ -68,6 +76,14 @@ if wait $early_job; then
 else
     echo "FAIL fast-early-place, last lines of build/ci/fast-early-place.log:"
     tail -25 build/ci/fast-early-place.log | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+if wait $gated_early_job; then
+    echo "PASS gated-early-place ($((SECONDS - early_started)) s)"
+    passed=$((passed + 1))
+else
+    echo "FAIL gated-early-place, last lines of build/ci/gated-early-place.log:"
+    tail -25 build/ci/gated-early-place.log | sed 's/^/    /'
     failed=$((failed + 1))
 fi
 
@@ -101,6 +117,16 @@ else
     failed=$((failed + 1))
 fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/fast-bench.log | sed 's/^/    /'
+
+if wait $gated_bench_job; then
+    echo "PASS gated-bench (the grade's copy at 1.0 ns, the die as the 1.0 GHz product)"
+    passed=$((passed + 1))
+else
+    echo "FAIL gated-bench, last lines of build/ci/gated-bench.log:"
+    tail -25 build/ci/gated-bench.log | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/gated-bench.log | sed 's/^/    /'
 
 # the targets read the grade's bench figures and placement
 step fast-targets-check make --no-print-directory fast-targets-check-placed
