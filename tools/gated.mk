@@ -96,3 +96,49 @@ gated-checks: fast-final
 	$(MAKE) --no-print-directory gated-views-check || status=1; \
 	$(MAKE) --no-print-directory gated-trial || status=1; \
 	exit $$status
+
+# what the swap of release 1.1.1's die for the gated die changes for the SoC at 1.0 GHz: each
+# port's timing in the models at the integration loads and slews, clock insertion, the scan
+# chains and the spare cells; each script first on a damaged input, which must fail
+GATED_SWAP_DIR := $(GATED_DIR)/swap
+GATED_SWAP_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+swap_timing = python3 fast/swap_timing.py --old $(ECO_DIR)/views --old-name 1.1.1 --new-name gated \
+	--slow-cells $(call GATED_SWAP_CELLS,SS) --fast-cells $(call GATED_SWAP_CELLS,FF) --threads 4 --jobs 2
+swap_chains = python3 fast/scan_chains.py --cells $(CHECK_CELL_SUMMARY)
+swap_spares = python3 fast/swap_spares.py --die 1.1.1 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(BASE_RESULTS)/spares.csv \
+	--patch-table eco/patch_table.csv
+GATED_SWAP_DAMAGED := $(GATED_SWAP_DIR)/damaged
+
+.PHONY: gated-swap
+
+gated-swap: $(CHECK_CELL_SUMMARY)
+	rm -rf $(GATED_SWAP_DIR) && mkdir -p $(GATED_SWAP_DAMAGED)/views $(GATED_SWAP_DIR)/timing $(GATED_SWAP_DIR)/scan \
+		$(GATED_SWAP_DIR)/spares
+	test -f $(ECO_DIR)/views/$(LAYOUT_DESIGN)_slow.lib && test -f $(GATED_VIEW)_slow.lib
+
+# damaged inputs: out_valid renamed in the die's slow model, chain 3 cut, one spare left out of the record
+	ln -s $(abspath $(GATED_VIEWS))/* $(GATED_SWAP_DAMAGED)/views/
+	rm $(GATED_SWAP_DAMAGED)/views/$(LAYOUT_DESIGN)_slow.lib
+	sed 's/pin("out_valid")/pin("out_valix")/' $(GATED_VIEW)_slow.lib > $(GATED_SWAP_DAMAGED)/views/$(LAYOUT_DESIGN)_slow.lib
+	! $(swap_timing) --new $(GATED_SWAP_DAMAGED)/views --out $(GATED_SWAP_DAMAGED)/timing > $(GATED_SWAP_DAMAGED)/timing.log 2>&1
+	tail -n 1 $(GATED_SWAP_DAMAGED)/timing.log | sed 's/^/    damaged model: /'
+	python3 tests/scan/break_chain.py $(FAST_DIR)/final.v --cells $(CHECK_CELL_SUMMARY) --damage cut --chain 3 \
+		--out $(GATED_SWAP_DAMAGED)/final.v > $(GATED_SWAP_DAMAGED)/break.log
+	! $(swap_chains) $(GATED_SWAP_DAMAGED)/final.v --names damaged > $(GATED_SWAP_DAMAGED)/scan.log 2>&1
+	grep -m 1 '^MISS' $(GATED_SWAP_DAMAGED)/scan.log | sed 's/^/    damaged netlist: /'
+	sed '$$d' $(FAST_RESULTS)/spares.csv > $(GATED_SWAP_DAMAGED)/spares.csv
+	! $(swap_spares) --die gated $(FAST_DIR)/final.def $(FAST_DIR)/final.v $(GATED_SWAP_DAMAGED)/spares.csv \
+		--out $(GATED_SWAP_DAMAGED) > $(GATED_SWAP_DAMAGED)/spares.log 2>&1
+	grep -m 1 '^MISS' $(GATED_SWAP_DAMAGED)/spares.log | sed 's/^/    damaged record: /'
+	rm -f $(GATED_SWAP_DAMAGED)/final.v
+
+# the two dies
+	$(swap_timing) --new $(GATED_VIEWS) --out $(GATED_SWAP_DIR)/timing > $(GATED_SWAP_DIR)/timing.log 2>&1 \
+		|| { tail -n 20 $(GATED_SWAP_DIR)/timing.log; exit 1; }
+	tail -n 5 $(GATED_SWAP_DIR)/timing.log
+	$(swap_chains) $(ECO_DIR)/final.v $(FAST_DIR)/final.v --names 1.1.1 gated --out $(GATED_SWAP_DIR)/scan \
+		--find 'gate_reset$$_DFF_P_' 'u_registers.drop_seen$$_DFF_P_' 'u_registers.dropped_full$$_DFF_P_' \
+		'u_registers.status_hold[33]$$_DFFE_PP_' > $(GATED_SWAP_DIR)/scan.log 2>&1 || { tail -n 20 $(GATED_SWAP_DIR)/scan.log; exit 1; }
+	tail -n 8 $(GATED_SWAP_DIR)/scan.log
+	$(swap_spares) --die gated $(FAST_DIR)/final.def $(FAST_DIR)/final.v $(FAST_RESULTS)/spares.csv \
+		--out $(GATED_SWAP_DIR)/spares
