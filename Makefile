@@ -12,6 +12,7 @@ include tools/units.mk
 include tools/eco.mk
 include tools/fast.mk
 include tools/gated.mk
+include tools/power_modes.mk
 
 .PHONY: help model-test cases bench function early-synth early-place place-netlist ci signoff hold-census cell-count \
 	spare-check
@@ -48,6 +49,7 @@ help:
 	@echo "make cell-count    approved cell list and off-list and SLVT count of the final netlist"
 	@echo "make hold-census   hold buffers of the final netlist by kind"
 	@echo "make spare-check   spare modules of the final layout against their record"
+	@echo "make power-modes   power and static drop of the die at 1.0 and 1.1 GHz and of 1.1.1 in the LDPC, BCC and idle modes (build/power_modes)"
 
 # reference model
 model-test:
