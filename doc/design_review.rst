@@ -9,7 +9,9 @@ changed an earlier fix the earlier row says so. The fixes are part of the FEC
 decoder specification or the FEC decoder interface. Rows R1 to R6 come from
 a review of the release 1.3 plan for the 1.1 GHz grade, which clocks each
 register-file port through a clock gate of its own, and row R7 from the
-first synthesis of that plan. Their fixes apply to that grade only.
+first synthesis of that plan. Their fixes apply to that grade only. Rows
+R8 to R12 come from a review of the release 1.4 plan, which signs the same
+die off at 1.0 GHz as the product and hands its views to the SoC.
 
 Each row names what covers it: bench runs of the testbench (test=NAME), run
 records, and the checks beside sign-off. The four-state check
@@ -194,6 +196,41 @@ Serious faults
        late-enable run (``make fast-late-enable``), four-state check,
        equivalence of the synthesized netlist (``make
        fast-equivalence-synth``), clock-pin check (``make fast-macro-clocks``)
+   * - R8
+     - The grade's design description states ``clk`` at 0.909 ns, so a
+       sign-off of the die at 1.0 GHz would run the bench and the power
+       workload at 0.909 ns against a 1.0 ns SDC, and the frozen
+       description names the frozen RTL and bench, whose ID register and
+       clock gates are not the die's.
+     - A third description, the grade's copy at 1.0 ns with the frozen
+       constraints, written to ``build/gated/design.json`` by the same
+       script as the grade's, and named only by
+       ``signoff/fec_decoder_gated.toml``.
+     - design, SDC and power checks of ``fec_decoder_gated``, bench of
+       that configuration in CI (``make gated-bench``), with the cycle
+       counts 866, 1,212 and 485
+   * - R9
+     - The die's 1.0 GHz views written into the grade's views folder would
+       overwrite the 1.1 GHz set of the same names or inherit it, and the
+       grade's functional models were timed under the database's 0.909 ns
+       SDC.
+     - The 1.0 GHz set has a folder of its own (``build/gated/views``).
+       LEF, GDS, netlist, SPEF, clock arrivals and pin order are the
+       grade's and are held equal to them byte for byte. The Liberty
+       models are the grade's only because the views check with the block
+       at 1.0 ns holds them true. The integration SDCs are written from
+       the frozen constraints.
+     - ``make gated-views`` (byte comparison and ``create_clock`` periods),
+       ``make gated-views-check``, ``make gated-trial``
+   * - R10
+     - The die's masks were recorded only as the first digits of the
+       DEF's digest and its GDS was never compared, so a rebuild that
+       moved the die could ship as release 1.3's masks under either grade.
+     - Full digests of the DEF and of the GDS with its dates cleared,
+       from a rebuild of the release 1.3 commit, in
+       ``fast/die_1_3.sha256``, and ``make signoff`` holds the die to them.
+     - ``make gated-digests`` (a GDS copy with one byte changed must
+       fail), rebuild of cf7a33a at 8 threads
 
 Minor faults
 ------------
@@ -317,6 +354,27 @@ Minor faults
        Synthesis then gave 98,445 cells.
      - cell count of the grade's synthesis, four-state check (each gate on
        in every cycle in which ``core_reset`` is high)
+   * - R11
+     - The power figures of the three modes came from runs of different
+       lengths, whose whole-run averages mix reset, loading and idle
+       cycles, and each held the specification's fixed per-macro figure,
+       which does not follow what a macro does.
+     - Each mode is measured over its own steady window (LDPC between the
+       workload's first input and last output, BCC between its first and
+       last output beats, idle over a window with no codeword in the
+       decoder), and each figure is split into what the Liberty and the
+       parasitics give and the specification's macro figure, which is
+       marked as an assumption.
+     - ``make power-modes``, run record Power in each mode
+   * - R12
+     - The table of what the swap changes for the SoC compared only the
+       largest value of each timing table, which hides the minimum arcs
+       that the neighbours' hold depends on, and left out the scan chains,
+       whose test patterns the SoC must generate again.
+     - The table gives each port's minimum and maximum at the integration
+       loads and slews at SS and FF, and the chains' lengths, order,
+       ``cfg_clk`` part and the added ``gate_reset`` register.
+     - FEC decoder integration notes, section The gated die at 1.0 GHz
 
 Open weaknesses
 ---------------

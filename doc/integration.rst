@@ -189,9 +189,9 @@ reaches. The register port with ``cfg_clk`` and ``cfg_rst_n`` takes the
 west stretch (0 to 27.752 um), beside the register block. ``clk`` and
 ``rst_n`` take the stretch nearest the core's centre (132.272 to
 148.312 um), where the clock tree's root is fed from. Scan takes the east
-stretch (260.416 to 279.504 um). The write data bits 5 to 31 of the
-register port reach no register (the registers are at most five bits
-wide).
+stretch (260.416 to 279.504 um). The write data bits 2 to 31 of the
+register port reach no register (CONTROL, the only writable register, holds
+two bits).
 
 Clocks and resets
 -----------------
@@ -208,13 +208,13 @@ Clocks and resets
    * - ``clk``
      - 1.0 GHz
      - core, LLR port, output port
-     - 229.4 ps
-     - 148.2 ps
+     - 229.8 ps
+     - 148.0 ps
    * - ``cfg_clk``
      - 200 MHz
      - register port, asynchronous to ``clk``
-     - 52.2 ps
-     - 32.7 ps
+     - 52.0 ps
+     - 32.6 ps
    * - both
      - 100 MHz
      - scan shift
@@ -223,7 +223,8 @@ Clocks and resets
 
 The insertion delay is the mean clock arrival at the block's rising-edge
 registers, from the clock pin, with the routed parasitics of each corner
-(the ``.arrival`` files beside the timing models). The register files are
+(the ``.arrival`` files beside the timing models). The table gives release
+1.1.1's die, and section Speed grades gives each die's. The register files are
 clocked about 40 ps ahead of the registers that feed them, inside the
 block. The port registers of each clock lie within 5.8 ps of each other
 at SS in the functional mode, and the scan port registers within 15.0 ps
@@ -441,7 +442,8 @@ Speed grades
 The 1.1 GHz grade is release 1.1.1's function laid out anew on the same
 outline and pins, first in release 1.2 and, with every register-file port
 clocked through a gate of its own, in release 1.3, whose masks replace
-1.2's. The SoC places one grade or the other in the same slot, and both
+1.2's. Release 1.4 ships the same die also at 1.0 GHz (section The gated
+die at 1.0 GHz). The SoC places one grade or the other in the same slot, and both
 read ID 0x0FEC0101 (the specification, section Speed grades). The 1.0 GHz
 grade's views come from the changed layout of 1.1.1
 (``build/eco/views/``), the 1.1 GHz grade's from its own layout
@@ -522,6 +524,638 @@ views. The models of the release run of cf7a33a, which carry the
 midpoints, gave the same comparison at SS, because the largest value of
 each table stands at one of the written points.
 
+The gated die at 1.0 GHz
+------------------------
+
+From release 1.4 the die of the 1.1 GHz grade (release 1.3) is also the
+1.0 GHz product, and it can take the slot of release 1.1.1's die in the
+SoC with the same outline, pins and pin order. It is a layout of its own,
+not a metal change of 1.1.1, so its masks, chains and timing are its own.
+Its 1.0 GHz views are written by ``make signoff`` to ``build/gated/views/``.
+GDS, LEF, netlist, SPEF, clock arrivals, pin order and the four timing
+models are the 1.1 GHz grade's files, equal byte for byte. The models were
+written under the grade's 0.909 ns constraints, whose loads, driving cell
+and derates are those at 1.0 GHz, and the views check with the block timed
+under the frozen constraints holds them within -0.6 to +0.1 ps of the
+block. The integration SDCs are written from ``constraints/func.sdc`` and
+``constraints/shift.sdc``, with ``clk`` at 1,000 ps and ``cfg_clk`` at
+5,000 ps in the functional mode (909 ps and 5,000 ps in the grade's set)
+and both at 10,000 ps in shift mode. A SoC that takes the die takes all of
+these views together, hold timing at the top is done again in both modes
+at SS and FF, and its scan test patterns are generated again from the
+die's netlist (Scan chains, below).
+
+The figures below compare 1.1.1's views (``build/eco/views/``) with the
+die's 1.0 GHz views, from ``make gated-swap`` (``build/gated/swap/``). Both
+sets equal the views of the release run of cf7a33a byte for byte, the
+GDS's dates aside.
+
+Abstract
+~~~~~~~~
+
+The die's abstract holds the same 279 pins and the same obstructions as
+1.1.1's, and its pin order file is the same byte for byte. Only the supply
+pins are written in the other order, as in 1.1.1 against release 1.1
+(section Speed grades)::
+
+    $ python3 eco/compare_abstract.py build/eco/views/fec_decoder.lef build/fast/views/fec_decoder.lef
+    abstract: 279 pins and the obstructions compared, 0 differ
+    $ diff build/eco/views/fec_decoder_pins.csv build/fast/views/fec_decoder_pins.csv
+
+The obstructions of the two abstracts are equal on every layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - layer
+     - rectangles
+     - area (um2)
+     - against 1.1.1
+   * - M1, M2, M3, M6, M7, M8
+     - 1 each
+     - 49,052.952 (the die)
+     - equal
+   * - M4
+     - 10
+     - 49,050.432
+     - equal
+   * - M5
+     - 15
+     - 49,051.099
+     - equal
+   * - M9
+     - 4
+     - 584.001
+     - equal
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - 1 each
+     - 49,052.952 (the die)
+     - equal
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion delays come from the arrival files of each die's views
+(``fec_decoder_slow.arrival`` and ``fec_decoder_fast.arrival``), which give
+each clock's mean arrival at its registers and the early and late arrival
+at the reference register of the integration constraints
+(``build/gated/swap/timing/insertion.tsv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 28 20
+
+   * - clock
+     - corner
+     - 1.1.1, mean (early, late)
+     - die, mean (early, late)
+     - change of the mean
+   * - ``clk``
+     - SS
+     - 229.8 ps (211.4, 248.2)
+     - 232.9 ps (213.7, 252.0)
+     - +3.1 ps
+   * - ``clk``
+     - FF
+     - 148.0 ps (136.5, 159.4)
+     - 149.4 ps (138.9, 159.8)
+     - +1.4 ps
+   * - ``cfg_clk``
+     - SS
+     - 52.0 ps (47.0, 56.7)
+     - 55.7 ps (50.5, 60.6)
+     - +3.7 ps
+   * - ``cfg_clk``
+     - FF
+     - 32.6 ps (29.9, 35.3)
+     - 34.1 ps (31.3, 36.9)
+     - +1.5 ps
+
+The means count 29,692 ``clk`` registers in 1.1.1 and 29,684 in the die,
+which has 12 spare flops fewer and four scanned registers more (Scan
+chains, below), and 74 ``cfg_clk`` registers in both. The top's clock tree
+must balance each copy's ``clk`` pin with the die's figures.
+
+Port timing
+~~~~~~~~~~~
+
+Each die's functional models, and its shift models for the scan ports,
+were timed in a wrapper by static timing, as the views check times a
+model, under 1.1.1's integration constraints of each mode and corner
+without their derate lines. The loads are the constraints' ``set_load``
+values and the input slews those of their driving cell
+(``BUFx4_ASAP7_75t_R``, with the kit's Liberty of that corner). The die's
+models were written under the 0.909 ns constraints, whose loads, driving
+cell and derates equal those at 1.0 GHz. An output gives its clock-to-
+output delay from the clock pin, the least of its early arc over a rising
+and a falling output (min) and the largest of its late arc (max). An input
+gives its hold time (min) and setup time (max) against the clock pin, the
+larger over a rising and a falling data edge. The SoC's derates (``-early
+0.95 -late 1.05``) scale the output figures and their changes, and leave
+the setup and hold figures as they are (section Timing models and
+derates).
+
+The tables give the die's figure and, in parentheses, its change from
+1.1.1, over the bits of a port group. Each bit's figures are in
+``build/gated/swap/timing/timing_1.1.1.tsv`` and ``timing_gated.tsv``, and
+``timing_compare.tsv`` compares them, a group in one row where its bits
+agree within 1 ps and port by port otherwise (``fast/swap_timing.py``, 8
+sessions). ``reg_wdata[31:2]`` have no arc in either die's models, because
+they reach no register, and ``scan_en`` is held constant in both modes.
+
+.. list-table:: Clock-to-output delay of the outputs (ps), die (change from 1.1.1)
+   :header-rows: 1
+   :widths: 20 12 17 17 17 17
+
+   * - port
+     - clock
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - ``llr_ready``
+     - ``clk``
+     - 406.2 (-54.8)
+     - 443.3 (-51.3)
+     - 236.2 (-22.0)
+     - 249.6 (-22.1)
+   * - ``out_data[63:0]``
+     - ``clk``
+     - 378.8 to 433.7 (-50.1 to +58.4)
+     - 416.3 to 468.7 (-39.6 to +62.2)
+     - 218.0 to 240.0 (-24.2 to +19.8)
+     - 232.7 to 254.7 (-20.9 to +22.8)
+   * - ``out_error``
+     - ``clk``
+     - 422.6 (-31.3)
+     - 465.9 (-32.3)
+     - 250.7 (-4.1)
+     - 264.9 (-2.6)
+   * - ``out_last``
+     - ``clk``
+     - 422.1 (-31.4)
+     - 459.1 (-43.2)
+     - 247.9 (-7.0)
+     - 260.1 (-7.9)
+   * - ``out_stream[1:0]``
+     - ``clk``
+     - 406.4 to 412.8 (-34.9 to -28.2)
+     - 447.7 to 454.0 (-37.2 to -29.9)
+     - 239.1 to 245.2 (-9.5 to -3.3)
+     - 252.9 to 258.8 (-7.5 to -1.5)
+   * - ``out_valid``
+     - ``clk``
+     - 439.5 (-14.4)
+     - 482.3 (-14.2)
+     - 258.3 (+1.0)
+     - 271.3 (+0.8)
+   * - ``reg_ack``
+     - ``cfg_clk``
+     - 155.3 (-2.3)
+     - 166.1 (-4.7)
+     - 84.7 (-2.3)
+     - 88.3 (-2.1)
+   * - ``reg_rdata[31:0]``
+     - ``cfg_clk``
+     - 157.2 to 199.6 (-23.1 to +11.1)
+     - 171.9 to 226.5 (-29.0 to +16.3)
+     - 86.5 to 110.5 (-8.9 to +9.9)
+     - 90.5 to 115.4 (-10.2 to +10.0)
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - 359.6 to 527.0 (-114.3 to +65.3)
+     - 377.3 to 560.9 (-113.9 to +75.7)
+     - 219.3 to 317.3 (-78.8 to +34.8)
+     - 231.2 to 328.4 (-78.1 to +37.1)
+
+.. list-table:: Hold and setup time of the inputs (ps), die (change from 1.1.1)
+   :header-rows: 1
+   :widths: 20 12 17 17 17 17
+
+   * - port
+     - clock
+     - SS hold
+     - SS setup
+     - FF hold
+     - FF setup
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - no check
+     - 21.7 (-1.5)
+     - no check
+     - 5.7 (-1.4)
+   * - ``llr_data[63:0]``
+     - ``clk``
+     - 130.8 to 145.3 (-10.0 to +9.8)
+     - -51.0 to -35.4 (-10.9 to +10.8)
+     - 110.5 to 116.9 (-4.9 to +3.6)
+     - -62.3 to -56.3 (-4.0 to +5.5)
+   * - ``llr_desc[23:0]``
+     - ``clk``
+     - 129.4 to 149.3 (-10.8 to +17.3)
+     - -62.7 to -38.4 (-24.4 to +6.6)
+     - 109.0 to 118.1 (-6.7 to +6.2)
+     - -68.6 to -55.0 (-10.3 to +3.9)
+   * - ``llr_last``
+     - ``clk``
+     - 132.5 (-18.1)
+     - -35.4 (+22.3)
+     - 111.4 (-5.7)
+     - -53.0 (+10.5)
+   * - ``llr_stream[1:0]``
+     - ``clk``
+     - 132.7 to 133.9 (-8.2 to -4.4)
+     - -38.8 to -37.7 (+5.0 to +9.3)
+     - 112.9 to 113.6 (-2.6 to -1.3)
+     - -58.9 to -58.2 (+1.5 to +1.8)
+   * - ``llr_valid``
+     - ``clk``
+     - 160.2 (+52.2)
+     - 98.6 (-22.7)
+     - 116.2 (+23.9)
+     - 28.2 (+2.9)
+   * - ``out_ready``
+     - ``clk``
+     - 137.6 (-7.8)
+     - 73.5 (-6.3)
+     - 97.9 (-8.7)
+     - 22.4 (+3.2)
+   * - ``reg_addr[9:0]``
+     - ``cfg_clk``
+     - -20.8 to 4.2 (+2.0 to +27.9)
+     - 33.5 to 61.9 (-31.5 to -11.1)
+     - -1.3 to 10.3 (-0.3 to +12.3)
+     - 12.3 to 25.0 (-13.6 to -2.4)
+   * - ``reg_req``
+     - ``cfg_clk``
+     - -17.9 (+6.4)
+     - 58.6 (-15.8)
+     - 1.6 (+3.4)
+     - 22.1 (-6.0)
+   * - ``reg_wdata[1:0]``
+     - ``cfg_clk``
+     - -17.8 (+5.4)
+     - 58.5 (-6.2)
+     - 1.8 (+3.5)
+     - 22.0 (-3.6)
+   * - ``reg_write``
+     - ``cfg_clk``
+     - -18.8 (+3.8)
+     - 59.6 (-12.9)
+     - 1.2 (+2.2)
+     - 22.6 (-4.6)
+   * - ``rst_n``
+     - ``clk``
+     - no check
+     - -149.5 (-2.8)
+     - no check
+     - -107.6 (-0.2)
+   * - ``scan_in[15:0]``
+     - ``clk``
+     - 74.8 to 177.4 (-77.6 to +132.9)
+     - -106.4 to 27.5 (-179.7 to +85.2)
+     - 64.7 to 122.1 (-51.4 to +75.9)
+     - -79.2 to -8.2 (-93.2 to +58.3)
+
+The resets have no hold check and a setup bounded by one core period,
+because they enter through synchronizers (section Constraints).
+
+``out_valid`` leaves the die 14.4 ps earlier at SS than 1.1.1's (early
+arc), and 14.1 ps earlier on its late arc. The 54.3 ps between 463.6 ps and
+409.3 ps in section Speed grades compare 1.1.1 with release 1.2's layout of
+the 1.1 GHz grade, which release 1.3 laid out anew. A static timing session
+on each routed database under the same constraints, run once beside the
+make target, gave the same 14.8 ps at the port. The launching register's clock arrives 3.7 ps
+earlier and its clock-to-output delay is 10.0 ps shorter, because its
+output drives 1.57 fF in place of 2.70 fF. Of the single-bit outputs,
+``llr_ready`` moves most, 54.8 ps at SS and 22.0 ps at FF, from a register
+clocked 6.7 ps earlier with less load and an LVT inverter in place of an
+RVT one.
+
+The neighbours' hold depends on the minimum arcs. An output whose early
+arc got earlier, or an input whose hold time grew, takes the change off the
+hold slack of its path at the top (times 0.95 for an output under the
+SoC's early derate). In the die that is the case by more than 5 ps for 42
+outputs and 37 inputs at SS or FF, listed with both figures in
+``build/gated/swap/timing/hold_earlier.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - port
+     - change at SS
+     - change at FF
+   * - ``llr_ready``
+     - 54.8 ps earlier
+     - 22.0 ps earlier
+   * - ``out_data[48]``
+     - 50.1 ps earlier
+     - 24.2 ps earlier
+   * - ``out_last``, ``out_error``, ``out_stream[1:0]``
+     - 28.1 to 34.9 ps earlier
+     - 3.3 to 9.5 ps earlier
+   * - ``out_valid``
+     - 14.4 ps earlier
+     - 1.0 ps later
+   * - ``reg_rdata`` (19 bits)
+     - up to 23.1 ps earlier
+     - up to 8.8 ps earlier
+   * - ``llr_valid``
+     - hold 52.2 ps longer
+     - hold 23.9 ps longer
+   * - ``reg_addr`` (8 bits)
+     - hold up to 27.9 ps longer
+     - hold up to 12.3 ps longer
+   * - ``llr_desc``, ``llr_data`` (15 bits)
+     - hold up to 17.3 ps longer
+     - hold up to 6.2 ps longer
+   * - ``scan_out`` (10 bits)
+     - up to 114.3 ps earlier
+     - up to 78.8 ps earlier
+   * - ``scan_in`` (9 bits)
+     - hold up to 132.9 ps longer
+     - hold up to 75.9 ps longer
+
+The SoC must therefore time hold again at SS and FF with the die's models
+and its integration constraints, in both modes, before it takes the die.
+
+Scan chains
+~~~~~~~~~~~
+
+The die has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted as
+in 1.1.1 (section Scan). ``fast/scan_chains.py`` traced every chain of
+both final netlists from its scan input to its scan output and followed
+each register's clock pin back through buffers and clock gates to its
+clock port (``build/gated/swap/scan.log``, with the order of every chain in
+``build/gated/swap/scan/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - 1.1.1
+     - die
+   * - registers on the chains
+     - 29,512
+     - 29,516
+   * - chain lengths
+     - 8 of 1,845 and 8 of 1,844
+     - 12 of 1,845 and 4 of 1,844
+   * - ``cfg_clk`` registers
+     - 66, registers 1,705 to 1,770 of chain 6
+     - 66, registers 1,178 to 1,243 of chain 13
+   * - lockup latches
+     - ``scan_lockup_6_0`` and ``scan_lockup_6_1``
+     - ``scan_lockup_13_0`` and ``scan_lockup_13_1``
+   * - ``gate_reset`` register (``gate_reset$_DFF_P_``)
+     - none
+     - register 434 of chain 0, on ``clk``
+   * - ``drop_seen``, its snapshot (``status_hold[33]``) and ``dropped_full``
+     - on spare flops, on no chain
+     - registers 515, 516 and 519 of chain 14, on ``clk``
+   * - spare flops, on no chain
+     - 231
+     - 219
+   * - chains in 1.1.1's order
+     - 16
+     - 0
+
+The die's chains are its own. No chain keeps 1.1.1's order, and only 735
+of the die's 29,516 chained registers are on the chain of the same number
+in 1.1.1 . Test patterns written for
+1.1.1 therefore do not apply to the die, and the SoC's patterns must be
+generated again from the die's netlist (``fec_decoder.v`` of its views).
+The four registers that the die adds to the chains are the ``gate_reset``
+register of the register-file clock gates and the three registers of
+1.1.1's change, which 1.1.1 holds on spare flops off the chains (section
+Release 1.1.1). Scan in the die therefore also covers the faults that
+only those three registers observe.
+
+Spare cells
+~~~~~~~~~~~
+
+The die carries 73 spare modules of the same 21 cells, 1,533 cells in
+all, against 77 modules and 1,617 cells in 1.1.1. The register block, the
+layer scheduler, the output packer and the LLR ingress keep four modules
+each, and the modules spread over the rest of the core are four fewer.
+No spare of the die is used, so every cell of the register block's modules
+is free, where 1.1.1's change uses 42 of them. The die has 1,533 free spare
+cells and 1.1.1 has 1,575. Every site of the die is within 23.17 um of a
+module with every cell free (spare check of the release run of cf7a33a),
+against 43.6 um in 1.1.1 (section Release 1.1.1).
+
+The counts are taken from each layout's spare record (``spares.csv`` of
+the placement), which equals the spare cells of its final DEF cell by
+cell. A spare counts as used when any input other than its clock is on a
+net other than its module's tie net in the final netlist, which finds
+exactly the 42 cells of 1.1.1's patch table (``fast/swap_spares.py``, tables in ``build/gated/swap/spares/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - unit
+     - 1.1.1 modules
+     - 1.1.1 cells (free)
+     - die modules
+     - die cells (free)
+     - change of cells
+     - change of free cells
+   * - register block
+     - 4
+     - 84 (42)
+     - 4
+     - 84 (84)
+     - +0
+     - +42
+   * - layer scheduler
+     - 4
+     - 84 (84)
+     - 4
+     - 84 (84)
+     - +0
+     - +0
+   * - output packer
+     - 4
+     - 84 (84)
+     - 4
+     - 84 (84)
+     - +0
+     - +0
+   * - LLR ingress
+     - 4
+     - 84 (84)
+     - 4
+     - 84 (84)
+     - +0
+     - +0
+   * - rest of the core
+     - 61
+     - 1,281 (1,281)
+     - 57
+     - 1,197 (1,197)
+     - -84
+     - -84
+   * - all
+     - 77
+     - 1,617 (1,575)
+     - 73
+     - 1,533 (1,533)
+     - -84
+     - -42
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 13 13
+
+   * - cell
+     - 1.1.1 cells (free)
+     - die cells (free)
+     - change of cells
+     - change of free cells
+   * - ``AO22x1``
+     - 154 (146)
+     - 146 (146)
+     - -8
+     - +0
+   * - ``AO32x1``
+     - 77 (73)
+     - 73 (73)
+     - -4
+     - +0
+   * - ``AOI22x1``
+     - 77 (73)
+     - 73 (73)
+     - -4
+     - +0
+   * - ``BUFx2``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+   * - ``BUFx4``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+   * - ``INVx1``
+     - 154 (151)
+     - 146 (146)
+     - -8
+     - -5
+   * - ``INVx2``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+   * - ``NAND2x1``
+     - 154 (146)
+     - 146 (146)
+     - -8
+     - +0
+   * - ``NOR2x1``
+     - 154 (146)
+     - 146 (146)
+     - -8
+     - +0
+   * - ``OAI22x1``
+     - 77 (73)
+     - 73 (73)
+     - -4
+     - +0
+   * - ``SDFHx1``
+     - 231 (228)
+     - 219 (219)
+     - -12
+     - -9
+   * - ``TIEHIx1``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+   * - ``TIELOx1``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+   * - ``XNOR2x2``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+   * - ``XOR2x2``
+     - 77 (77)
+     - 73 (73)
+     - -4
+     - -4
+
+Power in each mode
+~~~~~~~~~~~~~~~~~~
+
+Power and static drop were measured at TT by sign-off's own power and ir
+checks, each over a window of its mode (``make power-modes``, the run
+record Power and static drop by mode). The LDPC window is the workload
+from its first input to its last output beat. The BCC window is one
+rate-1/2 block of 4,000 bits from its first to its last output beat. Idle
+is the stretch after the resets of a bench run that reads and writes
+the registers before its first codeword, because no run holds 1 us of idle
+between two codewords. Each figure holds the specification's 81 mW at
+1.0 GHz (89.1 mW at 1.1 GHz), which sign-off adds to the register files
+whatever they do, and which is an assumption, so the part that the
+Liberty and the parasitics give is shown beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - mode
+     - 1.0 GHz, 1.1.1's die
+     - 1.0 GHz, gated die
+     - change at 1.0 GHz
+     - 1.1 GHz, gated die
+   * - LDPC, power (Liberty part)
+     - 244.9 mW (163.9)
+     - 179.5 mW (98.5)
+     - -65.4 mW
+     - 197.0 mW (107.9)
+   * - LDPC, drop VDD and VSS
+     - 1.74%, 2.08%
+     - 1.46%, 0.99%
+     - -0.28, -1.10 points
+     - 1.60%, 1.08%
+   * - BCC, power (Liberty part)
+     - 237.3 mW (156.3)
+     - 126.1 mW (45.1)
+     - -111.2 mW
+     - 138.3 mW (49.2)
+   * - BCC, drop VDD and VSS
+     - 1.69%, 2.21%
+     - 1.11%, 2.14%
+     - -0.58, -0.07 points
+     - 1.22%, 2.35%
+   * - idle, power (Liberty part)
+     - 220.9 mW (139.9)
+     - 96.3 mW (15.3)
+     - -124.6 mW
+     - 105.6 mW (16.5)
+   * - idle, drop VDD and VSS
+     - 1.69%, 2.08%
+     - 0.66%, 0.92%
+     - -1.03, -1.17 points
+     - 0.73%, 1.00%
+
+The LDPC workload is the worst mode for power on both dies. The worst drop
+on VSS is in BCC mode on the gated die, 2.14% at 1.0 GHz and 2.35% at
+1.1 GHz, at the upper survivor memory near the lower right corner, which
+leaves the SoC's grid 0.86% and 0.65% of VSS in that mode. The saving is
+in the register files' clock pins, which 1.1.1 clocks in every cycle
+(123.7 mW) and the gated die only in the cycles in which a port reads or
+writes (58.7 mW in the LDPC window, 12.7 mW in the BCC window, none in
+idle).
+
 Power
 -----
 
@@ -539,36 +1173,43 @@ the 0.7 V supply.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - figure
-     - 1.0 GHz grade (1.1.1)
+     - 1.0 GHz, 1.1.1's die
      - 1.1 GHz grade (1.2)
-     - 1.1 GHz grade (1.3)
+     - 1.1 GHz, gated die (1.3)
+     - 1.0 GHz, gated die (1.4)
    * - power on the workload, TT
      - 244.2 mW
      - 268.0 mW
      - 193.8 mW
+     - 176.9 mW
    * - of it the register files
      - 208.5 mW
      - 228.9 mW
      - 155.2 mW
+     - 141.6 mW
    * - static drop in the block, VDD
      - 1.74%
      - 1.92%
      - 1.57%
+     - 1.43%
    * - static drop in the block, VSS
      - 2.08%
      - 2.29%
      - 1.06%
+     - 0.97%
    * - left to the SoC's grid, VDD
      - 1.26%
      - 1.08%
      - 1.43%
+     - 1.57%
    * - left to the SoC's grid, VSS
      - 0.92%
      - 0.71%
      - 1.94%
+     - 2.03%
 
 The register files' power is their Liberty power plus the specification's
 figure for each macro, which sign-off adds on top: 3 mW for each of the 11
@@ -579,8 +1220,9 @@ figures from the release runs of 1.2 (``runs/release_1_2.rst``) and 1.3
 (``runs/release_1_3.rst``). In release 1.3 each register-file port is
 clocked only in the cycles in which it reads or writes, which saved 73.7 mW
 of the macros' clock-pin power on the workload (the specification, section
-Register-file clocks of the 1.1 GHz grade). Power in BCC mode is not
-measured by sign-off, whose workload is LDPC only.
+Register-file clocks of the 1.1 GHz grade). Sign-off's workload is LDPC
+only, and the table gives its average over the whole run. Power and drop
+in each mode are in section The gated die at 1.0 GHz.
 
 Hand-off views
 --------------

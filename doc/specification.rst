@@ -1123,36 +1123,50 @@ The block comes in two speed grades with the same function, registers,
 outline and pins, so that the SoC can place either in the same slot. The
 SoC instantiates one grade or the other, and both read ID 0x0FEC0101, so
 the grade is fixed by the views that the SoC takes, never by a register.
+From release 1.4 the die of the 1.1 GHz grade also serves as the 1.0 GHz
+product. It is the same die with the same masks, signed off again at the
+1.0 GHz limits under the frozen constraints. It draws less power than
+release 1.1.1's die, because its register-file clocks are gated. SoCs
+already built keep release 1.1.1, which every release run still rebuilds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 16 28 28 28
 
    * - item
-     - 1.0 GHz grade
+     - 1.0 GHz on release 1.1.1's die
      - 1.1 GHz grade
+     - 1.0 GHz on the gated die
    * - release
      - 1.1.1
      - 1.3, which replaces 1.2
+     - 1.4
    * - core period at SS
      - 1.0 ns
      - 0.909 ns
+     - 1.0 ns
    * - RTL
      - 1.1's, with the patches of ``eco/`` on a copy
      - the same patches and the register-file clock gates on a copy of
        its own
+     - the 1.1 GHz grade's copy
    * - layout
      - 1.1's base layers with the metal change of 1.1.1
      - laid out anew from the synthesis of that RTL at 0.909 ns
+     - the 1.1 GHz grade's die, held to its digests
    * - constraints
      - ``constraints/func.sdc``, ``shift.sdc``
      - ``constraints/fast/func.sdc``, ``shift.sdc``
+     - ``constraints/func.sdc``, ``shift.sdc``
    * - flow settings
      - ``flow/config.mk``
      - ``flow/fast/config.mk``, with the hooks of ``flow/fast/``
+     - none of its own
    * - sign-off
      - ``signoff/fec_decoder_eco.toml``
      - ``signoff/fec_decoder_fast.toml``
+     - ``signoff/fec_decoder_gated.toml``, with a goal of at most 195 mW
+       on the workload at TT
 
 The port delays stay the same in picoseconds at 1.1 GHz, because the
 neighbours' clock-to-output and wire delays do not shrink with the
