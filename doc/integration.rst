@@ -546,9 +546,9 @@ at SS and FF, and its scan test patterns are generated again from the
 die's netlist (Scan chains, below).
 
 The figures below compare 1.1.1's views (``build/eco/views/``) with the
-die's 1.0 GHz views, from ``make gated-swap`` (``build/gated/swap/``). Both
-sets equal the views of the release run of cf7a33a byte for byte, the
-GDS's dates aside.
+die's 1.0 GHz views, from ``make gated-swap`` (``build/gated/swap/``) in
+the working tree at 07a92fb. Both sets equal the views of the release runs
+of cf7a33a and 53bb1d2 byte for byte, the GDS's dates aside.
 
 Abstract
 ~~~~~~~~
@@ -1146,11 +1146,17 @@ Liberty and the parasitics give is shown beside it.
      - 0.66%, 0.92%
      - -1.03, -1.17 points
      - 0.73%, 1.00%
+   * - left to the SoC's grid in the worst mode, VDD and VSS
+     - 1.26% (LDPC), 0.79% (BCC)
+     - 1.54% (LDPC), 0.86% (BCC)
+     - +0.28, +0.07 points
+     - 1.40% (LDPC), 0.65% (BCC)
 
 The LDPC workload is the worst mode for power on both dies. The worst drop
 on VSS is in BCC mode on the gated die, 2.14% at 1.0 GHz and 2.35% at
-1.1 GHz, at the upper survivor memory near the lower right corner, which
-leaves the SoC's grid 0.86% and 0.65% of VSS in that mode. The saving is
+1.1 GHz, at the upper survivor memory near the lower right corner, so the
+SoC's grid must be planned with what BCC mode leaves of VSS, less than the
+whole-run figures of section Power suggest. The saving is
 in the register files' clock pins, which 1.1.1 clocks in every cycle
 (123.7 mW) and the gated die only in the cycles in which a port reads or
 writes (58.7 mW in the LDPC window, 12.7 mW in the BCC window, none in

@@ -1,6 +1,151 @@
 Release notes
 =============
 
+Release 1.4, one die for both grades
+------------------------------------
+
+Release 1.4 ships the die of release 1.3 also as the 1.0 GHz product, so
+that one mask set serves both grades. No RTL, layout or mask changed. The
+die is signed off again at the product's limits (1.0 ns, macros at 3.0 and
+4.0 mW) under the frozen constraints, by ``signoff/fec_decoder_gated.toml``
+with a design description of its own (the grade's copy at 1.0 ns) and a
+goal of at most 195 mW on the workload at TT, 20% below release 1.1.1's
+244.2 mW. The release commit is 53bb1d2.
+
+The die's masks are held to full digests, which release 1.3 did not
+record. A rebuild of ``git archive cf7a33a`` at 8 threads (synthesis and
+the grade's layout, 9 minutes) gave the DEF digest c46ea6d5..., equal to
+release 1.3's release run, and the same GDS with its dates cleared and the
+same netlists as that run. ``fast/die_1_3.sha256`` holds both digests and
+``make gated-digests`` holds every build of the die to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mask
+     - SHA-256
+   * - DEF
+     - c46ea6d5762cd2048cd9b4ef196dcaea7a8e31fdf005e99e2fadf4b39c5585dd
+   * - GDS, dates cleared
+     - 6a87e6a19182c0b0aa56fc65da74fecf172a71da201c6bf7ded090fc88ae1cbe
+
+Which die a SoC takes:
+
+- A new SoC at 1.0 GHz takes the gated die with its 1.0 GHz views
+  (``build/gated/views/``). It saves about 65 mW a decoder on the LDPC
+  workload and 111 mW in BCC mode against release 1.1.1.
+- A SoC at 1.1 GHz takes the same die with the grade's views
+  (``build/fast/views/``), as in release 1.3.
+- SoCs already built keep release 1.1.1, whose masks every release run
+  rebuilds and holds to their digests.
+- A SoC that replaces 1.1.1's die by the gated die takes all of the die's
+  views together, times hold again in both modes at SS and FF, because some
+  outputs leave up to 54.8 ps earlier, and generates its scan patterns
+  again from the die's netlist (the integration notes, section The gated
+  die at 1.0 GHz).
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on
+``git archive 53bb1d2`` in an empty folder with an empty build folder, in
+242 minutes, and exited with 0. It gave SIGNOFF PASS for the frozen
+design, 1.1.1's change, the 1.1 GHz grade and the gated die at 1.0 GHz
+(with its power goal), DIGESTS PASS for 1.1.1's masks, the die's digests
+above, and every own check passed, the views checks and integration trials
+of 1.1.1's die and of the gated die at both periods among them. The die's
+1.0 GHz views are the grade's files, byte for byte, with integration SDCs
+at 1.0 GHz, and the views check at 1.0 ns held the grade's models true.
+The record is ``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1.1 at 1.0 GHz
+     - gated die at 1.0 GHz
+   * - setup at SS, hold at FF (functional)
+     - +42.7 ps, +6.9 ps
+     - +119.3 ps, +6.5 ps
+   * - shift hold at FF
+     - +6.6 ps
+     - +5.7 ps
+   * - cells after synthesis, routed (spares)
+     - 97,419, 109,814 (1,617)
+     - 98,422, 111,816 (1,533)
+   * - SLVT share, off-list cells
+     - 6.6%, 0
+     - 9.2%, 0
+   * - power on the workload at TT, whole run
+     - 244.2 mW
+     - 176.9 mW
+   * - static drop, VDD and VSS
+     - 1.74%, 2.08%
+     - 1.43%, 0.97%
+   * - bench cycles (LDPC interval, latency, BCC a kbit)
+     - 866, 1,212, 485
+     - 866, 1,212, 485
+   * - abstract and pin order against release 1.1's
+     - equal
+     - equal
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+Power and static drop in each mode were measured beside sign-off
+(``make power-modes``, the run record Power and static drop by mode),
+each over its own steady window and split into what the Liberty and the
+parasitics give and the specification's macro figure (81 mW at 1.0 GHz,
+89.1 mW at 1.1 GHz), which is an assumption of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode, at TT
+     - 1.1.1 at 1.0 GHz
+     - gated die at 1.0 GHz
+     - gated die at 1.1 GHz
+   * - LDPC workload, steady
+     - 244.9 mW, 1.74% and 2.08%
+     - 179.5 mW, 1.46% and 0.99%
+     - 197.0 mW, 1.60% and 1.08%
+   * - BCC block, steady
+     - 237.3 mW, 1.69% and 2.21%
+     - 126.1 mW, 1.11% and 2.14%
+     - 138.3 mW, 1.22% and 2.35%
+   * - idle
+     - 220.9 mW, 1.69% and 2.08%
+     - 96.3 mW, 0.66% and 0.92%
+     - 105.6 mW, 0.73% and 1.00%
+
+Each cell gives power and the static drop on VDD and VSS. The swap saves
+65.4 mW on the LDPC workload, 111.2 mW in BCC mode and 124.6 mW in idle
+at 1.0 GHz, nearly all of it in the register files' clock pins.
+
+Open in release 1.4, and weaknesses found:
+
+- Every item open in release 1.3 stays open, since the die is 1.3's.
+- The die's timing models at 1.0 GHz are the grade's, written under its
+  0.909 ns constraints. They are handed off only because the views check
+  at 1.0 ns holds them within -0.6 to +0.1 ps of the block, and a later
+  die would need the check again.
+- The 1.0 GHz sign-off reuses the grade's own checks for what does not
+  depend on the period (scan shift, four-state, cells, hold census,
+  spares, unit benches, equivalence, clock pins, lint). They ran once, on
+  the same netlist and RTL copy, in the grade's own checks.
+- The BCC figure is for one rate-1/2 block, and the idle figure for the
+  stretch before the first codeword of one bench run, because no run of
+  the locked bench holds 1 us of idle between two codewords.
+- The swap makes some of the die's outputs earlier than 1.1.1's, by up to
+  54.8 ps at SS (``llr_ready``) and 114.3 ps on the scan outputs, so a
+  neighbour's hold margin at the top shrinks by as much. ``out_valid``
+  moves 14.4 ps, not the 54 ps of release 1.2's layout.
+- The power in each mode and the swap tables were made in the working
+  tree, on a build whose DEFs have the release run's digests, by targets
+  outside ``make signoff`` (``make power-modes`` and ``make gated-swap``).
+- Commits after 53bb1d2 add those two analyses, records and documents
+  only.
+
 Release 1.3, the 1.1 GHz grade with gated register-file clocks
 ---------------------------------------------------------------
 

@@ -277,18 +277,15 @@ the tail after the last output beat, in which the decoder is mostly idle.
    * - die, 1.0 GHz
      - 179.51
      - 176.89 (0 to 7,470.7 ns)
-     - ``build/signoff/gated/test1``, the whole sign-off run of
-       ``fec_decoder_gated`` in the working tree; its verdict is FAIL on
-       the record check alone (no row in ``runs/signoff.csv`` yet), and its
-       power check passed
+     - release 1.4's run, ``signoff/gated/fec_decoder_gated`` (SIGNOFF PASS)
    * - die, 1.1 GHz
      - 197.02
      - 193.85 (0 to 6,825.7 ns)
-     - release 1.3's run, ``signoff/fast/fec_decoder_fast`` (SIGNOFF PASS)
+     - release 1.4's run, ``signoff/fast/fec_decoder_fast`` (SIGNOFF PASS)
    * - 1.1.1, 1.0 GHz
      - 244.94
      - 244.16 (0 to 7,470.7 ns)
-     - release 1.3's run, ``signoff/eco/fec_decoder_eco`` (SIGNOFF PASS)
+     - release 1.4's run, ``signoff/eco/fec_decoder_eco`` (SIGNOFF PASS)
 
 The worst mode for power is the LDPC workload at both grades: 179.5 mW at
 1.0 GHz and 197.0 mW at 1.1 GHz. The worst drop on VSS is in the BCC mode,
@@ -352,12 +349,15 @@ in ``tools/power_modes.mk``, scripts in ``fast/``) and keeps everything in
 runs, finds the windows, checks that a damaged dump is refused, writes and
 validates the configurations, runs sign-off three at a time, splits each
 run and writes ``build/power_modes/summary.txt``. A sign-off run is made
-again only when its configuration changes. The die's whole-run figure at
-1.0 GHz was given by
-``make power-modes POWER_MODES_SIGNED_die_1000=build/signoff/gated/test1/report.json``,
-which the final pass of this record ran (exit 0, 2 minutes, with the six
-sign-off runs already made). The three LDPC runs had been started by hand
-with the same command line as the target's before the target was complete.
+again only when its configuration changes. The whole-run figures are
+read from the release run of 53bb1d2 (``runs/release_1_4.rst``) by setting
+``POWER_MODES_SIGNED_die_1000``, ``POWER_MODES_SIGNED_die_1100`` and
+``POWER_MODES_SIGNED_eco_1000`` to its three reports; by default the target
+reads the reports that ``make signoff`` wrote into the same build. The
+three LDPC runs had been started by hand with the same command line as the
+target's before the target was complete, and the three idle runs were made
+by the target's own rule after the idle window was allowed before the
+first codeword.
 
 The window finder was seen to fail. On a copy of the die's probe dumps at
 1.0 GHz in which the BCC run's dump is cut in the middle of its window, it
@@ -379,5 +379,6 @@ The BCC figure is for one rate-1/2 block. The other code rates and
 ``bcc_b2b`` were not measured. The activity is from a zero-delay
 gate-level run, so glitches are left out, and the register files' power is
 only what their Liberty and the specification's figure state, as sign-off
-notes for every run. The drop is static. The die's whole-run figure at
-1.0 GHz is from a working-tree run, not from a release run.
+notes for every run. The drop is static. The windowed runs were made in
+the working tree on a build whose DEFs have the release run's digests,
+not in the release run itself.

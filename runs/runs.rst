@@ -350,3 +350,43 @@ the stage did not produce the figure.
      - 0
      - 19,654 (1.1 GHz)
      - release_1_3.rst
+   * - rebuild of release 1.3's commit at 8 threads, synthesis and the grade's layout only: DEF digest c46ea6d5... as in its release run, GDS with dates cleared and netlists equal
+     - cf7a33a
+     - GDS of the grade
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,654
+     - release_1_4.rst
+   * - first sign-off of the gated die at 1.0 GHz (fec_decoder_gated) in the working tree: every check passed but the record, which had no row yet; power 176.9 mW against the goal of 195
+     - f0c5a5f
+     - whole sign-off
+     - +119.3
+     - 0
+     - +5.7 (shift)
+     - 0
+     - 0
+     - 19,654
+     - release_1_4.rst
+   * - power and static drop in each mode (LDPC, BCC, idle windows) of the gated die at 1.0 and 1.1 GHz and of 1.1.1 at 1.0 GHz, nine runs of sign-off's power and ir checks
+     - 53bb1d2 (working tree)
+     - power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - power_modes.rst
+   * - release 1.4, release run of the release commit: four sign-offs (the gated die at 1.0 GHz with its power goal), digests of both dies, every own check, views, views checks and integration trials of 1.1.1's die and of the gated die at both periods
+     - 53bb1d2
+     - GDS, four whole sign-offs, digests, views, integration trials
+     - +119.3 (gated, 1.0 GHz), +28.3 (1.1 GHz), +42.7 (1.1.1)
+     - 0
+     - +5.7 (gated, shift), +6.9 (1.1.1)
+     - 0
+     - 0
+     - 19,654 (gated die)
+     - release_1_4.rst

@@ -56,3 +56,22 @@ fec_decoder_fast,setup_slack_ns,0.028295
 fec_decoder_fast,synth_cells,98422
 fec_decoder_fast,timed_endpoints,123527
 fec_decoder_fast,wire_length_um,977928
+fec_decoder_gated,bench_bcc_cycles_per_kbit,485
+fec_decoder_gated,bench_cycles,7471
+fec_decoder_gated,bench_ldpc_interval_cycles,866
+fec_decoder_gated,bench_ldpc_latency_cycles,1212
+fec_decoder_gated,bench_workload_end_ns,7310
+fec_decoder_gated,bench_workload_start_ns,126
+fec_decoder_gated,cell_area_um2,19654.2
+fec_decoder_gated,core_area_um2,48074.8
+fec_decoder_gated,die_area_um2,49053
+fec_decoder_gated,excepted_endpoints,421
+fec_decoder_gated,exceptions,22
+fec_decoder_gated,hold_slack_ns,0.0057
+fec_decoder_gated,max_delays_ns,1
+fec_decoder_gated,period_ns,1
+fec_decoder_gated,power_mw,176.895
+fec_decoder_gated,setup_slack_ns,0.119295
+fec_decoder_gated,synth_cells,98422
+fec_decoder_gated,timed_endpoints,123527
+fec_decoder_gated,wire_length_um,977928
