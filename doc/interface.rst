@@ -153,6 +153,8 @@ LLR port
 
 A beat moves at a rising edge of ``clk`` when ``llr_valid`` and
 ``llr_ready`` are both high. The sender can insert idle cycles anywhere.
+It can also lower ``llr_valid`` before the beat has moved, which takes the
+beat back.
 ``llr_data`` holds eight 8-bit two's complement LLRs in codeword order,
 LLR k in bits 8k+7 to 8k. Each LLR is log(P(0)/P(1)). ``llr_stream`` and
 ``llr_desc`` are sampled with the first beat of a codeword and ignored on
@@ -270,7 +272,8 @@ codeword is handled as follows.
   accepted and discarded.
 * With a reserved descriptor no beat is decoded.
 * ``DROPPED`` counts the codeword once.
-* The codeword's output ends with one error beat.
+* The codeword's output ends with one error beat. The error beat can
+  leave before the codeword's last input beat has been accepted.
 
 An error beat has ``out_error``, ``out_last`` and ``out_valid`` high,
 ``out_data`` = 0, and the codeword's ``out_stream``. A dropped LDPC
@@ -348,7 +351,9 @@ acknowledge comes later, after a crossing in each direction.
      - RO
      -
      - [0] core_in_reset, [1] config_pending (a configuration has not yet
-       reached the core), [2] core_busy (a codeword in flight), [3]
+       reached the core), [2] core_busy (a codeword in the block, from
+       the acceptance of its first beat until its last input beat has been
+       accepted and its last output beat has moved), [3]
        drop_seen (at least one codeword was dropped after the previous
        snapshot was taken). Other bits read 0.
    * - 0x003
@@ -378,8 +383,13 @@ status, both counts and the drop flag in one ``clk`` cycle, the capture
 cycle, and the read returns the register asked for from that capture.
 
 * DROPPED and DECODED count up by one for each dropped or decoded codeword.
-  A count that has reached 0xFFFF stops there and holds until a core reset,
-  so a reading of 0xFFFF means 65,535 or more. Firmware that reads at long
+  A dropped codeword counts, and sets ``drop_seen``, at the third rising
+  edge of ``clk`` after the beat that decides the drop has moved (the first
+  beat of a reserved descriptor, the beat with an early ``llr_last``, or
+  the counted last beat without ``llr_last``). A decoded codeword counts at
+  the first rising edge after its last beat has moved. A count that has
+  reached 0xFFFF stops there and holds until a core reset, so a reading of
+  0xFFFF means 65,535 or more. Firmware that reads at long
   intervals learns from a held count that it has lost track, and from
   ``drop_seen`` whether a new drop happened since its previous read.
 * ``drop_seen`` (STATUS bit 3) is set by each dropped codeword, also while
@@ -409,7 +419,9 @@ Resets
 ------
 
 Both clocks must run while either reset is low, and each reset must be
-held low for at least the cycles below.
+held low for at least the cycles below. Outside reset either clock can stop
+and start again. A transfer between the clocks, and a read of STATUS,
+DROPPED or DECODED, then waits for the stopped clock.
 
 .. list-table::
    :header-rows: 1
@@ -527,11 +539,13 @@ Concurrent requests
    * - ``out_ready`` low in mid-codeword
      - The beat on the port holds and nothing is lost. Decoding stops when
        the buffers in its path are full, and BCC decoding stops at the next
-       window boundary. An LDPC codeword's latency grows by the stall.
+       window boundary. An LDPC codeword's latency grows by at most the
+       number of cycles with ``out_ready`` low between its last input beat
+       and its last output beat.
    * - mode change with traffic queued
      - The next codeword waits until the engine of the other mode has sent
-       everything, so the order of results is kept. Up to four codewords
-       that have not started can wait in the block.
+       everything, so the order of results is kept. How many codewords
+       can wait in the block before ``llr_ready`` falls is not fixed.
    * - codewords of different streams
      - Handled one after the other in arrival order, with no priority
        between streams.
