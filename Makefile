@@ -128,7 +128,7 @@ checks-1-1-1:
 	$(MAKE) --no-print-directory eco-equivalence eco-timing eco-unit-registers || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DIR=build/eco/checks SCAN_NETLIST=$(ECO_DIR)/final.v \
 		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_SIGNOFF_OUT) \
-		TARGETS_SOURCES=$(ECO_COPY) SYNTH_RTL="$(sort $(wildcard $(ECO_COPY)/rtl/*.v))" || status=1; \
+		TARGETS_SOURCES=$(ECO_COPY) FOUR_STATE_PENDING=1 SYNTH_RTL="$(sort $(wildcard $(ECO_COPY)/rtl/*.v))" || status=1; \
 	$(ECO_MAKE) cell-count hold-census || status=1; \
 	$(ECO_MAKE) spare-check SPARE_RECORD=$(BASE_RESULTS)/spares.csv SPARE_PATCH=$(ECO_PATCH) || status=1; \
 	$(ECO_MAKE) layout-views views-check || status=1; \

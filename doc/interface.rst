@@ -318,6 +318,11 @@ Each access is a four-phase handshake on ``cfg_clk``.
 4. The block lowers ``reg_ack``. The next request can start once
    ``reg_ack`` is low.
 
+When ``cfg_rst_n`` falls, the master can lower ``reg_req``, which withdraws
+the access, or hold it, and a held access that has not been acknowledged
+before ``reg_ack`` is held low is made after the register block has left
+reset.
+
 The ID and CONTROL registers are answered within the register domain. A
 read of STATUS, DROPPED or DECODED takes a snapshot from the core, so its
 acknowledge comes later, after a crossing in each direction.
@@ -334,10 +339,11 @@ acknowledge comes later, after a crossing in each direction.
    * - 0x000
      - ID
      - RO
-     - 0x0FEC0101
+     - 0x0FEC0102
      - [31:0] block identity. Bits [7:0] count the metal revisions of the
-       block: 0x00 for release 1.1, 0x01 for release 1.1.1. The 1.1 GHz
-       grade (release 1.2) has 1.1.1's registers and reads the same value.
+       block: 0x00 for release 1.1, 0x01 for release 1.1.1, 0x02 for
+       release 1.1.2. The gated die of release 1.5 has 1.1.2's registers at
+       both grades and reads the same value.
        The SoC instantiates one grade or the other, so the grade is fixed
        by the netlist and views that the SoC takes, not by this register.
    * - 0x001
@@ -354,8 +360,8 @@ acknowledge comes later, after a crossing in each direction.
        reached the core), [2] core_busy (a codeword in the block, from
        the acceptance of its first beat until its last input beat has been
        accepted and its last output beat has moved), [3]
-       drop_seen (at least one codeword was dropped after the previous
-       snapshot was taken). Other bits read 0.
+       drop_seen (at least one codeword was dropped after the flag was last
+       taken). Other bits read 0.
    * - 0x003
      - DROPPED
      - RO
@@ -393,9 +399,13 @@ cycle, and the read returns the register asked for from that capture.
   intervals learns from a held count that it has lost track, and from
   ``drop_seen`` whether a new drop happened since its previous read.
 * ``drop_seen`` (STATUS bit 3) is set by each dropped codeword, also while
-  DROPPED holds at 0xFFFF. Each snapshot takes the flag and clears it:
-  the read returns 1 if at least one codeword was dropped from the
-  previous snapshot's capture cycle up to the cycle before its own.
+  DROPPED holds at 0xFFFF. A read takes the flag and clears it only if
+  ``reg_req`` is still high at the first rising edge of ``cfg_clk`` at
+  which ``reg_ack`` is high. A read that a register reset ends, or whose
+  request falls before that edge, leaves the flag for the next snapshot.
+  A STATUS read returns 1 if at least one codeword was dropped from the
+  capture cycle of the last read that took the flag up to the cycle before
+  its own capture.
 * A drop in the capture cycle itself belongs to the next snapshot, as its
   count does: this snapshot's DROPPED does not yet include it and its
   ``drop_seen`` does not show it, and the next snapshot shows both.

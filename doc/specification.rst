@@ -773,9 +773,28 @@ first beat of the next codeword. ``config_valid`` falls with the core reset
 and rises when a configuration has arrived, and ``llr_ready`` stays low
 until then.
 
+The register block's logic enters reset only at the fourth ``cfg_clk``
+edge after ``cfg_rst_n`` falls, and until then it can still send a
+configuration that holds the value from before the reset. The core
+therefore sees the ``cfg_rst_n`` pin through a synchronizer of its own on
+``clk`` (``u_pin_sync``), which sees the pin fall within three ``clk``
+edges. The core takes a request one cycle after its synchronizer shows
+it, only while it sees the pin high, and after a register reset only once
+it has seen the request low with the pin high again (``config_blocked``).
+A request raised just after the pin fell is refused even when the pin's
+synchronizer resolves a cycle late, because of the cycle of delay.
+
 Core status returns the same way, one snapshot a read. The counters of
 dropped and decoded codewords live in the register block and count pulses
-from the ingress and the packer.
+from the ingress and the packer. The core clears ``drop_seen`` in each
+capture cycle and the snapshot takes the flag to the register side, where
+``drop_pending`` keeps it until a read that carries it is taken, that is
+until ``reg_req`` is still high at the first ``cfg_clk`` edge at which
+``reg_ack`` is high (``snapshot_sent`` marks that edge). A status request
+stays up through a register reset until the core's acknowledge or its
+reset is seen, so the flag of every snapshot that the core takes reaches
+``drop_pending``, and a held read starts again once the request has
+fallen. Only a core reset clears ``drop_pending``.
 
 Clock gating
 ------------
@@ -835,8 +854,9 @@ no beat from before the reset leaves after it. The registers keep their
 values. A register reset alone returns the registers to their reset values
 and sends those values to the core, which applies them at the next
 codeword's first beat while traffic continues. Each domain's reset state is
-synchronized into the other, and the minimum lengths are given in the FEC
-decoder interface, section Resets.
+synchronized into the other, the register reset's pin also straight into
+``clk`` (section Configuration and status), and the minimum lengths are
+given in the FEC decoder interface, section Resets.
 
 Floorplan
 ---------
@@ -906,16 +926,29 @@ register (``dropped_full``) that is set on the step to 0xFFFF, because the
 slower pulse leaves time for. Section Spare cells gives how the change
 uses the spares.
 
+Release 1.1.2 mends two faults of the register block, also in metal only
+on the same base layers. A register reset that ended a status read in
+flight lost ``drop_seen``, and a register reset that began shortly before
+a core reset ended let the core take a configuration with the value from
+before the register reset, so that ``llr_ready`` rose while ``cfg_rst_n``
+was still low and the first codeword took the old shift. Section
+Configuration and status gives the mended logic, and ID bits [7:0] read
+0x02. The gated die of release 1.5 holds the same mend, laid out anew.
+
 The frozen design stays in place as the RTL, benches, constraints and flow
 of release 1.1 (``rtl/``, ``tb/``, ``constraints/``, ``design.json``,
 ``flow/``), so that ``make layout-final`` builds 1.1's routed database from
 them, and ``make base`` holds its DEF to 1.1's digest. The change lives in
-``eco/``: the RTL and bench change as patches (``rtl.patch``,
-``tests.patch``), the patch table of spare connections
-(``patch_table.csv``) and the change's own scripts. Make applies the
-patches to a copy in ``build/eco/src``, never to the checkout, and
-synthesizes, simulates and signs off 1.1.1 from that copy. The frozen
-design is signed off by ``signoff/fec_decoder.toml``, the change by
+``eco/``: the RTL and bench changes as patches (``rtl.patch``,
+``tests.patch`` and ``tests_capture.patch`` of 1.1.1, ``rtl_1_1_2.patch``
+and ``tests_1_1_2.patch`` of 1.1.2), the patch table of spare connections
+from the frozen design to 1.1.2 (``patch_table_1_1_2.csv``, which holds
+1.1.1's connections as well) and the change's own scripts. 1.1.1's own
+table (``patch_table.csv``) is kept for a rebuild of release 1.4 (tag
+v1.4) and is no longer read. Make applies the patches to a copy in
+``build/eco/src``, never to the checkout, and synthesizes, simulates and
+signs off 1.1.2 from that copy. The frozen design is signed off by
+``signoff/fec_decoder.toml``, the change by
 ``signoff/fec_decoder_eco.toml``, which has the same limits, a frozen table
 against the frozen design's DEF and goals of no cell added, removed,
 resized or moved.
@@ -1107,6 +1140,21 @@ read-data bit 3) are tested only with the flops at their reset value. This
 is about 0.02% of the design's cells, and the unit bench of the register
 block and the top-level testbench test the function. The DECODED decode
 and the ID term feed scanned flops and stay testable.
+
+Release 1.1.2 uses 21 more spare cells, 63 in all, and moves one cell of
+1.1.1 (``spare_m01_ao22_1``) from ID bit 0 to ID bit 1. Its six flops are
+``snapshot_sent`` and ``drop_pending`` on ``cfg_clk`` in the register
+block's modules 0 and 2, ``config_blocked`` on the last free ``clk`` flop
+of those modules (module 3), and the pin's two-flop synchronizer and
+``config_request_late`` in module 59, 21 um south of the register block,
+the nearest module with free ``clk`` flops. That module also gives ten of
+the gates and module 7 (33 um east) three, because 1.1.1 left the register
+block's modules with inverters, buffers, XOR and XNOR cells only. The
+``config_ack`` term is taken from the flop's own output through a spare
+inverter, because the base layers route the existing inverted copy of
+``config_ack`` on M5, which the change must leave alone. None of the six
+flops is on a scan chain, so their stuck-at faults and those of the eight
+gates that only they observe are not tested by scan.
 
 The spares hold about 1% of the standard-cell area, against a budget of
 at most 2%. Placement, the clock tree, repair and the repair after

@@ -234,9 +234,9 @@ reason = "the raw core reset enters only its two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.u_sync.first_stage"]
+to = ["u_cfg_reset.u_sync.first_stage", "spare_m59_sdfh_0"]
 modes = ["func"]
-reason = "the raw register reset enters only its two-flop synchronizer"
+reason = "the raw register reset enters only two two-flop synchronizers: the register block's reset on cfg_clk, and from release 1.1.2 the core's view of the pin on clk (spare_m59_sdfh_0), through which the core refuses a configuration request raised during a register reset"
 
 [[crossing]]
 scheme = "reset"
@@ -252,8 +252,8 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.status_hold", "spare_m02_sdfh_1"]
-to = ["u_registers.read_data"]
-reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it; from release 1.1.1 the spare flop spare_m02_sdfh_1 holds its drop_seen bit (status_hold bit 33 of the RTL)"
+to = ["u_registers.read_data", "spare_m02_sdfh_0"]
+reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it; from release 1.1.1 the spare flop spare_m02_sdfh_1 holds its drop_seen bit (status_hold bit 33 of the RTL), and from release 1.1.2 the spare flop spare_m02_sdfh_0 (drop_pending of the RTL) takes that bit with the same acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -216,9 +216,9 @@ reason = "the raw core reset enters only its two-flop synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.u_sync.first_stage"]
+to = ["u_cfg_reset.u_sync.first_stage", "u_registers.u_pin_sync.first_stage"]
 modes = ["func"]
-reason = "the raw register reset enters only its two-flop synchronizer"
+reason = "the raw register reset enters only two two-flop synchronizers: the register block's reset on cfg_clk, and from release 1.1.2 the core's view of the pin on clk (u_registers.u_pin_sync.first_stage), through which the core refuses a configuration request raised during a register reset"
 
 [[crossing]]
 scheme = "reset"
@@ -234,8 +234,8 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.status_hold"]
-to = ["u_registers.read_data"]
-reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it"
+to = ["u_registers.read_data", "u_registers.drop_pending"]
+reason = "the status snapshot is held in the core clock until the synchronized acknowledge lets the register clock take it, into the read data and, for its drop_seen bit, into drop_pending"
 
 [[crossing]]
 scheme = "qualified"

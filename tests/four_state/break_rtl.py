@@ -13,9 +13,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--rtl', default='rtl')
     parser.add_argument('--out', required=True)
-    parser.add_argument('--damage', choices=('reset', 'gate'), required=True,
+    parser.add_argument('--damage', choices=('reset', 'gate', 'pending'), required=True,
                         help='reset: the packer\'s last flag loses its core reset, so out_last has none; '
-                             'gate: the first clock gate\'s enable is no longer forced on in reset')
+                             'gate: the first clock gate\'s enable is no longer forced on in reset; '
+                             'pending: the register block\'s drop_pending loses its clear in core reset')
     args = parser.parse_args()
 
     shutil.rmtree(args.out, ignore_errors=True)
@@ -33,6 +34,12 @@ def main():
         if match:
             texts['output_packer.v'] = text[:match.start(2)] + text[match.end(2):]
             changed = 'output_packer.v: last_pending keeps no core reset'
+    elif args.damage == 'pending':
+        text = texts.get('register_block.v', '')
+        match = re.search(r'\n(\s*if \(core_reset_seen\)\n\s*drop_pending <= 1\'b0;\n\s*else\n)', text)
+        if match:
+            texts['register_block.v'] = text[:match.start(1)] + text[match.end(1):]
+            changed = 'register_block.v: drop_pending keeps no clear in core reset'
     else:
         for name in sorted(texts):
             match = re.search(r'(\.enable\([^;]*?)\s*\|\s*core_reset\s*\)', texts[name], re.S)

@@ -4,6 +4,7 @@ module four_state_tb;
 
     localparam PHASE_NS = 1500;
     localparam RESET_NS = 20;
+    localparam CFG_RESET_NS = 25;
     localparam BEATS = 4096;
 
     reg clk = 1'b0;
@@ -89,31 +90,33 @@ module four_state_tb;
     task apply_reset(input core, input register, input [8*16-1:0] name);
         begin
             reset_name = name;
-            $display("%0d ns: %0s reset for %0d ns, after %0d beats in and %0d out, register access %0s", $time,
-                     name, RESET_NS, beats_sent, beats_out, bus_state == BUS_IDLE ? "idle" : "in flight");
+            $display("%0d ns: %0s reset (rst_n %0d ns, cfg_rst_n %0d ns), after %0d beats in and %0d out, register access %0s",
+                     $time, name, RESET_NS, CFG_RESET_NS, beats_sent, beats_out, bus_state == BUS_IDLE ? "idle" : "in flight");
             if (core)
                 rst_n = 1'b0;
             if (register)
                 cfg_rst_n = 1'b0;
             #(RESET_NS);
             rst_n = 1'b1;
+            #(CFG_RESET_NS - RESET_NS);
             cfg_rst_n = 1'b1;
         end
     endtask
 
     initial begin
         reset_name = "both from X";
-        $display("0 ns: both resets from X for %0d ns", RESET_NS);
+        $display("0 ns: both resets from X for %0d ns and %0d ns", RESET_NS, CFG_RESET_NS);
         #(RESET_NS);
         rst_n = 1'b1;
+        #(CFG_RESET_NS - RESET_NS);
         cfg_rst_n = 1'b1;
-        #(PHASE_NS - RESET_NS);
+        #(PHASE_NS - CFG_RESET_NS);
         apply_reset(1'b1, 1'b0, "rst_n alone");
-        #(PHASE_NS - RESET_NS);
+        #(PHASE_NS - CFG_RESET_NS);
         apply_reset(1'b0, 1'b1, "cfg_rst_n alone");
-        #(PHASE_NS - RESET_NS);
+        #(PHASE_NS - CFG_RESET_NS);
         apply_reset(1'b1, 1'b1, "both");
-        #(PHASE_NS - RESET_NS);
+        #(PHASE_NS - CFG_RESET_NS);
         finish_run;
     end
 
@@ -246,7 +249,8 @@ module four_state_tb;
         end
     end
 
-    // register accesses: CONTROL writes and reads of every register, each dropped by cfg_rst_n
+    // register accesses: every other one a STATUS read, between them CONTROL writes and reads of the
+    // other registers, each dropped by cfg_rst_n
     integer accesses = 0;
     integer reads_done = 0;
 
@@ -259,8 +263,10 @@ module four_state_tb;
                 BUS_IDLE: begin
                     if (reg_ack === 1'b0) begin
                         reg_req <= 1'b1;
-                        reg_write <= (accesses % 6) == 1;
-                        reg_addr <= (accesses % 6 == 5) ? 10'h3ff : accesses % 6;
+                        reg_write <= (accesses % 2 == 1) && ((accesses / 2) % 5 == 1);
+                        reg_addr <= (accesses % 2 == 0) ? 10'h002 :
+                                    ((accesses / 2) % 5 == 4) ? 10'h3ff :
+                                    ((accesses / 2) % 5 >= 2) ? (accesses / 2) % 5 + 1 : (accesses / 2) % 5;
                         reg_wdata <= accesses % 4;
                         bus_state <= BUS_ACK;
                     end
