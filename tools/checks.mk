@@ -93,6 +93,19 @@ four-state: $(CHECK_CELL_MODELS)
 	[ $$reset -ne 0 ] && grep -q 'out_last is' $(FOUR_STATE_DIR)/reset.log || { echo "the reset damage went unseen"; exit 1; }; \
 	[ $$gate -ne 0 ] && grep -q 'enable is' $(FOUR_STATE_DIR)/gate.log || { echo "the clock gate damage went unseen"; exit 1; }; \
 	[ $$good -eq 0 ] && grep -q 'FOUR-STATE PASS' $(FOUR_STATE_DIR)/rtl.log
+	$(if $(FOUR_STATE_PENDING),$(four_state_pending))
+
+# with FOUR_STATE_PENDING set (RTL from release 1.1.2 on), a third damaged copy whose drop_pending
+# keeps no clear in core reset must show an unknown read
+FOUR_STATE_PENDING ?=
+
+define four_state_pending
+python3 tests/four_state/break_rtl.py --rtl $(dir $(firstword $(SYNTH_RTL))) --out $(FOUR_STATE_DIR)/pending --damage pending
+	$(call four_state_sim,$(FOUR_STATE_DIR)/pending/*.v,$(FOUR_STATE_DIR)/pending.log); pending=$$?; \
+	echo "four-state, damaged copy (pending):"; \
+	grep -E '^(MISS|FOUR-STATE)' $(FOUR_STATE_DIR)/pending.log | head -4 | sed 's/^/    /'; \
+	[ $$pending -ne 0 ] && grep -q 'reg_rdata is' $(FOUR_STATE_DIR)/pending.log || { echo "the drop_pending damage went unseen"; exit 1; }
+endef
 
 # targets that sign-off does not measure, first on the damaged cases, then on the build
 TARGETS_NETLIST ?= $(SCAN_NETLIST)

@@ -1,4 +1,5 @@
-# release 1.1.1: a metal-only change on the routed database of the frozen design (release 1.1),
+# release 1.1.2: a metal-only change on the routed database of the frozen design (release 1.1),
+# which holds release 1.1.1's change and the register block's mend of release 1.1.2,
 # with its RTL and bench change kept as patches in eco/; include after synth.mk and flow.mk,
 # whose variables it reads
 
@@ -24,7 +25,7 @@ $(BASE_CHECKED): $(BASE_DIR)/final.def $(BASE_DIGESTS)
 # design description that names the copy's files; the patches must first fail on a copy whose
 # register block no longer holds the ID line that they replace
 ECO_COPY := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/tests_capture.patch
+ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/tests_capture.patch eco/rtl_1_1_2.patch
 ECO_DESIGN := $(ECO_COPY)/design.json
 ECO_DAMAGED := build/eco/damaged
 
@@ -58,7 +59,7 @@ $(ECO_DESIGN): build/eco/src.sha256
 	@if grep -q '"rtl/\|"tb/' $@.new; then echo "$@ still names a frozen file"; exit 1; fi
 	mv $@.new $@
 
-# the synthesis of 1.1.1's RTL, from the copy, by the frozen design's script and cell list
+# the synthesis of 1.1.2's RTL, from the copy, by the frozen design's script and cell list
 ECO_SYNTH_DIR := build/eco/synth
 ECO_SYNTH := $(ECO_SYNTH_DIR)/fec_decoder.v
 
@@ -75,7 +76,7 @@ $(ECO_SYNTH): build/eco/synth.sha256
 	grep -E 'FLOW-04|PROOF-001|ERROR' $(ECO_SYNTH_DIR)/synth.log
 	cat $(ECO_SYNTH_DIR)/units.tsv
 
-# 1.1.1's benches on the copy: the top level by the sign-off command's bench check (coverage and
+# 1.1.2's benches on the copy: the top level by the sign-off command's bench check (coverage and
 # mutants with eco-function), the register block's unit bench by the simulator
 ECO_CONFIG := signoff/fec_decoder_eco.toml
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/eco
@@ -125,7 +126,7 @@ ECO_RESULTS := $(ECO_DIR)/results/asap7/$(LAYOUT_DESIGN)/base
 ECO_LOGS := $(ECO_DIR)/logs/asap7/$(LAYOUT_DESIGN)/base
 ECO_ROUTE := $(ECO_DIR)/route
 ECO_TIMING := $(ECO_DIR)/timing
-ECO_PATCH := $(CURDIR)/eco/patch_table.csv
+ECO_PATCH := $(CURDIR)/eco/patch_table_1_1_2.csv
 ECO_LAYERS := M2-M4
 ECO_THREADS := 8
 
@@ -207,7 +208,7 @@ $(ECO_TIMING)/timing.csv: $(ECO_LOGS)/6_report.log $(CURDIR)/eco/timing.tcl $(CU
 	grep -q 'ECO TIMING FAIL' $(ECO_TIMING)/damaged.log
 	python3 $(CURDIR)/eco/timing_table.py $(ECO_TIMING_TABLES) --out $@
 
-# the changed netlist against the synthesis of 1.1.1's RTL, which the sign-off command proves
+# the changed netlist against the synthesis of 1.1.2's RTL, which the sign-off command proves
 # equal to that RTL; the synthesized netlist is taken as built, never remade from the frozen RTL
 eco-equivalence: $(ECO_DIR)/final.v $(ECO_SYNTH)
 	$(MAKE) --no-print-directory -o $(ECO_SYNTH) eqcheck-later SYNTH_DIR=$(ECO_SYNTH_DIR) \
@@ -229,17 +230,17 @@ eco-views-diff: $(ECO_DIR)/views/$(LAYOUT_DESIGN).lef $(ECO_DIR)/views/$(LAYOUT_
 	@echo "eco-views-diff: abstract and pin order as in release 1.1"
 
 # the change's wires over the register block, drawn by OpenROAD from the changed DEF
-eco-image: $(CURDIR)/doc/eco_1_1_1.png
+eco-image: $(CURDIR)/doc/eco_1_1_2.png
 
-$(CURDIR)/doc/eco_1_1_1.png: $(ECO_DIR)/final.def $(CURDIR)/eco/picture.tcl
+$(CURDIR)/doc/eco_1_1_2.png: $(ECO_DIR)/final.def $(CURDIR)/eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run OPENROAD_EXE=$(shell command -v $(LAYOUT_OPENROAD)) \
 		RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=eco_picture PICTURE=$@ \
 		PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_NETS=$(ECO_ROUTE)/eco_changed_nets.txt \
-		PICTURE_AREA="9 153 26 176" PICTURE_WIDTH=900
+		PICTURE_AREA="8 140 53 177" PICTURE_WIDTH=1100
 
-# the masks of 1.1.1 against the release run of 185bd30: the frozen DEF, the changed DEF and the
-# changed GDS with its dates cleared; first on a copy of the GDS whose library name was changed
-ECO_DIGESTS := $(CURDIR)/eco/release_1_1_1.sha256
+# the masks of 1.1.2 against their first build: the frozen DEF, the changed DEF and the changed
+# GDS with its dates cleared; first on a copy of the GDS whose library name was changed
+ECO_DIGESTS := $(CURDIR)/eco/release_1_1_2.sha256
 ECO_DIGEST_DIR := $(ECO_DIR)/digests
 
 eco_digests = python3 $(CURDIR)/eco/digests.py --frozen-def $(BASE_DIR)/final.def --changed-def $(ECO_DIR)/final.def \

@@ -218,7 +218,7 @@ fast-targets-check-placed: fast-place
 fast-checks: fast-final
 	status=0; \
 	$(FAST_MAKE) checks SCAN_NETLIST=$(FAST_DIR)/final.v TARGETS_NETLIST=$(FAST_DIR)/final.v \
-		TARGETS_DEF=$(FAST_DIR)/final.def TARGETS_REPORTS=$(FAST_SIGNOFF_OUT) $(FAST_TARGETS) \
+		TARGETS_DEF=$(FAST_DIR)/final.def TARGETS_REPORTS=$(FAST_SIGNOFF_OUT) $(FAST_TARGETS) FOUR_STATE_PENDING=1 \
 		SYNTH_RTL="$$(ls $(FAST_COPY)/rtl/*.v | sort | tr '\n' ' ')" || status=1; \
 	$(FAST_MAKE) cell-count hold-census spare-check || status=1; \
 	$(MAKE) --no-print-directory fast-unit-registers fast-equivalence-final || status=1; \
@@ -302,12 +302,12 @@ fast-macro-clocks-placed: fast-place
 .PHONY: fast-four-state
 
 fast-four-state: $(FAST_DESIGN)
-	$(MAKE) --no-print-directory four-state CHECKS_DIR=build/fast/checks \
+	$(MAKE) --no-print-directory four-state CHECKS_DIR=build/fast/checks FOUR_STATE_PENDING=1 \
 		SYNTH_RTL="$$(ls $(FAST_COPY)/rtl/*.v | sort | tr '\n' ' ')"
 
-# the grade's rtl outside the register-file wrappers against release 1.1.1's, then a damaged copy that must differ
+# the grade's rtl outside the register-file wrappers against release 1.1.2's, then a damaged copy that must differ
 FAST_WRAPPERS_DIR := build/fast/equiv_wrappers
-FAST_WRAPPERS_EQ = python3 fast/wrapper_equivalence.py --old-patch eco/rtl.patch \
+FAST_WRAPPERS_EQ = python3 fast/wrapper_equivalence.py --old-patch eco/rtl.patch --old-patch eco/rtl_1_1_2.patch \
 	$(addprefix --new-patch ,$(FAST_OWN_PATCHES))
 
 .PHONY: fast-equivalence-wrappers

@@ -1,5 +1,6 @@
-# release 1.4: the die of release 1.3 signed off at the product's 1.0 GHz limits, with hand-off
-# views of its own at 1.0 GHz; include after fast.mk, whose variables it reads
+# the gated die signed off at the product's 1.0 GHz limits (release 1.4 for the die of release
+# 1.3, release 1.5 for the die with the register block's mend), with hand-off views of its own at
+# 1.0 GHz; include after fast.mk, whose variables it reads
 
 GATED_DIR := build/gated
 GATED_PERIOD_NS := 1.0
@@ -63,9 +64,9 @@ gated-views-check:
 gated-trial:
 	$(GATED_VIEWS_MAKE) integration-trial TRIAL_VIEWS=$(GATED_VIEWS) TRIAL_DIR=$(GATED_DIR)/trial
 
-# the die's masks against release 1.3's: the DEF, and the GDS with its dates cleared; first a
-# copy of the GDS with one byte of its library name changed must fail
-GATED_DIGESTS := fast/die_1_3.sha256
+# the die's masks against release 1.5's first build: the DEF, and the GDS with its dates
+# cleared; first a copy of the GDS with one byte of its library name changed must fail
+GATED_DIGESTS := fast/die_1_5.sha256
 GATED_DIGEST_DIR := $(GATED_DIR)/digests
 gated_digests = python3 fast/die_digests.py --def $(FAST_DIR)/final.def --expected $(GATED_DIGESTS) --gds
 
@@ -97,16 +98,16 @@ gated-checks: fast-final
 	$(MAKE) --no-print-directory gated-trial || status=1; \
 	exit $$status
 
-# what the swap of release 1.1.1's die for the gated die changes for the SoC at 1.0 GHz: each
+# what the swap of release 1.1.2's die for the gated die changes for the SoC at 1.0 GHz: each
 # port's timing in the models at the integration loads and slews, clock insertion, the scan
 # chains and the spare cells; each script first on a damaged input, which must fail
 GATED_SWAP_DIR := $(GATED_DIR)/swap
 GATED_SWAP_CELLS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-swap_timing = python3 fast/swap_timing.py --old $(ECO_DIR)/views --old-name 1.1.1 --new-name gated \
+swap_timing = python3 fast/swap_timing.py --old $(ECO_DIR)/views --old-name 1.1.2 --new-name gated \
 	--slow-cells $(call GATED_SWAP_CELLS,SS) --fast-cells $(call GATED_SWAP_CELLS,FF) --threads 4 --jobs 2
 swap_chains = python3 fast/scan_chains.py --cells $(CHECK_CELL_SUMMARY)
-swap_spares = python3 fast/swap_spares.py --die 1.1.1 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(BASE_RESULTS)/spares.csv \
-	--patch-table eco/patch_table.csv
+swap_spares = python3 fast/swap_spares.py --die 1.1.2 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(BASE_RESULTS)/spares.csv \
+	--patch-table $(ECO_PATCH)
 GATED_SWAP_DAMAGED := $(GATED_SWAP_DIR)/damaged
 
 .PHONY: gated-swap
@@ -136,7 +137,7 @@ gated-swap: $(CHECK_CELL_SUMMARY)
 	$(swap_timing) --new $(GATED_VIEWS) --out $(GATED_SWAP_DIR)/timing > $(GATED_SWAP_DIR)/timing.log 2>&1 \
 		|| { tail -n 20 $(GATED_SWAP_DIR)/timing.log; exit 1; }
 	tail -n 5 $(GATED_SWAP_DIR)/timing.log
-	$(swap_chains) $(ECO_DIR)/final.v $(FAST_DIR)/final.v --names 1.1.1 gated --out $(GATED_SWAP_DIR)/scan \
+	$(swap_chains) $(ECO_DIR)/final.v $(FAST_DIR)/final.v --names 1.1.2 gated --out $(GATED_SWAP_DIR)/scan \
 		--find 'gate_reset$$_DFF_P_' 'u_registers.drop_seen$$_DFF_P_' 'u_registers.dropped_full$$_DFF_P_' \
 		'u_registers.status_hold[33]$$_DFFE_PP_' > $(GATED_SWAP_DIR)/scan.log 2>&1 || { tail -n 20 $(GATED_SWAP_DIR)/scan.log; exit 1; }
 	tail -n 8 $(GATED_SWAP_DIR)/scan.log

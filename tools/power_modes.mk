@@ -1,4 +1,4 @@
-# power and static drop of the die at 1.0 and 1.1 GHz and of release 1.1.1 at 1.0 GHz in each
+# power and static drop of the die at 1.0 and 1.1 GHz and of release 1.1.2 at 1.0 GHz in each
 # mode (LDPC, BCC, idle), beside sign-off and outside it; include after fast.mk, eco.mk and
 # gated.mk, whose variables it reads. The designs are only read: nothing here rebuilds them.
 
