@@ -110,10 +110,10 @@ signoff: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $
 
 # the own checks of the frozen design and of the change: scan, four-state and targets on the
 # final netlist, cells, hold census, spares and the register block's unit bench; then the
-# digests of both DEFs and the changed GDS against the release run of 185bd30, the changed
-# netlist's equivalence, the timing through the spares, the unit bench of 1.1.1, scan,
-# four-state (on 1.1.1's RTL) and targets on the changed netlist, cells, hold census and spares
-# against the patch table, the hand-off views with the diff of abstract and pin order against
+# digests of both DEFs and the changed GDS against their recorded build, the changed
+# netlist's equivalence, the timing through the spares, the unit bench of 1.1.2, the mend's
+# tests on a copy without the mend, scan, four-state (on 1.1.2's RTL) and targets on the
+# changed netlist, cells, hold census and spares against the patch table, the hand-off views with the diff of abstract and pin order against
 # the frozen design's, the views check and the integration trial
 .PHONY: checks-1-1-1
 
@@ -125,7 +125,7 @@ checks-1-1-1:
 	$(MAKE) --no-print-directory cell-count hold-census spare-check unit-registers || status=1; \
 	echo "own checks of the change"; \
 	$(MAKE) --no-print-directory eco-digests || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence eco-timing eco-unit-registers || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence eco-timing eco-unit-registers eco-mend-tests || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_DIR=build/eco/checks SCAN_NETLIST=$(ECO_DIR)/final.v \
 		TARGETS_NETLIST=$(ECO_DIR)/final.v TARGETS_DEF=$(ECO_DIR)/final.def TARGETS_REPORTS=$(ECO_SIGNOFF_OUT) \
 		TARGETS_SOURCES=$(ECO_COPY) FOUR_STATE_PENDING=1 SYNTH_RTL="$(sort $(wildcard $(ECO_COPY)/rtl/*.v))" || status=1; \

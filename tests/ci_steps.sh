@@ -27,11 +27,12 @@ function_job=$!
 step model-test make --no-print-directory model-test
 step unit-registers make --no-print-directory unit-registers
 
-# release 1.1.1 on the patched copy: the copy first, since a patch that no longer applies fails it
+# release 1.1.2 on the patched copy: the copy first, since a patch that no longer applies fails it
 step eco-copy make --no-print-directory eco-copy
 make --no-print-directory eco-bench > build/ci/eco-bench.log 2>&1 &
 eco_bench_job=$!
 step eco-unit-registers make --no-print-directory eco-unit-registers
+step eco-mend-tests make --no-print-directory eco-mend-tests
 
 # the frozen design's placement leaves CI: its build inputs are held to release 1.1's commit
 step frozen-inputs make --no-print-directory frozen-inputs
@@ -99,7 +100,7 @@ fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/function.log | sed 's/^/    /'
 
 if wait $eco_bench_job; then
-    echo "PASS eco-bench (release 1.1.1's bench on the patched copy)"
+    echo "PASS eco-bench (release 1.1.2's bench on the patched copy)"
     passed=$((passed + 1))
 else
     echo "FAIL eco-bench, last lines of build/ci/eco-bench.log:"
@@ -109,7 +110,7 @@ fi
 grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/ci/eco-bench.log | sed 's/^/    /'
 
 if wait $fast_bench_job; then
-    echo "PASS fast-bench (release 1.1.1's bench on the 1.1 GHz grade's copy, at 0.909 ns)"
+    echo "PASS fast-bench (release 1.1.2's bench on the 1.1 GHz grade's copy, at 0.909 ns)"
     passed=$((passed + 1))
 else
     echo "FAIL fast-bench, last lines of build/ci/fast-bench.log:"
