@@ -25,7 +25,7 @@ $(BASE_CHECKED): $(BASE_DIR)/final.def $(BASE_DIGESTS)
 # design description that names the copy's files; the patches must first fail on a copy whose
 # register block no longer holds the ID line that they replace
 ECO_COPY := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/tests_capture.patch eco/rtl_1_1_2.patch
+ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/tests_capture.patch eco/rtl_1_1_2.patch eco/tests_1_1_2.patch
 ECO_DESIGN := $(ECO_COPY)/design.json
 ECO_DAMAGED := build/eco/damaged
 
@@ -117,6 +117,56 @@ eco-unit-capture: $(ECO_DESIGN)
 	done
 	$(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(ECO_COPY)/rtl UNIT_TB_DIR=$(ECO_COPY)/tb \
 		UNITS_DIR=$(ECO_CAPTURE_DIR)/good UNIT_SEEDS="$(ECO_CAPTURE_SEEDS)"
+
+# the mend of 1.1.2 against its tests: a copy of the RTL without the mend, with 1.1.2's ID and
+# an unused cfg_rst_n port on the register block, must fail the top-level bench's registers and
+# resets runs and the register block's unit bench on the messages of both faults, and the
+# copy with the mend must pass the same runs
+ECO_MEND_DIR := build/eco/mend_tests
+ECO_MEND_RUNS := registers,13,drop_seen+should+be+1 resets,17,while+cfg_rst_n+is+low
+ECO_MEND_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 2 --top fec_decoder_tb --seed 1 \
+	$(1)/*.v $(1)/macro_models/*.v $(ECO_COPY)/tb/models/ICGx1_ASAP7_75t_R.v $(ECO_COPY)/tb/fec_decoder_tb.v +period_ns=1.0
+
+.PHONY: eco-mend-tests
+
+eco-mend-tests: $(ECO_DESIGN)
+	rm -rf $(ECO_MEND_DIR)
+	mkdir -p $(ECO_MEND_DIR)
+	cp -r $(ECO_COPY)/rtl $(ECO_MEND_DIR)/rtl
+	patch -d $(ECO_MEND_DIR) -p1 -R --fuzz=0 --batch --no-backup-if-mismatch < eco/rtl_1_1_2.patch > $(ECO_MEND_DIR)/unmend.log
+	sed -i -e "s/32'h0FEC0101;/32'h0FEC0102;/" -e 's/^\(    input core_reset,\)$$/\1\n    input cfg_rst_n,/' \
+		$(ECO_MEND_DIR)/rtl/register_block.v
+	diff $(ECO_COPY)/rtl/register_block.v $(ECO_MEND_DIR)/rtl/register_block.v | grep -c '^[<>]' | sed 's/^/    lines changed in the unmended register block: /'
+	@failed=0; \
+	for run in $(ECO_MEND_RUNS); do \
+		test=$${run%%,*}; rest=$${run#*,}; seed=$${rest%%,*}; message=$$(echo $${rest#*,} | tr + ' '); \
+		log=$(ECO_MEND_DIR)/unmended_$$test.log; \
+		$(call ECO_MEND_SIM,$(ECO_MEND_DIR)/rtl) +test=$$test +seed=$$seed > $$log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep "^BENCH FAIL test $$test:" $$log | grep -q "$$message" && ! grep -q '^BENCH PASS' $$log; then \
+			echo "unmended copy, $$test: failed, exit $$status"; grep -m 1 '^BENCH FAIL' $$log | cut -c1-200 | sed 's/^/    /'; \
+		else \
+			echo "unmended copy, $$test: not failed on '$$message', exit $$status, log $$log"; failed=1; \
+		fi; \
+		log=$(ECO_MEND_DIR)/mended_$$test.log; \
+		$(call ECO_MEND_SIM,$(ECO_COPY)/rtl) +test=$$test +seed=$$seed > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			echo "mended copy, $$test: BENCH PASS"; \
+		else \
+			grep -m 3 -E '^(BENCH|ERROR)' $$log | sed 's/^/    /'; echo "mended copy, $$test: not passed, exit $$status, log $$log"; failed=1; \
+		fi; \
+	done; \
+	if $(MAKE) --no-print-directory unit-registers UNIT_RTL_DIR=$(ECO_MEND_DIR)/rtl UNIT_TB_DIR=$(ECO_COPY)/tb \
+			UNITS_DIR=$(ECO_MEND_DIR)/unit UNIT_SEEDS=1 > $(ECO_MEND_DIR)/unit.log 2>&1; then \
+		echo "unmended copy, unit bench: passed, log $(ECO_MEND_DIR)/unit.log"; failed=1; \
+	else \
+		log=$(ECO_MEND_DIR)/unit/registers/seed_1.log; \
+		for message in "drop_seen after a withdrawn read" "held read across a register reset" "config_valid high while cfg_rst_n is low"; do \
+			count=$$(grep -c "$$message" $$log); \
+			if [ "$$count" -gt 0 ]; then echo "unmended copy, unit bench seed 1: $$count errors '$$message'"; \
+			else echo "unmended copy, unit bench seed 1: no error '$$message'"; failed=1; fi; \
+		done; \
+	fi; \
+	exit $$failed
 
 # the change: the patch's spares connected and only the changed nets routed, on M2 to M4, in
 # a session of the router with every other net held; then the start DEF with those nets, the
