@@ -489,7 +489,12 @@ codeword that the reset discards.
        and the codewords already started keep their shift.
    * - both
      - Both outcomes above. ``llr_ready`` rises only after both resets have
-       ended and the reset configuration has reached the core.
+       ended and the reset configuration has reached the core. When
+       ``cfg_rst_n`` falls after ``rst_n`` has ended but before ``llr_ready``
+       has risen, ``llr_ready`` rises either after both resets in this way
+       or, if the configuration from before the register reset reached the
+       core first, with that configuration, which the reset values then
+       replace as in row ``cfg_rst_n`` alone.
 
 The first access after a reset needs no wait. A beat can be offered on the
 LLR port in the first cycle after ``rst_n`` rises, and it moves when

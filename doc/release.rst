@@ -1,6 +1,155 @@
 Release notes
 =============
 
+Releases 1.1.2 and 1.5, the register block mended
+-------------------------------------------------
+
+Releases 1.1.2 and 1.5 mend two faults of the register block that every
+earlier die has. A register reset that met a STATUS read could lose
+``drop_seen``, and a register reset that began shortly before a core
+reset ended could let ``llr_ready`` rise while ``cfg_rst_n`` was still
+low, with the first codeword decoded with the shift from before the
+register reset. The interface description now states when a read takes
+``drop_seen`` (section Snapshots, counters and drop_seen): only if
+``reg_req`` is still high at the first rising edge of ``cfg_clk`` at which
+``reg_ack`` is high. A master that lowers ``reg_req`` before that edge
+still gets the read data, but sees the flag again in its next read. ID
+reads 0x0FEC0102. The specification, section Configuration and status,
+gives the mended logic, and the run record of releases 1.1.2 and 1.5 the
+faults, the tests and the runs.
+
+- Release 1.1.2 is release 1.1.1's die with the mend in metal only, on the
+  base layers of release 1.1, for SoCs already built. It uses 21 more
+  spare cells (63 in all) and reroutes 124 nets on M2 to M4. Against
+  1.1.1 the masks of M1, M2, M3, M4 and V1 to V3 change, and the base
+  layers, V0, M5 to M9, V4 to V9 and Pad do not. The abstract and the pin
+  order are those of release 1.1.
+- Release 1.5 is the gated die laid out anew from the grade's copy with
+  the mend, for both grades. It replaces the die of releases 1.3 and 1.4,
+  and all of its masks and views are new. The outline, pins and pin order
+  are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mask
+     - SHA-256
+   * - 1.1.2, DEF
+     - 22dbb07af368c409a24bc3e3bcb189dcbdf89a2f1ea73b5ddc5c99660d7ea807
+   * - 1.1.2, GDS, dates cleared
+     - 0fba3a9600e276ed32395fecd4292b21f71535dce99742611160f986924ac4a3
+   * - 1.5, DEF
+     - 1a73cd70f364ecd062efdac9442bbeb35cab89ee3c3c283b81b21eae55defaac
+   * - 1.5, GDS, dates cleared
+     - 16d88d94d2f6bd083bb5c0611b04e88781b79d842c1ee7ff320af14b73ad7a72
+
+``eco/release_1_1_2.sha256`` and ``fast/die_1_5.sha256`` hold them, and
+every build is held to them. The figures below come from commit a69def7:
+the three sign-off runs in the working tree (each SIGNOFF PASS, with its
+figures written to ``runs/signoff.csv``), the own checks of the three dies
+on the same build (``make checks-1-1-1``, ``make fast-checks`` and ``make
+gated-checks``, all passed), and a rebuild of ``git archive a69def7`` in
+an empty folder, whose DEFs and GDS files equal the digests above. No
+whole release run (``make signoff`` from an empty folder) was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.1.2 at 1.0 GHz
+     - gated die (1.5) at 1.0 GHz
+     - gated die (1.5) at 1.1 GHz
+   * - setup at SS, functional
+     - +42.7 ps
+     - +103.1 ps
+     - +12.1 ps
+   * - hold at FF, functional and shift
+     - +7.3 ps, +7.3 ps
+     - +6.4 ps, +6.4 ps
+     - +6.4 ps, +6.4 ps
+   * - cells after synthesis, routed (spares)
+     - 97,783, 109,814 (1,617)
+     - 98,132, 116,657 (1,659)
+     - 98,132, 116,657 (1,659)
+   * - SLVT share, off-list cells
+     - 6.6%, 0
+     - 10.2%, 0
+     - 10.2%, 0
+   * - power on the workload at TT, whole run (goal)
+     - 244.0 mW
+     - 176.2 mW (at most 195)
+     - 193.0 mW (at most 214)
+   * - static drop, VDD and VSS
+     - 1.74%, 2.08%
+     - 1.43%, 0.97%
+     - 1.57%, 1.06%
+   * - bench cycles (LDPC interval, latency, BCC a kbit)
+     - 866, 1,212, 485
+     - 866, 1,212, 485
+     - 866, 1,212, 485
+   * - mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
+Which die a SoC takes:
+
+- A new SoC takes the gated die of release 1.5 with the views of its
+  grade, and the die of releases 1.3 and 1.4 is no longer offered.
+- A SoC already built with release 1.1.1's die takes release 1.1.2 as new
+  masks for M1 to M4 and V1 to V3, with 1.1.2's views
+  (``build/eco/views/``). Its register master must hold ``reg_req`` over
+  the first rising edge at which ``reg_ack`` is high for each read to take
+  ``drop_seen``.
+- A SoC that takes release 1.5 in place of 1.3's or 1.4's die takes all of
+  its views together, times hold at the top again in both modes at SS and
+  FF and generates its scan patterns again, because the die's layout,
+  timing and chains are new (the integration notes, section The gated die
+  at 1.0 GHz).
+
+Open in releases 1.1.2 and 1.5, and weaknesses found:
+
+- ``signoff/pending`` rows ldpc_rate_half_loss, instance_count (with the
+  new counts) and mutant_survivors (the same two survivors) stay open.
+- No whole release run was made: the sign-offs and own checks ran in the
+  working tree on a build of a69def7, and only the layouts and their
+  digests were rebuilt from an empty folder.
+- The gated die of release 1.5 is larger and slower than release 1.3's:
+  116,657 cells routed against 111,816, 1,013 hold buffers against 849,
+  SLVT 10.2% against 9.2%, and setup at 0.909 ns +12.1 ps against
+  +28.3 ps. Only the register block's RTL changed, so the difference comes
+  from the layout run of a new netlist, and it was not traced.
+- The six flops that the mend adds to 1.1.2's die are spares on no scan
+  chain, so their stuck-at faults and those of the eight gates that only
+  they observe are not tested by scan (the specification, section Spare
+  cells). In the gated die they are on the chains.
+- The mend's rule moves a read's acknowledge by one rising edge of
+  ``cfg_clk`` for the flag: a master that lowers ``reg_req`` on the
+  falling edge at which it sees ``reg_ack``, as the project's own
+  testbench did, sees ``drop_seen`` twice. The bench patch of 1.1.2 moves
+  the testbench's masters to the rule.
+- A configuration request raised within about one ``clk`` cycle after
+  ``cfg_rst_n`` falls is refused only if the pin's synchronizer and the
+  request's each resolve within one cycle, which the cycle of delay before
+  a request is taken allows for, but no simulation shows.
+- The four-state bench held ``cfg_rst_n`` for four ``cfg_clk`` cycles,
+  under the interface's minimum of five, and so checked no register port
+  output after the start from X in every earlier release. It now holds 25
+  ns.
+- 1.1.1's patch table, 1.1.1's mask digests and the digests of the die of
+  releases 1.3 and 1.4 are no longer read by the build. They stay in the
+  tree for a rebuild of release 1.4 at 53bb1d2 (tag v1.4).
+- The specification's figures of the grade's layout, register-file clocks
+  and power (sections Layout of the 1.1 GHz grade and Register-file clocks
+  of the 1.1 GHz grade) are release 1.3's, from that die, unless a section
+  says otherwise.
+
 Release 1.4, one die for both grades
 ------------------------------------
 

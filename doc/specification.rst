@@ -1169,13 +1169,14 @@ Speed grades
 
 The block comes in two speed grades with the same function, registers,
 outline and pins, so that the SoC can place either in the same slot. The
-SoC instantiates one grade or the other, and both read ID 0x0FEC0101, so
+SoC instantiates one grade or the other, and both read ID 0x0FEC0102, so
 the grade is fixed by the views that the SoC takes, never by a register.
-From release 1.4 the die of the 1.1 GHz grade also serves as the 1.0 GHz
-product. It is the same die with the same masks, signed off again at the
-1.0 GHz limits under the frozen constraints. It draws less power than
+The gated die of release 1.5 serves both grades. It is one die with one
+set of masks, signed off at 0.909 ns for the 1.1 GHz grade and again at
+the 1.0 GHz limits under the frozen constraints. It draws less power than
 release 1.1.1's die, because its register-file clocks are gated. SoCs
-already built keep release 1.1.1, which every release run still rebuilds.
+already built keep release 1.1.1's die, which release 1.1.2 mends in
+metal only, and every release run rebuilds it.
 
 .. list-table::
    :header-rows: 1
@@ -1186,9 +1187,9 @@ already built keep release 1.1.1, which every release run still rebuilds.
      - 1.1 GHz grade
      - 1.0 GHz on the gated die
    * - release
-     - 1.1.1
-     - 1.3, which replaces 1.2
-     - 1.4
+     - 1.1.2, which replaces 1.1.1 in metal
+     - 1.5, which replaces 1.3 (and 1.2)
+     - 1.5, which replaces 1.4
    * - core period at SS
      - 1.0 ns
      - 0.909 ns
@@ -1199,7 +1200,7 @@ already built keep release 1.1.1, which every release run still rebuilds.
        its own
      - the 1.1 GHz grade's copy
    * - layout
-     - 1.1's base layers with the metal change of 1.1.1
+     - 1.1's base layers with the metal change of 1.1.2
      - laid out anew from the synthesis of that RTL at 0.909 ns
      - the 1.1 GHz grade's die, held to its digests
    * - constraints

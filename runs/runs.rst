@@ -390,3 +390,43 @@ the stage did not produce the figure.
      - 0
      - 19,654 (gated die)
      - release_1_4.rst
+   * - release 1.1.2, first metal change of the register block's mend, sign-off in the working tree: the frozen check failed on M5 and V4, because the patch rerouted a net that the base layers route partly on M5 (stopped after the failure)
+     - working tree before 97ce7fa
+     - whole sign-off, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,485
+     - release_1_5.rst
+   * - release 1.1.2 and the gated die of release 1.5, sign-off of the three dies at their limits in the working tree, with the own checks of each die
+     - a69def7
+     - three whole sign-offs, digests, views, integration trials
+     - +42.7 (1.1.2), +103.1 (1.5, 1.0 GHz), +12.1 (1.5, 1.1 GHz)
+     - 0
+     - +7.3 (1.1.2), +6.4 (1.5)
+     - 0
+     - 0
+     - 19,953 (gated die)
+     - release_1_5.rst
+   * - power and static drop in each mode (LDPC, BCC, idle windows) of the gated die of release 1.5 at 1.0 and 1.1 GHz and of 1.1.2 at 1.0 GHz, nine runs of sign-off's power and ir checks
+     - a69def7 (working tree)
+     - power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_5.rst
+   * - rebuild of a69def7 in an empty folder: the frozen base, 1.1.2's change and the gated die, held to their digests
+     - a69def7
+     - GDS of both dies, digests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_1_5.rst
