@@ -5,12 +5,16 @@ FEC decoder integration notes
 places sixteen of them, eight per radio. The MIMO demapper abuts the west
 edge and drives the LLR port, and the decoded bits leave on the east edge
 towards the MAC descrambler. Register access, clocks, resets and scan enter
-on the north edge. The figures below come from the release run of 1.1.1,
-a whole sign-off of commit 185bd30 from a clean checkout (record
-``runs/release_1_1_1.rst``). Release 1.1.1 is a metal-only change of
-release 1.1 (commit 6e56cbb), whose base layers it keeps (section Release
-1.1.1). Its hand-off commit is now 336f38b, whose release run built the
-same views (record ``runs/release_1_1_1_eco.rst``).
+on the north edge. Two dies are delivered. Release 1.1.2 is a metal-only
+change of release 1.1 (commit 6e56cbb), whose base layers it keeps, for
+SoCs already built (sections Release 1.1.1 and Releases 1.1.2 and 1.5).
+The gated die of release 1.5 serves new SoCs at 1.0 GHz and at 1.1 GHz
+(sections Speed grades and The gated die at 1.0 GHz). A figure names the
+run that gave it. The figures of 1.1.2 and 1.5 come from their sign-off
+runs and own checks at commit a69def7 (record ``runs/release_1_5.rst``),
+and figures that no later run changed come from the release run of
+1.1.1, a whole sign-off of commit 185bd30 from a clean checkout (record
+``runs/release_1_1_1.rst``).
 
 Outline and placement
 ---------------------
@@ -224,7 +228,8 @@ Clocks and resets
 The insertion delay is the mean clock arrival at the block's rising-edge
 registers, from the clock pin, with the routed parasitics of each corner
 (the ``.arrival`` files beside the timing models). The table gives release
-1.1.1's die, and section Speed grades gives each die's. The register files are
+1.1.1's die, whose clock tree release 1.1.2 keeps (0.1 ps apart at most),
+and section Speed grades gives each die's. The register files are
 clocked about 40 ps ahead of the registers that feed them, inside the
 block. The port registers of each clock lie within 5.8 ps of each other
 at SS in the functional mode, and the scan port registers within 15.0 ps
@@ -436,131 +441,200 @@ snapshot and ``dropped_full``) are not on a scan chain, and the faults that
 only they observe are not covered by scan (the specification, section
 Spare cells).
 
+Releases 1.1.2 and 1.5
+----------------------
+
+Releases 1.1.2 and 1.5 mend the register block (the interface
+description, sections Register port, Snapshots, counters and drop_seen,
+and Resets). ID reads 0x0FEC0102.
+
+- A read takes ``drop_seen`` and clears it only if ``reg_req`` is still
+  high at the first rising edge of ``cfg_clk`` at which ``reg_ack`` is
+  high. The SoC's register master must hold ``reg_req`` over that edge.
+  A master that lowers ``reg_req`` on the falling edge at which it sees
+  ``reg_ack`` still gets the read data, but sees the flag again in its next
+  read.
+- A read that a register reset ends, or whose request falls before that
+  edge, leaves the flag for the next snapshot. When ``cfg_rst_n`` falls,
+  the master can withdraw the access or hold it.
+- ``llr_ready`` stays low while ``cfg_rst_n`` is low after a core reset,
+  and the first codeword takes the reset shift of 0.
+- ``cfg_rst_n`` now also enters a two-flop synchronizer on ``clk``. The
+  integration constraints bound it with the same maximum delay of one
+  core period from the pin to every register, with no hold check, as
+  before.
+
+Release 1.1.2 is release 1.1.1's die with the mend in metal only. Its base
+layers are 1.1's, and against 1.1.1 the masks of M1 (the lower enclosures
+of the new vias), M2, M3, M4 and V1 to V3 change. The change uses 63
+spare cells, 21 more than 1.1.1, and reroutes 124 nets. Its abstract
+equals 1.1's pin by pin and obstruction by obstruction, and its pin order
+file is the same byte for byte (``make eco-views-diff``). Its GDS,
+netlist, SPEF, Liberty, clock arrivals and integration SDCs are written
+again from the changed layout (``build/eco/views/``), and the views check
+holds the models within 1 ps of the block. The change's path from
+``reg_req`` runs through spare modules 21 and 33 um from the register
+block, so the setup time of ``reg_req`` in 1.1.2's models is 433.8 ps at
+SS and 188.0 ps at FF, where 1.1.1's was about 74 ps at SS. The
+integration constraints leave it about 2.5 ns at SS (an input delay of
+2,056.7 ps in the 5 ns ``cfg_clk`` period), but a SoC that budgeted
+``reg_req`` by 1.1.1's model must time it again. The six flops that the mend
+adds are spare flops on no scan chain, so the chains and test patterns of
+1.1.1 apply unchanged. Sign-off gave setup +42.7 ps at SS and hold +7.3 ps
+at FF, 244.0 mW on the workload at TT and a static drop of 1.74% on VDD
+and 2.08% on VSS.
+
+Release 1.5 is a new layout of the gated die, with the mend, from the
+1.1 GHz grade's own copy. It replaces the die of releases 1.3 and 1.4 at
+both grades, and all of its masks and views are new, on the same outline,
+pins and pin order. A SoC that took the die of 1.3 or 1.4 takes all of
+1.5's views, times hold again and generates its scan patterns again, as
+for any new layout.
+
 Speed grades
 ------------
 
 The 1.1 GHz grade is release 1.1.1's function laid out anew on the same
 outline and pins, first in release 1.2 and, with every register-file port
 clocked through a gate of its own, in release 1.3, whose masks replace
-1.2's. Release 1.4 ships the same die also at 1.0 GHz (section The gated
-die at 1.0 GHz). The SoC places one grade or the other in the same slot, and both
-read ID 0x0FEC0101 (the specification, section Speed grades). The 1.0 GHz
-grade's views come from the changed layout of 1.1.1
-(``build/eco/views/``), the 1.1 GHz grade's from its own layout
-(``build/fast/views/``), with the same file names.
+1.2's. Release 1.4 shipped the same die also at 1.0 GHz. Release 1.5 lays
+the gated die out again with the function of 1.1.2, and its masks replace
+those of 1.3 and 1.4 at both grades (section The gated die at 1.0 GHz).
+The SoC places one grade or the other in the same slot, and both read ID
+0x0FEC0102 (the specification, section Speed grades). The views of release
+1.1.2's die come from its changed layout (``build/eco/views/``), the
+1.1 GHz grade's from the gated die's own layout (``build/fast/views/``),
+with the same file names.
 
 The abstract of the 1.1 GHz grade is the same file as release 1.1's,
-byte for byte, and so is the pin order. Release 1.3 did not change either::
+byte for byte, and so is the pin order. Release 1.5 did not change either::
 
     $ cmp build/layout/views/fec_decoder.lef build/fast/views/fec_decoder.lef
     $ diff build/layout/views/fec_decoder_pins.csv build/fast/views/fec_decoder_pins.csv
     $ python3 eco/compare_abstract.py build/eco/views/fec_decoder.lef build/fast/views/fec_decoder.lef
     abstract: 279 pins and the obstructions compared, 0 differ
 
-1.1.1's abstract holds the same pins and obstructions with the supply pins
+1.1.2's abstract holds the same pins and obstructions with the supply pins
 in the other order, because its database was read from DEF. ``make
 fast-views-diff`` holds the pins and the pin order to release 1.1's in
 every release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 20 20 20 20 20
 
    * - view
-     - 1.0 GHz grade (1.1.1)
+     - 1.0 GHz grade (1.1.2)
      - 1.1 GHz grade (1.2)
      - 1.1 GHz grade (1.3)
+     - 1.1 GHz grade (1.5)
    * - LEF, pin order
      - 1.1's
      - 1.1's
      - 1.1's
+     - 1.1's
    * - GDS, netlist, SPEF
-     - 1.1's base layers with 1.1.1's metal
+     - 1.1's base layers with 1.1.2's metal
+     - a layout of its own
      - a layout of its own
      - a layout of its own
    * - integration SDC
      - ``clk`` at 1,000 ps, crossings and resets bounded at 1,000 ps
      - ``clk`` at 909 ps, crossings and resets bounded at 909 ps
      - as 1.2
+     - as 1.2
    * - port budgets in the SDC
      - counted from this grade's arrival at the port registers
      - the same budgets in picoseconds, counted from this grade's arrival
+     - as 1.2
      - as 1.2
    * - Liberty, minimum period of ``clk`` at SS
      - 964.4 ps
      - 896.4 ps
      - 890.1 ps
+     - 904.7 ps
    * - ``clk`` insertion, SS (FF)
      - 229.8 ps (148.0 ps)
      - 232.4 ps (149.7 ps)
      - 232.9 ps (149.4 ps)
+     - 235.8 ps (152.4 ps)
    * - ``cfg_clk`` insertion, SS (FF)
-     - 52.0 ps (32.6 ps)
+     - 52.1 ps (32.7 ps)
      - 60.6 ps (35.5 ps)
      - 55.7 ps (34.1 ps)
+     - 59.4 ps (36.4 ps)
+
+The columns of 1.1.2 and 1.5 are read from their views at a69def7, and
+those of 1.2 and 1.3 come from their release runs. The gated die of 1.5
+meets 909 ps at SS by 4.3 ps in its Liberty model, against 18.9 ps for the
+die of 1.3.
 
 The Liberty models have the same pins and arcs in every grade and release,
 but the values differ, because the port registers, their buffers and the
-scan chains' order are each layout's own. At SS the clock-to-output delay
-of ``out_valid`` is 463.6 ps in the 1.0 GHz grade and 409.3 ps in the
-1.1 GHz grade of release 1.2, ``llr_ready`` 482.2 ps and 434.7 ps, and the
-setup of ``llr_valid`` 114.2 ps and 103.6 ps. A SoC that moves from one
-grade or release to another must take all of its views together, never
-the LEF of one with the Liberty of the other, even though the abstracts
-are equal. The integration trial routes and times each grade's views in
-the small top at its own period.
+scan chains' order are each layout's own. At SS and at the integration
+loads (section Port timing, ``make gated-swap`` at a69def7), the late
+clock-to-output delay of ``out_valid`` is 496.4 ps on release 1.1.2's die
+and 464.7 ps on the gated die of 1.5, that of ``llr_ready`` 494.6 ps and
+429.7 ps, and the setup time of ``llr_valid`` 121.4 ps and 139.9 ps. A SoC
+that moves from one grade or release to another must take all of its views
+together, never the LEF of one with the Liberty of the other, even though
+the abstracts are equal. The integration trial routes and times each
+grade's views in the small top at its own period.
 
 Between releases 1.2 and 1.3 of the 1.1 GHz grade, ``fast/compare_liberty.py``
 reduced every arc to the largest value of its tables and compared the
 views written from the two layouts (release 1.2's release run and the
-layout of release 1.3 in ``build/fast/views/``). Both have 277 signal pins
-and the same 377 arcs. Apart from the scan ports, whose arcs follow the
-chains' new order, the arcs that moved most at SS are the setup of
+layout of release 1.3, then in ``build/fast/views/``). Both have 277
+signal pins and the same 377 arcs. Apart from the scan ports, whose arcs
+follow the chains' new order, the arcs that moved most at SS are the setup of
 ``out_ready`` (50.5 ps, now 112.2 ps), the clock-to-output of the
 ``reg_rdata`` bits (up to 467.4 ps, now 527.6 ps) and of ``llr_ready``
 (694.5 ps, now 752.2 ps), all at the largest load and slew of their
 tables. The register files' clock gates change no pin and no arc of the
 views. The models of the release run of cf7a33a, which carry the
 midpoints, gave the same comparison at SS, because the largest value of
-each table stands at one of the written points.
+each table stands at one of the written points. The models of release 1.5
+were not compared with those of 1.3 in this way.
 
 The gated die at 1.0 GHz
 ------------------------
 
-From release 1.4 the die of the 1.1 GHz grade (release 1.3) is also the
-1.0 GHz product, and it can take the slot of release 1.1.1's die in the
-SoC with the same outline, pins and pin order. It is a layout of its own,
-not a metal change of 1.1.1, so its masks, chains and timing are its own.
-Its 1.0 GHz views are written by ``make signoff`` to ``build/gated/views/``.
-GDS, LEF, netlist, SPEF, clock arrivals, pin order and the four timing
-models are the 1.1 GHz grade's files, equal byte for byte. The models were
-written under the grade's 0.909 ns constraints, whose loads, driving cell
-and derates are those at 1.0 GHz, and the views check with the block timed
-under the frozen constraints holds them within -0.6 to +0.1 ps of the
-block. The integration SDCs are written from ``constraints/func.sdc`` and
-``constraints/shift.sdc``, with ``clk`` at 1,000 ps and ``cfg_clk`` at
-5,000 ps in the functional mode (909 ps and 5,000 ps in the grade's set)
-and both at 10,000 ps in shift mode. A SoC that takes the die takes all of
-these views together, hold timing at the top is done again in both modes
-at SS and FF, and its scan test patterns are generated again from the
-die's netlist (Scan chains, below).
+From release 1.4 the die of the 1.1 GHz grade is also the 1.0 GHz
+product, and release 1.5's layout of it can take the slot of release
+1.1.2's die in the SoC with the same outline, pins and pin order. It is a
+layout of its own, not a metal change of 1.1.2, so its masks, chains and
+timing are its own. Its 1.0 GHz views are written by ``make signoff`` to
+``build/gated/views/``. GDS, LEF, netlist, SPEF, clock arrivals, pin order
+and the four timing models are the 1.1 GHz grade's files, equal byte for
+byte. The models were written under the grade's 0.909 ns constraints,
+whose loads, driving cell and derates are those at 1.0 GHz, and the views
+check with the block timed under the frozen constraints holds them within
+-0.6 to +0.2 ps of the block (own checks at a69def7, record
+``runs/release_1_5.rst``). The integration SDCs are written from
+``constraints/func.sdc`` and ``constraints/shift.sdc``, with ``clk`` at
+1,000 ps and ``cfg_clk`` at 5,000 ps in the functional mode (909 ps and
+5,000 ps in the grade's set) and both at 10,000 ps in shift mode. A SoC
+that takes the die takes all of these views together, hold timing at the
+top is done again in both modes at SS and FF, and its scan test patterns
+are generated again from the die's netlist (Scan chains, below).
 
-The figures below compare 1.1.1's views (``build/eco/views/``) with the
+The figures below compare 1.1.2's views (``build/eco/views/``) with the
 die's 1.0 GHz views, from ``make gated-swap`` (``build/gated/swap/``) in
-the working tree at 07a92fb. Both sets equal the views of the release runs
-of cf7a33a and 53bb1d2 byte for byte, the GDS's dates aside.
+the working tree at a69def7, where both dies were built and signed off. No
+release run of 1.1.2 or 1.5 was made, so neither set was compared with the
+views of one.
 
 Abstract
 ~~~~~~~~
 
 The die's abstract holds the same 279 pins and the same obstructions as
-1.1.1's, and its pin order file is the same byte for byte. Only the supply
-pins are written in the other order, as in 1.1.1 against release 1.1
+1.1.2's, and its pin order file is the same byte for byte. Only the supply
+pins are written in the other order, as in 1.1.2 against release 1.1
 (section Speed grades)::
 
-    $ python3 eco/compare_abstract.py build/eco/views/fec_decoder.lef build/fast/views/fec_decoder.lef
+    $ python3 eco/compare_abstract.py build/eco/views/fec_decoder.lef build/gated/views/fec_decoder.lef
     abstract: 279 pins and the obstructions compared, 0 differ
-    $ diff build/eco/views/fec_decoder_pins.csv build/fast/views/fec_decoder_pins.csv
+    $ diff build/eco/views/fec_decoder_pins.csv build/gated/views/fec_decoder_pins.csv
 
 The obstructions of the two abstracts are equal on every layer.
 
@@ -571,7 +645,7 @@ The obstructions of the two abstracts are equal on every layer.
    * - layer
      - rectangles
      - area (um2)
-     - against 1.1.1
+     - against 1.1.2
    * - M1, M2, M3, M6, M7, M8
      - 1 each
      - 49,052.952 (the die)
@@ -608,41 +682,42 @@ at the reference register of the integration constraints
 
    * - clock
      - corner
-     - 1.1.1, mean (early, late)
+     - 1.1.2, mean (early, late)
      - die, mean (early, late)
      - change of the mean
    * - ``clk``
      - SS
-     - 229.8 ps (211.4, 248.2)
-     - 232.9 ps (213.7, 252.0)
-     - +3.1 ps
+     - 229.8 ps (211.7, 247.9)
+     - 235.8 ps (214.6, 257.1)
+     - +6.0 ps
    * - ``clk``
      - FF
-     - 148.0 ps (136.5, 159.4)
-     - 149.4 ps (138.9, 159.8)
-     - +1.4 ps
+     - 148.0 ps (136.5, 159.5)
+     - 152.4 ps (139.6, 165.2)
+     - +4.4 ps
    * - ``cfg_clk``
      - SS
-     - 52.0 ps (47.0, 56.7)
-     - 55.7 ps (50.5, 60.6)
-     - +3.7 ps
+     - 52.1 ps (47.1, 56.7)
+     - 59.4 ps (54.2, 64.3)
+     - +7.3 ps
    * - ``cfg_clk``
      - FF
-     - 32.6 ps (29.9, 35.3)
-     - 34.1 ps (31.3, 36.9)
-     - +1.5 ps
+     - 32.7 ps (30.0, 35.4)
+     - 36.4 ps (33.6, 39.2)
+     - +3.7 ps
 
-The means count 29,692 ``clk`` registers in 1.1.1 and 29,684 in the die,
-which has 12 spare flops fewer and four scanned registers more (Scan
-chains, below), and 74 ``cfg_clk`` registers in both. The top's clock tree
-must balance each copy's ``clk`` pin with the die's figures.
+The means count 29,692 ``clk`` registers in 1.1.2 and 29,706 in the die,
+which has six spare flops more and eight chained ``clk`` registers more
+(Scan chains, below), and 74 ``cfg_clk`` registers in 1.1.2 and 76 in the
+die, whose chains hold two more. The top's clock tree must balance each
+copy's ``clk`` pin with the die's figures.
 
 Port timing
 ~~~~~~~~~~~
 
 Each die's functional models, and its shift models for the scan ports,
 were timed in a wrapper by static timing, as the views check times a
-model, under 1.1.1's integration constraints of each mode and corner
+model, under 1.1.2's integration constraints of each mode and corner
 without their derate lines. The loads are the constraints' ``set_load``
 values and the input slews those of their driving cell
 (``BUFx4_ASAP7_75t_R``, with the kit's Liberty of that corner). The die's
@@ -657,14 +732,14 @@ the setup and hold figures as they are (section Timing models and
 derates).
 
 The tables give the die's figure and, in parentheses, its change from
-1.1.1, over the bits of a port group. Each bit's figures are in
-``build/gated/swap/timing/timing_1.1.1.tsv`` and ``timing_gated.tsv``, and
+1.1.2, over the bits of a port group. Each bit's figures are in
+``build/gated/swap/timing/timing_1.1.2.tsv`` and ``timing_gated.tsv``, and
 ``timing_compare.tsv`` compares them, a group in one row where its bits
 agree within 1 ps and port by port otherwise (``fast/swap_timing.py``, 8
 sessions). ``reg_wdata[31:2]`` have no arc in either die's models, because
 they reach no register, and ``scan_en`` is held constant in both modes.
 
-.. list-table:: Clock-to-output delay of the outputs (ps), die (change from 1.1.1)
+.. list-table:: Clock-to-output delay of the outputs (ps), die (change from 1.1.2)
    :header-rows: 1
    :widths: 20 12 17 17 17 17
 
@@ -676,60 +751,60 @@ they reach no register, and ``scan_en`` is held constant in both modes.
      - FF max
    * - ``llr_ready``
      - ``clk``
-     - 406.2 (-54.8)
-     - 443.3 (-51.3)
-     - 236.2 (-22.0)
-     - 249.6 (-22.1)
+     - 393.8 (-67.2)
+     - 429.7 (-64.8)
+     - 245.0 (-13.3)
+     - 264.1 (-7.7)
    * - ``out_data[63:0]``
      - ``clk``
-     - 378.8 to 433.7 (-50.1 to +58.4)
-     - 416.3 to 468.7 (-39.6 to +62.2)
-     - 218.0 to 240.0 (-24.2 to +19.8)
-     - 232.7 to 254.7 (-20.9 to +22.8)
+     - 380.7 to 408.3 (-52.3 to +29.7)
+     - 418.3 to 445.7 (-38.8 to +35.3)
+     - 222.5 to 236.5 (-19.5 to +14.8)
+     - 237.9 to 250.8 (-15.9 to +17.6)
    * - ``out_error``
      - ``clk``
-     - 422.6 (-31.3)
-     - 465.9 (-32.3)
-     - 250.7 (-4.1)
-     - 264.9 (-2.6)
+     - 426.1 (-27.8)
+     - 473.7 (-24.5)
+     - 248.8 (-6.0)
+     - 266.4 (-1.1)
    * - ``out_last``
      - ``clk``
-     - 422.1 (-31.4)
-     - 459.1 (-43.2)
-     - 247.9 (-7.0)
-     - 260.1 (-7.9)
+     - 418.3 (-35.2)
+     - 463.4 (-38.9)
+     - 249.6 (-5.3)
+     - 265.3 (-2.7)
    * - ``out_stream[1:0]``
      - ``clk``
-     - 406.4 to 412.8 (-34.9 to -28.2)
-     - 447.7 to 454.0 (-37.2 to -29.9)
-     - 239.1 to 245.2 (-9.5 to -3.3)
-     - 252.9 to 258.8 (-7.5 to -1.5)
+     - 391.4 to 397.0 (-49.5 to -44.2)
+     - 431.8 to 438.5 (-52.1 to -46.4)
+     - 234.2 to 237.9 (-14.4 to -10.6)
+     - 249.5 to 253.3 (-10.7 to -7.1)
    * - ``out_valid``
      - ``clk``
-     - 439.5 (-14.4)
-     - 482.3 (-14.2)
-     - 258.3 (+1.0)
-     - 271.3 (+0.8)
+     - 418.6 (-35.2)
+     - 464.7 (-31.7)
+     - 248.5 (-8.8)
+     - 265.5 (-5.0)
    * - ``reg_ack``
      - ``cfg_clk``
-     - 155.3 (-2.3)
-     - 166.1 (-4.7)
-     - 84.7 (-2.3)
-     - 88.3 (-2.1)
+     - 170.5 (+12.7)
+     - 182.3 (+11.4)
+     - 94.1 (+7.0)
+     - 97.5 (+7.0)
    * - ``reg_rdata[31:0]``
      - ``cfg_clk``
-     - 157.2 to 199.6 (-23.1 to +11.1)
-     - 171.9 to 226.5 (-29.0 to +16.3)
-     - 86.5 to 110.5 (-8.9 to +9.9)
-     - 90.5 to 115.4 (-10.2 to +10.0)
+     - 164.7 to 196.6 (-24.8 to +18.3)
+     - 181.1 to 222.4 (-29.4 to +21.1)
+     - 91.5 to 109.4 (-8.1 to +10.8)
+     - 95.4 to 114.6 (-9.4 to +11.4)
    * - ``scan_out[15:0]``
      - ``clk``
-     - 359.6 to 527.0 (-114.3 to +65.3)
-     - 377.3 to 560.9 (-113.9 to +75.7)
-     - 219.3 to 317.3 (-78.8 to +34.8)
-     - 231.2 to 328.4 (-78.1 to +37.1)
+     - 390.6 to 557.1 (-155.8 to +121.8)
+     - 413.4 to 589.1 (-163.5 to +133.9)
+     - 228.3 to 335.4 (-94.9 to +60.8)
+     - 239.5 to 354.5 (-96.9 to +71.0)
 
-.. list-table:: Hold and setup time of the inputs (ps), die (change from 1.1.1)
+.. list-table:: Hold and setup time of the inputs (ps), die (change from 1.1.2)
    :header-rows: 1
    :widths: 20 12 17 17 17 17
 
@@ -742,102 +817,103 @@ they reach no register, and ``scan_en`` is held constant in both modes.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - no check
-     - 21.7 (-1.5)
+     - 33.9 (-4.3)
      - no check
-     - 5.7 (-1.4)
+     - 11.2 (-2.3)
    * - ``llr_data[63:0]``
      - ``clk``
-     - 130.8 to 145.3 (-10.0 to +9.8)
-     - -51.0 to -35.4 (-10.9 to +10.8)
-     - 110.5 to 116.9 (-4.9 to +3.6)
-     - -62.3 to -56.3 (-4.0 to +5.5)
+     - 120.4 to 135.3 (-20.0 to +1.6)
+     - -33.1 to -14.4 (+6.1 to +29.9)
+     - 110.8 to 117.6 (-5.2 to +4.2)
+     - -59.6 to -50.3 (0.0 to +10.8)
    * - ``llr_desc[23:0]``
      - ``clk``
-     - 129.4 to 149.3 (-10.8 to +17.3)
-     - -62.7 to -38.4 (-24.4 to +6.6)
-     - 109.0 to 118.1 (-6.7 to +6.2)
-     - -68.6 to -55.0 (-10.3 to +3.9)
+     - 105.5 to 138.1 (-38.8 to +8.1)
+     - -38.8 to 2.7 (+0.0 to +53.3)
+     - 109.5 to 121.8 (-8.2 to +9.5)
+     - -62.7 to -44.6 (-5.8 to +18.9)
    * - ``llr_last``
      - ``clk``
-     - 132.5 (-18.1)
-     - -35.4 (+22.3)
-     - 111.4 (-5.7)
-     - -53.0 (+10.5)
+     - 155.1 (+4.5)
+     - -27.1 (+30.6)
+     - 118.4 (+1.3)
+     - -55.2 (+8.3)
    * - ``llr_stream[1:0]``
      - ``clk``
-     - 132.7 to 133.9 (-8.2 to -4.4)
-     - -38.8 to -37.7 (+5.0 to +9.3)
-     - 112.9 to 113.6 (-2.6 to -1.3)
-     - -58.9 to -58.2 (+1.5 to +1.8)
+     - 120.1 to 129.8 (-18.2 to -11.1)
+     - -25.3 to -15.8 (+21.7 to +28.0)
+     - 109.3 to 120.1 (-5.6 to +4.6)
+     - -57.2 to -48.5 (+2.8 to +12.0)
    * - ``llr_valid``
      - ``clk``
-     - 160.2 (+52.2)
-     - 98.6 (-22.7)
-     - 116.2 (+23.9)
-     - 28.2 (+2.9)
+     - 133.5 (+25.5)
+     - 139.9 (+18.6)
+     - 112.6 (+20.3)
+     - 32.0 (+6.7)
    * - ``out_ready``
      - ``clk``
-     - 137.6 (-7.8)
-     - 73.5 (-6.3)
-     - 97.9 (-8.7)
-     - 22.4 (+3.2)
+     - 162.5 (+17.1)
+     - 11.9 (-68.0)
+     - 119.2 (+12.6)
+     - -16.8 (-36.0)
    * - ``reg_addr[9:0]``
      - ``cfg_clk``
-     - -20.8 to 4.2 (+2.0 to +27.9)
-     - 33.5 to 61.9 (-31.5 to -11.1)
-     - -1.3 to 10.3 (-0.3 to +12.3)
-     - 12.3 to 25.0 (-13.6 to -2.4)
+     - -21.9 to -11.7 (-0.6 to +11.9)
+     - 54.2 to 64.1 (-18.5 to -7.0)
+     - -1.4 to 3.7 (-1.3 to +5.6)
+     - 20.0 to 25.9 (-6.6 to -0.6)
    * - ``reg_req``
      - ``cfg_clk``
-     - -17.9 (+6.4)
-     - 58.6 (-15.8)
-     - 1.6 (+3.4)
-     - 22.1 (-6.0)
+     - 6.8 (+49.4)
+     - 102.4 (-331.5)
+     - 12.0 (+22.2)
+     - 46.1 (-141.9)
    * - ``reg_wdata[1:0]``
      - ``cfg_clk``
-     - -17.8 (+5.4)
-     - 58.5 (-6.2)
-     - 1.8 (+3.5)
-     - 22.0 (-3.6)
+     - -18.1 to -16.5 (+5.1 to +7.3)
+     - 58.4 to 60.1 (-6.3 to -3.8)
+     - 0.6 to 1.2 (+2.2 to +3.1)
+     - 23.1 to 23.7 (-2.6 to -1.5)
    * - ``reg_write``
      - ``cfg_clk``
-     - -18.8 (+3.8)
-     - 59.6 (-12.9)
-     - 1.2 (+2.2)
-     - 22.6 (-4.6)
+     - -13.2 (+9.5)
+     - 54.6 (-17.8)
+     - 2.9 (+3.9)
+     - 21.1 (-6.0)
    * - ``rst_n``
      - ``clk``
      - no check
-     - -149.5 (-2.8)
+     - -169.1 (-22.4)
      - no check
-     - -107.6 (-0.2)
+     - -120.8 (-13.4)
    * - ``scan_in[15:0]``
      - ``clk``
-     - 74.8 to 177.4 (-77.6 to +132.9)
-     - -106.4 to 27.5 (-179.7 to +85.2)
-     - 64.7 to 122.1 (-51.4 to +75.9)
-     - -79.2 to -8.2 (-93.2 to +58.3)
+     - 93.9 to 176.6 (-51.3 to +99.2)
+     - -81.8 to 7.5 (-121.7 to +59.5)
+     - 69.6 to 118.3 (-26.2 to +60.7)
+     - -73.3 to -14.9 (-70.6 to +37.0)
 
 The resets have no hold check and a setup bounded by one core period,
 because they enter through synchronizers (section Constraints).
 
-``out_valid`` leaves the die 14.4 ps earlier at SS than 1.1.1's (early
-arc), and 14.1 ps earlier on its late arc. The 54.3 ps between 463.6 ps and
-409.3 ps in section Speed grades compare 1.1.1 with release 1.2's layout of
-the 1.1 GHz grade, which release 1.3 laid out anew. A static timing session
-on each routed database under the same constraints, run once beside the
-make target, gave the same 14.8 ps at the port. The launching register's clock arrives 3.7 ps
-earlier and its clock-to-output delay is 10.0 ps shorter, because its
-output drives 1.57 fF in place of 2.70 fF. Of the single-bit outputs,
-``llr_ready`` moves most, 54.8 ps at SS and 22.0 ps at FF, from a register
-clocked 6.7 ps earlier with less load and an LVT inverter in place of an
-RVT one.
+``out_valid`` leaves the die 35.2 ps earlier at SS than 1.1.2's (early
+arc), and 31.7 ps earlier on its late arc. Of the single-bit outputs,
+``llr_ready`` moves most, 67.2 ps at SS and 13.3 ps at FF. For this pair
+the change of ``out_valid`` was not measured again on the routed
+databases, and the launching registers of these ports were not traced.
+
+Of the inputs, ``reg_req`` moves most. Its setup time falls from
+433.8 ps on 1.1.2's die to 102.4 ps on the die at SS and from 188.0 ps to
+46.1 ps at FF, and its hold time grows by 49.4 ps at SS. The setup time of
+``out_ready`` is 68.0 ps shorter at SS, and that of the ``llr_desc`` bits
+up to 53.3 ps longer. The scan ports move by up to 163.5 ps because the
+chains are the die's own (Scan chains, below).
 
 The neighbours' hold depends on the minimum arcs. An output whose early
 arc got earlier, or an input whose hold time grew, takes the change off the
 hold slack of its path at the top (times 0.95 for an output under the
-SoC's early derate). In the die that is the case by more than 5 ps for 42
-outputs and 37 inputs at SS or FF, listed with both figures in
+SoC's early derate). In the die that is the case by more than 5 ps for 44
+outputs and 30 inputs at SS or FF, listed with both figures in
 ``build/gated/swap/timing/hold_earlier.tsv``.
 
 .. list-table::
@@ -848,35 +924,38 @@ outputs and 37 inputs at SS or FF, listed with both figures in
      - change at SS
      - change at FF
    * - ``llr_ready``
-     - 54.8 ps earlier
-     - 22.0 ps earlier
-   * - ``out_data[48]``
-     - 50.1 ps earlier
-     - 24.2 ps earlier
-   * - ``out_last``, ``out_error``, ``out_stream[1:0]``
-     - 28.1 to 34.9 ps earlier
-     - 3.3 to 9.5 ps earlier
-   * - ``out_valid``
-     - 14.4 ps earlier
-     - 1.0 ps later
-   * - ``reg_rdata`` (19 bits)
-     - up to 23.1 ps earlier
-     - up to 8.8 ps earlier
+     - 67.2 ps earlier
+     - 13.3 ps earlier
+   * - ``out_data`` (3 bits)
+     - up to 52.3 ps earlier
+     - up to 19.5 ps earlier
+   * - ``out_valid``, ``out_last``, ``out_error``, ``out_stream[1:0]``
+     - 27.8 to 49.5 ps earlier
+     - 5.3 to 14.4 ps earlier
+   * - ``reg_rdata`` (21 bits)
+     - up to 24.8 ps earlier
+     - up to 8.1 ps earlier
+   * - ``reg_req``
+     - hold 49.4 ps longer
+     - hold 22.2 ps longer
    * - ``llr_valid``
-     - hold 52.2 ps longer
-     - hold 23.9 ps longer
-   * - ``reg_addr`` (8 bits)
-     - hold up to 27.9 ps longer
-     - hold up to 12.3 ps longer
-   * - ``llr_desc``, ``llr_data`` (15 bits)
-     - hold up to 17.3 ps longer
-     - hold up to 6.2 ps longer
-   * - ``scan_out`` (10 bits)
-     - up to 114.3 ps earlier
-     - up to 78.8 ps earlier
-   * - ``scan_in`` (9 bits)
-     - hold up to 132.9 ps longer
-     - hold up to 75.9 ps longer
+     - hold 25.5 ps longer
+     - hold 20.3 ps longer
+   * - ``out_ready``
+     - hold 17.1 ps longer
+     - hold 12.6 ps longer
+   * - ``reg_addr`` (6 bits), ``reg_wdata[1:0]``, ``reg_write``
+     - hold up to 11.9 ps longer
+     - hold up to 5.6 ps longer
+   * - ``llr_desc`` (6 bits)
+     - hold up to 8.1 ps longer
+     - hold up to 9.5 ps longer
+   * - ``scan_out`` (14 bits)
+     - up to 155.8 ps earlier
+     - up to 94.9 ps earlier
+   * - ``scan_in`` (12 bits)
+     - hold up to 99.2 ps longer
+     - hold up to 60.7 ps longer
 
 The SoC must therefore time hold again at SS and FF with the die's models
 and its integration constraints, in both modes, before it takes the die.
@@ -885,7 +964,7 @@ Scan chains
 ~~~~~~~~~~~
 
 The die has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted as
-in 1.1.1 (section Scan). ``fast/scan_chains.py`` traced every chain of
+in 1.1.2 (section Scan). ``fast/scan_chains.py`` traced every chain of
 both final netlists from its scan input to its scan output and followed
 each register's clock pin back through buffers and clock gates to its
 clock port (``build/gated/swap/scan.log``, with the order of every chain in
@@ -896,88 +975,100 @@ clock port (``build/gated/swap/scan.log``, with the order of every chain in
    :widths: 30 35 35
 
    * - figure
-     - 1.1.1
+     - 1.1.2
      - die
    * - registers on the chains
      - 29,512
-     - 29,516
+     - 29,522
    * - chain lengths
      - 8 of 1,845 and 8 of 1,844
-     - 12 of 1,845 and 4 of 1,844
+     - 2 of 1,846 and 14 of 1,845
    * - ``cfg_clk`` registers
      - 66, registers 1,705 to 1,770 of chain 6
-     - 66, registers 1,178 to 1,243 of chain 13
+     - 68, registers 906 to 973 of chain 8
    * - lockup latches
      - ``scan_lockup_6_0`` and ``scan_lockup_6_1``
-     - ``scan_lockup_13_0`` and ``scan_lockup_13_1``
+     - ``scan_lockup_8_0`` and ``scan_lockup_8_1``
    * - ``gate_reset`` register (``gate_reset$_DFF_P_``)
      - none
-     - register 434 of chain 0, on ``clk``
+     - register 207 of chain 7, on ``clk``
    * - ``drop_seen``, its snapshot (``status_hold[33]``) and ``dropped_full``
      - on spare flops, on no chain
-     - registers 515, 516 and 519 of chain 14, on ``clk``
+     - registers 885, 887 and 997 of chain 8, on ``clk``
+   * - the mend's ``u_pin_sync`` stages, ``config_request_late`` and
+       ``config_blocked``
+     - on spare flops, on no chain
+     - registers 870, 981, 983 and 1,000 of chain 8, on ``clk``
+   * - the mend's ``drop_pending`` and ``snapshot_sent``
+     - on spare flops, on no chain
+     - registers 920 and 926 of chain 8, on ``cfg_clk``
    * - spare flops, on no chain
      - 231
-     - 219
-   * - chains in 1.1.1's order
+     - 237
+   * - chains in 1.1.2's order
      - 16
      - 0
 
-The die's chains are its own. No chain keeps 1.1.1's order, and only 735
-of the die's 29,516 chained registers are on the chain of the same number
-in 1.1.1 . Test patterns written for
-1.1.1 therefore do not apply to the die, and the SoC's patterns must be
-generated again from the die's netlist (``fec_decoder.v`` of its views).
-The four registers that the die adds to the chains are the ``gate_reset``
-register of the register-file clock gates and the three registers of
-1.1.1's change, which 1.1.1 holds on spare flops off the chains (section
-Release 1.1.1). Scan in the die therefore also covers the faults that
-only those three registers observe.
+The die's chains are its own. No chain keeps 1.1.2's order, and only
+1,167 of the die's 29,522 chained registers are on the chain of the same
+number in 1.1.2. Test patterns written for 1.1.2 therefore do not apply to
+the die, and the SoC's patterns must be generated again from the die's
+netlist (``fec_decoder.v`` of its views). The ten registers that the die
+adds to the chains are the ``gate_reset`` register of the register-file
+clock gates, the three registers of 1.1.1's change and the six registers
+of the mend, which 1.1.2 holds on spare flops off the chains (sections
+Release 1.1.1 and Releases 1.1.2 and 1.5). Scan in the die therefore also
+covers the faults that only those nine registers observe.
 
 Spare cells
 ~~~~~~~~~~~
 
-The die carries 73 spare modules of the same 21 cells, 1,533 cells in
-all, against 77 modules and 1,617 cells in 1.1.1. The register block, the
+The die carries 79 spare modules of the same 21 cells, 1,659 cells in
+all, against 77 modules and 1,617 cells in 1.1.2. The register block, the
 layer scheduler, the output packer and the LLR ingress keep four modules
-each, and the modules spread over the rest of the core are four fewer.
-No spare of the die is used, so every cell of the register block's modules
-is free, where 1.1.1's change uses 42 of them. The die has 1,533 free spare
-cells and 1.1.1 has 1,575. Every site of the die is within 23.17 um of a
-module with every cell free (spare check of the release run of cf7a33a),
+each, and the modules spread over the rest of the core are two more. No
+spare of the die is used, so every cell of its modules is free, where
+1.1.2's change uses 63: 48 of the register block's modules, three of the
+layer scheduler's and 12 of the rest of the core. The die has 1,659 free
+spare cells and 1.1.2 has 1,554. Every site of the die is within 23.17 um
+of a module with every cell free (spare check of the die at a69def7). In
+1.1.2 only 71 of the 77 modules have every cell free, and the farthest
+site from one is 75.44 um away, in the register block's corner of the
+core (module m34 the nearest, spare check of the change at a69def7),
 against 43.6 um in 1.1.1 (section Release 1.1.1).
 
 The counts are taken from each layout's spare record (``spares.csv`` of
 the placement), which equals the spare cells of its final DEF cell by
 cell. A spare counts as used when any input other than its clock is on a
 net other than its module's tie net in the final netlist, which finds
-exactly the 42 cells of 1.1.1's patch table (``fast/swap_spares.py``, tables in ``build/gated/swap/spares/``).
+exactly the 63 cells of 1.1.2's patch table (``fast/swap_spares.py``,
+tables in ``build/gated/swap/spares/``).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
    * - unit
-     - 1.1.1 modules
-     - 1.1.1 cells (free)
+     - 1.1.2 modules
+     - 1.1.2 cells (free)
      - die modules
      - die cells (free)
      - change of cells
      - change of free cells
    * - register block
      - 4
-     - 84 (42)
+     - 84 (36)
      - 4
      - 84 (84)
      - +0
-     - +42
+     - +48
    * - layer scheduler
      - 4
-     - 84 (84)
+     - 84 (81)
      - 4
      - 84 (84)
      - +0
-     - +0
+     - +3
    * - output packer
      - 4
      - 84 (84)
@@ -994,173 +1085,174 @@ exactly the 42 cells of 1.1.1's patch table (``fast/swap_spares.py``, tables in 
      - +0
    * - rest of the core
      - 61
-     - 1,281 (1,281)
-     - 57
-     - 1,197 (1,197)
-     - -84
-     - -84
+     - 1,281 (1,269)
+     - 63
+     - 1,323 (1,323)
+     - +42
+     - +54
    * - all
      - 77
-     - 1,617 (1,575)
-     - 73
-     - 1,533 (1,533)
-     - -84
-     - -42
+     - 1,617 (1,554)
+     - 79
+     - 1,659 (1,659)
+     - +42
+     - +105
 
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 13 13
 
    * - cell
-     - 1.1.1 cells (free)
+     - 1.1.2 cells (free)
      - die cells (free)
      - change of cells
      - change of free cells
    * - ``AO22x1``
-     - 154 (146)
-     - 146 (146)
-     - -8
-     - +0
+     - 154 (143)
+     - 158 (158)
+     - +4
+     - +15
    * - ``AO32x1``
-     - 77 (73)
-     - 73 (73)
-     - -4
-     - +0
+     - 77 (71)
+     - 79 (79)
+     - +2
+     - +8
    * - ``AOI22x1``
-     - 77 (73)
-     - 73 (73)
-     - -4
-     - +0
+     - 77 (72)
+     - 79 (79)
+     - +2
+     - +7
    * - ``BUFx2``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
    * - ``BUFx4``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
    * - ``INVx1``
-     - 154 (151)
-     - 146 (146)
-     - -8
-     - -5
+     - 154 (147)
+     - 158 (158)
+     - +4
+     - +11
    * - ``INVx2``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
    * - ``NAND2x1``
-     - 154 (146)
-     - 146 (146)
-     - -8
-     - +0
+     - 154 (143)
+     - 158 (158)
+     - +4
+     - +15
    * - ``NOR2x1``
-     - 154 (146)
-     - 146 (146)
-     - -8
-     - +0
+     - 154 (144)
+     - 158 (158)
+     - +4
+     - +14
    * - ``OAI22x1``
      - 77 (73)
-     - 73 (73)
-     - -4
-     - +0
+     - 79 (79)
+     - +2
+     - +6
    * - ``SDFHx1``
-     - 231 (228)
-     - 219 (219)
-     - -12
-     - -9
+     - 231 (222)
+     - 237 (237)
+     - +6
+     - +15
    * - ``TIEHIx1``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
    * - ``TIELOx1``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
    * - ``XNOR2x2``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
    * - ``XOR2x2``
      - 77 (77)
-     - 73 (73)
-     - -4
-     - -4
+     - 79 (79)
+     - +2
+     - +2
 
 Power in each mode
 ~~~~~~~~~~~~~~~~~~
 
 Power and static drop were measured at TT by sign-off's own power and ir
-checks, each over a window of its mode (``make power-modes``, the run
-record Power and static drop by mode). The LDPC window is the workload
-from its first input to its last output beat. The BCC window is one
-rate-1/2 block of 4,000 bits from its first to its last output beat. Idle
-is the stretch after the resets of a bench run that reads and writes
-the registers before its first codeword, because no run holds 1 us of idle
-between two codewords. Each figure holds the specification's 81 mW at
-1.0 GHz (89.1 mW at 1.1 GHz), which sign-off adds to the register files
-whatever they do, and which is an assumption, so the part that the
-Liberty and the parasitics give is shown beside it.
+checks, each over a window of its mode (``make power-modes`` at a69def7,
+the run record of releases 1.1.2 and 1.5, section Power in each mode). The
+LDPC window is the workload from its first input to its last output beat.
+The BCC window is one rate-1/2 block of 4,000 bits from its first to its
+last output beat. Idle is the stretch after the resets of a bench run that
+reads and writes the registers before its first codeword, because no run
+holds 1 us of idle between two codewords. Each figure holds the
+specification's 81 mW at 1.0 GHz (89.1 mW at 1.1 GHz), which sign-off adds
+to the register files whatever they do, and which is an assumption, so the
+part that the Liberty and the parasitics give is shown beside it.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - mode
-     - 1.0 GHz, 1.1.1's die
+     - 1.0 GHz, 1.1.2's die
      - 1.0 GHz, gated die
      - change at 1.0 GHz
      - 1.1 GHz, gated die
    * - LDPC, power (Liberty part)
      - 244.9 mW (163.9)
-     - 179.5 mW (98.5)
-     - -65.4 mW
-     - 197.0 mW (107.9)
+     - 179.2 mW (98.2)
+     - -65.8 mW
+     - 196.7 mW (107.6)
    * - LDPC, drop VDD and VSS
      - 1.74%, 2.08%
      - 1.46%, 0.99%
      - -0.28, -1.10 points
-     - 1.60%, 1.08%
+     - 1.61%, 1.08%
    * - BCC, power (Liberty part)
      - 237.3 mW (156.3)
-     - 126.1 mW (45.1)
-     - -111.2 mW
-     - 138.3 mW (49.2)
+     - 125.6 mW (44.6)
+     - -111.7 mW
+     - 137.7 mW (48.6)
    * - BCC, drop VDD and VSS
      - 1.69%, 2.21%
-     - 1.11%, 2.14%
-     - -0.58, -0.07 points
-     - 1.22%, 2.35%
+     - 1.11%, 2.13%
+     - -0.59, -0.08 points
+     - 1.22%, 2.34%
    * - idle, power (Liberty part)
      - 220.9 mW (139.9)
-     - 96.3 mW (15.3)
-     - -124.6 mW
-     - 105.6 mW (16.5)
+     - 95.8 mW (14.8)
+     - -125.1 mW
+     - 105.0 mW (15.9)
    * - idle, drop VDD and VSS
      - 1.69%, 2.08%
-     - 0.66%, 0.92%
-     - -1.03, -1.17 points
-     - 0.73%, 1.00%
+     - 0.83%, 0.92%
+     - -0.87, -1.17 points
+     - 0.91%, 1.00%
    * - left to the SoC's grid in the worst mode, VDD and VSS
      - 1.26% (LDPC), 0.79% (BCC)
-     - 1.54% (LDPC), 0.86% (BCC)
-     - +0.28, +0.07 points
-     - 1.40% (LDPC), 0.65% (BCC)
+     - 1.54% (LDPC), 0.87% (BCC)
+     - +0.28, +0.08 points
+     - 1.39% (LDPC), 0.66% (BCC)
 
 The LDPC workload is the worst mode for power on both dies. The worst drop
-on VSS is in BCC mode on the gated die, 2.14% at 1.0 GHz and 2.35% at
-1.1 GHz, at the upper survivor memory near the lower right corner, so the
-SoC's grid must be planned with what BCC mode leaves of VSS, less than the
-whole-run figures of section Power suggest. The saving is
-in the register files' clock pins, which 1.1.1 clocks in every cycle
-(123.7 mW) and the gated die only in the cycles in which a port reads or
-writes (58.7 mW in the LDPC window, 12.7 mW in the BCC window, none in
-idle).
+on VSS is in BCC mode on both dies, at the upper survivor memory near the
+lower right corner: 2.21% on 1.1.2's die, and 2.13% at 1.0 GHz and 2.34%
+at 1.1 GHz on the gated die. The SoC's grid must therefore be planned with
+what BCC mode leaves of VSS, less than the whole-run figures of section
+Power suggest. At 1.1 GHz the gated die leaves 0.66% of VSS, less than
+1.1.2's die leaves at 1.0 GHz. The saving is in the register files' clock
+pins, which 1.1.2 clocks in every cycle (123.7 mW at 1.0 GHz) and the
+gated die only in the cycles in which a port reads or writes (58.7 mW in
+the LDPC window, 12.7 mW in the BCC window, none in idle, at 1.0 GHz).
 
 Power
 -----
@@ -1182,20 +1274,20 @@ the 0.7 V supply.
    :widths: 24 19 19 19 19
 
    * - figure
-     - 1.0 GHz, 1.1.1's die
+     - 1.0 GHz, 1.1.2's die
      - 1.1 GHz grade (1.2)
-     - 1.1 GHz, gated die (1.3)
-     - 1.0 GHz, gated die (1.4)
+     - 1.1 GHz, gated die (1.5)
+     - 1.0 GHz, gated die (1.5)
    * - power on the workload, TT
-     - 244.2 mW
+     - 244.0 mW
      - 268.0 mW
-     - 193.8 mW
-     - 176.9 mW
+     - 193.0 mW
+     - 176.2 mW
    * - of it the register files
      - 208.5 mW
      - 228.9 mW
-     - 155.2 mW
-     - 141.6 mW
+     - 154.9 mW
+     - 141.3 mW
    * - static drop in the block, VDD
      - 1.74%
      - 1.92%
@@ -1221,14 +1313,18 @@ The register files' power is their Liberty power plus the specification's
 figure for each macro, which sign-off adds on top: 3 mW for each of the 11
 64x64 macros and 4 mW for each of the 12 128x64 macros at 1.0 GHz (81 mW),
 and 3.3 mW and 4.4 mW at 1.1 GHz (89.1 mW). The standard cells draw the
-rest. The 1.0 GHz figures come from the release run of 336f38b, the 1.1 GHz
-figures from the release runs of 1.2 (``runs/release_1_2.rst``) and 1.3
-(``runs/release_1_3.rst``). In release 1.3 each register-file port is
-clocked only in the cycles in which it reads or writes, which saved 73.7 mW
-of the macros' clock-pin power on the workload (the specification, section
-Register-file clocks of the 1.1 GHz grade). Sign-off's workload is LDPC
-only, and the table gives its average over the whole run. Power and drop
-in each mode are in section The gated die at 1.0 GHz.
+rest. The figures of 1.1.2 and 1.5 come from their sign-off runs at
+a69def7 (record ``runs/release_1_5.rst``), and those of 1.2 from its
+release run (``runs/release_1_2.rst``). From release 1.3 each
+register-file port is clocked only in the cycles in which it reads or
+writes, which saved 73.7 mW of the macros' clock-pin power on the workload
+in 1.3 (the specification, section Register-file clocks of the 1.1 GHz
+grade). The register files of 1.5 draw 74.0 mW less than those of 1.2 at
+1.1 GHz. The gated die of 1.5 draws 0.8 mW less than that of 1.3 at
+1.1 GHz (193.8 mW) and 0.7 mW less than that of 1.4 at 1.0 GHz
+(176.9 mW). Sign-off's workload is LDPC only, and the table gives its
+average over the whole run. Power and drop in each mode are in section
+The gated die at 1.0 GHz.
 
 Hand-off views
 --------------

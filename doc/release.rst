@@ -125,6 +125,11 @@ Open in releases 1.1.2 and 1.5, and weaknesses found:
   SLVT 10.2% against 9.2%, and setup at 0.909 ns +12.1 ps against
   +28.3 ps. Only the register block's RTL changed, so the difference comes
   from the layout run of a new netlist, and it was not traced.
+- The metal change's path from ``reg_req`` to ``drop_pending`` runs through
+  spare modules 21 and 33 um from the register block, so 1.1.2's model
+  gives ``reg_req`` a setup time of 433.8 ps at SS, against about 74 ps in
+  1.1.1's. The integration constraints still leave about 2.5 ns, but a SoC
+  that budgeted ``reg_req`` by 1.1.1's model must time it again.
 - The six flops that the mend adds to 1.1.2's die are spares on no scan
   chain, so their stuck-at faults and those of the eight gates that only
   they observe are not tested by scan (the specification, section Spare
