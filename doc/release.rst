@@ -47,9 +47,13 @@ faults, the tests and the runs.
 ``eco/release_1_1_2.sha256`` and ``fast/die_1_5.sha256`` hold them, and
 every build is held to them. The figures below come from commit a69def7:
 the three sign-off runs in the working tree (each SIGNOFF PASS, with its
-figures written to ``runs/signoff.csv``), the own checks of the three dies
+figures written to ``runs/signoff.csv``) and a sign-off of the unchanged
+frozen design (SIGNOFF PASS, within 2% of its recorded figures), the own
+checks of the three dies
 on the same build (``make checks-1-1-1``, ``make fast-checks`` and ``make
-gated-checks``, all passed), and a rebuild of ``git archive a69def7`` in
+gated-checks``, all passed; the frozen design's targets check in
+``checks-1-1-1`` ran before its sign-off report existed and failed for
+that alone, and passed when run again on the report), and a rebuild of ``git archive a69def7`` in
 an empty folder, whose DEFs and GDS files equal the digests above. No
 whole release run (``make signoff`` from an empty folder) was made.
 

@@ -289,7 +289,13 @@ order against release 1.1's, the integration trials, the register-file
 clock pins, the late-enable copy and the proof outside the wrappers. The
 frozen design's own checks passed but its targets check, which needs the
 frozen design's sign-off report, and that was not in this build when the
-checks ran.
+checks ran. The frozen design was then signed off on the same build
+(``signoff run signoff/fec_decoder.toml``, without ``--record``), whose
+figures lie within 2% of its recorded row, and its targets check passed
+on that report::
+
+    SIGNOFF PASS fec_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    TARGETS CHECK PASS
 
 Power in each mode
 ------------------

@@ -29,8 +29,9 @@ integration notes (`doc/integration.rst`).
   the register block's mend, for SoCs already built. Its base layers are
   1.1's, and M1 to M4 and V1 to V3 change against 1.1.1.
 
-All three sign-offs passed at commit a69def7 in the working tree, with
-every own check of the three dies, and a rebuild of that commit in an
+The sign-offs of both dies at their three limits, and of the unchanged
+frozen design, passed at commit a69def7 in the working tree, with every
+own check of each, and a rebuild of that commit in an
 empty folder gave both dies' recorded mask digests. No whole release run
 (`make signoff` from an empty folder) was made of 1.1.2 and 1.5. Open
 items are listed below.
