@@ -620,9 +620,9 @@ are generated again from the die's netlist (Scan chains, below).
 
 The figures below compare 1.1.2's views (``build/eco/views/``) with the
 die's 1.0 GHz views, from ``make gated-swap`` (``build/gated/swap/``) in
-the working tree at a69def7, where both dies were built and signed off. No
-release run of 1.1.2 or 1.5 was made, so neither set was compared with the
-views of one.
+the working tree at a69def7, where both dies were built and signed off.
+Both sets equal the views of the release run of e7a52b1 byte for byte,
+the GDS's dates aside.
 
 Abstract
 ~~~~~~~~

@@ -54,8 +54,13 @@ on the same build (``make checks-1-1-1``, ``make fast-checks`` and ``make
 gated-checks``, all passed; the frozen design's targets check in
 ``checks-1-1-1`` ran before its sign-off report existed and failed for
 that alone, and passed when run again on the report), and a rebuild of ``git archive a69def7`` in
-an empty folder, whose DEFs and GDS files equal the digests above. No
-whole release run (``make signoff`` from an empty folder) was made.
+an empty folder, whose DEFs and GDS files equal the digests above. The
+release run of e7a52b1 (``make signoff SIGNOFF_ARGS="--record -j 8"
+LAYOUT_THREADS=8`` on ``git archive e7a52b1`` in an empty folder; the
+commits after a69def7 hold records and documents only) then exited with
+0 in 126 minutes: SIGNOFF PASS for the frozen design, 1.1.2's change and
+the gated die at both grades, DIGESTS PASS for both dies, every own check
+passed, and the figures it recorded equal those of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -121,9 +126,10 @@ Open in releases 1.1.2 and 1.5, and weaknesses found:
 
 - ``signoff/pending`` rows ldpc_rate_half_loss, instance_count (with the
   new counts) and mutant_survivors (the same two survivors) stay open.
-- No whole release run was made: the sign-offs and own checks ran in the
-  working tree on a build of a69def7, and only the layouts and their
-  digests were rebuilt from an empty folder.
+- The power in each mode and the swap analysis of the integration notes
+  ran in the working tree at a69def7, outside ``make signoff``. The views
+  of the release run equal those of the working tree byte for byte, the
+  GDS's dates aside.
 - The gated die of release 1.5 is larger and slower than release 1.3's:
   116,657 cells routed against 111,816, 1,013 hold buffers against 849,
   SLVT 10.2% against 9.2%, and setup at 0.909 ns +12.1 ps against

@@ -330,12 +330,36 @@ cases come after it.
 Each cell gives power and the static drop on VDD and VSS. The figures of
 1.1.2 equal those of 1.1.1 within 0.1 mW.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS="--record -j 8" LAYOUT_THREADS=8`` ran on
+``git archive e7a52b1`` unpacked into an empty folder with an empty build
+folder, and exited with 0 in 126 minutes. The commits after a69def7 hold
+records and documents only::
+
+    SIGNOFF PASS fec_decoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fec_decoder_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fec_decoder_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fec_decoder_gated: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    changed.def: 22dbb07af368c409a24bc3e3bcb189dcbdf89a2f1ea73b5ddc5c99660d7ea807
+    changed.gds: 0fba3a9600e276ed32395fecd4292b21f71535dce99742611160f986924ac4a3
+    DIGESTS PASS
+    die.def: 1a73cd70f364ecd062efdac9442bbeb35cab89ee3c3c283b81b21eae55defaac
+    die.gds: 16d88d94d2f6bd083bb5c0611b04e88781b79d842c1ee7ff320af14b73ad7a72
+    DIGESTS PASS
+
+Every own check passed, the frozen design's targets check with its own
+report this time. The ``runs/signoff.csv`` that the run wrote with
+``--record`` equals the committed file, and the hand-off views of the
+three builds equal those of the working tree byte for byte, the GDS's
+dates aside.
+
 Not run
 -------
 
-- No whole release run (``make signoff`` from an empty folder) was made;
-  the rebuild from an empty folder covered the layouts and their digests
-  only.
+- ``make power-modes`` and ``make gated-swap`` ran in the working tree
+  only, since ``make signoff`` does not run them.
 - The spans of failing offsets on the unmended copy come from a copy of
   the bench that goes on after a failure, run by hand, which is not in the
   tree.

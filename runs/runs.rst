@@ -430,3 +430,13 @@ the stage did not produce the figure.
      - -
      - -
      - release_1_5.rst
+   * - releases 1.1.2 and 1.5, release run of e7a52b1 from an empty folder: four sign-offs, digests of both dies, every own check, views and integration trials; recorded figures equal runs/signoff.csv
+     - e7a52b1
+     - GDS, four whole sign-offs, digests, views, integration trials
+     - +42.7 (1.1.2), +103.1 (1.5, 1.0 GHz), +12.1 (1.5, 1.1 GHz)
+     - 0
+     - +7.3 (1.1.2), +6.4 (1.5)
+     - 0
+     - 0
+     - 19,953 (gated die)
+     - release_1_5.rst

@@ -32,9 +32,11 @@ integration notes (`doc/integration.rst`).
 The sign-offs of both dies at their three limits, and of the unchanged
 frozen design, passed at commit a69def7 in the working tree, with every
 own check of each, and a rebuild of that commit in an
-empty folder gave both dies' recorded mask digests. No whole release run
-(`make signoff` from an empty folder) was made of 1.1.2 and 1.5. Open
-items are listed below.
+empty folder gave both dies' recorded mask digests. The release run of
+e7a52b1, `make signoff` from an empty folder (records and documents only
+after a69def7), then gave SIGNOFF PASS for all four designs, DIGESTS PASS
+for both dies, every own check and the same figures in `runs/signoff.csv`
+(exit 0, 126 minutes). Open items are listed below.
 
 ## Targets
 
