@@ -457,8 +457,11 @@ and Resets). ID reads 0x0FEC0102.
 - A read that a register reset ends, or whose request falls before that
   edge, leaves the flag for the next snapshot. When ``cfg_rst_n`` falls,
   the master can withdraw the access or hold it.
-- ``llr_ready`` stays low while ``cfg_rst_n`` is low after a core reset,
-  and the first codeword takes the reset shift of 0.
+- When ``cfg_rst_n`` falls before ``rst_n`` has risen, ``llr_ready``
+  stays low until both resets have ended and the reset configuration has
+  reached the core, so the first codeword takes shift 0. When it falls
+  later, the interface description, section Resets, row both, gives the
+  outcome.
 - ``cfg_rst_n`` now also enters a two-flop synchronizer on ``clk``. The
   integration constraints bound it with the same maximum delay of one
   core period from the pin to every register, with no hold check, as
